@@ -1,0 +1,375 @@
+Specification
+=============
+
+The phase-detect autofocus correlator of the AF co-processor takes the A and
+B pupil line images of up to 16 autofocus windows per frame, corrects their
+vignetting, filters each line with the other pupil's line-spread function,
+and searches 48 relative shifts for the best match. A loop controller turns
+the best shift into a defocus estimate and reruns the window with the
+line-spread functions rescaled to that estimate, until the shift settles or
+four iterations have run. One 64-bit result word per window goes to the
+lens-control CPU.
+
+The block ``pdaf_top`` is built flat in sky130hd. It runs at 82.5 MHz on
+``clk_core`` and receives the sensor link on ``clk_link`` at 62.5 MHz. It
+holds seven SRAM macros and about 40,000 standard cells. Everything seen at
+the ports is specified in the interface document (Interface). This document
+describes how the block is built.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Job
+   * - link receiver
+     - ``pdaf_link_rx``
+     - Asynchronous FIFO of 8 beats from ``clk_link`` to ``clk_core``, with
+       ``link_ready`` from its fill level.
+   * - packet parser
+     - ``pdaf_packet``
+     - Splits beats into line writes, table loads, register writes and
+       frame events, and drops malformed packets.
+   * - configuration
+     - ``pdaf_config``
+     - Two register sets and the state of the two frames, one of each bound
+       to each line-buffer bank.
+   * - line buffer
+     - ``pdaf_line_buffer``
+     - Five ``pdaf_lb_ram`` macros with a write port for the parser and a
+       read sequencer for processing.
+   * - table unit
+     - ``pdaf_table``
+     - Two ``pdaf_tb_ram`` macros, the zone cache and the resampler that
+       gives 8 taps per pupil.
+   * - pixel fetch and vignetting
+     - ``pdaf_vignette``
+     - Unpacks three pixels per word and applies each pupil's gain ramp.
+   * - dual convolver
+     - ``pdaf_convolver``
+     - Filters A with B's taps and B with A's taps.
+   * - correlator
+     - ``pdaf_correlator``, ``pdaf_sad_lane``
+     - 48 lanes, each summing the absolute differences for one shift.
+   * - minimum search
+     - ``pdaf_min_search``
+     - Finds the least of the 48 sums and its two neighbours.
+   * - loop controller
+     - ``pdaf_loop``
+     - Window and iteration sequencing, subpixel fit, defocus, settle test
+       and the result word.
+   * - result queue
+     - ``pdaf_result``
+     - Four result words toward the CPU.
+
+Memories, clock gates and synchronizers are used only through the wrappers
+``pdaf_lb_ram``, ``pdaf_tb_ram``, ``pdaf_clock_gate``, ``pdaf_sync`` and
+``pdaf_reset_sync``.
+
+Processing schedule
+-------------------
+
+One iteration streams the window's 120 A and 120 B pixels through the
+vignetting stage and the convolvers, one pixel of each per cycle. With 8 taps
+a line gives 113 convolved pixels. The B stream passes down a delay line of
+one stage per lane, and the A stream is broadcast to all lanes 23 pixels
+behind it, so that lane k compares A'(i) with B'(i + 23 - k) and tests shift
+23 - k. Every lane adds a term in the same 66 cycles, from the 47th to the
+112th convolved pixel, so the last sum update comes 112 cycles after the first
+convolved B pixel.
+
+The turnaround is the time from the last sum update to the first convolved
+pixel of the next iteration. It must not exceed 52 cycles.
+
+.. list-table:: Turnaround plan
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - lane sums to the minimum, two tree levels per stage, with neighbours
+     - 4
+   * - fit numerator and denominator, then a 9-bit radix-2 divide
+     - 10
+   * - shift to defocus and settle test
+     - 3
+   * - width to tap step (divide) and tap positions
+     - 8
+   * - interpolation from the zone cache into the tap registers
+     - 10
+   * - first convolved pixel, with the delay lines already filled
+     - 4
+   * - total
+     - 39
+
+The processing pipeline never stalls within an iteration. Line-buffer reads
+have priority over writes, zone-cache reads never meet table loads, and every
+step has a fixed length. The loop controller therefore starts the next
+iteration's line-buffer reads a fixed number of cycles after the last sum
+update, so that the convolver's delay lines are full when the new taps load.
+The pixel fetch, vignetting and delay-line stages are clock-gated only
+between windows, and the multiply-add stages open before the taps load.
+
+A repeat iteration takes 112 + 39 = 151 cycles. The first iteration of a
+window adds the zone copy (64 reads) and the first resample, about 190 cycles
+in all. Both are within the limit of 230. The last iteration of a window ends
+with its result word instead of a resample.
+
+The number of lanes is the parameter ``LANES`` (32 to 48). Below 48 the
+stream would run twice, once for each part of the shift range, and an
+iteration would take about 265 cycles, which breaks the 230-cycle limit. The
+block is therefore built at 48 lanes.
+
+Units
+-----
+
+This section gives the signals between units. All are on ``clk_core``
+unless stated. A pulse is high for one cycle.
+
+Link receiver
+~~~~~~~~~~~~~
+
+The FIFO storage and the write pointer are on ``clk_link``. The read side
+takes a word from the storage under the write pointer, synchronized by three
+stages (``u_write_gray_sync``). The read pointer returns through two stages
+(``u_read_gray_sync``). ``link_ready`` is a flop on ``clk_link``, high when
+the link side is out of reset, the core side is up (``u_core_up_sync``) and
+the FIFO has room for another beat.
+
+Toward the parser the receiver offers ``beat_valid`` and ``beat_data``, and
+takes a beat when ``beat_ready`` is high. It also gives ``link_up``, the
+link side's reset state synchronized into ``clk_core`` by two stages
+(``u_link_up_sync``). While ``link_up`` is low, the read side offers no beat
+and holds its read pointer at zero, and the parser flushes.
+
+Resets
+~~~~~~
+
+``u_core_reset_sync`` releases the core reset on ``clk_core``.
+``u_link_reset_sync`` releases the link-side reset on ``clk_link``. Its
+input is the AND of both reset pins, so either pin clears the whole link
+side at once. No flop on ``clk_core`` is cleared by ``rst_link_n``.
+
+A link reset clears the write pointer at once. The core side learns of it
+through ``link_up``, which has one stage fewer than the write-pointer
+synchronizer, so the read side stops before the cleared pointer can reach
+it. It then clears its read pointer and the parser's packet state
+synchronously. Clearing the parser this way, and not by the asynchronous
+reset, keeps the parser's writes to the register sets, the line buffer and
+the tables clean when the reset arrives close to a clock edge.
+
+A core reset clears the core side asynchronously and the link side through
+the AND. ``link_ready`` is cleared at once by either reset, and rises only
+after the link side has seen the core side up through ``u_core_up_sync``.
+
+The minimum reset length of 8 ``clk_link`` cycles (128 ns) covers the two
+link-side synchronizer stages, the three core-side stages that stop the read
+side, and the cycle that clears the read pointer, with margin.
+
+Packet parser
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - Signal
+     - Dir
+     - Use
+   * - ``frame_start``, ``frame_tag``
+     - out
+     - Opens the next bank. Issued only while ``next_bank_free``.
+   * - ``frame_end``
+     - out
+     - Ends the open frame.
+   * - ``packet_dropped``
+     - out
+     - Pulse for every malformed packet, for the open frame's status.
+   * - ``reg_write``, ``reg_address``, ``reg_data``
+     - out
+     - Register write to the open frame's set.
+   * - ``line_write``, ``line_address``, ``line_data``, ``line_write_ready``
+     - out, in
+     - Line-buffer word write. The write happens in a cycle in which
+       ``line_write_ready`` is high.
+   * - ``line_done``, ``line_window``, ``line_pupil``
+     - out
+     - The 40th word of a line has been written.
+   * - ``load_start``, ``load_byte_valid``, ``load_byte``, ``load_end``,
+       ``load_cut``
+     - out
+     - Table load. ``load_start`` is issued only while ``load_allowed``.
+       Bytes follow in order. ``load_end`` follows byte 1023. ``load_cut``
+       ends a load that is cut off.
+   * - ``frame_open``, ``open_bank``, ``open_present``, ``next_bank_free``
+     - in
+     - From the configuration unit.
+   * - ``load_allowed``
+     - in
+     - From the table unit.
+
+Configuration and frame state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a register set, a frame tag, the index and validity of its
+bound table store, present flags for its 32 lines, a packet-dropped flag, a
+per-window packet-dropped flag captured when the window's second line is
+done, and in-flight and ended flags. At ``frame_start`` the new bank's set is
+loaded from the other bank's set, and the bound store and its validity are
+taken from the table unit's ``table_current`` and ``table_current_valid``.
+The register groups of each set sit behind clock gates opened by writes and
+by the copy.
+
+Toward the loop controller the unit gives ``bank_in_flight``,
+``bank_ended``, ``oldest_bank`` and, for the oldest bank, its present flags,
+frame tag, table store and validity, and the fields of the window that the
+loop selects (``window_select``): enable, zone, gains, slopes and the
+captured packet-dropped flag. It also gives the global registers of that
+bank. The loop frees the oldest bank with ``bank_release``. Toward the table
+unit it gives ``store_bound``, one bit per store.
+
+Line buffer
+~~~~~~~~~~~
+
+The word address is 1280 x bank + 80 x window + 40 x pupil + word. The
+memory is address bits 11:9 and the row bits 8:0. Four lines cross from one
+memory into the next (bank 0 window 6 A and window 12 B, bank 1 window 3 A
+and window 9 B), so the read sequencer switches memory within a line.
+
+``fetch_start`` with ``fetch_base_a`` and ``fetch_base_b`` starts the reads
+of one iteration. A word j is read at cycle 3j and B word j at cycle 3j + 1
+after the start, and cycle 3j + 2 is left to writes. The pair is given as
+``word_valid``, ``word_a`` and ``word_b`` a fixed number of cycles later. A
+write to a memory is performed only in a cycle in which that memory is not
+read, and ``line_write_ready`` is low in the cycles in which the addressed
+memory is read. Every memory follows this rule, because a window starts as soon as its lines are present and
+reads can meet writes of the same frame in any memory.
+
+Every read data bus is registered by flops at the memory's pins with no logic
+in front of them, because read data follow the falling clock edge and
+``dout0`` may carry at most 27.6 fF.
+
+Table unit
+~~~~~~~~~~
+
+The unit keeps the current store, each store's validity and the load
+target, and gives ``load_allowed`` when a store may be written (see Tables in
+the interface document). ``zone_start`` with the bound store and zone copies
+the zone's 64 bytes into the zone cache (64 reads on port 0) and ends with
+``zone_done``. ``taps_start`` with the width ``a`` computes the step by a
+radix-4 divide, the tap positions and the interpolated taps, one tap of each
+pupil per cycle, and ends with ``taps_valid`` and ``taps_a``, ``taps_b``.
+The table stores never meet reads and writes at once, because a load writes
+only a store that no frame is bound to.
+
+Vignetting, convolver, correlator and minimum search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These units form a stream with a fixed latency per unit and no stalls.
+``pdaf_vignette`` takes word pairs and gives ``pixel_valid``, ``pixel_a`` and
+``pixel_b`` once a cycle for 120 cycles, with the gains and slopes of the
+window. ``pdaf_convolver`` loads ``taps_a`` and ``taps_b`` and gives
+``conv_valid``, ``conv_first``, ``conv_a`` and ``conv_b`` for t = 0 to 112.
+``pdaf_correlator`` gives ``sums_valid`` and the 48 sums of 18 bits.
+``pdaf_min_search`` gives ``min_valid``, ``min_index``, and the sums at the
+minimum and its two neighbours four cycles later. Its comparison tree follows
+the lane order, so each level joins neighbouring lanes, and ties keep the
+lower lane.
+
+Loop controller
+~~~~~~~~~~~~~~~
+
+The loop controller picks the next enabled window of the oldest bank, waits
+for its turn, and either issues a result word at once (missing data, table
+error) or runs the zone copy and its iterations. It computes the fit, the
+defocus and the settle test, starts each iteration's taps and reads, and
+passes the result word to ``pdaf_result`` when that has room. After the last
+enabled window of an ended frame it pulses ``bank_release``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 16 36
+
+   * - Macro
+     - Count
+     - Instance
+     - Contents
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um)
+     - 5
+     - ``u_line_buffer``
+     - 2 banks x 16 windows x 2 lines x 40 words = 2,560 words
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (455.3 x 446.5 um)
+     - 2
+     - ``u_table``
+     - One table each, 16 zones x 2 pupils x 32 samples = 1,024 bytes
+
+Every macro is used through port 0 alone, whose pins lie on the south edge
+and the lower part of the west edge. Port 1 has pins on the north, east and
+south edges, so a macro that used it would need routing on three or four
+sides. Its inputs are tied off in the wrappers.
+
+The macros have typical Liberty only. Timing that rests on them is an
+estimate. Their address and mask pins carry a 0.04 ns slew limit that no
+cell meets. They are driven from flops beside the pins and are listed as
+macro pins with that reason in the sign-off configuration.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` clocks everything except the write side of the link FIFO and
+``link_ready``. ``clk_link`` clocks about 300 flops next to the link pins.
+The only crossings are the FIFO's Gray pointers, its storage read under the
+synchronized write pointer, and the two status signals ``link_up`` and
+``core_up``. They are bounded by ``set_max_delay`` of one core period with
+``set_false_path -hold``. Resets are described under Units.
+
+Every flop is scanned. In scan shift ``test_mode`` and ``scan_en`` are 1,
+the reset synchronizers pass the reset pins straight through, and every
+clock gate is open through its SCE pin. The chains are stitched by placement
+after global placement, one clock per chain: 16 chains on ``clk_core`` and
+one on ``clk_link``. No chain ends on a synchronizer's first stage.
+
+Clock gates sit on each group of eight lanes' accumulators, the convolver's
+multiply-add stages, the pixel fetch and delay lines, the register groups of
+each set, the zone cache and the FIFO storage.
+
+Floorplan
+---------
+
+The outline is a rectangle of 3.5 to 1. Its area is the macros and their
+halos plus the standard-cell area of the first scan netlist divided by 0.45.
+
+The macros are not turned, because their ports have pins on three or four
+edges and their met4 ring runs north and south, where the met5 straps cross
+it. They stand in two rows, one along the north edge and one along the south
+edge, each with its port 0 edge toward the channel between the rows.
+North-row macros are placed R0 and south-row macros MX. Each macro keeps a
+corridor of about 10 um to the die edge, so that the tied port 1 pins there
+can be reached.
+
+Four line-buffer macros form a two-by-two cluster at the west end, with a
+channel of about 90 um between its rows. The fifth line-buffer macro and the
+two table macros form the east cluster, the line-buffer macro in the north
+row and the table macros side by side in the south row, with a channel of
+about 60 um. These heights need a core at least 920 um tall at the west and
+940 um at the east.
+
+The logic fills the middle of the strip and the cluster channels. The pin
+registers and address drivers of each macro stand in its channel, at its
+port 0 edge. The link pins are on the north edge of the middle region, with
+the link receiver and parser below them. The correlator lanes fill the
+centre, with the convolvers on the side toward the line-buffer channel
+mouths and the minimum search and loop controller toward the south. Result,
+clock, reset and scan pins are on the south edge of the middle region.
+
+The power grid has met1 rails, met4 straps over the logic and channels, and
+met5 straps over the whole block, joined to the macros' met4 rings where they
+cross them. Signal routing uses met1 to met5. Routing demand and pin-density
+maps of the placed design are used to find hotspots before routing.
