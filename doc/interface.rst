@@ -179,8 +179,12 @@ The following packets are malformed and are dropped: a packet of an unknown
 type, a packet that contains a reserved beat, a line or table load that is
 cut off, a data beat outside a packet, a second line for the same window and
 pupil in one frame, and a register write that follows a line packet of the
-same frame. A malformed packet that arrives while a frame is open sets that
-frame's packet-dropped status bit. A data beat outside a packet is
+same frame. A malformed packet that arrives while a frame is open is recorded for
+that frame. A window's packet-dropped status bit is set when such a packet
+was dropped before both of the window's lines were present, or, for a window
+with a missing line, before its frame ended. The order of beats on the link
+decides this, not the time at which the window is processed. A packet that
+is cut off is dropped when the beat that cuts it off arrives. A data beat outside a packet is
 discarded with the beats after it up to the next header.
 
 Frames
@@ -373,7 +377,8 @@ Result word
      - The shift had not settled after four iterations.
    * - 48
      - packet dropped
-     - A malformed packet arrived while the frame was open.
+     - A malformed packet of the frame was dropped before the window's lines
+       were present (see Packet rules).
    * - 49
      - reserved
      - Reserved for an out-of-range flag, 0.
@@ -502,8 +507,9 @@ offered when it rises is taken.
      - Emptied.
      - Emptied.
    * - Parser
-     - Drops the packet in progress. Ends the open frame as a frame-end
-       packet would, and sets its packet-dropped bit.
+     - Drops the packet in progress and ends the open frame as a
+       frame-end packet would. The reset counts as a dropped packet of that
+       frame.
      - Cleared.
    * - Packets after the reset
      - Line, register-write and frame-end packets are dropped until the

@@ -1,0 +1,37 @@
+BUILD ?= build
+UNIT_DIR ?= $(BUILD)/sim/unit
+UNIT_THREADS ?= 4
+UNIT_KIT := $(PDK_ROOT)/sky130A/libs.ref
+
+UNIT_RTL := \
+  rtl/pdaf_clock_gate.sv \
+  rtl/pdaf_tb_ram.sv \
+  rtl/pdaf_table.sv \
+  rtl/pdaf_vignette.sv \
+  rtl/pdaf_convolver.sv \
+  rtl/pdaf_sad_lane.sv \
+  rtl/pdaf_correlator.sv \
+  rtl/pdaf_min_search.sv \
+  rtl/pdaf_loop.sv
+
+# kit models of the clock-gate cell and the table macro
+UNIT_MODELS := \
+  $(UNIT_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+  $(UNIT_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+  $(UNIT_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+UNIT_TURNAROUND := $(UNIT_DIR)/turnaround/Vpdaf_turnaround_tb
+
+$(UNIT_TURNAROUND): tests/unit/pdaf_turnaround_tb.sv $(UNIT_RTL)
+	mkdir -p $(UNIT_DIR)/turnaround
+	verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module pdaf_turnaround_tb \
+	  -Mdir $(UNIT_DIR)/turnaround $^ $(UNIT_MODELS)
+
+# The macro model reports every access, so those lines are dropped.
+# UNIT_ARGS=+turnaround_limit=N tightens the limit, to see the test fail.
+.PHONY: unit unit-turnaround
+unit: unit-turnaround
+
+unit-turnaround: $(UNIT_TURNAROUND)
+	set -o pipefail; $(UNIT_TURNAROUND) $(UNIT_ARGS) | grep -v ' Reading \| Writing ' | tee $(UNIT_DIR)/turnaround.log
