@@ -184,8 +184,12 @@ that frame. A window's packet-dropped status bit is set when such a packet
 was dropped before both of the window's lines were present, or, for a window
 with a missing line, before its frame ended. The order of beats on the link
 decides this, not the time at which the window is processed. A packet that
-is cut off is dropped when the beat that cuts it off arrives. A data beat outside a packet is
+is cut off is dropped when the beat that cuts it off arrives. A data or reserved beat outside a packet is
 discarded with the beats after it up to the next header.
+
+A line header counts as a line packet of its frame for the register-write
+rule even when the line is then dropped. A line that was cut off is not
+present, so the same window and pupil can be sent again in that frame.
 
 Frames
 ------
@@ -202,7 +206,8 @@ finished.
 Frame start
    If a frame is open, it is first ended as by a frame-end packet. The
    packet then waits until the next bank is free, and holds every packet
-   behind it while it waits. It then opens the frame in that bank: the
+   behind it while it waits. A link reset drops a frame-start packet that
+   is waiting. It then opens the frame in that bank: the
    frame's register set is loaded with a copy of the previous frame's set,
    the frame tag is recorded, no line is present, and the frame is bound to
    the current table.
@@ -244,7 +249,7 @@ Tables
 The block has two table stores. Each holds one complete table and is either
 valid or not. One of them is the current table. After a core reset neither
 is valid and store 0 is current. A store is bound while a frame in the block
-is bound to it.
+is bound to it, whether the store is valid or not.
 
 A table load writes the store that is not current, if that store is not
 bound. Otherwise it writes the current store, if that one is not bound.
@@ -370,8 +375,7 @@ Result word
      - The frame was bound to no complete table.
    * - 46
      - low confidence
-     - The last iteration's minimum had no neighbour on one side, or its
-       fit denominator was zero.
+     - The last iteration's minimum was at an outermost shift.
    * - 47
      - not settled
      - The shift had not settled after four iterations.
@@ -416,7 +420,7 @@ S(j) = 0 for j below 0 or above 31. With a width ``a``::
    step   = 131072 / a
    pos(k) = 4096 + (((2k - 7) * step) >> 1)      for k = 0 to 7
    i(k)   = pos(k) >> 8
-   f(k)   = pos(k) mod 256
+   f(k)   = pos(k) - 256 * i(k)
    tap(k) = (S(i) * (256 - f) + S(i + 1) * f) >> 8
 
 The first iteration uses a = clamp(``START_WIDTH``, 32, 4095). Each later
@@ -451,9 +455,9 @@ With the minimum at k, and its sums ``L = SAD(k + 1)``, ``M = SAD(k)`` and
    shift = (23 - k) * 256 + delta
    d     = clamp((shift * DEFOCUS_GAIN) >> 12, -4095, 4095)
 
-When k is 0 or 47, or den is 0, delta is 0 and the low-confidence bit is
-set. Because M is the least sum, den is never negative and delta lies
-between -128 and 128.
+When k is 0 or 47, delta is 0 and the low-confidence bit is set. For every
+other k, R is larger than M because ties go to the lower lane, and L is not
+smaller than M, so den is positive and delta lies between -128 and 128.
 
 Iterations
 ~~~~~~~~~~

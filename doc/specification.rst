@@ -119,10 +119,12 @@ window adds the zone copy (64 reads) and the first resample, about 190 cycles
 in all. Both are within the limit of 230. The last iteration of a window ends
 with its result word instead of a resample.
 
-The number of lanes is the parameter ``LANES`` (32 to 48). Below 48 the
-stream would run twice, once for each part of the shift range, and an
+The number of lanes is the parameter ``LANES``. Below 48 lanes the stream
+would have to run twice, once for each part of the shift range, and an
 iteration would take about 265 cycles, which breaks the 230-cycle limit. The
-block is therefore built at 48 lanes.
+block is therefore built at 48 lanes only, and the correlator and minimum
+search stop elaboration with an error for any other value, so that a
+two-pass schedule that was never built cannot be selected by mistake.
 
 Units
 -----

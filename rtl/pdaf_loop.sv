@@ -233,7 +233,7 @@ module pdaf_loop (
 
   always_ff @(posedge clk) begin
     if (state == FIT && fit_step == 4'd0) begin
-      low_confidence <= outermost || (denominator == 20'd0);
+      low_confidence <= outermost;
     end
   end
 
