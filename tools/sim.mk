@@ -26,3 +26,37 @@ sim-four-state: $(BENCH_LIST)
 sim-random-start: $(BENCH_LIST)
 	$(MAKE) --no-print-directory sim-four-state-run RUN=resets FOUR_STATE_DIR=$(BENCH_DIR)/random-start \
 	  FOUR_STATE_OPTIONS="--two-state=random:$(FOUR_STATE_SEED) --two-state-module pdaf_top"
+
+# Four-state check of the control outputs after reset. Each case in
+# tests/four_state/cases.txt gives its name, the outcome it must have and its
+# plusargs. A case that must fail passes only when the simulator exits
+# non-zero and reports an unknown control.
+FOUR_STATE_CHECK_DIR ?= $(BENCH_DIR)/four-state-check
+FOUR_STATE_CHECK_TOP := pdaf_four_state_tb
+FOUR_STATE_CHECK_FILES := tests/four_state/pdaf_four_state_tb.sv
+FOUR_STATE_CHECK_CASES := tests/four_state/cases.txt
+FOUR_STATE_CHECK_LIST := $(FOUR_STATE_CHECK_DIR)/files.f
+
+.PHONY: four-state-check
+
+$(FOUR_STATE_CHECK_LIST): $(RTL_FILES) $(FOUR_STATE_CHECK_FILES) tools/sim.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(addprefix +define+,$(BENCH_DEFINES)) \
+	  $(RTL_FILES) $(BENCH_MODELS) $(FOUR_STATE_CHECK_FILES) > $@
+
+four-state-check: $(FOUR_STATE_CHECK_LIST) $(FOUR_STATE_CHECK_CASES)
+	status=0; \
+	while read -r name expect plusargs; do \
+	  [ -n "$$name" ] || continue; \
+	  log=$(FOUR_STATE_CHECK_DIR)/$$name.log; \
+	  poppy sim -f $(FOUR_STATE_CHECK_LIST) --top $(FOUR_STATE_CHECK_TOP) --seed $(FOUR_STATE_SEED) \
+	    --timescale 1ns/1ps $$plusargs > $$log 2>&1 && result=pass || result=fail; \
+	  if [ $$result = pass ] && ! grep -q '^four-state check passed' $$log; then result=fail; fi; \
+	  if [ $$expect = fail ] && ! grep -q 'is unknown at' $$log; then result=pass; fi; \
+	  if [ $$result = $$expect ]; then \
+	    echo "four-state $$name: $$result as it must"; \
+	  else \
+	    echo "four-state $$name: $$result, must $$expect (see $$log)"; grep -m 5 -iE 'error|fatal' $$log; status=1; \
+	  fi; \
+	done < $(FOUR_STATE_CHECK_CASES); \
+	exit $$status
