@@ -1,0 +1,116 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := pdaf_top
+BUILD ?= build
+DESIGN_JSON ?= design.json
+
+# sources
+design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(" ".join(f"{k}={v}" for k, v in value.items()) if isinstance(value, dict) else " ".join(value))' $(DESIGN_JSON) $(1))
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(call design_list,files)
+RTL_INCLUDES := $(call design_list,inc)
+RTL_DEFINES := $(call design_list,defines)
+else
+RTL_FILES := $(wildcard rtl/pdaf_pkg.sv) $(filter-out rtl/pdaf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDES := $(wildcard rtl)
+RTL_DEFINES :=
+endif
+RTL_HEADERS := $(wildcard $(addsuffix /*.svh,$(RTL_INCLUDES)) $(addsuffix /*.vh,$(RTL_INCLUDES)))
+
+# ports that the tools must know by name
+CLOCK_PORTS := clk_core clk_link
+RESET_PORTS := rst_core_n rst_link_n
+SCAN_ENABLE := scan_en
+SCAN_OUTPUTS := scan_out
+
+# libraries and constraints
+PDK_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB := $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MACRO_LIBS := \
+  $(PDK_LIBS)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $(PDK_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+FUNC_SDC ?= constraints/pdaf_func.sdc
+
+# Probe cells carry metal on every layer and the low-power cells serve power
+# domains that the block does not have. Delay and clock cells are left to
+# hold repair and the clock tree, and scan flops to scan insertion.
+SYNTH_DONT_USE := \
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf* \
+  sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* \
+  sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einv* \
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+
+# build folders
+SYNTH_DIR ?= $(BUILD)/synth
+EQUIV_DIR ?= $(BUILD)/equivalence
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+PLACED_NETLIST ?= $(BUILD)/flow/results/sky130hd/pdaf/base/3_place.v
+
+.PHONY: all synth equivalence sim place route ci signoff clean FORCE
+all: synth
+
+include tools/tools.mk
+
+# content stamps
+# A stage runs again when the sha256 of its inputs or its settings change,
+# not when a file is only touched.
+define write_stamp
+$(if $(strip $(1)),,$(error $@: no input files))
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@printf '%s\n' '$(strip $(2))' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# synthesis
+synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) $(FUNC_SDC) $(CELL_LIB) $(MACRO_LIBS) $(TECH_LEF) $(SYNTH_TOOL_FILES), \
+	  top=$(TOP) includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) \
+	  resets=$(RESET_PORTS) dont_use=$(SYNTH_DONT_USE) version=$(SYNTH_VERSION))
+
+# equivalence
+equivalence: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha: FORCE $(NETLIST)
+	$(call write_stamp,$(RTL_FILES) $(RTL_HEADERS) $(NETLIST) $(CELL_LIB) $(MACRO_LIBS) $(EQUIV_TOOL_FILES), \
+	  top=$(TOP) includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) \
+	  netlist=$(NETLIST) clocks=$(CLOCK_PORTS) held=$(SCAN_ENABLE) removed=$(SCAN_OUTPUTS) \
+	  registers=$(EQUIV_REGISTERS) wall=$(EQUIV_WALL_S) version=$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+# simulation
+ifneq ($(wildcard tb/bench.mk),)
+include tb/bench.mk
+else
+sim:
+	@echo "sim: tb/bench.mk is missing" >&2; exit 1
+endif
+
+# layout
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+place route:
+	@echo "$@: flow/flow.mk is missing" >&2; exit 1
+endif
+
+# continuous integration
+ci:
+	signoff run signoff/pdaf.toml --only lock,design,bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equivalence NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/equivalence-place
+
+signoff: synth equivalence route
+	signoff run signoff/pdaf.toml
+
+clean::
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/equivalence-*
+
+FORCE:
