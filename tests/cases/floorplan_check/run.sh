@@ -1,0 +1,35 @@
+#!/bin/bash
+set -u
+here=$(dirname "$0")
+check="python3 $here/../../../scripts/check_floorplan.py --config $here/config.mk --lef $here/test_logic.lef"
+status=0
+
+if output=$($check "$here/base.def" --chains "$here/chains.txt"); then
+  echo "ok    base: passes"
+else
+  echo "$output"
+  echo "WRONG base: fails"
+  status=1
+fi
+
+while read -r name def chains failing; do
+  output=$($check "$here/$def" --chains "$here/$chains")
+  code=$?
+  if [ $code -ne 0 ] && grep -q "^FAIL $failing " <<<"$output"; then
+    echo "ok    $name: $(grep "^FAIL $failing " <<<"$output" | head -1)"
+  else
+    echo "$output"
+    echo "WRONG $name: exit $code, $failing not failed"
+    status=1
+  fi
+done <<'CASES'
+rotated_macro rotated_macro.def chains.txt macro_orientation
+link_pin_south link_pin_south.def chains.txt pin_sides
+short_chains base.def short_chains.txt scan_chains
+sync_end base.def sync_end_chains.txt scan_ends
+unparsed_line unparsed_line.def chains.txt die_aspect
+missing_def absent.def chains.txt die_aspect
+missing_chains base.def absent_chains.txt scan_chains
+CASES
+
+exit $status

@@ -1,0 +1,12 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO floorplan_test_logic
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 480 BY 290 ;
+  SITE unithd ;
+END floorplan_test_logic
+
+END LIBRARY
