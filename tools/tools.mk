@@ -8,6 +8,12 @@ THREADS ?= 8
 PNR_EXE ?= $(shell command -v $(PNR))
 
 SYNTH_VERSION := $(shell $(SYNTH) --version)
+
+.PHONY: tools-check
+tools-check:
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$command >/dev/null || { echo "missing tool: $$command" >&2; exit 1; }; \
+	done
 EQUIV_VERSION := $(shell $(EQUIV) --version)
 
 # stamped with every synthesis and equivalence run
