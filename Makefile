@@ -51,7 +51,7 @@ EQUIV_DIR ?= $(BUILD)/equivalence
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST ?= $(BUILD)/flow/results/sky130hd/pdaf/base/3_place.v
 
-.PHONY: all synth equivalence sim place route ci signoff clean FORCE
+.PHONY: all synth equivalence sim place route ci signoff clean FORCE $(addprefix ci-,$(CI_STEPS))
 all: synth
 
 include tools/tools.mk
@@ -101,11 +101,42 @@ place route:
 endif
 
 # continuous integration
+# Each step runs even when an earlier one failed, and the last line counts them.
+CI_OUT := $(BUILD)/ci
+CI_STEPS := function turnaround four-state synth place equivalence early floorplan
+
 ci:
-	signoff run signoff/pdaf.toml --only lock,design,bench
-	$(MAKE) synth
-	$(MAKE) place
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/pdaf.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-turnaround:
+	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
+
+ci-four-state:
+	$(MAKE) four-state-check
+
+ci-synth: synth
+
+ci-place: place
+
+ci-equivalence:
 	$(MAKE) equivalence NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/equivalence-place
+
+ci-early:
+	signoff run signoff/pdaf.toml --early $(FLOW_RESULTS)/3_place.def --out $(CI_OUT)/early
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt
+	tests/cases/floorplan_check/run.sh
 
 signoff: synth equivalence route
 	signoff run signoff/pdaf.toml
