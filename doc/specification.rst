@@ -12,7 +12,8 @@ lens-control CPU.
 
 The block ``pdaf_top`` is built flat in sky130hd. It runs at 82.5 MHz on
 ``clk_core`` and receives the sensor link on ``clk_link`` at 62.5 MHz. It
-holds seven SRAM macros and about 40,000 standard cells. Everything seen at
+holds seven SRAM macros and about 31,000 standard cells before scan and
+layout. Everything seen at
 the ports is specified in the interface document (Interface). This document
 describes how the block is built.
 
@@ -342,26 +343,73 @@ Clock gates sit on each group of eight lanes' accumulators, the convolver's
 multiply-add stages, the pixel fetch and delay lines, the register groups of
 each set, the zone cache and the FIFO storage.
 
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - cells
+     - 31,000
+     - First synthesis at 48 lanes (7,933 flops). The requirements'
+       estimate was 38,000 and the plan's 40,000.
+   * - receive FIFO
+     - 8 beats
+     - Covers the pointer round trip of two link and three core cycles with
+       the link at one beat per cycle, so that the link runs at full rate
+       when the parser keeps up.
+   * - result queue
+     - 4 words
+     - A window takes at least 300 cycles, so four words give the CPU more
+       than 1,200 cycles before processing stops.
+   * - reset length
+     - 8 ``clk_link`` cycles
+     - Two link-side stages, three core-side stages and one clearing cycle,
+       with margin, at the slower clock.
+   * - link input budget
+     - 10.0 ns
+     - 16.0 ns period less 6.0 ns outside, less 0.3 ns uncertainty inside.
+   * - result output budget
+     - 5.82 ns
+     - 12.12 ns period less 6.0 ns outside and 0.3 ns uncertainty.
+   * - turnaround
+     - 40 cycles
+     - 52 allowed, see Processing schedule.
+   * - iteration
+     - 190 cycles
+     - 230 allowed, first iteration of a window.
+
 Floorplan
 ---------
 
-The outline is a rectangle of 3.5 to 1. Its area is the macros and their
-halos plus the standard-cell area of the first scan netlist divided by 0.45.
+The outline is a rectangle of about 3.5 to 1. Its area is the macros and
+their halos plus the standard-cell area of the first scan netlist divided by
+0.45. With 0.404 mm2 of cells, 1.829 mm2 of macros and 0.112 mm2 of keep-out,
+the core is 3,134 x 906 um and the die 3,155 x 928 um, an aspect of 3.40.
+At 3.5 to 1 the same area would give a core 893 um tall, lower than the
+east cluster, so the core takes the cluster's height and the width follows
+from the area.
 
 The macros are not turned, because their ports have pins on three or four
 edges and their met4 ring runs north and south, where the met5 straps cross
 it. They stand in two rows, one along the north edge and one along the south
 edge, each with its port 0 edge toward the channel between the rows.
 North-row macros are placed R0 and south-row macros MX. Each macro keeps a
-corridor of about 10 um to the die edge, so that the tied port 1 pins there
-can be reached.
+corridor of about 10 um between the core and the die edge, so that the tied
+port 1 pins there can be reached.
 
 Four line-buffer macros form a two-by-two cluster at the west end, with a
-channel of about 90 um between its rows. The fifth line-buffer macro and the
-two table macros form the east cluster, the line-buffer macro in the north
-row and the table macros side by side in the south row, with a channel of
-about 60 um. These heights need a core at least 920 um tall at the west and
-940 um at the east.
+channel of 72 um between its rows. The fifth line-buffer macro and the two
+table macros form the east cluster, the line-buffer macro in the north row
+and the table macros side by side in the south row, with a channel of 42 um.
+Both clusters are then 906 um tall. The plan's channels of 90 and 60 um
+needed a core 925 um tall, which at the 3.4 aspect that the outline allows
+gave a start utilization of only 40%. The macros keep a halo of 6 um toward
+the channels, where the pin registers stand, and 20 um elsewhere.
 
 The logic fills the middle of the strip and the cluster channels. The pin
 registers and address drivers of each macro stand in its channel, at its
