@@ -162,7 +162,7 @@ package pdaf_model_pkg;
     for (int k = 0; k < TAPS; k++) begin
       pos = 4096 + (((2 * k - 7) * step) >>> 1);
       i = pos >>> 8;
-      f = pos & 255;
+      f = pos - 256 * i;
       taps[k] = (sample_at(samples, i) * (256 - f) + sample_at(samples, i + 1) * f) >>> 8;
     end
   endfunction
@@ -193,27 +193,25 @@ package pdaf_model_pkg;
     end
   endfunction
 
-  // minimum, neighbours and sub-pixel fit of one iteration
+  // minimum, neighbours and sub-pixel fit of one iteration; den is returned so that the
+  // checks can hold it positive wherever the minimum has two neighbours
   function automatic void fit(int sad[LANES], output int lane, output int delta,
-                              output bit low_confidence);
+                              output bit low_confidence, output int den);
     int left;
     int middle;
     int right;
-    int den;
     lane = 0;
     for (int k = 1; k < LANES; k++)
       if (sad[k] < sad[lane]) lane = k;
     delta = 0;
-    low_confidence = 1'b1;
-    if (lane > 0 && lane < LANES - 1) begin
+    den = 1;
+    low_confidence = (lane == 0) || (lane == LANES - 1);
+    if (!low_confidence) begin
       left = sad[lane + 1];
       middle = sad[lane];
       right = sad[lane - 1];
       den = left + right - 2 * middle;
-      if (den != 0) begin
-        delta = ((left - right) * 128) / den;
-        low_confidence = 1'b0;
-      end
+      if (den > 0) delta = ((left - right) * 128) / den;
     end
   endfunction
 
@@ -229,6 +227,7 @@ package pdaf_model_pkg;
     int widths[4];
     int sums[4];
     bit low[4];
+    bit bad_fit;
   endclass
 
   // every iteration of one window, from its registers, table and lines
@@ -257,11 +256,13 @@ package pdaf_model_pkg;
     int lane;
     int delta;
     bit low;
+    int den;
     int shift;
     int previous_shift;
     longint product;
 
     outcome = new();
+    outcome.bad_fit = 1'b0;
     zone = int'(regs[ADDR_WIN_CTRL + window][7:4]);
     gain_a = int'(regs[ADDR_GAIN_A + window][11:0]);
     gain_b = int'(regs[ADDR_GAIN_B + window][11:0]);
@@ -289,7 +290,8 @@ package pdaf_model_pkg;
       convolve(taps_b, vig_a, filtered_a);
       convolve(taps_a, vig_b, filtered_b);
       correlate(filtered_a, filtered_b, sad);
-      fit(sad, lane, delta, low);
+      fit(sad, lane, delta, low, den);
+      if (den <= 0) outcome.bad_fit = 1'b1;
       shift = (23 - lane) * 256 + delta;
       product = longint'(shift) * longint'(defocus_gain);
       outcome.shift = shift;
@@ -337,6 +339,19 @@ package pdaf_model_pkg;
                      $signed(word[29:17]), word[16:0]);
   endfunction
 
+  // the state that a frame-start packet finds, so that a link reset can drop a start that waits
+
+  class pdaf_snapshot;
+    register_file_t regs;
+    bit uncertain[REGISTERS];
+    bit store_valid[2];
+    table_t store_data[2];
+    int current;
+    bit table_uncertain;
+    int label_horizon;
+    int next_bank;
+  endclass
+
   // frames in the block
 
   class pdaf_frame;
@@ -352,13 +367,15 @@ package pdaf_model_pkg;
     bit present[WINDOWS][2];
     pixel_line_t lines[WINDOWS][2];
     bit ended;
-    bit dropped;
+    bit window_dropped[WINDOWS];
     bit loose;
     int next_window;
     int outstanding;
     int last_window;
     longint end_cycle;
     bit closed;
+    longint start_serial;
+    pdaf_snapshot at_start;
 
     function new();
       id = 0;
@@ -370,13 +387,15 @@ package pdaf_model_pkg;
       foreach (present[w, p]) present[w][p] = 1'b0;
       foreach (uncertain[a]) uncertain[a] = 1'b0;
       ended = 1'b0;
-      dropped = 1'b0;
+      foreach (window_dropped[w]) window_dropped[w] = 1'b0;
       loose = 1'b0;
       next_window = 0;
       outstanding = 0;
       last_window = -1;
       end_cycle = 0;
       closed = 1'b0;
+      start_serial = 0;
+      at_start = null;
     endfunction
   endclass
 
@@ -435,6 +454,10 @@ package pdaf_model_pkg;
     int history_after[$];
     bit history_table[$];
     int history_register[$];
+    longint history_serial[$];
+    bit history_wait[$];
+    longint beat_serial;
+    bit load_may_wait;
 
     longint now_cycle;
     int errors;
@@ -442,6 +465,8 @@ package pdaf_model_pkg;
     int exact_words;
     int dropped_packets;
     int waited_loads;
+    int dropped_starts;
+    int certain_resets;
 
     function new();
       uncertain_beats = 64;
@@ -453,6 +478,10 @@ package pdaf_model_pkg;
       exact_words = 0;
       dropped_packets = 0;
       waited_loads = 0;
+      dropped_starts = 0;
+      certain_resets = 0;
+      beat_serial = 0;
+      load_may_wait = 1'b0;
       beat_count = 0;
       line_window = 0;
       line_pupil = 0;
@@ -483,6 +512,8 @@ package pdaf_model_pkg;
       history_after.delete();
       history_table.delete();
       history_register.delete();
+      history_serial.delete();
+      history_wait.delete();
     endfunction
 
     function int frame_id(pdaf_frame f);
@@ -518,26 +549,97 @@ package pdaf_model_pkg;
       return 1'b1;
     endfunction
 
-    // link reset: packets near the reset may or may not have left the receive FIFO
-    function void link_reset();
+    // link reset: packets near the reset may or may not have left the receive FIFO. quiet says
+    // that no beat was taken for long enough that the parser has used every beat that no
+    // waiting packet holds back.
+    function void link_reset(bit quiet);
+      pdaf_frame waiting;
       int first;
-      first = history_before.size() - uncertain_beats;
-      if (first < 0) first = 0;
-      for (int i = first; i < history_before.size(); i++) begin
-        mark_loose(find_frame(history_before[i]));
-        mark_loose(find_frame(history_after[i]));
-        if (history_table[i]) table_uncertain = 1'b1;
-        if (history_register[i] >= 0) last_uncertain[history_register[i]] = 1'b1;
+      int last;
+      bit certain;
+      waiting = waiting_start();
+      last = 0;
+      if (waiting != null) begin
+        foreach (history_serial[i])
+          if (history_serial[i] < waiting.start_serial) last = i + 1;
+        drop_waiting(waiting);
+      end else begin
+        last = history_before.size();
+      end
+      certain = quiet && (waiting != null || frames.size() <= 2);
+      for (int i = 0; i < last; i++)
+        if (history_wait[i]) certain = 1'b0;
+      if (certain) begin
+        certain_resets++;
+      end else begin
+        first = last - uncertain_beats;
+        if (first < 0) first = 0;
+        for (int i = first; i < last; i++) begin
+          mark_loose(find_frame(history_before[i]));
+          mark_loose(find_frame(history_after[i]));
+          if (history_table[i]) table_uncertain = 1'b1;
+          if (history_register[i] >= 0) last_uncertain[history_register[i]] = 1'b1;
+        end
+        // the frame that the waiting start ended, if the parser had reached it
+        if (waiting != null && last < history_before.size()) mark_loose(find_frame(history_before[last]));
       end
       clear_history();
       if (state == PARSE_TABLE && load_unsure) table_uncertain = 1'b1;
       state = PARSE_IDLE;
       if (open != null) begin
-        mark_loose(open);
+        if (!certain) mark_loose(open);
         mark_dropped(open);
         end_frame();
       end
       advance();
+    endfunction
+
+    // the first frame whose start must still wait: the two frames before it hold both banks
+    function pdaf_frame waiting_start();
+      for (int i = 2; i < frames.size(); i++)
+        if (surely_in_block(frames[i - 2]) && surely_in_block(frames[i - 1])) return frames[i];
+      return null;
+    endfunction
+
+    // a start dropped by a link reset, with every packet behind it
+    function void drop_waiting(pdaf_frame f);
+      pdaf_snapshot b;
+      pdaf_frame kept[$];
+      pdaf_expected left[$];
+      b = f.at_start;
+      last_regs = b.regs;
+      last_uncertain = b.uncertain;
+      store_valid = b.store_valid;
+      store_data = b.store_data;
+      current = b.current;
+      table_uncertain = b.table_uncertain;
+      label_horizon = b.label_horizon;
+      next_bank = b.next_bank;
+      while (frames.size() > 0 && frames[frames.size() - 1].id >= f.id) void'(frames.pop_back());
+      foreach (loose_frames[i])
+        if (loose_frames[i].id < f.id) kept.push_back(loose_frames[i]);
+      loose_frames = kept;
+      foreach (expected[i])
+        if (expected[i].frame.id < f.id) left.push_back(expected[i]);
+      expected = left;
+      open = null;
+      state = PARSE_IDLE;
+      dropped_starts++;
+      if (verbose) $display("model: frame %0d tag %0d dropped while its start waited", f.id, f.tag);
+    endfunction
+
+    function pdaf_snapshot snapshot();
+      pdaf_snapshot b;
+      b = new();
+      b.regs = last_regs;
+      b.uncertain = last_uncertain;
+      b.store_valid = store_valid;
+      b.store_data = store_data;
+      b.current = current;
+      b.table_uncertain = table_uncertain;
+      b.label_horizon = label_horizon;
+      b.next_bank = next_bank;
+      return b;
     endfunction
 
     function void mark_loose(pdaf_frame f);
@@ -548,14 +650,12 @@ package pdaf_model_pkg;
         if (expected[i].frame == f) expected[i].loose = 1'b1;
     endfunction
 
+    // a dropped packet marks the windows of the open frame that do not yet have both lines
     function void mark_dropped(pdaf_frame f);
       if (f == null) return;
       dropped_packets++;
-      if (f.dropped) return;
-      f.dropped = 1'b1;
-      // words already predicted may or may not have left the block before the packet arrived
-      foreach (expected[i])
-        if (expected[i].frame == f) expected[i].care[STATUS_DROPPED] = 1'b0;
+      foreach (f.window_dropped[w])
+        if (!(f.present[w][0] && f.present[w][1])) f.window_dropped[w] = 1'b1;
     endfunction
 
     function void malformed();
@@ -567,9 +667,12 @@ package pdaf_model_pkg;
       int open_before;
       bit table_event;
       int register_address;
+      bit wait_event;
       open_before = frame_id(open);
       table_event = 1'b0;
+      wait_event = 1'b0;
       register_address = -1;
+      beat_serial++;
 
       if (data[31:30] == 2'b11) begin
         cut_packet();
@@ -612,6 +715,7 @@ package pdaf_model_pkg;
           TYPE_TABLE: begin
             start_table();
             table_event = 1'b1;
+            wait_event = load_may_wait;
           end
           default: begin
             malformed();
@@ -646,11 +750,15 @@ package pdaf_model_pkg;
       history_after.push_back(frame_id(open));
       history_table.push_back(table_event);
       history_register.push_back(register_address);
+      history_serial.push_back(beat_serial);
+      history_wait.push_back(wait_event);
       while (history_before.size() > uncertain_beats) begin
         void'(history_before.pop_front());
         void'(history_after.pop_front());
         void'(history_table.pop_front());
         void'(history_register.pop_front());
+        void'(history_serial.pop_front());
+        void'(history_wait.pop_front());
       end
       advance();
     endfunction
@@ -664,6 +772,8 @@ package pdaf_model_pkg;
     function void start_frame(int tag);
       pdaf_frame f;
       f = new();
+      f.at_start = snapshot();
+      f.start_serial = beat_serial;
       f.id = next_id++;
       f.tag = tag;
       f.bank = next_bank;
@@ -750,6 +860,7 @@ package pdaf_model_pkg;
       load_unsure = labels_unsure() || store_bound(0) != store_surely_bound(0)
                     || store_bound(1) != store_surely_bound(1);
       if (load_unsure) label_horizon = next_id;
+      load_may_wait = load_unsure || (store_bound(0) && store_bound(1));
       if (!store_bound(other)) begin
         load_store = other;
       end else if (!store_bound(current)) begin
@@ -817,7 +928,10 @@ package pdaf_model_pkg;
         outcome = process_window(f.regs, f.tbl, w, f.lines[w][0], f.lines[w][1]);
       foreach (f.uncertain[a])
         if (f.uncertain[a]) mark_loose(f);
-      e.word = result_word(f.tag, w, missing, table_error, f.dropped, outcome);
+      if (outcome != null && outcome.bad_fit)
+        error($sformatf("model: fit denominator not positive at an interior minimum, tag %0d window %0d",
+                        f.tag, w));
+      e.word = result_word(f.tag, w, missing, table_error, f.window_dropped[w], outcome);
       e.care = '1;
       e.frame = f;
       e.window = w;

@@ -143,6 +143,22 @@ package pdaf_stimulus_pkg;
       write(ADDR_START_WIDTH, start_width);
     endfunction
 
+    // any order of the writes, so that no write relies on another one coming after it
+    function void shuffle_writes(pdaf_random rng);
+      int j;
+      int address;
+      int data;
+      for (int i = write_address.size() - 1; i > 0; i--) begin
+        j = rng.below(i + 1);
+        address = write_address[i];
+        data = write_data[i];
+        write_address[i] = write_address[j];
+        write_data[i] = write_data[j];
+        write_address[j] = address;
+        write_data[j] = data;
+      end
+    endfunction
+
     // every listed register, so that nothing depends on earlier frames
     function void all_registers(int enables);
       for (int w = 0; w < WINDOWS; w++) window(w, enables[w], w, 1024, 1024, 0, 0);

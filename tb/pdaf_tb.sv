@@ -47,6 +47,7 @@ module pdaf_tb;
   longint core_cycle;
   longint link_cycle;
   longint beats_accepted;
+  longint last_beat_link_cycle;
   longint words_received;
   longint last_progress;
   longint stall_limit = 20000;
@@ -109,6 +110,7 @@ module pdaf_tb;
         model.beat(link_data);
         void'(link_queue.pop_front());
         beats_accepted++;
+        last_beat_link_cycle = link_cycle;
         last_progress = core_cycle;
         if (link_gap_percent > 0 && port_rng.chance(link_gap_percent)) gap_left = port_rng.range(1, 4);
       end
@@ -304,6 +306,7 @@ module pdaf_tb;
         plan.write(ADDR_WIN_CTRL + w, 0);
     end
     plan.globals(rng.range(180, 640), rng.range(8, 40), rng.range(160, 420));
+    plan.shuffle_writes(rng);
     for (int w = 0; w < WINDOWS; w++) begin
       if (enables[w]) begin
         window_lines(rng.range(-20, 20), line_a, line_b);
@@ -339,6 +342,7 @@ module pdaf_tb;
     core_cycle = 0;
     link_cycle = 0;
     beats_accepted = 0;
+    last_beat_link_cycle = 0;
     words_received = 0;
     last_progress = 0;
     reset_seen = 1'b0;
@@ -363,6 +367,7 @@ module pdaf_tb;
     unsettled_words = 0;
     low_confidence_words = 0;
     release_hold_at_reset = 1'b0;
+    reset_bypass = 1'b0;
     traffic_stop = 1'b0;
     traffic_running = 1'b0;
     clk_core = 1'b0;

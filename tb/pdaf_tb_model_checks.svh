@@ -53,37 +53,51 @@
     int lane;
     int delta;
     bit low;
+    int den;
 
     foreach (sad[k]) sad[k] = 9;
     sad[5] = 1;
     sad[6] = 1;
     sad[7] = 1;
-    fit(sad, lane, delta, low);
+    fit(sad, lane, delta, low, den);
     expect_value("tie goes to the lower lane", lane, 5);
     expect_value("delta at a tie with the left neighbour", delta, -128);
+    expect_value("denominator at a tie with the left neighbour", den, 8);
     expect_value("confidence at a tie", int'(low), 0);
 
     foreach (sad[k]) sad[k] = 7;
-    fit(sad, lane, delta, low);
+    fit(sad, lane, delta, low, den);
     expect_value("flat sums give lane 0", lane, 0);
     expect_value("flat sums give delta 0", delta, 0);
     expect_value("flat sums give low confidence", int'(low), 1);
 
     foreach (sad[k]) sad[k] = 9;
     sad[47] = 1;
-    fit(sad, lane, delta, low);
+    fit(sad, lane, delta, low, den);
     expect_value("minimum at lane 47", lane, 47);
     expect_value("low confidence at lane 47", int'(low), 1);
+
+    // a plateau of three least sums keeps lane 1, whose right neighbour is larger
+    foreach (sad[k]) sad[k] = 4;
+    sad[0] = 6;
+    sad[1] = 2;
+    sad[2] = 2;
+    sad[3] = 2;
+    fit(sad, lane, delta, low, den);
+    expect_value("plateau lane", lane, 1);
+    expect_value("plateau denominator", den, 4);
+    expect_value("plateau delta", delta, -128);
+    expect_value("plateau confidence", int'(low), 0);
 
     foreach (sad[k]) sad[k] = 9;
     sad[20] = 0;
     sad[19] = 5;
     sad[21] = 2;
-    fit(sad, lane, delta, low);
+    fit(sad, lane, delta, low, den);
     expect_value("delta -384/7 truncates toward zero", delta, -54);
     sad[19] = 2;
     sad[21] = 5;
-    fit(sad, lane, delta, low);
+    fit(sad, lane, delta, low, den);
     expect_value("delta 384/7 truncates toward zero", delta, 54);
   endfunction
 
@@ -166,9 +180,13 @@
       make_scene(rng, scene, 0, 1023);
       displaced_pair(scene, rng.range(-24, 23), line_a, line_b);
       outcome = process_window(regs, tbl, 2, line_a, line_b);
-      for (int i = 0; i < outcome.iterations; i++)
+      for (int i = 0; i < outcome.iterations; i++) begin
         if (outcome.deltas[i] < -128 || outcome.deltas[i] > 128)
           bench_error($sformatf("model check: delta %0d out of range", outcome.deltas[i]));
+        if (outcome.low[i] != (outcome.lanes[i] == 0 || outcome.lanes[i] == LANES - 1))
+          bench_error($sformatf("model check: low confidence at lane %0d", outcome.lanes[i]));
+      end
+      if (outcome.bad_fit) bench_error("model check: fit denominator not positive");
       if (outcome.defocus < -4095 || outcome.defocus > 4095 || outcome.iterations < 2
           || (outcome.not_settled && outcome.iterations != 4))
         bench_error("model check: defocus or iteration count out of range");
@@ -215,6 +233,33 @@
       expect_value("dropped status after a duplicate line", int'(m.expected[1].word[STATUS_DROPPED]), 1);
       expect_value("write before the frame has no effect", int'(m.frames[0].regs[ADDR_GAIN_A]), 1024);
       expect_value("duplicate line is not stored", m.frames[0].lines[1][0][0], 300);
+    end
+
+    // the packet-dropped bit marks only the windows whose lines were not both in when a packet
+    // was dropped: window 1 is complete before the stray beat, window 0 after it, window 2 never
+    m = new();
+    add_table(beats, tbl);
+    plan = new(6);
+    plan.window(0, 1'b1, 0, 1024, 1024, 0, 0);
+    plan.window(1, 1'b1, 0, 1024, 1024, 0, 0);
+    plan.window(2, 1'b1, 0, 1024, 1024, 0, 0);
+    plan.add_start(beats);
+    add_line(beats, 1, 1, line_b);
+    add_line(beats, 0, 0, line_a);
+    add_line(beats, 1, 0, line_a);
+    beats.push_back(32'h4000_0000);
+    beats.push_back(pixel_beat(1, 2, 3));
+    add_line(beats, 0, 1, line_b);
+    add_line(beats, 2, 1, line_b);
+    beats.push_back(frame_end_beat());
+    foreach (beats[i]) m.beat(beats[i]);
+    beats.delete();
+    expect_value("words of a frame with a stray reserved beat", m.expected.size(), 3);
+    if (m.expected.size() == 3) begin
+      expect_value("dropped status of a window completed after the drop", int'(m.expected[0].word[STATUS_DROPPED]), 1);
+      expect_value("dropped status of a window completed before the drop", int'(m.expected[1].word[STATUS_DROPPED]), 0);
+      expect_value("dropped status of a window that misses a line", int'(m.expected[2].word[STATUS_DROPPED]), 1);
+      expect_value("missing status of a window that misses a line", int'(m.expected[2].word[STATUS_MISSING]), 1);
     end
 
     // a load cut off by a header leaves its store invalid and the current store in use

@@ -7,6 +7,7 @@
   int unsettled_words;
   int low_confidence_words;
   bit release_hold_at_reset;
+  bit reset_bypass;
 
   function automatic int take_tag();
     int tag;
@@ -35,11 +36,13 @@
   // assert one or both resets at the current time, for the minimum length; beats_after are
   // offered from the reset on, so that the first cycle after it carries a transfer
   task automatic reset_with(bit core, bit link, bit flush, ref beat_queue_t beats_after);
+    if (reset_bypass) test_mode = 1'b1;
     if (core) rst_core_n = 1'b0;
     if (link) rst_link_n = 1'b0;
     model.now_cycle = core_cycle;
     if (core) model.core_reset();
-    if (link) model.link_reset();
+    // with the link quiet this long, the parser has used every beat that no waiting packet holds
+    if (link) model.link_reset(link_cycle - last_beat_link_cycle >= 300);
     if (flush) begin
       link_queue.delete();
       gap_left = 0;
@@ -51,6 +54,11 @@
     rst_core_n = 1'b1;
     rst_link_n = 1'b1;
     expect_link_recovers();
+    // the synchronizers have filled with ones by now, so test_mode can fall without a glitch
+    if (reset_bypass) begin
+      repeat (4) @(posedge clk_core);
+      test_mode = 1'b0;
+    end
   endtask
 
   task automatic wait_exact_idle();
@@ -169,6 +177,19 @@
     send(beats);
     send_frame(plain_frame(take_tag(), 16'h0005));
 
+    // a cut-off line is not present and is sent again: window 4 is processed, and only the
+    // windows without both lines at the cut carry the packet-dropped bit
+    plan = plain_frame(take_tag(), 16'h0031);
+    plan.add_start(beats);
+    plan.add_line_packets(beats, 5);
+    add_line(beats, 4, 1, plan.lines[4][1]);
+    add_line(beats, 4, 0, plan.lines[4][0]);
+    beats = beats[0:beats.size() - 12];
+    add_line(beats, 4, 0, plan.lines[4][0]);
+    plan.add_line_packets(beats, 0);
+    beats.push_back(frame_end_beat());
+    send(beats);
+
     // missing window: window 3 never sent, its turn comes at frame end
     plan = plain_frame(take_tag(), 16'h003f);
     plan.add_start(beats);
@@ -234,13 +255,28 @@
     send_frame(plain_frame(take_tag(), 16'h0101));
     wait_idle();
 
+    // every register of both sets away from its reset value and every window enabled; with no
+    // lines sent, each window only gives a missing-data word
+    for (int f = 0; f < 2; f++) begin
+      plan = new_plan();
+      for (int w = 0; w < WINDOWS; w++)
+        plan.window(w, 1'b1, rng.range(1, 15), rng.range(1100, 1250), rng.range(1100, 1250),
+                    rng.range(1, 6), -rng.range(1, 6));
+      plan.globals(rng.range(300, 600), rng.range(20, 40), rng.range(300, 420));
+      send_frame(plan);
+    end
+
     // core reset while a frame is processed; then packets without a frame start are dropped,
     // and a table load before the next frame start is used
-    plan = plain_frame(take_tag(), 16'h003f);
+    plan = new_plan();
+    for (int w = 0; w < 4; w++) begin
+      window_lines(rng.range(-15, 15), line_a, line_b);
+      plan.add_lines(w, line_a, line_b);
+    end
     plan.add_start(beats);
-    for (int w = 0; w < 4; w++) plan.add_line_packets(beats, w);
+    plan.add_all_lines(beats);
     send(beats);
-    wait_words(words_received + 1);
+    wait_words(words_received + 33);
     wait_cycles(rng.range(1, 60));
     beats.push_back(register_beat(ADDR_WIN_CTRL, 1));
     window_lines(3, line_a, line_b);
@@ -249,7 +285,25 @@
     beats.push_back(frame_end_beat());
     reset_with(1'b1, 1'b0, 1'b1, beats);
     send_lsf_table();
-    send_frame(plain_frame(take_tag(), 16'h0011));
+
+    // the sets are back at their reset values: the first frame enables windows 0 to 7 and
+    // writes nothing else, the second, which copies it, enables only windows 8 to 15
+    plan = new_plan();
+    for (int w = 0; w < WINDOWS / 2; w++) begin
+      plan.write(ADDR_WIN_CTRL + w, (rng.below(16) << 4) | 1);
+      window_lines(rng.range(-15, 15), line_a, line_b);
+      plan.add_lines(w, line_a, line_b);
+    end
+    send_frame(plan);
+    plan = new_plan();
+    for (int w = 0; w < WINDOWS; w++) begin
+      plan.write(ADDR_WIN_CTRL + w, (rng.below(16) << 4) | int'(w >= WINDOWS / 2));
+      if (w >= WINDOWS / 2) begin
+        window_lines(rng.range(-15, 15), line_a, line_b);
+        plan.add_lines(w, line_a, line_b);
+      end
+    end
+    send_frame(plan);
     wait_idle();
 
     // link reset cutting the last line and the frame end: that frame ends with missing data
@@ -268,6 +322,40 @@
     expect_covered("words with missing data", missing_words);
     expect_covered("words with the packet-dropped status", dropped_words);
     send_frame(plain_frame(take_tag(), 16'h0c00));
+    wait_idle();
+
+    // results held: two frames hold both banks and the third start waits; a link reset drops
+    // it with its register writes, so the next frame copies the second frame's set
+    res_hold = 1'b1;
+    send_frame(plain_frame(take_tag(), random_windows(6)));
+    plan = plain_frame(take_tag(), random_windows(6));
+    send_frame(plan);
+    send_frame(plain_frame(take_tag(), random_windows(5)));
+    wait_stall(400);
+    copy = new_plan();
+    foreach (plan.order[i]) begin
+      window_lines(rng.range(-15, 15), line_a, line_b);
+      copy.add_lines(plan.order[i], line_a, line_b);
+    end
+    copy.add_frame(beats);
+    release_hold_at_reset = 1'b1;
+    reset_with(1'b0, 1'b1, 1'b1, beats);
+    release_hold_at_reset = 1'b0;
+    wait_idle();
+    expect_covered("frame starts dropped by a link reset while they waited", model.dropped_starts);
+
+    // a link reset with the link quiet ends the open frame: window 1, which misses its B line,
+    // carries the packet-dropped bit, and window 0, complete before the reset, does not
+    plan = plain_frame(take_tag(), 16'h0003);
+    plan.add_start(beats);
+    plan.add_line_packets(beats, 0);
+    add_line(beats, 1, 0, plan.lines[1][0]);
+    send(beats);
+    wait_sent();
+    wait_cycles(500);
+    reset_with(1'b0, 1'b1, 1'b1, beats);
+    wait_idle();
+    expect_covered("link resets with every beat accounted for", model.certain_resets);
   endtask
 
   // table stores: loads back to back, cut off, waiting, and overwriting the current store
@@ -290,6 +378,20 @@
     pdaf_frame_plan copy;
     beat_queue_t beats;
     table_t tbl;
+
+    // a frame bound to invalid store 0 holds it, so the second load takes the current store 1;
+    // cut off, it leaves the next frame with no table
+    res_hold = 1'b1;
+    send_frame(plain_frame(take_tag(), random_windows(6)));
+    send_lsf_table();
+    random_table(rng, tbl);
+    add_table(beats, tbl);
+    beats = beats[0:120];
+    send(beats);
+    send_frame(plain_frame(take_tag(), random_windows(2)));
+    wait_sent();
+    res_hold = 1'b0;
+    wait_idle();
 
     // random tables and narrow widths: taps reach past the 32 samples, which must read zero
     send_random_table();
@@ -401,6 +503,9 @@
     plan.window(5, 1'b1, 0, 1024, 1024, 0, 0);
     window_lines(12, line_a, line_b);
     plan.add_lines(5, line_a, line_b);
+    plan.window(6, 1'b1, 1, 1024, 1024, 0, 0);
+    window_lines(-12, line_a, line_b);
+    plan.add_lines(6, line_a, line_b);
     plan.globals(65535, 0, 0);
     send_frame(plan);
 
@@ -452,6 +557,50 @@
     return beat | (unused & 32'(rng.next()));
   endfunction
 
+  // Every window of each bank, once complete before a dropped packet and once completed only
+  // after it. A frame in the other bank holds the results back until the drop has passed, so
+  // every window is decided after it. No table is loaded yet, so no window is processed.
+  task automatic drop_capture_frames();
+    pdaf_frame_plan plan;
+    beat_queue_t beats;
+    pixel_line_t line_a;
+    pixel_line_t line_b;
+    bit early;
+    for (int round = 0; round < 4; round++) begin
+      // a frame with every window disabled frees its bank at its end, so the target changes bank
+      if (round == 2) begin
+        plan = new_plan();
+        for (int w = 0; w < WINDOWS; w++) plan.write(ADDR_WIN_CTRL + w, 0);
+        send_frame(plan);
+      end
+      res_hold = 1'b1;
+      plan = new_plan();
+      for (int w = 0; w < WINDOWS; w++) plan.write(ADDR_WIN_CTRL + w, int'(w < 6));
+      send_frame(plan);
+      plan = new_plan();
+      for (int w = 0; w < WINDOWS; w++) plan.write(ADDR_WIN_CTRL + w, 1);
+      plan.add_start(beats);
+      for (int w = 0; w < WINDOWS; w++) begin
+        early = (w < WINDOWS / 2) == (round % 2 == 0);
+        window_lines(rng.range(-10, 10), line_a, line_b);
+        plan.add_lines(w, line_a, line_b);
+        add_line(beats, w, 0, line_a);
+        if (early) add_line(beats, w, 1, line_b);
+      end
+      beats.push_back(pixel_beat(rng.below(1024), rng.below(1024), rng.below(1024)));
+      for (int w = 0; w < WINDOWS; w++) begin
+        early = (w < WINDOWS / 2) == (round % 2 == 0);
+        if (!early) add_line(beats, w, 1, plan.lines[w][1]);
+      end
+      beats.push_back(frame_end_beat());
+      send(beats);
+      wait_sent();
+      wait_cycles(100);
+      res_hold = 1'b0;
+      wait_idle();
+    end
+  endtask
+
   task automatic test_packets();
     pdaf_frame_plan plan;
     beat_queue_t beats;
@@ -461,6 +610,7 @@
     table_t tbl;
     int first;
 
+    drop_capture_frames();
     send_lsf_table();
 
     // with no frame open, packets are dropped and mark nothing
@@ -470,6 +620,7 @@
     add_line(beats, 2, 0, line_a);
     beats.push_back(frame_end_beat());
     beats.push_back(pixel_beat(1, 2, 3));
+    beats.push_back(32'h8000_0123);
     beats.push_back(header_beat(9, 26'h15));
     beats.push_back(pixel_beat(5, 5, 5));
     plan = new_plan();
@@ -515,6 +666,36 @@
     window_lines(-14, line_a, line_b);
     plan.add_lines(0, line_a, line_b);
     plan.add_all_lines(beats);
+    beats.push_back(frame_end_beat());
+    send(beats);
+
+    // a reserved beat between packets is dropped with the data beats behind it; window 1 is
+    // complete before it and window 0 after it
+    plan = new_plan();
+    plan.add_start(beats);
+    window_lines(4, line_a, line_b);
+    plan.add_lines(1, line_a, line_b);
+    plan.add_line_packets(beats, 1);
+    beats.push_back(32'h4012_3456);
+    beats.push_back(pixel_beat(9, 9, 9));
+    window_lines(-4, line_a, line_b);
+    plan.add_lines(0, line_a, line_b);
+    plan.add_line_packets(beats, 0);
+    beats.push_back(frame_end_beat());
+    send(beats);
+
+    // a line header cut off at once by a register write: the line counts for the
+    // register-write rule, so the write is dropped as well
+    plan = new_plan();
+    plan.add_start(beats);
+    window_lines(6, line_a, line_b);
+    plan.add_lines(1, line_a, line_b);
+    plan.add_line_packets(beats, 1);
+    window_lines(-6, line_a, line_b);
+    plan.add_lines(0, line_a, line_b);
+    beats.push_back(line_header_beat(0, 0));
+    beats.push_back(register_beat(ADDR_GAIN_A + 0, 3000));
+    plan.add_line_packets(beats, 0);
     beats.push_back(frame_end_beat());
     send(beats);
 
@@ -673,6 +854,7 @@
     bit core;
     bit link;
     bit flush;
+    string reset_name;
 
     res_ready_percent = 70;
     send_lsf_table();
@@ -704,10 +886,17 @@
         plan.add_frame(beats);
       end
       release_hold_at_reset = !core;
-      $display("reset %0d: %s, %0d link cycles after a beat, at cycle %0d", i,
-               (core && link) ? "both resets" : (core ? "core reset" : "link reset"), offset, core_cycle);
+      // the last two resets are released through the scan-test bypass of the synchronizers
+      reset_bypass = i >= 34;
+      if (core && link) reset_name = "both resets";
+      else if (core) reset_name = "core reset";
+      else reset_name = "link reset";
+      if (reset_bypass) reset_name = {reset_name, " with test_mode high"};
+      $display("reset %0d: %s, %0d link cycles after a beat, at cycle %0d", i, reset_name, offset,
+               core_cycle);
       reset_with(core, link, flush, beats);
       release_hold_at_reset = 1'b0;
+      reset_bypass = 1'b0;
       res_hold = 1'b0;
     end
     traffic_stop = 1'b1;
