@@ -5,6 +5,9 @@ export PLATFORM = sky130hd
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
+# SDC_FILE is unset after synthesis; the checks and the repair after the clock
+# tree read the constraints under this name.
+export FUNCTIONAL_SDC = $(FLOW_SDC)
 
 # The constraints leave scan_en and test_mode free, so that the shift paths
 # are repaired too.
@@ -41,6 +44,7 @@ export MACRO_HALO = 20 6
 export WEST_CHANNEL = 72
 export EAST_CHANNEL = 42
 export CHANNEL_MOUTH = 40
+export CHANNEL_DENSITY = 30
 
 # tap cells and power grid
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -53,16 +57,29 @@ export GND_NETS_VOLTAGES = VGND 0.0
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export CORE_SCAN_CHAINS = 16
+export PRE_RESIZE_TCL = $(FLOW_DIR)/checks.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed.tcl
 
 # clock tree
+# Timing is repaired in the hook after the tree, once the port budgets have
+# been read again against the tree's mean arrival.
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# The stock antenna repair is replaced by the hook, which keeps a margin.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# finishing
+export USE_FILL = 1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

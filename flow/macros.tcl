@@ -28,19 +28,11 @@ set line_buffer_height [expr {[[[lindex $line_buffers 0] getMaster] getHeight] /
 set table_width [expr {[[[lindex $tables 0] getMaster] getWidth] / double($dbu)}]
 set table_height [expr {[[[lindex $tables 0] getMaster] getHeight] / double($dbu)}]
 
-# south row height
-# A south-row macro's top edge faces its channel; one 0.8 um above a multiple
-# of 6.9 um routed, where 2.5 and 3.6 um overflowed, so each south row is raised
-# by less than 6.9 um from the core edge and the rows under it are cut.
-proc south_row_y {core_y0 height} {
-  set raise [expr {fmod(0.8 - ($core_y0 + $height), 6.9)}]
-  if {$raise < 0} {
-    set raise [expr {$raise + 6.9}]
-  }
-  return [expr {round(($core_y0 + $raise) * 200) / 200.0}]
-}
-set line_buffer_south_y [south_row_y $core_y0 $line_buffer_height]
-set table_south_y [south_row_y $core_y0 $table_height]
+# rows
+# Both rows stand flush with their core edges. Raising a south row to put its
+# top edge just above a line of the 6.9 um routing grid took up to 6.9 um out
+# of its channel, and the east channel overflowed for it.
+set south_y $core_y0
 set line_buffer_north_y [expr {$core_y1 - $line_buffer_height}]
 
 # placement
@@ -55,11 +47,11 @@ set table_x1 [expr {$core_x1 - $table_width}]
 set placements [list \
   [lindex $line_buffers 0] $core_x0 $line_buffer_north_y MY \
   [lindex $line_buffers 1] $west_x1 $line_buffer_north_y R0 \
-  [lindex $line_buffers 2] $core_x0 $line_buffer_south_y R180 \
-  [lindex $line_buffers 3] $west_x1 $line_buffer_south_y MX \
+  [lindex $line_buffers 2] $core_x0 $south_y R180 \
+  [lindex $line_buffers 3] $west_x1 $south_y MX \
   [lindex $line_buffers 4] $east_x0 $line_buffer_north_y R0 \
-  [lindex $tables 0] $table_x0 $table_south_y R180 \
-  [lindex $tables 1] $table_x1 $table_south_y MX]
+  [lindex $tables 0] $table_x0 $south_y R180 \
+  [lindex $tables 1] $table_x1 $south_y MX]
 foreach {inst x y orient} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
@@ -69,14 +61,25 @@ foreach {inst x y orient} $placements {
 # that open to the middle, where all of a cluster's nets leave it.
 set channel_y1 [expr {$line_buffer_north_y - $halo_y}]
 set west_mouth_x1 [expr {$west_x1 + $line_buffer_width}]
-set west_channel_y0 [expr {$line_buffer_south_y + $line_buffer_height + $halo_y}]
+set west_channel_y0 [expr {$south_y + $line_buffer_height + $halo_y}]
 create_blockage -soft -region [list \
   [expr {$west_mouth_x1 - $::env(CHANNEL_MOUTH)}] $west_channel_y0 \
   [expr {$west_mouth_x1 + $halo_x}] $channel_y1]
 
-set east_channel_y0 [expr {$table_south_y + $table_height + $halo_y}]
+set east_channel_y0 [expr {$south_y + $table_height + $halo_y}]
 create_blockage -soft -region [list \
   [expr {$east_x0 - $halo_x}] $east_channel_y0 \
   [expr {$east_x0 + $::env(CHANNEL_MOUTH)}] $channel_y1]
+
+# channel bodies
+# The pin registers of the macros stand in the channels. Other logic is held
+# to a lower density there, because the macro buses already take most of the
+# channel's horizontal tracks on their way to the middle.
+create_blockage -max_density $::env(CHANNEL_DENSITY) -region [list \
+  $core_x0 $west_channel_y0 \
+  [expr {$west_mouth_x1 - $::env(CHANNEL_MOUTH)}] $channel_y1]
+create_blockage -max_density $::env(CHANNEL_DENSITY) -region [list \
+  $table_x0 $east_channel_y0 \
+  $core_x1 $channel_y1]
 
 source [file join [file dirname [info script]] pins.tcl]

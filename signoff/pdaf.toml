@@ -2,7 +2,7 @@ include = "signoff/pdaf.limits.toml"
 design = "design.json"
 
 [vars]
-macro_views = "build/flow/platform"
+macro_views = "build/flow/views"
 
 [files]
 synth = "build/synth/pdaf_top.v"
@@ -34,6 +34,13 @@ name = [
   "u_table.u_ram_*.u_macro/wmask0*",
 ]
 reason = "The SRAMs' address and mask pins carry a 0.04 ns slew limit that no cell of the kit meets; they are driven from flops beside the pins and held to the constraints' 0.5 ns, the limit of the SRAMs' other inputs."
+
+[[timing.macro_pin]]
+name = [
+  "u_line_buffer.u_ram_*.u_macro/addr1*",
+  "u_table.u_ram_*.u_macro/addr1*",
+]
+reason = "Port 1 is unused and its address pins are tied to constants in the wrappers. They carry the same 0.04 ns slew limit, which no tie cell meets, and are reached only through the corridor at the die edge; a constant has no timing, so they are held to the constraints' 0.5 ns."
 
 # link FIFO crossings
 [[crossing]]
