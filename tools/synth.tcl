@@ -29,6 +29,11 @@ set_reset_inputs $::env(SYNTH_RESETS)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis keeps 0.5 ns of setup beyond the constraints' uncertainty. Layout
+# swaps in scan flops, which cost about 0.2 ns of setup and clock-to-output,
+# and wires across the long die come out slower than the estimate.
+set_clock_uncertainty -setup 0.8 [all_clocks]
+
 # An always-enabled clock gate would otherwise be removed. The filter warns
 # (SDC-002) that registers have no cell yet, which does not matter here.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
