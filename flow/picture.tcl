@@ -13,6 +13,7 @@ set pictures "
   gui::set_display_controls {Shape Types/Pins} visible false
   gui::fit
   save_image -width 4000 $image.png
+  save_image -width 1200 ${image}_small.png
 "
 if {[info exists ::env(DENSITY_MAP)]} {
   append pictures "
