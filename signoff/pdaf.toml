@@ -1,4 +1,4 @@
-include = "signoff/pdaf.limits.toml"
+include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
 design = "design.json"
 
 [vars]
@@ -93,5 +93,4 @@ stage = "layout"
 reason = "Scan flops and their chains are added in the layout flow, after synthesis; scan_out is tied low in the RTL until then."
 
 [power]
-workload = "test=workload"
-sources = {}
+workload = "test=workload,seed=11"

@@ -1,0 +1,67 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup is
+the worst slack at the slow corner (ss, 1.60 V, 100 C) and hold the worst at
+the fast corner (ff, 1.95 V, -40 C), both with the specification's derates
+and uncertainty. Area is the standard-cell area. A dash marks a figure that
+the run did not reach or did not record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 10 10 10 8 8 10
+
+   * - Run
+     - Stage
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+   * - `First synthesis <01-first-synthesis.rst>`_
+     - synthesis
+     - +0.14 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 31,018
+     - 0.354
+   * - `First placement <02-first-placement.rst>`_
+     - placement
+     - -9.57
+     - -83,418
+     - +0.036
+     - -
+     - -
+     - 41,359
+     - -
+   * - `Outline at 45% <03-outline-at-45.rst>`_
+     - placement
+     - -10.07
+     - -82,905
+     - -
+     - -
+     - -
+     - -
+     - 0.404 (scan netlist)
+   * - `First route <04-first-route.rst>`_
+     - GDS
+     - +0.464
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 41,519
+     - 0.479
+   * - `Placed timing <05-placed-timing.rst>`_
+     - placement
+     - +0.921
+     - 0
+     - +0.018
+     - -
+     - -
+     - 41,402
+     - -
