@@ -51,7 +51,7 @@ EQUIV_DIR ?= $(BUILD)/equivalence
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST ?= $(BUILD)/flow/results/sky130hd/pdaf/base/3_place.v
 
-.PHONY: all synth equivalence sim place route ci signoff clean FORCE $(addprefix ci-,$(CI_STEPS))
+.PHONY: all synth equivalence sim place route ci signoff power-sources clean FORCE $(addprefix ci-,$(CI_STEPS))
 all: synth
 
 include tools/tools.mk
@@ -138,8 +138,35 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt
 	tests/cases/floorplan_check/run.sh
 
-signoff: synth equivalence route
-	signoff run signoff/pdaf.toml
+# supply feed points, from the routed straps
+power-sources:
+	python3 scripts/power_sources.py $(FLOW_FINAL)/$(TOP).def > signoff/pdaf.sources.toml
+
+# sign-off
+# The layout is rebuilt through make's dependencies, then sign-off and the
+# project's own checks run. Each step runs even when an earlier one failed and
+# adds a line to the step list, and the last line counts them. Sign-off also
+# exits with 0 on an open or partial verdict, so its step passes only on a
+# line SIGNOFF PASS.
+SIGNOFF_STEP_LIST := $(BUILD)/signoff-steps.txt
+SIGNOFF_LOG := $(BUILD)/signoff-run.log
+signoff_step = echo "== $(1)"; if $(2); then echo "$(1): passed" >>$(SIGNOFF_STEP_LIST); else echo "$(1): FAILED" | tee -a $(SIGNOFF_STEP_LIST); fi
+
+signoff:
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_STEP_LIST)
+	@$(call signoff_step,route,$(MAKE) --no-print-directory route)
+	@$(call signoff_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	@$(call signoff_step,power-sources,$(MAKE) --no-print-directory power-sources)
+	@$(call signoff_step,signoff,signoff run signoff/pdaf.toml 2>&1 | tee $(SIGNOFF_LOG); grep -qE '^SIGNOFF PASS( |$$)' $(SIGNOFF_LOG))
+	@$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state-check)
+	@$(call signoff_step,turnaround,$(MAKE) --no-print-directory -f tests/unit/unit.mk unit BUILD=$(BUILD))
+	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory ci-floorplan)
+	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD))
+	@$(call signoff_step,views,$(MAKE) --no-print-directory views)
+	@passed=$$(grep -c ': passed$$' $(SIGNOFF_STEP_LIST) || true); \
+	failed=$$(grep -c ': FAILED$$' $(SIGNOFF_STEP_LIST) || true); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/equivalence-*
