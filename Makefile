@@ -116,7 +116,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/pdaf.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/pdaf.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)

@@ -68,7 +68,8 @@ runs are named by their ``+test`` plusarg.
      - moderate
      - Fetch, vignetting and delay lines are gated only between windows,
        and the multiply-add stages open before the taps load.
-     - turnaround unit test
+     - turnaround unit test with the kit's clock-gate model, bench on the
+       synthesized and final netlists in sign-off
    * - 8
      - The line-buffer address map as a concatenation overflows the five
        memories.
@@ -85,7 +86,7 @@ runs are named by their ``+test`` plusarg.
      - A row of turned macros is wider than the outline.
      - serious
      - Macros unturned in two rows, clustered at both ends.
-     - floorplan run, floorplan check in CI
+     - runs Outline at 45% and First whole sign-off, floorplan check in CI
    * - 11
      - Cell-free channels put the SRAM pins out of reach of their registers
        and drivers.
@@ -93,13 +94,13 @@ runs are named by their ``+test`` plusarg.
      - Pin registers and address drivers in each cluster's channel, read
        data straight into flops, address and mask pins listed with their
        slew limit.
-     - placement and sign-off timing runs
+     - sign-off slack and electrical checks (First whole sign-off)
    * - 12
      - Turned line-buffer macros put port 1 pins against the die edge.
      - serious
      - Port 0 only, port 1 tied in the wrappers, a corridor to the die edge,
        and a zone cache so one port serves the table.
-     - ``memory``, routing run
+     - ``memory``, sign-off routing and LVS (First whole sign-off)
    * - 13
      - Reads and writes meet in every line-buffer memory, not only in the
        one shared by both banks, because a window starts before its frame
@@ -141,4 +142,4 @@ runs are named by their ``+test`` plusarg.
      - serious
      - After a reset only lines, register writes and frame ends are dropped
        until the first frame start. Table loads are taken.
-     - ``tables``
+     - ``frames``

@@ -386,13 +386,16 @@ Sizes and margins
 Floorplan
 ---------
 
+The RTL was frozen at commit ``a167df5`` with the outline below. The die is
+3,156.1 x 927.5 um (2.927 mm2) and the core 3,135.8 x 905.8 um.
+
 The outline is a rectangle of about 3.5 to 1. Its area is the macros and
 their halos plus the standard-cell area of the first scan netlist divided by
-0.45. With 0.404 mm2 of cells, 1.829 mm2 of macros and 0.112 mm2 of keep-out,
-the core is 3,134 x 906 um and the die 3,155 x 928 um, an aspect of 3.40.
-At 3.5 to 1 the same area would give a core 893 um tall, lower than the
-east cluster, so the core takes the cluster's height and the width follows
-from the area.
+0.45. With 0.404 mm2 of cells in the scan netlist, 1.829 mm2 of macros and
+0.112 mm2 of keep-out, the core is 3,135.8 x 905.8 um and the die 3,156.1 x
+927.5 um, an aspect of 3.40. At 3.5 to 1 the same area would give a core
+893 um tall, lower than the east cluster, so the core takes the cluster's
+height and the width follows from the area.
 
 The macros are not turned, because their ports have pins on three or four
 edges and their met4 ring runs north and south, where the met5 straps cross

@@ -65,3 +65,12 @@ the run did not reach or did not record.
      - -
      - 41,402
      - -
+   * - `First whole sign-off <06-first-signoff.rst>`_
+     - sign-off
+     - +1.153
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 41,694
+     - 0.480

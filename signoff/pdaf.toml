@@ -94,3 +94,14 @@ reason = "Scan flops and their chains are added in the layout flow, after synthe
 
 [power]
 workload = "test=workload,seed=11"
+
+# outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 3156.0
+max = 3156.2
+
+[[goal]]
+figure = "die_height_um"
+min = 927.4
+max = 927.6
