@@ -426,3 +426,26 @@ The power grid has met1 rails, met4 straps over the logic and channels, and
 met5 straps over the whole block, joined to the macros' met4 rings where they
 cross them. Signal routing uses met1 to met5. Routing demand and pin-density
 maps of the placed design are used to find hotspots before routing.
+
+.. image:: images/placed.png
+   :alt: Placed block
+
+The routing demand and pin density of the placed design are drawn by
+``flow/congestion_maps.py``. Routing demand spreads each net's
+bounding-box wire estimate over its box (RUDY), and pin density counts pins
+per area. Both are image features of the kind described in "Multimodal Chip
+Physical Design Engineer Assistant", section 3.1.1 Initial Feature Types.
+
+.. image:: images/routing_demand.png
+   :alt: Routing demand of the placed block
+
+.. image:: images/pin_density.png
+   :alt: Pin density of the placed block
+
+On the signed-off placement the demand peaks at 0.63 of the tracks at
+(2,015, 495) um, in the middle region where the 48 lane sums converge on the
+minimum search, and runs along the channel axis from the west cluster to the
+east cluster. Its 99th percentile is 0.40. It stays below the track supply
+everywhere, and global routing has no overflow. Pin density peaks at 54 pins
+per 100 um2 in the middle region and is even elsewhere.
+
