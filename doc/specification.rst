@@ -364,8 +364,9 @@ Sizes and margins
        when the parser keeps up.
    * - result queue
      - 4 words
-     - A window takes at least 300 cycles, so four words give the CPU more
-       than 1,200 cycles before processing stops.
+     - A processed window takes at least 340 cycles (two iterations), so
+       four words give the CPU more than 1,300 cycles before processing
+       stops.
    * - reset length
      - 8 ``clk_link`` cycles
      - Two link-side stages, three core-side stages and one clearing cycle,

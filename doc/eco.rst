@@ -1,0 +1,107 @@
+Functional ECOs
+===============
+
+Two functional changes follow the freeze of the RTL and the outline. Each is
+made on the routed database of the revision before it, with macros, pins,
+the power grid and the clock tree left as they are. Each adds or moves at
+most 1.5% of the instances, and its new flops join existing clock leaves and
+scan chains. Both revisions ship.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Revision
+     - Starts from
+     - Change
+   * - ``pdaf``
+     - RTL freeze
+     - The frozen block.
+   * - ``pdaf_eco1``
+     - ``pdaf``
+     - Minima at the two outermost shifts are flagged out of range.
+   * - ``pdaf_eco2``
+     - ``pdaf_eco1``
+     - An iteration limit set by register, and the iteration count in the
+       result word.
+
+The frozen RTL and scripts stay as they are, so that make rebuilds the
+frozen database. The RTL and testbench changes of each ECO are patches in
+``eco/``, which make applies to a copy of the sources.
+
+ECO 1: out-of-range minima
+--------------------------
+
+The minimum search ignores the two outermost shifts, +23 (k = 0) and -24
+(k = 47). The fit uses the least sum over k = 1 to 46, with ties to the
+lower lane, and its two neighbours, which always exist. A window whose least
+sum over all 48 shifts lies at an outermost shift, under the same tie rule,
+is out of range.
+
+Result computation changes as follows. With M' the least sum over k = 1 to
+46 at k', L' = SAD(k' + 1) and R' = SAD(k' - 1)::
+
+   den   = L' + R' - 2 * M'
+   delta = (L' - R') * 128 / den       (0 when den is 0)
+   shift = (23 - k') * 256 + delta
+
+den is never negative. It can be 0 only when k' is 1 and SAD(0), M' and
+SAD(2) are equal, and such an iteration is out of range. The iteration is
+out of range when SAD(0) is at most M' or SAD(47) is less than M'.
+
+.. list-table:: Status bits changed by ECO 1
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Bit
+     - Name
+     - Set when
+   * - 46
+     - low confidence
+     - The last iteration was out of range.
+   * - 49
+     - out of range
+     - The last iteration was out of range.
+
+The minimum SAD field holds M'. Defocus, settle test and iteration control
+are unchanged.
+
+ECO 2: iteration limit
+----------------------
+
+Register 0x43 becomes ``ITERATION_LIMIT``. Like every register, it belongs
+to the frame's register set and is copied at frame start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 14 46
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x43
+     - ``ITERATION_LIMIT``
+     - 2:0
+     - 4
+     - Largest number of iterations of a window. 0 acts as 1.
+
+With the limit N (1 to 7), a window runs at least min(2, N) and at most N
+iterations. It stops when the shift has settled or after the N-th
+iteration. The not-settled bit is set when the N-th iteration ends
+unsettled, which is always the case for N = 1.
+
+.. list-table:: Status bits added by ECO 2
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Bits
+     - Name
+     - Value
+   * - 52:50
+     - iteration count
+     - Iterations run for the window, 1 to 7. 0 for a window that was not
+       processed.
+
+At the reset value of 4 the block behaves as before, but for the count.
