@@ -100,6 +100,9 @@ place route:
 	@echo "$@: flow/flow.mk is missing" >&2; exit 1
 endif
 
+# functional ECOs
+include $(wildcard eco/*.mk)
+
 # continuous integration
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := $(BUILD)/ci
