@@ -74,3 +74,12 @@ the run did not reach or did not record.
      - 0
      - 41,694
      - 0.480
+   * - `Sign-off from a clean checkout <07-clean-checkout-signoff.rst>`_
+     - sign-off
+     - +1.153
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 41,694
+     - 0.480
