@@ -42,12 +42,14 @@ Result computation changes as follows. With M' the least sum over k = 1 to
 46 at k', L' = SAD(k' + 1) and R' = SAD(k' - 1)::
 
    den   = L' + R' - 2 * M'
-   delta = (L' - R') * 128 / den       (0 when den is 0)
+   delta = (L' - R') * 128 / den
    shift = (23 - k') * 256 + delta
 
-den is never negative. It can be 0 only when k' is 1 and SAD(0), M' and
-SAD(2) are equal, and such an iteration is out of range. The iteration is
-out of range when SAD(0) is at most M' or SAD(47) is less than M'.
+The iteration is out of range when SAD(0) is at most M' or SAD(47) is less
+than M', and its delta is then 0. Otherwise R' is larger than M' and L' is
+not smaller than M', so den is positive and delta lies between -128 and 128.
+An out-of-range iteration needs this rule, because an outermost sum below M'
+can make den 0 or negative, or smaller than the difference of L' and R'.
 
 .. list-table:: Status bits changed by ECO 1
    :header-rows: 1
