@@ -1,0 +1,94 @@
+ECO_LAYOUTS := eco1 eco2
+
+# Each revision starts from the routed database, netlist and scan chains of
+# the one before.
+ECO_START_eco1 := $(FLOW_FINAL)/$(TOP).odb
+ECO_START_NETLIST_eco1 := $(BUILD)/synth/$(TOP).v
+ECO_START_CHAINS_eco1 := $(FLOW_RESULTS)/scan_chains.txt
+ECO_START_eco2 := $(BUILD)/eco1/final/$(TOP).odb
+ECO_START_NETLIST_eco2 := $(BUILD)/eco1/synth/$(TOP).v
+ECO_START_CHAINS_eco2 := $(BUILD)/eco1/layout/scan_chains.txt
+
+ECO_CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+ECO_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+ECO_PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+
+# New cells are padded by this many sites on each side while they are
+# legalized, so that the patch spreads over the crowded channels.
+ECO_PADDING = 4
+
+ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py)
+ECO_INPUTS = $(ECO_SCRIPTS) eco/layout.mk $(FLOW_SDC) $(FLOW_PLATFORM_LYT) $(ECO_SRAM_LIBS) \
+	$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+ECO_SETTINGS = $(FLOW_SETTINGS) padding=$(ECO_PADDING) stream=$(shell klayout -v)
+
+# the frozen flow's stream, run in a folder of the revision
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	WORK_HOME=$(abspath $(BUILD))/$(1)/layout/orfs \
+	FLOW_VARIANT=$(1) \
+	NUM_CORES=$(FLOW_THREADS) \
+	FLOW_DIR=$(FLOW_DIR) \
+	FLOW_NETLIST=$(abspath $(BUILD))/$(1)/synth/$(TOP).v \
+	FLOW_SDC=$(FLOW_SDC) \
+	FLOW_VIEWS=$(FLOW_VIEWS)
+
+.PHONY: $(ECO_LAYOUTS) $(ECO_LAYOUTS:%=%-equivalence)
+
+eco1: eco1-synth
+	$(MAKE) --no-print-directory $(BUILD)/eco1/final/$(TOP).gds
+
+eco2: eco1 eco2-synth
+	$(MAKE) --no-print-directory $(BUILD)/eco2/final/$(TOP).gds
+
+$(ECO_LAYOUTS:%=$(BUILD)/%/layout/inputs.sha): $(BUILD)/%/layout/inputs.sha: FORCE
+	$(call write_stamp,$(ECO_INPUTS) $(ECO_START_$*) $(ECO_START_NETLIST_$*) $(ECO_START_CHAINS_$*) $(BUILD)/$*/synth/$(TOP).v,$(ECO_SETTINGS))
+
+# The patch, placement, routes and fill are one session on the database, and
+# the stream merges the macros' GDS and maps the fill as the frozen flow does.
+$(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUILD)/%/layout/inputs.sha
+	rm -rf $(BUILD)/$*/final $(BUILD)/$*/layout/orfs $(BUILD)/$*/layout/reports
+	mkdir -p $(BUILD)/$*/layout/reports $(BUILD)/$*/final
+	ECO_START_DB=$(abspath $(ECO_START_$*)) \
+	ECO_OLD_NETLIST=$(abspath $(ECO_START_NETLIST_$*)) \
+	ECO_NEW_NETLIST=$(abspath $(BUILD)/$*/synth/$(TOP).v) \
+	ECO_CHAINS=$(abspath $(ECO_START_CHAINS_$*)) \
+	ECO_PREFIX=$* \
+	ECO_TOP=$(TOP) \
+	ECO_WORK=$(abspath $(BUILD)/$*/layout/reports) \
+	ECO_FINAL=$(abspath $(BUILD)/$*/layout/reports/final) \
+	ECO_PADDING=$(ECO_PADDING) \
+	ECO_CELL_LIBS="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib" \
+	ECO_MACRO_LIBS="$(ECO_SRAM_LIBS)" \
+	CORNERS="slow fast" \
+	SLOW_LIB_FILES="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIBS)" \
+	FAST_LIB_FILES="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIBS)" \
+	FUNCTIONAL_SDC=$(FLOW_SDC) \
+	TEST_PINS_FREE=1 \
+	PLATFORM_DIR=$(ECO_PLATFORM_DIR) \
+	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 \
+	HOLD_SLACK_MARGIN=0.1 \
+	FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	FILL_CONFIG=$(ECO_PLATFORM_DIR)/fill.json \
+	RCX_RULES=$(ECO_PLATFORM_DIR)/rcx_patterns.rules \
+	FLOW_PYTHON=$(FLOW_PYTHON) \
+	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/$*/layout/reports/eco.log
+	cp $(BUILD)/$*/layout/reports/scan_chains.txt $(BUILD)/$*/layout/scan_chains.txt
+	mkdir -p $(BUILD)/$*/layout/orfs/results/sky130hd/pdaf/$* $(BUILD)/$*/layout/orfs/logs/sky130hd/pdaf/$*
+	cp $(BUILD)/$*/layout/reports/final/$(TOP).def $(BUILD)/$*/layout/orfs/results/sky130hd/pdaf/$*/6_final.def
+	sed "s|layer_map('|layer_map($(FLOW_FILL_LAYERS);'|" $(FLOW_PLATFORM_LYT) >$(BUILD)/$*/layout/sky130hd.lyt
+	grep -q "met5.FILL : 59/28" $(BUILD)/$*/layout/sky130hd.lyt
+	$(call eco_orfs,$*) do-gds KLAYOUT_TECH_FILE=$(abspath $(BUILD)/$*/layout/sky130hd.lyt)
+	$(FLOW_PYTHON) $(FLOW_DIR)/gds_pins.py --top $(TOP) $(BUILD)/$*/layout/orfs/results/sky130hd/pdaf/$*/6_final.gds $(BUILD)/$*/layout/reports/final/$(TOP).gds
+	cp $(BUILD)/$*/layout/reports/final/$(TOP).{odb,def,v,gds} $(BUILD)/$*/final/
+
+# equivalence of the patched netlist with the revision's RTL
+$(ECO_LAYOUTS:%=%-equivalence): %-equivalence: %
+	$(MAKE) --no-print-directory equivalence \
+	  DESIGN_JSON=$(BUILD)/$*/src/design.json \
+	  SYNTH_DIR=$(BUILD)/$*/synth \
+	  NETLIST=$(BUILD)/$*/final/$(TOP).v \
+	  EQUIV_DIR=$(BUILD)/$*/equivalence
+
+clean::
+	rm -rf $(foreach eco,$(ECO_LAYOUTS),$(BUILD)/$(eco)/layout $(BUILD)/$(eco)/final)

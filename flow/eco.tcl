@@ -1,0 +1,432 @@
+set flow_dir [file dirname [info script]]
+set work $::env(ECO_WORK)
+set final $::env(ECO_FINAL)
+
+# libraries at both corners
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# constraints as after the clock tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# filler cells and metal fill come back at the end
+remove_fillers
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
+source $flow_dir/routing_layers.tcl
+source $flow_dir/global_route.tcl
+global_route -start_incremental
+
+# connectivity for the patch
+set dump [open $work/database.txt w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $dump [join [list I [$inst getName] [$master getName] \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [$inst getPlacementStatus]] "\t"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set direction [expr {[$iterm isOutputSignal] ? "output" : "input"}]
+    puts $dump [join [list P [[$iterm getMTerm] getName] $direction [$net getName]] "\t"]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  puts $dump [join [list B [$bterm getName] [string tolower [$bterm getIoType]] [$net getName]] "\t"]
+}
+close $dump
+
+set patch_arguments [list --old $::env(ECO_OLD_NETLIST) --new $::env(ECO_NEW_NETLIST) \
+  --database $work/database.txt --chains $::env(ECO_CHAINS) --chains-out $work/scan_chains.txt \
+  --prefix $::env(ECO_PREFIX) --patch $work/patch.tcl --report $work/patch.rpt]
+foreach library $::env(ECO_CELL_LIBS) {
+  lappend patch_arguments --lib $library
+}
+foreach library $::env(ECO_MACRO_LIBS) {
+  lappend patch_arguments --macro-lib $library
+}
+exec $::env(FLOW_PYTHON) $flow_dir/eco_patch.py {*}$patch_arguments
+set report [open $work/patch.rpt]
+puts [join [lsearch -all -inline -regexp [split [read $report] "\n"] {^(registers|outputs|cells|nets|scan) }] "\n"]
+close $report
+
+# patch
+proc eco_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc eco_connect {inst_name pin net_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [$block findNet $net_name]
+}
+
+proc eco_remove {inst_name} {
+  odb::dbInst_destroy [[ord::get_db_block] findInst $inst_name]
+}
+
+proc eco_remove_net {net_name} {
+  odb::dbNet_destroy [[ord::get_db_block] findNet $net_name]
+}
+
+proc eco_port {port net_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  $bterm disconnect
+  $bterm connect [$block findNet $net_name]
+}
+
+source $work/patch.tcl
+global_connect
+
+# legal places for new cells
+# Every other cell is locked while the given ones are legalized, and set
+# free again after, so that the layout around them stays where it was. The
+# patch's cells are padded, because the patch lies in crowded channels and
+# its cells would otherwise pack into the few free sites at one spot.
+proc legalize {cells padding} {
+  foreach inst $cells {
+    set free($inst) 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![info exists free($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $::flow_dir/padding.tcl
+  set_placement_padding -instances $cells -left $padding -right $padding
+  detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+set patch_cells {}
+foreach name $eco_new_cells {
+  set eco_new($name) 1
+  lappend patch_cells [$block findInst $name]
+}
+legalize $patch_cells $::env(ECO_PADDING)
+
+# wires of the touched nets
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+puts "patch: wires of [destroy_wires $eco_touched_nets] nets removed"
+
+# names, masters and places of all cells
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+  }
+  return $states
+}
+
+# global route of the patch
+# Detailed routing starts only from a global route that fits. Where the
+# route of the changed nets leaves overflow, the new cells are spread
+# further, two sites more each time, and their nets routed again.
+proc overflow_of {report_file} {
+  set overflow 0
+  set edges 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    foreach {- tracks} [regexp -all -inline {usage:\d+ congestion:(\d+)} [read $report]] {
+      if {$tracks > 0} {
+        incr overflow $tracks
+        incr edges
+      }
+    }
+    close $report
+  }
+  return [list $overflow $edges]
+}
+
+# signal nets of the cells that were added, sized or moved since a state
+proc changed_nets {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getOrigin]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc route_changes {report_file cells padding} {
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $report_file
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+      odb::dbMarkerCategory_destroy $markers
+    }
+    global_route -end_incremental -congestion_report_file $report_file
+    lassign [overflow_of $report_file] overflow edges
+    if {$overflow == 0} {
+      break
+    }
+    if {$attempt == 4} {
+      utl::error FLW 951 "global route overflows by $overflow tracks on $edges gcell edges, listed in [file tail $report_file]"
+    }
+    file rename -force $report_file [file rootname $report_file]_$attempt.rpt
+    incr padding 2
+    puts "global route: $overflow tracks of overflow on $edges gcell edges, new cells spread by $padding sites"
+    global_route -start_incremental
+    set before [cell_states]
+    legalize $cells $padding
+    destroy_wires [changed_nets $before]
+  }
+  puts "global route: no overflow"
+}
+
+route_changes $work/congestion_patch.rpt $patch_cells $::env(ECO_PADDING)
+
+estimate_parasitics -global_routing
+set summary_file $work/timing_patch.rpt
+source $flow_dir/timing_summary.tcl
+
+# repair rounds
+# A repair may size cells and add buffers. Only the cells that it added or
+# sized are legalized, without padding so that they stay near where the
+# repair put them, and the nets of every cell that changed are routed again.
+proc place_and_route_repair {before name} {
+  set repaired {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $before $inst_name] || [lindex [dict get $before $inst_name] 0] ne [[$inst getMaster] getName]} {
+      set ::eco_new($inst_name) 1
+      lappend repaired $inst
+    }
+  }
+  legalize $repaired 0
+  puts "$name: [llength $repaired] cells sized or added, wires of [destroy_wires [changed_nets $before]] nets removed"
+  route_changes $::work/congestion_$name.rpt $repaired 0
+  estimate_parasitics -global_routing
+  set summary_file $::work/timing_$name.rpt
+  source $::flow_dir/timing_summary.tcl
+}
+
+# slew and load
+# Only the nets of the patch and of cells that a repair changed are repaired:
+# on the estimates many routed nets of the start read as too slow, and a
+# repair of them all would change far more cells than the patch. The patch's
+# cells come at the sizes of synthesis, and its long nets get buffers here.
+foreach name $eco_touched_nets {
+  set eco_net($name) 1
+}
+
+proc extract_wires {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::work/$::env(ECO_TOP).spef
+  read_spef $::work/$::env(ECO_TOP).spef
+}
+
+# Runs a repair with every cell that the patch did not add, and every net
+# outside the array scope, held as it is.
+proc repair_within {scope_name script} {
+  upvar $scope_name scope
+  set block [ord::get_db_block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![info exists ::eco_new([$inst getName])] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![info exists scope([$net getName])] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  uplevel 1 $script
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
+}
+
+proc repair_nets {scope_name margin} {
+  upvar $scope_name scope
+  repair_within scope [list repair_design -slew_margin $margin -cap_margin $margin]
+}
+
+proc patch_nets {} {
+  set block [ord::get_db_block]
+  foreach name [array names ::eco_new] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        set ::eco_net([$net getName]) 1
+      }
+    }
+  }
+}
+
+proc repair_patch_nets {} {
+  patch_nets
+  repair_nets ::eco_net 0
+}
+
+set before_repair [cell_states]
+global_route -start_incremental
+repair_patch_nets
+place_and_route_repair $before_repair repair_design
+
+# setup and hold
+# Timing is repaired only where the patch left a miss. Setup repair works on
+# the patch's own cells and nets, because a repair of the whole design also
+# sizes cells on paths that meet, hundreds of them.
+set setup_miss [expr {[sta::worst_slack -max] < 0}]
+set hold_miss [expr {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)}]
+if {$setup_miss || $hold_miss} {
+  set before_repair [cell_states]
+  global_route -start_incremental
+  if {$setup_miss} {
+    patch_nets
+    repair_within ::eco_net {repair_timing -setup -skip_cell_moves -skip_pin_swap}
+  }
+  if {$hold_miss} {
+    repair_timing -hold -skip_cell_moves -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  place_and_route_repair $before_repair repair_timing
+}
+
+# antennas and detailed route
+# Rerouted long nets can break the antenna rules again, so the check and
+# repair run until the route is clean, three times at most.
+proc route_in_detail {} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $::work/antennas.rpt]
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas
+    detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+  }
+}
+
+route_in_detail
+
+# Timing repair sizes cells up, which loads their nets more, and estimated
+# wires differ from extracted ones, so the nets that miss slew or load on
+# the extracted wires are repaired again, with a fifth of the limit in hand.
+# Each round costs another detailed route, so it runs only on a miss.
+proc missing_nets {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+  }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line - pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net ne ""} {
+        lappend nets [get_full_name $net]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  extract_wires
+  set misses [missing_nets]
+  puts "slew and load: [llength $misses] nets miss"
+  if {[llength $misses] == 0} {
+    break
+  }
+  array unset missing
+  foreach name $misses {
+    set missing($name) 1
+  }
+  set before_repair [cell_states]
+  global_route -start_incremental
+  repair_nets missing 20
+  place_and_route_repair $before_repair repair_design_$round
+  route_in_detail
+}
+
+# fill
+filler_placement $::env(FILL_CELLS)
+density_fill -rules $::env(FILL_CONFIG)
+global_connect
+check_placement -verbose
+
+# final views
+file mkdir $final
+write_db $final/$::env(ECO_TOP).odb
+write_def $final/$::env(ECO_TOP).def
+set physical_only {}
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $final/$::env(ECO_TOP).v
+
+# timing on the extracted wires
+extract_wires
+set summary_file $work/timing_final.rpt
+source $flow_dir/timing_summary.tcl

@@ -1,0 +1,1160 @@
+import argparse
+import hashlib
+import random
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+
+def canonical(name):
+    return name.replace("\\", "")
+
+
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def base_master(master):
+    return re.sub(r"_\d+$", "", master)
+
+
+# liberty
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.pins = {}
+        self.functions = {}
+        self.sequential = False
+        self.macro = False
+
+    @property
+    def inputs(self):
+        return [pin for pin, direction in self.pins.items() if direction == "input"]
+
+    @property
+    def outputs(self):
+        return [pin for pin, direction in self.pins.items() if direction == "output"]
+
+    @property
+    def buffer(self):
+        inputs = self.inputs
+        outputs = self.outputs
+        return (not self.sequential and len(inputs) == 1 and len(outputs) == 1
+                and self.functions.get(outputs[0], "").strip("() ") == inputs[0])
+
+    def tie_value(self, pin):
+        function = self.functions.get(pin, "").strip('() "')
+        if not self.inputs and function in ("0", "1"):
+            return int(function)
+        return None
+
+
+def read_liberty(path, macro, cells):
+    group_pattern = re.compile(r'^\s*(\w+)\s*\(([^)]*)\)\s*\{')
+    attribute_pattern = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
+    stack = []
+    cell = None
+    with open(path) as library:
+        for line in library:
+            group = group_pattern.match(line)
+            if group:
+                kind, name = group.groups()
+                name = name.split(",")[0].strip().strip('"')
+                stack.append((kind, name))
+                if kind == "cell":
+                    cell = cells.setdefault(name, Cell(name))
+                    cell.macro = macro
+                    cell.sequential = macro
+                elif kind in ("ff", "latch", "statetable", "ff_bank", "latch_bank") and cell:
+                    cell.sequential = True
+                if line.count("}") >= line.count("{"):
+                    stack.pop()
+                continue
+            attribute = attribute_pattern.match(line)
+            if attribute and cell and stack:
+                key, value = attribute.groups()
+                kind, name = stack[-1]
+                if key == "clock_gating_integrated_cell":
+                    cell.sequential = True
+                elif kind in ("pin", "bus") and key == "direction":
+                    if kind == "bus" or re.search(r"\[\d+:\d+\]", name):
+                        cell.pins[re.sub(r"\[.*", "", name)] = value.strip()
+                    else:
+                        cell.pins[name] = value.strip()
+                elif kind == "pin" and key == "function":
+                    cell.functions[name] = value
+            for _ in range(line.count("}") - line.count("{")):
+                if stack:
+                    kind, _name = stack.pop()
+                    if kind == "cell":
+                        cell = None
+
+
+# netlists
+
+class Netlist:
+    def __init__(self):
+        self.masters = {}
+        self.connections = {}
+        self.locations = {}
+        self.ports = {}
+        self.port_nets = {}
+        self.inst_names = {}
+        self.net_names = {}
+
+    def build(self, library, directions=None):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.port_loads = defaultdict(list)
+        for port, direction in self.ports.items():
+            net = self.port_nets.get(port)
+            if net is None:
+                continue
+            if direction == "input":
+                self.driver[net] = ("", port)
+            else:
+                self.port_loads[net].append(port)
+        for inst, pins in self.connections.items():
+            cell = library.get(self.masters[inst])
+            for pin, net in pins.items():
+                if directions is not None:
+                    direction = directions[(inst, pin)]
+                elif cell is None:
+                    sys.exit(f"eco_patch: no Liberty cell {self.masters[inst]}")
+                else:
+                    direction = cell.pins.get(re.sub(r"\[.*", "", pin))
+                if direction == "output":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+
+token_pattern = re.compile(
+    r"\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+)|(\d+)|(\S)")
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    for match in token_pattern.finditer(text):
+        escaped, word, constant, number, mark = match.groups()
+        if escaped is not None:
+            yield ("id", escaped)
+        elif word is not None:
+            yield ("id", word)
+        elif constant is not None:
+            yield ("const", constant)
+        elif number is not None:
+            yield ("num", number)
+        else:
+            yield ("mark", mark)
+
+
+def constant_bits(text):
+    width, value = text.split("'")
+    base = value[0].lower() if value[0] not in "sS" else value[1].lower()
+    digits = value[1:] if value[0] not in "sS" else value[2:]
+    number = int(digits.replace("_", ""), {"b": 2, "h": 16, "d": 10, "o": 8}[base])
+    return [f"<const{(number >> bit) & 1}>" for bit in reversed(range(int(width)))]
+
+
+def read_verilog(path):
+    netlist = Netlist()
+    stream = list(tokens(open(path).read()))
+    ranges = {}
+    position = 0
+
+    def take():
+        nonlocal position
+        position += 1
+        return stream[position - 1]
+
+    def peek(offset=0):
+        return stream[position + offset] if position + offset < len(stream) else ("end", "")
+
+    def read_range():
+        take()
+        msb = int(take()[1])
+        take()
+        lsb = int(take()[1])
+        take()
+        return msb, lsb
+
+    def expression():
+        kind, value = peek()
+        if kind == "mark" and value == "{":
+            take()
+            bits = []
+            while True:
+                bits.extend(expression())
+                kind, value = take()
+                if value == "}":
+                    return bits
+        if kind == "mark" and value == ")":
+            return []
+        take()
+        if kind == "const":
+            return constant_bits(value)
+        name = value
+        if peek()[1] == "[":
+            take()
+            first = int(take()[1])
+            if peek()[1] == ":":
+                take()
+                second = int(take()[1])
+                take()
+                step = -1 if first >= second else 1
+                return [f"{name}[{bit}]" for bit in range(first, second + step, step)]
+            take()
+            return [f"{name}[{first}]"]
+        if name in ranges:
+            msb, lsb = ranges[name]
+            step = -1 if msb >= lsb else 1
+            return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+        return [name]
+
+    aliases = {}
+    while position < len(stream):
+        kind, word = take()
+        if word in ("module",):
+            while take()[1] != ";":
+                pass
+        elif word in ("input", "output", "inout", "wire"):
+            bounds = None
+            if peek()[1] == "[":
+                bounds = read_range()
+            while True:
+                kind, name = take()
+                if kind == "mark" and name == ";":
+                    break
+                if kind != "id":
+                    continue
+                if bounds:
+                    ranges[name] = bounds
+                if word != "wire":
+                    if bounds:
+                        msb, lsb = bounds
+                        step = -1 if msb >= lsb else 1
+                        for bit in range(msb, lsb + step, step):
+                            netlist.ports[f"{name}[{bit}]"] = word
+                            netlist.port_nets[f"{name}[{bit}]"] = f"{name}[{bit}]"
+                    else:
+                        netlist.ports[name] = word
+                        netlist.port_nets[name] = name
+        elif word == "assign":
+            left = expression()
+            take()
+            right = expression()
+            take()
+            for target, source in zip(left, right):
+                aliases[target] = source
+        elif word == "endmodule":
+            continue
+        elif kind == "id":
+            master = word
+            if peek()[1] == "#":
+                depth = 0
+                while True:
+                    mark = take()[1]
+                    if mark == "(":
+                        depth += 1
+                    elif mark == ")":
+                        depth -= 1
+                        if depth == 0:
+                            break
+            inst = take()[1]
+            take()
+            pins = {}
+            while True:
+                kind, mark = take()
+                if mark == ")":
+                    break
+                if mark == ".":
+                    pin = take()[1]
+                    take()
+                    bits = expression()
+                    take()
+                    if len(bits) == 1:
+                        pins[pin] = bits[0]
+                    else:
+                        for index, bit in enumerate(bits):
+                            pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+            take()
+            netlist.masters[inst] = master
+            netlist.connections[inst] = pins
+
+    # Output ports that the netlist assigns from an internal net are read
+    # through that net.
+    def resolve(net):
+        seen = set()
+        while net in aliases and net not in seen:
+            seen.add(net)
+            net = aliases[net]
+        return net
+
+    for inst, pins in netlist.connections.items():
+        for pin, net in pins.items():
+            pins[pin] = resolve(net)
+    for port in netlist.ports:
+        netlist.port_nets[port] = resolve(port)
+    for inst, pins in netlist.connections.items():
+        for pin, net in list(pins.items()):
+            if net.startswith("<const"):
+                pins[pin] = net
+    return netlist
+
+
+def read_dump(path):
+    """Connectivity of the database, written by the layout script."""
+    netlist = Netlist()
+    directions = {}
+    inst = None
+    with open(path) as dump:
+        for line in dump:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "I":
+                _, db_name, master, x, y, status = fields
+                inst = canonical(db_name)
+                netlist.inst_names[inst] = db_name
+                netlist.masters[inst] = master
+                netlist.connections[inst] = {}
+                netlist.locations[inst] = (int(x), int(y), status)
+            elif fields[0] == "P":
+                _, pin, direction, db_net = fields
+                net = canonical(db_net)
+                netlist.net_names[net] = db_net
+                netlist.connections[inst][pin] = net
+                directions[(inst, pin)] = direction
+            elif fields[0] == "B":
+                _, port, direction, db_net = fields
+                net = canonical(db_net)
+                netlist.net_names[net] = db_net
+                netlist.ports[port] = direction
+                netlist.port_nets[port] = net
+    return netlist, directions
+
+
+# functional signatures
+# Every net gets its values under a fixed set of patterns on the leaves
+# (registers, macros, ports), by name, so that nets of different netlists
+# that compute the same function get the same signature. A third of the
+# patterns is uniform, a third mostly low and a third mostly high, so that
+# wide compares and counters at zero are hit too. A change that shows only
+# under rare patterns mostly changes the set of leaves that a net depends
+# on, so that set is part of the key.
+
+PATTERN_BITS = 2048
+WIDTH = 3 * PATTERN_BITS
+MASK = (1 << WIDTH) - 1
+
+
+def leaf_value(name):
+    generator = random.Random(hashlib.sha256(name.encode()).digest())
+    words = [generator.getrandbits(PATTERN_BITS) for _ in range(9)]
+    low = words[1] & words[2] & words[3] & words[4]
+    high = words[5] | words[6] | words[7] | words[8]
+    return words[0] | (low << PATTERN_BITS) | (high << (2 * PATTERN_BITS))
+
+
+def compile_function(function, inputs):
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    return eval(f"lambda {', '.join(inputs) or '_unused=0'}: ({expression}) & MASK", {"MASK": MASK})
+
+
+class Keys:
+    def __init__(self, library):
+        self.library = library
+        self.functions = {}
+        self.leaves = {}
+        self.constant = {"0": 0, "1": MASK}
+        self.support_bits = {}
+
+    def leaf(self, name):
+        if name not in self.leaves:
+            self.leaves[name] = leaf_value(name)
+            self.support_bits[name] = 1 << len(self.support_bits)
+        return self.leaves[name]
+
+    def support(self, name):
+        self.leaf(name)
+        return self.support_bits[name]
+
+    def function(self, master, pin):
+        if (master, pin) not in self.functions:
+            cell = self.library[master]
+            inputs = sorted(cell.inputs)
+            self.functions[(master, pin)] = (inputs, compile_function(cell.functions[pin], inputs))
+        return self.functions[(master, pin)]
+
+    def of(self, netlist):
+        """Signature and leaf set of every net."""
+        keys = {}
+        supports = {}
+        library = self.library
+        for net in list(netlist.driver) + list(netlist.loads):
+            if net in keys:
+                continue
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in keys:
+                    stack.pop()
+                    continue
+                if current.startswith("<const"):
+                    keys[current] = self.constant[current[6]]
+                    supports[current] = 0
+                    stack.pop()
+                    continue
+                driver = netlist.driver.get(current)
+                if driver is None:
+                    keys[current] = 0
+                    supports[current] = 0
+                    stack.pop()
+                    continue
+                inst, pin = driver
+                if inst == "":
+                    keys[current] = self.leaf(f"port {pin}")
+                    supports[current] = self.support(f"port {pin}")
+                    stack.pop()
+                    continue
+                cell = library[netlist.masters[inst]]
+                if cell.sequential:
+                    # a register's inverted output is its output inverted
+                    if pin == "Q_N":
+                        keys[current] = ~self.leaf(f"{inst} Q") & MASK
+                        supports[current] = self.support(f"{inst} Q")
+                    else:
+                        keys[current] = self.leaf(f"{inst} {pin}")
+                        supports[current] = self.support(f"{inst} {pin}")
+                    stack.pop()
+                    continue
+                inputs, evaluate = self.function(cell.name, pin)
+                pins = netlist.connections[inst]
+                pending = [pins[name] for name in inputs if pins.get(name) is not None
+                           and pins[name] not in keys]
+                if pending:
+                    loop = [net_in for net_in in pending if net_in in stack]
+                    if loop:
+                        keys[loop[0]] = self.leaf(f"loop {loop[0]}")
+                        supports[loop[0]] = self.support(f"loop {loop[0]}")
+                        continue
+                    stack.extend(pending)
+                    continue
+                keys[current] = evaluate(*[keys[pins[name]] if pins.get(name) is not None else 0
+                                           for name in inputs])
+                support = 0
+                for name in inputs:
+                    if pins.get(name) is not None:
+                        support |= supports[pins[name]]
+                supports[current] = support
+                stack.pop()
+        return {net: (keys[net], supports[net]) for net in keys}
+
+
+# exact comparison
+# Where signatures agree but the sets of leaves differ, the cones are
+# compared by a solver: synthesis may have dropped a redundant leaf, or the
+# change may show only under patterns that random values do not reach.
+
+def function_tree(function):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!&*|+^()']|[01]", function)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return ("not", primary())
+        if token == "(":
+            tree = either()
+            take()
+        else:
+            tree = ("const", token) if token in ("0", "1") else ("pin", token)
+        while peek() == "'":
+            take()
+            tree = ("not", tree)
+        return tree
+
+    def both():
+        tree = primary()
+        while peek() in ("&", "*") or (peek() is not None and peek() not in ("|", "+", "^", ")")):
+            if peek() in ("&", "*"):
+                take()
+            tree = ("and", tree, primary())
+        return tree
+
+    def differ():
+        tree = both()
+        while peek() == "^":
+            take()
+            tree = ("xor", tree, both())
+        return tree
+
+    def either():
+        tree = differ()
+        while peek() in ("|", "+"):
+            take()
+            tree = ("or", tree, differ())
+        return tree
+
+    return either()
+
+
+def smt_of(tree, pins):
+    kind = tree[0]
+    if kind == "pin":
+        return pins[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] == "1" else "false"
+    if kind == "not":
+        return f"(not {smt_of(tree[1], pins)})"
+    return f"({kind} {smt_of(tree[1], pins)} {smt_of(tree[2], pins)})"
+
+
+def smt_cone(netlist, library, net, prefix, lines, defined, leaves):
+    """Defines the cone of a net for the solver and returns its term."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in defined:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(current)
+        term = None
+        if current.startswith("<const"):
+            term = "true" if current[6] == "1" else "false"
+        elif driver is None:
+            term = "false"
+        elif driver[0] == "":
+            term = leaves(f"port {driver[1]}")
+        else:
+            inst, pin = driver
+            cell = library[netlist.masters[inst]]
+            if cell.sequential:
+                term = f"(not {leaves(f'{inst} Q')})" if pin == "Q_N" else leaves(f"{inst} {pin}")
+            else:
+                pins = netlist.connections[inst]
+                pending = [pins[name] for name in cell.inputs if pins.get(name) and pins[name] not in defined]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                terms = {name: defined[pins[name]] if pins.get(name) else "false" for name in cell.inputs}
+                name = f"{prefix}{len(defined)}"
+                lines.append(f"(define-fun {name} () Bool {smt_of(function_tree(cell.functions[pin]), terms)})")
+                term = name
+        defined[current] = term
+        stack.pop()
+    return defined[net]
+
+
+def same_by_solver(pairs, old, new, library, solver):
+    """Proves each pair of old and new nets equal; returns the verdicts."""
+    lines = ["(set-option :produce-models false)"]
+    declared = {}
+
+    def leaves(name):
+        if name not in declared:
+            declared[name] = f"leaf{len(declared)}"
+            lines.append(f"(declare-const {declared[name]} Bool)")
+        return declared[name]
+
+    old_defined = {}
+    new_defined = {}
+    checks = 0
+    for old_net, new_net in pairs:
+        left = smt_cone(old, library, old_net, "o", lines, old_defined, leaves)
+        right = smt_cone(new, library, new_net, "n", lines, new_defined, leaves)
+        lines.append(f"(push 1)(assert (not (= {left} {right})))(check-sat)(pop 1)")
+        checks += 1
+    if not checks:
+        return []
+    result = subprocess.run([solver, "-in", "-smt2"], input="\n".join(lines), capture_output=True, text=True)
+    answers = [line.strip() for line in result.stdout.splitlines() if line.strip() in ("sat", "unsat", "unknown")]
+    if len(answers) != checks:
+        sys.exit(f"eco_patch: the solver answered {len(answers)} of {checks} checks: {result.stdout[-500:]} {result.stderr[-500:]}")
+    return [answer == "unsat" for answer in answers]
+
+
+def weak(key):
+    """Nearly constant nets are not matched by signature."""
+    ones = bin(key[0]).count("1")
+    return ones < 16 or ones > WIDTH - 16
+
+
+def endpoint_keys(netlist, keys, library, inst):
+    cell = library[netlist.masters[inst]]
+    pins = netlist.connections[inst]
+    return {pin: keys.get(pins.get(pin), -1) if pins.get(pin) else -1 for pin in cell.inputs
+            if not (cell.macro and pin not in pins)}
+
+
+def scan_twin(master, library):
+    match = re.match(r"^(sky130_fd_sc_hd__)(e?df\w*?)_(\d+)$", master)
+    if not match:
+        return master
+    prefix, kind, size = match.groups()
+    for candidate in (f"{prefix}s{kind}_{size}", f"{prefix}s{kind}_1"):
+        if candidate in library:
+            return candidate
+    sys.exit(f"eco_patch: no scan twin of {master}")
+
+
+# patch
+
+class Patch:
+    def __init__(self, database, library, prefix):
+        self.database = database
+        self.library = library
+        self.prefix = prefix
+        self.operations = []
+        self.touched = set()
+        self.connected = set()
+        self.added = []
+        self.removed = []
+
+    def name_for(self, wanted, taken):
+        name = wanted
+        while name in taken:
+            name = f"{self.prefix}_{name}"
+        return name
+
+    def new_net(self, wanted):
+        name = self.name_for(wanted, self.database.net_names)
+        self.database.net_names[name] = database_name(name)
+        self.database.loads[name] = []
+        self.operations.append(("net", name))
+        return name
+
+    def new_cell(self, wanted, master):
+        name = self.name_for(wanted, self.database.masters)
+        self.database.masters[name] = master
+        self.database.connections[name] = {}
+        self.database.inst_names.setdefault(name, database_name(name))
+        self.operations.append(("cell", name, master))
+        self.added.append(name)
+        return name
+
+    def connect(self, inst, pin, net):
+        database = self.database
+        old = database.connections[inst].get(pin)
+        if old == net:
+            return
+        output = self.library[database.masters[inst]].pins.get(re.sub(r"\[.*", "", pin)) == "output"
+        if old is not None:
+            if output:
+                database.driver.pop(old, None)
+            else:
+                database.loads[old].remove((inst, pin))
+            self.touched.add(old)
+        database.connections[inst][pin] = net
+        if output:
+            database.driver[net] = (inst, pin)
+        else:
+            database.loads[net].append((inst, pin))
+        self.touched.add(net)
+        self.connected.add((inst, pin))
+        self.operations.append(("connect", inst, pin, net))
+
+    def remove_cell(self, inst):
+        database = self.database
+        cell = self.library[database.masters[inst]]
+        for pin, net in list(database.connections[inst].items()):
+            if cell.pins.get(re.sub(r"\[.*", "", pin)) == "output":
+                database.driver.pop(net, None)
+            else:
+                database.loads[net].remove((inst, pin))
+            self.touched.add(net)
+        del database.connections[inst]
+        del database.masters[inst]
+        self.operations.append(("remove", inst))
+        if inst in self.added:
+            self.added.remove(inst)
+        else:
+            self.removed.append(inst)
+
+    def remove_net(self, net):
+        self.database.driver.pop(net, None)
+        self.database.loads.pop(net, None)
+        self.touched.discard(net)
+        self.operations.append(("remove_net", net))
+
+    def connect_port(self, port, net):
+        database = self.database
+        old = database.port_nets.get(port)
+        if old == net:
+            return
+        if old is not None:
+            database.port_loads[old].remove(port)
+            self.touched.add(old)
+        database.port_nets[port] = net
+        database.port_loads[net].append(port)
+        self.touched.add(net)
+        self.operations.append(("port", port, net))
+
+
+def main():
+    sys.setrecursionlimit(100000)
+    parser = argparse.ArgumentParser(description="functional patch of a routed database")
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--macro-lib", action="append", default=[])
+    parser.add_argument("--old", required=True, help="netlist that the database was built from")
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--database", required=True, help="connectivity dump of the database")
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains-out", required=True)
+    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--hold", action="append", default=["scan_out*"],
+                        help="output ports left out of the comparison")
+    args = parser.parse_args()
+
+    library = {}
+    for path in args.lib:
+        read_liberty(path, False, library)
+    for path in args.macro_lib:
+        read_liberty(path, True, library)
+
+    old = read_verilog(args.old)
+    new = read_verilog(args.new)
+    database, directions = read_dump(args.database)
+    old.build(library)
+    new.build(library)
+    database.build(library, directions)
+
+    keys = Keys(library)
+    old_keys = keys.of(old)
+    new_keys = keys.of(new)
+    database_keys = keys.of(database)
+
+    # endpoints
+    def endpoints(netlist):
+        return {inst for inst, master in netlist.masters.items() if library[master].sequential}
+
+    old_endpoints = endpoints(old)
+    new_endpoints = endpoints(new)
+    changed = []
+    unsure = []
+    to_prove = []
+    for inst in sorted(new_endpoints & old_endpoints):
+        old_inputs = endpoint_keys(old, old_keys, library, inst)
+        new_inputs = endpoint_keys(new, new_keys, library, inst)
+        if base_master(old.masters[inst]) != base_master(new.masters[inst]) or \
+                old_inputs.keys() != new_inputs.keys():
+            changed.append(inst)
+            continue
+        differing = [pin for pin in new_inputs if old_inputs[pin] != new_inputs[pin]]
+        if any(old_inputs[pin] == -1 or new_inputs[pin] == -1
+               or old_inputs[pin][0] != new_inputs[pin][0] for pin in differing):
+            changed.append(inst)
+        elif differing:
+            to_prove.append((inst, differing))
+        elif any(key != -1 and weak(key) and key[0] not in (0, MASK) for key in new_inputs.values()):
+            unsure.append(inst)
+    pairs = [(old.connections[inst][pin], new.connections[inst][pin]) for inst, pins in to_prove for pin in pins]
+    verdicts = iter(same_by_solver(pairs, old, new, library, args.solver))
+    proved = []
+    for inst, pins in to_prove:
+        if all([next(verdicts) for _ in pins]):
+            proved.append(inst)
+        else:
+            changed.append(inst)
+    changed.sort()
+    added = sorted(new_endpoints - old_endpoints)
+    gone = sorted(old_endpoints - new_endpoints)
+    held = [re.compile(re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in args.hold]
+    outputs = []
+    to_prove = []
+    for port, direction in sorted(new.ports.items()):
+        if direction != "output" or any(pattern.match(port) for pattern in held):
+            continue
+        old_key = old_keys.get(old.port_nets.get(port))
+        new_key = new_keys.get(new.port_nets.get(port))
+        if old_key is None or new_key is None or old_key[0] != new_key[0]:
+            outputs.append(port)
+        elif old_key != new_key:
+            to_prove.append(port)
+    pairs = [(old.port_nets[port], new.port_nets[port]) for port in to_prove]
+    for port, same in zip(to_prove, same_by_solver(pairs, old, new, library, args.solver)):
+        if not same:
+            outputs.append(port)
+
+    for inst in changed + gone:
+        if inst not in database.masters:
+            sys.exit(f"eco_patch: {inst} is not in the database")
+
+    # database nets by key, nets after buffers last
+    by_key = {}
+    candidates = defaultdict(list)
+    for net, key in database_keys.items():
+        if net in database.driver and database.driver[net][0]:
+            candidates[key].append(net)
+        driver = database.driver.get(net)
+        rank = 1
+        if driver and driver[0] and library[database.masters[driver[0]]].buffer:
+            rank = 2
+        if driver is None or driver[0] == "":
+            rank = 0 if driver else 3
+        if key not in by_key or rank < by_key[key][0]:
+            by_key[key] = (rank, net)
+
+    def members(netlist):
+        result = defaultdict(set)
+        for inst, pins in netlist.connections.items():
+            for pin, net in pins.items():
+                result[net].add((inst, pin))
+        for port, net in netlist.port_nets.items():
+            result[net].add(("", port))
+        return result
+
+    start_members = members(database)
+    patch = Patch(database, library, args.prefix)
+    copies = {}
+    nets = {}
+
+    def endpoint_copy(inst):
+        """Creates a new register, clock gate or macro of the new netlist."""
+        if inst in copies:
+            return copies[inst]
+        master = scan_twin(new.masters[inst], library)
+        copies[inst] = patch.new_cell(inst, master)
+        return copies[inst]
+
+    def need(net):
+        """Database net that carries the new netlist's net."""
+        if net in nets:
+            return nets[net]
+        key = new_keys[net]
+        driver = new.driver.get(net)
+        value = net[6] if net.startswith("<const") else None
+        if driver and driver[0]:
+            value = library[new.masters[driver[0]]].tie_value(driver[1])
+        if value is not None:
+            tie = patch.new_cell(f"{args.prefix}_tie_{len(patch.added)}", "sky130_fd_sc_hd__conb_1")
+            result = patch.new_net(f"{args.prefix}_tie_{len(patch.added)}")
+            patch.connect(tie, "HI" if str(value) == "1" else "LO", result)
+            nets[net] = result
+            return result
+        if key in by_key and by_key[key][0] < 3 and not weak(key):
+            nets[net] = by_key[key][1]
+            return nets[net]
+        driver = new.driver.get(net)
+        if driver is None:
+            sys.exit(f"eco_patch: {net} has no driver in the new netlist")
+        inst, pin = driver
+        if inst == "":
+            nets[net] = database.port_nets[pin]
+            return nets[net]
+        cell = library[new.masters[inst]]
+        if cell.sequential:
+            if inst in database.masters and inst not in gone:
+                target = inst
+            else:
+                target = endpoint_copy(inst)
+            current = database.connections[target].get(pin)
+            if current is None:
+                current = patch.new_net(net)
+                patch.connect(target, pin, current)
+            nets[net] = current
+            return current
+        if inst not in copies:
+            copies[inst] = patch.new_cell(f"{args.prefix}_{inst}", new.masters[inst])
+        copy = copies[inst]
+        result = patch.new_net(f"{args.prefix}_{net}" if not net.startswith(args.prefix) else net)
+        patch.connect(copy, pin, result)
+        nets[net] = result
+        for input_pin in cell.inputs:
+            source = new.connections[inst].get(input_pin)
+            if source is not None:
+                patch.connect(copy, input_pin, need(source))
+        return result
+
+    # changed and new endpoints take their new cones
+    swapped = []
+    for inst in changed:
+        target = inst
+        if base_master(scan_twin(new.masters[inst], library)) != base_master(database.masters[inst]):
+            x, y, _status = database.locations[inst]
+            kept = dict(database.connections[inst])
+            patch.remove_cell(inst)
+            patch.removed.remove(inst)
+            target = patch.new_cell(inst, scan_twin(new.masters[inst], library))
+            patch.added.remove(target)
+            database.locations[target] = (x, y, "PLACED")
+            for pin in ("SCD", "SCE", "CLK", "Q", "Q_N"):
+                if pin in kept and pin in library[database.masters[target]].pins:
+                    patch.connect(target, pin, kept[pin])
+            swapped.append(inst)
+        for pin in library[new.masters[inst]].inputs:
+            source = new.connections[inst].get(pin)
+            current = database.connections[target].get(pin)
+            if source is None:
+                continue
+            if current is not None and database_keys.get(current) == new_keys[source] \
+                    and not weak(new_keys[source]):
+                continue
+            patch.connect(target, pin, need(source))
+    for inst in added:
+        target = endpoint_copy(inst)
+        for pin, source in new.connections[inst].items():
+            if pin == "CLK":
+                continue
+            if library[new.masters[inst]].pins.get(re.sub(r"\[.*", "", pin)) == "input":
+                patch.connect(target, pin, need(source))
+        for pin in library[new.masters[inst]].outputs:
+            source = new.connections[inst].get(pin)
+            if source is not None and source in nets:
+                continue
+            if source is not None and new.loads.get(source):
+                need(source)
+
+    # outputs
+    for port in outputs:
+        target = need(new.port_nets[port])
+        current = database.port_nets[port]
+        driver = database.driver.get(current)
+        if driver and driver[0] and library[database.masters[driver[0]]].buffer \
+                and len(database.loads[current]) == 0:
+            buffer_input = library[database.masters[driver[0]]].inputs[0]
+            patch.connect(driver[0], buffer_input, target)
+        else:
+            patch.connect_port(port, target)
+
+    # scan and clock of new flops
+    chains = []
+    with open(args.chains) as chain_file:
+        header = chain_file.readline()
+        for line in chain_file:
+            chain, order, flop = line.split()
+            while len(chains) <= int(chain):
+                chains.append([])
+            chains[int(chain)].append(flop)
+    chain_of = {flop: index for index, chain in enumerate(chains) for flop in chain}
+
+    def location(inst):
+        return database.locations.get(inst, (None, None, None))[:2]
+
+    # first places of new cells: the mean of their placed neighbours, twice
+    for _ in range(4):
+        for inst in patch.added:
+            points = []
+            for pin, net in database.connections[inst].items():
+                if len(database.loads.get(net, [])) > 32:
+                    continue
+                others = list(database.loads.get(net, []))
+                if net in database.driver:
+                    others.append(database.driver[net])
+                for other, _pin in others:
+                    if other and other != inst and other in database.locations:
+                        x, y = location(other)[:2]
+                        if x is not None:
+                            points.append((x, y))
+            if points:
+                database.locations[inst] = (sum(p[0] for p in points) // len(points),
+                                            sum(p[1] for p in points) // len(points), "PLACED")
+    placed = [database.locations[inst][:2] for inst in patch.added if inst in database.locations]
+    centre = (sum(p[0] for p in placed) // max(1, len(placed)), sum(p[1] for p in placed) // max(1, len(placed)))
+    for inst in patch.added:
+        database.locations.setdefault(inst, (centre[0], centre[1], "PLACED"))
+
+    new_flops = [inst for inst in patch.added if library[database.masters[inst]].sequential
+                 and "SCD" in library[database.masters[inst]].pins]
+    joined = []
+    for inst in new_flops:
+        source = next(name for name, copy in copies.items() if copy == inst)
+        clock_key = new_keys[new.connections[source]["CLK"]]
+        x, y = location(inst)
+        best = None
+        for flop in chain_of:
+            if flop not in database.masters:
+                continue
+            clock_net = database.connections[flop].get("CLK")
+            if clock_net is None or database_keys.get(clock_net) != clock_key:
+                continue
+            fx, fy = location(flop)
+            distance = abs(fx - x) + abs(fy - y)
+            if best is None or distance < best[0]:
+                best = (distance, flop)
+        if best is None:
+            sys.exit(f"eco_patch: no flop on the clock of {inst}")
+        neighbour = best[1]
+        # The new flop is placed beside its neighbour, whose clock leaf it joins.
+        database.locations[inst] = database.locations[neighbour]
+        patch.connect(inst, "CLK", database.connections[neighbour]["CLK"])
+        patch.connect(inst, "SCE", database.connections[neighbour]["SCE"])
+        patch.connect(inst, "SCD", database.connections[neighbour]["SCD"])
+        output = database.connections[inst].get("Q") or patch.new_net(f"{inst}_scan")
+        if database.connections[inst].get("Q") is None:
+            patch.connect(inst, "Q", output)
+        patch.connect(neighbour, "SCD", output)
+        chain = chains[chain_of[neighbour]]
+        chain.insert(chain.index(neighbour), inst)
+        chain_of[inst] = chain_of[neighbour]
+        joined.append((inst, chain_of[neighbour], neighbour, database.connections[neighbour]["CLK"]))
+
+    # Loads of a buffered net are taken from the nearest net of its tree.
+    def driver_location(net):
+        inst = database.driver[net][0]
+        return location(inst) if inst in database.locations else (None, None)
+
+    for inst in list(patch.added) + changed:
+        x, y = location(inst)
+        if x is None:
+            continue
+        for pin, net in list(database.connections[inst].items()):
+            if library[database.masters[inst]].pins.get(re.sub(r"\[.*", "", pin)) != "input":
+                continue
+            key = database_keys.get(net)
+            if (inst, pin) not in patch.connected or pin in ("CLK", "SCD", "SCE"):
+                continue
+            if key is None or weak(key) or len(candidates.get(key, [])) < 2:
+                continue
+            best = None
+            for candidate in candidates[key]:
+                if candidate not in database.driver:
+                    continue
+                cx, cy = driver_location(candidate)
+                if cx is None:
+                    continue
+                distance = abs(cx - x) + abs(cy - y)
+                if best is None or distance < best[0]:
+                    best = (distance, candidate)
+            if best and best[1] != net:
+                patch.connect(inst, pin, best[1])
+
+    # dead gates of the old cones
+    def sweep(candidates):
+        work = list(candidates)
+        while work:
+            net = work.pop()
+            if net not in database.loads and net not in database.driver:
+                continue
+            # antenna diodes are no loads
+            loads = [load for load in database.loads.get(net, [])
+                     if library[database.masters[load[0]]].outputs]
+            if loads or database.port_loads.get(net):
+                continue
+            driver = database.driver.get(net)
+            if driver and driver[0] == "":
+                continue
+            if driver:
+                inst = driver[0]
+                cell = library[database.masters[inst]]
+                if cell.sequential:
+                    continue
+                other_outputs = [out_net for out_pin, out_net in database.connections[inst].items()
+                                 if cell.pins.get(out_pin) == "output" and out_net != net
+                                 and (database.loads.get(out_net) or database.port_loads.get(out_net))]
+                if other_outputs:
+                    continue
+            for diode, _pin in list(database.loads.get(net, [])):
+                patch.remove_cell(diode)
+            if driver:
+                inputs = [in_net for in_pin, in_net in database.connections[driver[0]].items()
+                          if library[database.masters[driver[0]]].pins.get(in_pin) == "input"]
+                outputs_of = [out_net for out_pin, out_net in database.connections[driver[0]].items()
+                              if library[database.masters[driver[0]]].pins.get(out_pin) == "output"]
+                patch.remove_cell(driver[0])
+                for out_net in outputs_of:
+                    if out_net != net and not database.loads.get(out_net):
+                        patch.remove_net(out_net)
+                work.extend(inputs)
+            patch.remove_net(net)
+
+    sweep(set(patch.touched))
+
+    # registers that the new netlist no longer has
+    for inst in gone:
+        scan_in = database.connections[inst].get("SCD")
+        output = database.connections[inst].get("Q") or database.connections[inst].get("Q_N")
+        for load, pin in list(database.loads.get(output, [])):
+            if pin == "SCD":
+                patch.connect(load, pin, scan_in)
+            else:
+                sys.exit(f"eco_patch: {inst} still drives {load}/{pin}")
+        for port in list(database.port_loads.get(output, [])):
+            patch.connect_port(port, scan_in)
+        inputs = [net for pin, net in database.connections[inst].items()
+                  if library[database.masters[inst]].pins.get(pin) == "input"]
+        patch.remove_cell(inst)
+        chain = chains[chain_of[inst]]
+        chain.remove(inst)
+        sweep(inputs + [output])
+
+    # patch script
+    def quoted_inst(name):
+        return "{" + database.inst_names.get(name, database_name(name)) + "}"
+
+    def quoted(name):
+        return "{" + database.net_names.get(name, database_name(name)) + "}"
+
+    with open(args.patch, "w") as script:
+        for operation in patch.operations:
+            kind = operation[0]
+            if kind == "net":
+                script.write(f"eco_net {quoted(operation[1])}\n")
+            elif kind == "cell":
+                name = operation[1]
+                x, y = database.locations.get(name, (centre[0], centre[1], ""))[:2]
+                script.write(f"eco_cell {quoted_inst(name)} {operation[2]} {x} {y}\n")
+            elif kind == "connect":
+                script.write(f"eco_connect {quoted_inst(operation[1])} {operation[2]} {quoted(operation[3])}\n")
+            elif kind == "remove":
+                script.write(f"eco_remove {quoted_inst(operation[1])}\n")
+            elif kind == "remove_net":
+                script.write(f"eco_remove_net {quoted(operation[1])}\n")
+            elif kind == "port":
+                script.write(f"eco_port {operation[1]} {quoted(operation[2])}\n")
+        end_members = members(database)
+        touched = sorted(net for net in end_members if end_members[net] != start_members.get(net))
+        script.write("set eco_touched_nets [list \\\n")
+        for net in touched:
+            script.write(f"  {quoted(net)} \\\n")
+        script.write("]\n")
+        script.write("set eco_new_cells [list \\\n")
+        for inst in patch.added + swapped:
+            script.write(f"  {quoted_inst(inst)} \\\n")
+        script.write("]\n")
+
+    with open(args.chains_out, "w") as chain_file:
+        chain_file.write(header)
+        for index, chain in enumerate(chains):
+            for order, flop in enumerate(chain):
+                chain_file.write(f"{index} {order} {flop}\n")
+
+    with open(args.report, "w") as report:
+        report.write(f"registers changed {len(changed)}\n")
+        report.write(f"registers added {len(added)}\n")
+        report.write(f"registers removed {len(gone)}\n")
+        report.write(f"outputs changed {len(outputs)}\n")
+        report.write(f"registers unchanged on nearly constant inputs {len(unsure)}\n")
+        report.write(f"registers proved unchanged by the solver {len(proved)}\n")
+        report.write(f"cells added {len(patch.added)}\n")
+        report.write(f"cells removed {len(patch.removed)}\n")
+        report.write(f"nets touched {len(touched)}\n")
+        for inst in changed:
+            report.write(f"changed {inst}{' (new master)' if inst in swapped else ''}\n")
+        for inst in added:
+            report.write(f"added {inst}\n")
+        for inst in gone:
+            report.write(f"removed {inst}\n")
+        for port in outputs:
+            report.write(f"output {port}\n")
+        for inst in unsure:
+            report.write(f"unsure {inst}\n")
+        for inst, chain, neighbour, clock in joined:
+            report.write(f"scan {inst} chain {chain} before {neighbour} clock {clock}\n")
+
+
+if __name__ == "__main__":
+    main()
