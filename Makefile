@@ -166,6 +166,9 @@ signoff:
 	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory ci-floorplan)
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD))
 	@$(call signoff_step,views,$(MAKE) --no-print-directory views)
+	@$(foreach revision,eco1 eco2,$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
+	@$(foreach revision,eco1 eco2,$(call signoff_step,signoff-$(revision),signoff run signoff/pdaf_$(revision).toml --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
+	@$(foreach revision,eco1 eco2,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
 	@passed=$$(grep -c ': passed$$' $(SIGNOFF_STEP_LIST) || true); \
 	failed=$$(grep -c ': FAILED$$' $(SIGNOFF_STEP_LIST) || true); \
 	echo "$$passed passed, $$failed failed"; \
