@@ -83,3 +83,21 @@ the run did not reach or did not record.
      - 0
      - 41,694
      - 0.480
+   * - `ECO 1 <08-ecos.rst>`_
+     - sign-off
+     - +1.159
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 615 added
+     - -
+   * - `ECO 2 <08-ecos.rst>`_
+     - sign-off
+     - +1.157
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 226 added
+     - -
