@@ -2,8 +2,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size: twice the 38,000-cell estimate, as a ceiling
-cells = 76000
+# ceiling on synthesized cells: twice the planned size of 31,000 cells, which
+# replaced the 38,000-cell estimate after the first synthesis at 48 lanes
+cells = 62000
 
 [limits]
 ir_drop_pct = 3.0
@@ -88,3 +89,10 @@ figure = "outline_aspect"
 value = "die_width_um / die_height_um"
 min = 3.4
 max = 3.6
+
+# outline fixed at RTL freeze: 45% start utilization of the area left free by
+# macros and halos, die 3,156.1 x 927.5 um
+[[goal]]
+figure = "die_area_um2"
+min = 2926800
+max = 2927800

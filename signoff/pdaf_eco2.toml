@@ -96,18 +96,20 @@ reason = "Scan flops and their chains are added in the layout flow, after synthe
 workload = "test=workload,seed=11"
 
 # The patch starts from the routed database of the first ECO. Pins, their
-# order and the outline stay as they are.
+# order, the ports, the outline and the clock tree stay as they are. Macros
+# and the power grid are held by the project's own check of the final DEF.
 [frozen]
 start = "build/eco1/final/pdaf_top.def"
-keep = ["pins", "pin_order", "outline"]
+keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
+# The six iteration-limit flops are new sinks on the existing leaves of their
+# register set's clock gate, as the ECO specification allows.
+except = ["u_config.g_set*.limit_q*"]
+reason = "New flops of the iteration-limit register join existing clock leaves."
 
-# an ECO adds or moves at most 1.5% of the start's 41,711 placed cells
+# an ECO adds or moves at most 1.5% of the start's 41,711 placed cells, as one count
 [[goal]]
-figure = "cells_added"
-max = 625
-
-[[goal]]
-figure = "cells_moved"
+figure = "eco_changed_cells"
+value = "cells_added + cells_moved"
 max = 625
 
 # outline frozen with the RTL
