@@ -51,7 +51,7 @@ EQUIV_DIR ?= $(BUILD)/equivalence
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST ?= $(BUILD)/flow/results/sky130hd/pdaf/base/3_place.v
 
-.PHONY: all synth equivalence sim place route ci signoff power-sources clean FORCE $(addprefix ci-,$(CI_STEPS))
+.PHONY: all synth equivalence sim place route ci signoff power-sources floorplan-routed clean FORCE $(addprefix ci-,$(CI_STEPS))
 all: synth
 
 include tools/tools.mk
@@ -141,6 +141,13 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt
 	tests/cases/floorplan_check/run.sh
 
+# floorplan check of the routed block and revisions
+floorplan-routed:
+	python3 scripts/check_floorplan.py $(FLOW_FINAL)/$(TOP).def --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt
+
+floorplan-routed-%:
+	python3 scripts/check_floorplan.py $(BUILD)/$*/final/$(TOP).def --config flow/config.mk --chains $(BUILD)/$*/layout/scan_chains.txt
+
 # supply feed points, from the routed straps
 power-sources:
 	python3 scripts/power_sources.py $(FLOW_FINAL)/$(TOP).def > signoff/pdaf.sources.toml
@@ -164,10 +171,14 @@ signoff:
 	@$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state-check)
 	@$(call signoff_step,turnaround,$(MAKE) --no-print-directory -f tests/unit/unit.mk unit BUILD=$(BUILD))
 	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory ci-floorplan)
+	@$(call signoff_step,floorplan-routed,$(MAKE) --no-print-directory floorplan-routed)
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD))
 	@$(call signoff_step,views,$(MAKE) --no-print-directory views)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,signoff-$(revision),signoff run signoff/pdaf_$(revision).toml --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
+	@$(foreach revision,eco1 eco2,$(call signoff_step,frozen-layout-$(revision),$(MAKE) --no-print-directory frozen-layout-$(revision));)
+	@$(call signoff_step,frozen-layout-cases,$(MAKE) --no-print-directory frozen-layout-cases)
+	@$(foreach revision,eco1 eco2,$(call signoff_step,floorplan-routed-$(revision),$(MAKE) --no-print-directory floorplan-routed-$(revision));)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
 	@passed=$$(grep -c ': passed$$' $(SIGNOFF_STEP_LIST) || true); \
 	failed=$$(grep -c ': FAILED$$' $(SIGNOFF_STEP_LIST) || true); \

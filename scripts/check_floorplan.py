@@ -37,6 +37,12 @@ SITES = {"unithd": (0.46, 2.72), "unithddbl": (0.46, 5.44)}
 NORTH_PINS = re.compile(r"^link_")
 ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 
+# The router reaches the cells' li1 pins through li1-to-met1 vias, so a
+# routed DEF has li1 as the landing of those vias. A li1 wire of any length
+# or a li1 patch is still routing on li1.
+PIN_ACCESS_LAYER = "li1"
+CUT_LAYERS = {"mcon", "via", "via2", "via3", "via4"}
+
 SCAN_CHAINS = 17
 CORE_CHAINS = range(0, 16)
 LINK_CHAIN = 16
@@ -61,17 +67,27 @@ def unescape(name):
 
 # lef
 
-def read_lef(path, masters):
+def read_lef(path, masters, vias):
     if not os.path.isfile(path):
         raise InputError(f"{path}: no such file")
     current = None
     pin = None
+    via = None
     with open(path) as lef:
         for number, line in enumerate(lef, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if words[0] == "MACRO" and current is None:
+            if via is not None:
+                if words[:2] == ["END", via]:
+                    via = None
+                elif words[0] == "LAYER" and len(words) > 1:
+                    vias[via].add(words[1])
+                continue
+            if words[0] == "VIA" and current is None and len(words) > 1:
+                via = words[1]
+                vias[via] = set()
+            elif words[0] == "MACRO" and current is None:
                 current = {"name": words[1], "class": None, "size": None, "pins": {}}
             elif current is None:
                 continue
@@ -99,6 +115,8 @@ def read_lef(path, masters):
                 pin = None
     if current is not None:
         raise InputError(f"{path}: MACRO {current['name']} has no END")
+    if via is not None:
+        raise InputError(f"{path}: VIA {via} has no END")
 
 
 # def
@@ -150,7 +168,7 @@ class Tokens:
 
 SIMPLE_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA",
                      "ROW", "TRACKS", "GCELLGRID", "TECHNOLOGY", "HISTORY", "NAMESCASESENSITIVE"}
-SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "PINPROPERTIES",
+SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "PINPROPERTIES",
                     "BLOCKAGES", "SCANCHAINS", "GROUPS", "FILLS", "STYLES", "COMPONENTMASKSHIFT",
                     "BEGINEXT"}
 COMPONENT_KEYS = {"PLACED", "FIXED", "COVER", "UNPLACED", "HALO", "SOURCE", "WEIGHT", "REGION",
@@ -163,6 +181,10 @@ PIN_KEYS = {"NET", "DIRECTION", "USE", "SPECIAL", "PORT", "LAYER", "POLYGON", "V
             "ANTENNAPINMAXCUTCAR", "MASK", "SPACING", "DESIGNRULEWIDTH"}
 PORT_KEYS = {"LAYER", "POLYGON", "VIA", "PLACED", "FIXED", "COVER"}
 WIRE_STARTS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"}
+ROUTE_STATUS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+NET_KEYS = {"USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PROPERTY", "SHIELDNET", "FIXEDBUMP",
+            "FREQUENCY", "ORIGINAL", "PATTERN", "ESTCAP", "XTALK", "VPIN"}
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
 def point(words, index, scale, tokens, line):
@@ -288,16 +310,109 @@ def parse_net(words, tokens, line, special):
             index += 1
         else:
             tokens.fail(f"unparsed net connection {words[index]}", line)
+    if not special:
+        net["routes"] = parse_routes(words, index, tokens, line)
+        return net
     while index < len(words):
         word = words[index]
         if word in WIRE_STARTS and index + 1 < len(words):
             net["layers"].add(words[index + 1])
         elif word in ("RECT", "POLYGON") and index > 0 and words[index - 1] == "+":
             net["layers"].add(words[index + 1])
-        elif special and word == "SHIELD" and words[index - 1] == "+":
+        elif word == "SHIELD" and words[index - 1] == "+":
             net["layers"].add(words[index + 2])
         index += 1
     return net
+
+
+def route_point(words, index, previous, tokens, line):
+    try:
+        end = words.index(")", index)
+    except ValueError:
+        tokens.fail("unclosed ( in a route", line)
+    inside = words[index + 1:end]
+    if len(inside) not in (2, 3):
+        tokens.fail("unparsed route point", line)
+    values = []
+    for axis, value in enumerate(inside[:2]):
+        if value == "*" and previous is not None:
+            values.append(previous[axis])
+        elif re.fullmatch(r"-?\d+", value):
+            values.append(int(value))
+        else:
+            tokens.fail(f"unparsed route coordinate {value}", line)
+    return tuple(values), end + 1
+
+
+# Each route is (layer, length in database units, patches, vias).
+def parse_routes(words, index, tokens, line):
+    routes = []
+    route = None
+    previous = None
+    while index < len(words):
+        word = words[index]
+        if word == "+":
+            key = words[index + 1] if index + 1 < len(words) else ""
+            if key in ROUTE_STATUS:
+                word, index = "NEW", index + 1
+            elif key not in NET_KEYS:
+                tokens.fail(f"unparsed net attribute + {key}", line)
+            else:
+                if key == "VPIN" and words[index + 3:index + 4] == ["LAYER"]:
+                    routes.append([words[index + 4], 0, 1, []])
+                index += 2
+                while index < len(words) and words[index] != "+":
+                    index += 1
+                route = None
+                continue
+        if word == "NEW":
+            if index + 1 >= len(words):
+                tokens.fail("route without a layer", line)
+            route = [words[index + 1], 0, 0, []]
+            routes.append(route)
+            previous = None
+            index += 2
+        elif route is None:
+            tokens.fail(f"unparsed net wiring {word}", line)
+        elif word == "TAPER":
+            index += 1
+        elif word in ("TAPERRULE", "STYLE", "MASK"):
+            index += 2
+        elif word in ("(", "VIRTUAL"):
+            virtual = word == "VIRTUAL"
+            point, index = route_point(words, index + virtual, previous, tokens, line)
+            if previous is not None and not virtual:
+                route[1] += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+        elif word == "RECT":
+            if words[index + 1:index + 2] != ["("] or words[index + 6:index + 7] != [")"]:
+                tokens.fail("unparsed RECT in a route", line)
+            route[2] += 1
+            index += 7
+        elif previous is not None and re.fullmatch(r"[A-Za-z_][\w.$\[\]/-]*", word):
+            route[3].append(word)
+            index += 1
+            if index < len(words) and words[index] in ORIENTATIONS:
+                index += 1
+        else:
+            tokens.fail(f"unparsed net wiring {word}", line)
+    return [tuple(route[:3]) + (tuple(route[3]),) for route in routes]
+
+
+def parse_via(words, tokens, line):
+    if len(words) < 2 or words[0] != "-":
+        tokens.fail("unparsed via: " + " ".join(words[:4]), line)
+    layers = set()
+    for index, word in enumerate(words[:-1]):
+        if words[index - 1] != "+":
+            continue
+        if word == "LAYERS":
+            layers |= set(words[index + 1:index + 4])
+        elif word in ("RECT", "POLYGON"):
+            layers.add(words[index + 1])
+    if not layers:
+        tokens.fail(f"via {words[1]} without layers", line)
+    return words[1], layers
 
 
 def read_def(path):
@@ -305,7 +420,7 @@ def read_def(path):
         raise InputError(f"{path}: no such file")
     tokens = Tokens(path)
     design = {"scale": None, "die": None, "rows": [], "components": {}, "pins": {},
-              "nets": {}, "special_layers": set(), "sections": set()}
+              "nets": {}, "special_layers": set(), "vias": {}, "sections": set()}
     ended = False
     while not tokens.done():
         keyword = tokens.peek()
@@ -346,7 +461,7 @@ def read_def(path):
                     tokens.next()
                     break
             continue
-        if keyword in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        if keyword in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
             if design["scale"] is None:
                 tokens.fail(f"{keyword} before UNITS")
             design["sections"].add(keyword)
@@ -370,6 +485,9 @@ def read_def(path):
                 elif keyword == "PINS":
                     pin = parse_pin(words, design["scale"], tokens, line)
                     design["pins"][pin["name"]] = pin
+                elif keyword == "VIAS":
+                    name, layers = parse_via(words, tokens, line)
+                    design["vias"][name] = layers
                 elif keyword == "NETS":
                     net = parse_net(words, tokens, line, False)
                     design["nets"][net["name"]] = net
@@ -575,9 +693,10 @@ def listing(items, limit=6):
 
 
 class Layout:
-    def __init__(self, design, masters):
+    def __init__(self, design, masters, vias):
         self.design = design
         self.masters = masters
+        self.vias = vias
         missing = sorted({c["master"] for c in design["components"].values() if c["master"] not in masters})
         if missing:
             raise InputError(f"no LEF gives the masters {listing(missing)}")
@@ -889,13 +1008,50 @@ def check_routing_layers(report, layout, config):
             for layer, _, _ in port["shapes"]:
                 if layer not in ROUTING_LAYERS:
                     faults.append(f"pin {pin['name']} on {layer}")
-    wired = set()
+    for layer in sorted(layout.design["special_layers"] - set(ROUTING_LAYERS)):
+        faults.append(f"power grid on {layer}")
+
+    routes = 0
+    metal_routes = 0
+    landings = 0
+    misplaced = {}
+    unknown = set()
     for net in layout.design["nets"].values():
-        wired |= net["layers"]
-    for layer in sorted((wired | layout.design["special_layers"]) - set(ROUTING_LAYERS)):
-        faults.append(f"wires on {layer}")
-    report.line(not faults, "routing_layers",
-                listing(faults) if faults else "; ".join(settings) + "; pins and wires on met1 to met5")
+        for layer, length, patches, vias in net["routes"]:
+            routes += 1
+            metals = []
+            for via in vias:
+                layers = layout.vias.get(via, layout.design["vias"].get(via))
+                if layers is None:
+                    unknown.add(via)
+                    continue
+                metal = layers - CUT_LAYERS
+                metals.append(metal)
+                if metal - set(ROUTING_LAYERS) - {PIN_ACCESS_LAYER} or \
+                        (PIN_ACCESS_LAYER in metal and metal != {PIN_ACCESS_LAYER, ROUTING_LAYERS[0]}):
+                    misplaced.setdefault(f"via {via}", []).append(net["name"])
+                elif PIN_ACCESS_LAYER in metal:
+                    landings += 1
+            if layer in ROUTING_LAYERS:
+                metal_routes += 1
+                continue
+            if layer == PIN_ACCESS_LAYER and length == 0 and patches == 0 and metals and \
+                    len(metals) == len(vias) and all(PIN_ACCESS_LAYER in metal for metal in metals):
+                continue
+            size = f", {length / layout.design['scale']:g} um" if length else (" patch" if patches else "")
+            misplaced.setdefault(f"wires on {layer}", []).append(net["name"] + size)
+    if unknown:
+        faults.append(f"vias in no LEF and not in the DEF: {listing(sorted(unknown))}")
+    for what, nets in sorted(misplaced.items()):
+        faults.append(f"{what}: {len(nets)} ({listing(nets, 3)})")
+
+    checked = "; ".join(settings) + "; pins and power grid on met1 to met5"
+    if routes:
+        checked += (f"; signal wiring on met1 to met5 ({metal_routes} pieces), li1 only as the landing of "
+                    f"{landings} li1-met1 vias for pin access")
+    else:
+        checked += "; no signal routes in this DEF, so their layers were not checked"
+    report.line(not faults, "routing_layers", listing(faults) if faults else checked)
 
 
 def check_scan(report, layout, chains):
@@ -993,15 +1149,16 @@ def default_lefs():
     if not root:
         return []
     libs = os.path.join(root, "sky130A", "libs.ref")
-    return [os.path.join(libs, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef")] + [
+    return [os.path.join(libs, "sky130_fd_sc_hd", "techlef", "sky130_fd_sc_hd__nom.tlef"),
+            os.path.join(libs, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef")] + [
         os.path.join(libs, "sky130_sram_macros", "lef", f"{macro}.lef")
         for macro in (LINE_BUFFER_MACRO, TABLE_MACRO)]
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Holds a placed DEF and the flow settings to the floorplan and scan plan.")
-    parser.add_argument("def_file", metavar="DEF", help="placed DEF")
+        description="Holds a placed or routed DEF and the flow settings to the floorplan and scan plan.")
+    parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF")
     parser.add_argument("--config", required=True, help="the layout flow's config.mk")
     parser.add_argument("--chains", required=True,
                         help="scan chain list, one line per flop: chain order instance")
@@ -1021,9 +1178,10 @@ def main():
         if not lefs:
             raise InputError("PDK_ROOT is not set, so the kit's LEFs can't be found")
         masters = {}
+        vias = {}
         for path in lefs + arguments.lef:
-            read_lef(path, masters)
-        layout = Layout(read_def(arguments.def_file), masters)
+            read_lef(path, masters, vias)
+        layout = Layout(read_def(arguments.def_file), masters, vias)
     except InputError as error:
         report.not_run(layout_checks + config_checks + scan_checks, str(error))
         return 1
