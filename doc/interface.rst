@@ -96,8 +96,9 @@ A beat is transferred at each rising edge of ``clk_link`` at which both
 ``link_valid`` and ``link_ready`` are high. A result word is transferred at
 each rising edge of ``clk_core`` at which both ``res_valid`` and
 ``res_ready`` are high. Once ``res_valid`` is high, it stays high and
-``res_data`` stays unchanged until the word is transferred. ``link_ready``
-can fall at any edge, and the sender must not rely on it staying high.
+``res_data`` stays unchanged until the word is transferred. Except as given
+under Acceptance rate, ``link_ready`` can fall at any edge, and the sender
+must not rely on it staying high.
 
 In operation ``test_mode`` and ``scan_en`` are tied to 0. Scan shift holds
 both at 1 and clocks ``clk_core`` and ``clk_link`` at 25 MHz.
@@ -190,6 +191,43 @@ discarded with the beats after it up to the next header.
 A line header counts as a line packet of its frame for the register-write
 rule even when the line is then dropped. A line that was cut off is not
 present, so the same window and pupil can be sent again in that frame.
+
+Acceptance rate
+~~~~~~~~~~~~~~~
+
+The parser takes beats from the receive FIFO in order, at most one per
+``clk_core`` cycle. A beat takes the number of ``clk_core`` cycles given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Beat
+     - ``clk_core`` cycles
+   * - Line data beat
+     - 1
+   * - Table-load data beat
+     - 3, and 1 for the last beat of the load
+   * - Frame-start header
+     - 1, and 2 when it ends an open frame
+   * - Any other beat, including a reserved beat that cuts off a packet
+     - 1
+
+A header that cuts off a line or a table load takes one cycle more. A beat
+that reaches the parser in the cycle after a line data beat, or after the
+last data beat of a table load, takes one cycle more, unless it is the next
+data beat of the same line. While a line write waits (see Back-pressure),
+the beat after it waits as well. A frame-start or table-load header waits as
+given under Frames and Tables.
+
+The receive FIFO holds 8 beats, which covers the round trip of its pointers
+between the two clocks. When the parser has taken every beat sent before,
+and the sender then offers one beat per ``clk_link`` cycle, each beat is
+taken at the first edge at which it is offered, with ``link_ready`` high,
+for as long as every beat offered takes the parser one ``clk_core`` cycle.
+A run of line or table-load headers, each cut off at once by a reserved
+beat, is taken at this rate.
 
 Frames
 ------
@@ -475,17 +513,19 @@ Throughput
 
 One iteration of one window takes at most 230 core cycles. A repeat
 iteration takes about 150 cycles and the first iteration of a window about
-190. The link accepts up to one beat per ``clk_link`` cycle while the
-line buffer and the FIFO have room.
+190. The rate at which the link takes beats is given under Acceptance
+rate.
 
 Back-pressure
 -------------
 
-``link_ready`` falls when the receive FIFO fills. The FIFO fills when a
-frame-start packet or a table load waits (see Frames and Tables), or when
-line writes wait for the line buffer. A line write waits while the line
-buffer reads the same memory for processing, because processing reads keep
-their schedule.
+Outside resets, ``link_ready`` falls only when the receive FIFO fills. The
+FIFO fills when the parser takes beats more slowly than the sender offers
+them (see Acceptance rate). This happens during a table load offered at one
+beat per ``clk_link`` cycle, when a frame-start packet or a table load waits
+(see Frames and Tables), and when line writes wait for the line buffer. A
+line write waits while the line buffer reads the same memory for
+processing, because processing reads keep their schedule.
 
 The block holds up to four result words. While they wait for ``res_ready``,
 processing stops before the next window's result, so banks stay bound and

@@ -64,6 +64,9 @@ module pdaf_tb;
   bit hold_pending;
   logic [63:0] held_data;
 
+  // beats still to be taken at one per link cycle
+  int full_rate_beats;
+
   // iteration figure
   bit measure_figure;
   int figure_max;
@@ -103,6 +106,8 @@ module pdaf_tb;
       if (reset_seen && link_ready !== 1'b0) bench_error("link_ready is not low while a reset is low");
     end else begin
       if (reset_seen && $isunknown(link_ready)) bench_error("link_ready is unknown");
+      if (full_rate_beats > 0 && link_valid && link_ready !== 1'b1)
+        bench_error("link_ready low while beats of one parser cycle each were offered");
       if (link_valid && link_ready === 1'b1) begin
         if (link_queue.size() == 0 || link_queue[0] !== link_data)
           bench_error("link driver out of step with its queue");
@@ -110,6 +115,7 @@ module pdaf_tb;
         model.beat(link_data);
         void'(link_queue.pop_front());
         beats_accepted++;
+        if (full_rate_beats > 0) full_rate_beats--;
         last_beat_link_cycle = link_cycle;
         last_progress = core_cycle;
         if (link_gap_percent > 0 && port_rng.chance(link_gap_percent)) gap_left = port_rng.range(1, 4);
@@ -360,6 +366,7 @@ module pdaf_tb;
     last_frame_present = 1'b0;
     last_word_cycle = 0;
     held_since_last = 1'b0;
+    full_rate_beats = 0;
     next_tag = 1;
     table_error_words = 0;
     dropped_words = 0;

@@ -98,6 +98,20 @@
     else $display("covered %s: %0d", what, count);
   endfunction
 
+  // Once the parser has taken every beat before them, beats that take it one core cycle each
+  // must be taken at one per link cycle, each in the cycle that offers it.
+  task automatic send_at_full_rate(ref beat_queue_t beats, input string what);
+    int count;
+    wait_sent();
+    wait_cycles(40);
+    if (link_gap_percent != 0) bench_error("gaps in a full-rate run");
+    count = beats.size();
+    full_rate_beats = count;
+    send(beats);
+    wait_sent();
+    expect_covered(what, count);
+  endtask
+
   // sustained workload: full frames, every window, table loads between frames
 
   task automatic test_workload();
@@ -786,6 +800,35 @@
     plan.add_lines(3, line_a, line_b);
     plan.add_frame(beats);
     send(beats);
+    wait_idle();
+
+    // line headers, each cut off at once by a reserved beat, at full rate; the two windows
+    // sent afterwards carry the packet-dropped bit
+    plan = new_plan();
+    for (int w = 0; w < WINDOWS; w++) plan.write(ADDR_WIN_CTRL + w, int'(w == 5 || w == 12));
+    plan.add_start(beats);
+    send(beats);
+    for (int i = 0; i < 2 * WINDOWS; i++) begin
+      beats.push_back(line_header_beat(i % WINDOWS, i / WINDOWS));
+      beats.push_back(32'h4000_0000 | i);
+    end
+    send_at_full_rate(beats, "line headers cut off at once, taken at full rate");
+    window_lines(10, line_a, line_b);
+    plan.add_lines(5, line_a, line_b);
+    window_lines(-10, line_a, line_b);
+    plan.add_lines(12, line_a, line_b);
+    plan.add_all_lines(beats);
+    beats.push_back(frame_end_beat());
+    send(beats);
+    wait_idle();
+
+    // the same for table loads, which leave the current table in use
+    for (int i = 0; i < WINDOWS; i++) begin
+      beats.push_back(header_beat(TYPE_TABLE, 26'(i)));
+      beats.push_back(32'h8000_0000 | i);
+    end
+    send_at_full_rate(beats, "table loads cut off at once, taken at full rate");
+    send_frame(plain_frame(take_tag(), 16'h0300));
     wait_idle();
     expect_covered("words with the packet-dropped status", dropped_words);
     expect_covered("words with missing data", missing_words);
