@@ -106,7 +106,7 @@ include $(wildcard eco/*.mk)
 # continuous integration
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := function turnaround four-state synth place equivalence early floorplan
+CI_STEPS := function eco-function turnaround four-state synth place equivalence early floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -120,6 +120,11 @@ ci:
 
 ci-function:
 	signoff run signoff/pdaf.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+
+# the patched sources and benches of both ECO revisions
+ci-eco-function: eco1-src eco2-src
+	signoff run signoff/pdaf_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1-function
+	signoff run signoff/pdaf_eco2.toml --only lock,design,bench --out $(CI_OUT)/eco2-function
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
