@@ -135,85 +135,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.sha
 	touch $@
 
 # hand-off views
-VIEWS_DIR = $(abspath $(BUILD))/views
-VIEWS_WORK = $(VIEWS_DIR)/work
-VIEWS_THREADS = 4
-VIEWS_CHECK_EXE ?= openroad
-VIEWS_STA_EXE ?= sta
-VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEWS_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
-VIEWS_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
-VIEWS_SDC = $(FLOW_SDC) $(abspath constraints/pdaf_shift.sdc)
-
-# extraction rules of each corner
-VIEWS_RC_ss_100C_1v60 = max
-VIEWS_RC_tt_025C_1v80 = nom
-VIEWS_RC_ff_n40C_1v95 = min
-VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(VIEWS_RC_$(1)).calibre
-
-VIEWS_INPUTS = $(VIEWS_SDC) $(VIEWS_SRAM_LIBS) \
-	$(addprefix $(FLOW_DIR)/,views.tcl views_abstract.tcl views_check_abstract.tcl views_check_timing.tcl) \
-	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_CELL_LIB,$(corner)) $(call VIEWS_RC_RULES,$(corner)))
-VIEWS_SETTINGS = $(FLOW_SETTINGS) views_threads=$(VIEWS_THREADS) \
-	check=$(shell $(VIEWS_CHECK_EXE) -version) sta=$(shell $(VIEWS_STA_EXE) -version)
-
-.PHONY: views
-views: $(FLOW_STAMPS)/views.done
-
-$(FLOW_STAMPS)/views.sha: FORCE
-	$(call write_stamp,$(VIEWS_INPUTS),$(VIEWS_SETTINGS))
-
-define views_corner
-	cd $(VIEWS_WORK) && \
-	  LEF_FILES="$(FLOW_LEFS)" \
-	  LIB_FILES="$(call VIEWS_CELL_LIB,$(1)) $(VIEWS_SRAM_LIBS)" \
-	  DEF_FILE=$(FLOW_FINAL)/$(TOP).def \
-	  RC_CORNER=$(VIEWS_RC_$(1)) \
-	  RC_RULES=$(call VIEWS_RC_RULES,$(1)) \
-	  SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$(VIEWS_RC_$(1)).spef \
-	  SDC_FILE=$(VIEWS_WORK)/$(TOP)_model.sdc \
-	  TOP=$(TOP) \
-	  LIBRARY_NAME=$(TOP)_$(1) \
-	  LIBERTY_FILE=$(VIEWS_DIR)/$(TOP)_$(1).lib \
-	  $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views.tcl 2>&1 | tee $(VIEWS_WORK)/$(1).log
-	cd $(VIEWS_WORK) && \
-	  LIB_FILES="$(call VIEWS_CELL_LIB,$(1)) $(VIEWS_SRAM_LIBS)" \
-	  NETLIST=$(VIEWS_DIR)/$(TOP).v \
-	  TOP=$(TOP) \
-	  LIBRARY_NAME=$(TOP)_$(1) \
-	  LIBERTY_FILE=$(VIEWS_DIR)/$(TOP)_$(1).lib \
-	  SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$(VIEWS_RC_$(1)).spef \
-	  $(VIEWS_STA_EXE) -no_init -no_splash -exit $(FLOW_DIR)/views_check_timing.tcl 2>&1 | tee $(VIEWS_WORK)/$(1)_check.log
-
-endef
-
-# The GDS and the netlist are copies of the flow's final files, and the
-# constraints of both modes copies of the committed ones. The timing models
-# are written in functional mode from a copy without set_driving_cell, because
-# the model would otherwise count the clock port's driver into every arc. The
-# SRAMs have a typical view only.
-$(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/views.sha
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_WORK)
-	cp $(FLOW_FINAL)/$(TOP).gds $(FLOW_FINAL)/$(TOP).v $(VIEWS_SDC) $(VIEWS_DIR)/
-	sed '/^ *set_driving_cell /d' $(FLOW_SDC) >$(VIEWS_WORK)/$(TOP)_model.sdc
-	! grep -n set_driving_cell $(VIEWS_WORK)/$(TOP)_model.sdc
-	cd $(VIEWS_WORK) && \
-	  LEF_FILES="$(FLOW_LEFS)" \
-	  DEF_FILE=$(FLOW_FINAL)/$(TOP).def \
-	  ABSTRACT_FILE=$(VIEWS_DIR)/$(TOP).lef \
-	  $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
-	cd $(VIEWS_WORK) && \
-	  LEF_FILES="$(FLOW_LEFS)" \
-	  DEF_FILE=$(FLOW_FINAL)/$(TOP).def \
-	  ABSTRACT_FILE=$(VIEWS_DIR)/$(TOP).lef \
-	  TOP=$(TOP) \
-	  $(VIEWS_CHECK_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views_check_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract_check.log
-	$(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(corner)))
-	touch $@
-
-clean::
-	rm -rf $(VIEWS_DIR)
+include $(FLOW_DIR)/views.mk
 
 clean::
 	rm -rf $(FLOW_BUILD)
+include $(FLOW_DIR)/clock.mk

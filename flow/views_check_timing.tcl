@@ -87,5 +87,14 @@ if {$listed != $unannotated} {
   failure "$unannotated unannotated drivers, $listed listed"
 }
 
+# port timing of the flat layout, for the model's check
+# The constraints are read after the parasitics, in the order in which the
+# model was written.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] views_port_timing.tcl]
+write_port_timing $::env(PORT_TIMING)
+
 puts "timing views: $library has [dict size $pins] pins for [dict size $ports] ports; $unannotated drivers without parasitics, $without_wires of them unloaded or constant; $failures failures"
 exit [expr {$failures > 0}]

@@ -1,0 +1,141 @@
+VIEWS_ROOT ?= $(abspath $(BUILD))/views
+VIEWS_STAMPS = $(VIEWS_ROOT)/stamps
+VIEWS_THREADS = 4
+VIEWS_CHECK_EXE ?= openroad
+VIEWS_STA_EXE ?= sta
+VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+VIEWS_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
+VIEWS_SDC = $(FLOW_SDC) $(abspath constraints/pdaf_shift.sdc)
+
+# revisions and their routed layouts
+VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2
+VIEWS_ECO_REVISIONS = pdaf_eco1 pdaf_eco2
+VIEWS_LAYOUT_pdaf = $(FLOW_FINAL)
+VIEWS_LAYOUT_pdaf_eco1 = $(abspath $(BUILD))/eco1/final
+VIEWS_LAYOUT_pdaf_eco2 = $(abspath $(BUILD))/eco2/final
+
+# folders of the revision that a recipe builds
+VIEWS_DIR = $(VIEWS_ROOT)/$*
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_LAYOUT = $(VIEWS_LAYOUT_$*)
+
+# extraction rules of each corner
+VIEWS_RC_ss_100C_1v60 = max
+VIEWS_RC_tt_025C_1v80 = nom
+VIEWS_RC_ff_n40C_1v95 = min
+VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(VIEWS_RC_$(1)).calibre
+
+VIEWS_SCRIPTS = $(addprefix $(FLOW_DIR)/,views.mk views.tcl views_abstract.tcl views_check_abstract.tcl \
+	views_check_timing.tcl views_check_model.tcl views_port_timing.tcl)
+VIEWS_INPUTS = $(VIEWS_SCRIPTS) $(VIEWS_SDC) $(VIEWS_SRAM_LIBS) $(FLOW_LEFS) \
+	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_CELL_LIB,$(corner)) $(call VIEWS_RC_RULES,$(corner)))
+VIEWS_SETTINGS = pnr=$(PNR_EXE) version=$(shell $(PNR_EXE) -version) threads=$(VIEWS_THREADS) \
+	check=$(shell $(VIEWS_CHECK_EXE) -version) sta=$(shell $(VIEWS_STA_EXE) -version) \
+	corners=$(VIEWS_CORNERS) tolerance=$(VIEWS_TOLERANCE) load_tolerance=$(VIEWS_LOAD_TOLERANCE) pessimism=$(VIEWS_PESSIMISM)
+
+# The timing views must agree with flat timing of the routed layout to within
+# these limits, in ns and pF, which leave room for interpolating the models'
+# tables and for the precision of their pin capacitances. A model may be more
+# pessimistic than that, up to the hold margin that the layout keeps, because
+# the router's timer gives some arcs less delay than the sign-off timer does
+# (sky130_fd_sc_hd__o22ai_1 from B2, rising, 0.110 ns for 0.188 ns at the slow
+# corner), and its models carry that into their hold arcs.
+VIEWS_TOLERANCE = 0.010
+VIEWS_LOAD_TOLERANCE = 0.0001
+VIEWS_PESSIMISM = 0.100
+
+.PHONY: views views-eco1 views-eco2 views-all
+
+views: route
+	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf.done
+
+views-eco1: views eco1
+	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_eco1.done $(VIEWS_STAMPS)/pdaf_eco1.lef_equal
+
+views-eco2: views eco2
+	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_eco2.done $(VIEWS_STAMPS)/pdaf_eco2.lef_equal
+
+views-all: views views-eco1 views-eco2
+
+$(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.sha): $(VIEWS_STAMPS)/%.sha: FORCE
+	$(call write_stamp,$(VIEWS_INPUTS) $(addprefix $(VIEWS_LAYOUT)/$(TOP).,def v gds),$(VIEWS_SETTINGS) layout=$(VIEWS_LAYOUT))
+
+# Each corner is written in a session of its own, since with several corners
+# loaded the fast view takes the slow clock-to-output delays. Flat timing and
+# the model in a context of its ports are timed in separate sessions as well,
+# because both name the same cell.
+define views_corner
+	cd $(VIEWS_WORK) && \
+	  LEF_FILES="$(FLOW_LEFS)" \
+	  LIB_FILES="$(call VIEWS_CELL_LIB,$(1)) $(VIEWS_SRAM_LIBS)" \
+	  DEF_FILE=$(VIEWS_LAYOUT)/$(TOP).def \
+	  RC_CORNER=$(VIEWS_RC_$(1)) \
+	  RC_RULES=$(call VIEWS_RC_RULES,$(1)) \
+	  SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$(VIEWS_RC_$(1)).spef \
+	  SDC_FILE=$(VIEWS_WORK)/$(TOP)_model.sdc \
+	  TOP=$(TOP) \
+	  LIBRARY_NAME=$(TOP)_$(1) \
+	  LIBERTY_FILE=$(VIEWS_DIR)/$(TOP)_$(1).lib \
+	  $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views.tcl 2>&1 | tee $(VIEWS_WORK)/$(1).log
+	cd $(VIEWS_WORK) && \
+	  LIB_FILES="$(call VIEWS_CELL_LIB,$(1)) $(VIEWS_SRAM_LIBS)" \
+	  NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	  TOP=$(TOP) \
+	  LIBRARY_NAME=$(TOP)_$(1) \
+	  LIBERTY_FILE=$(VIEWS_DIR)/$(TOP)_$(1).lib \
+	  SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$(VIEWS_RC_$(1)).spef \
+	  SDC_FILE=$(VIEWS_WORK)/$(TOP)_model.sdc \
+	  PORT_TIMING=$(VIEWS_WORK)/$(1)_flat.txt \
+	  $(VIEWS_STA_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(FLOW_DIR)/views_check_timing.tcl 2>&1 | tee $(VIEWS_WORK)/$(1)_check.log
+	cd $(VIEWS_WORK) && \
+	  LIB_FILES="$(call VIEWS_CELL_LIB,$(1)) $(VIEWS_SRAM_LIBS)" \
+	  NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	  TOP=$(TOP) \
+	  LIBERTY_FILE=$(VIEWS_DIR)/$(TOP)_$(1).lib \
+	  SDC_FILE=$(VIEWS_WORK)/$(TOP)_model.sdc \
+	  CONTEXT_FILE=$(VIEWS_WORK)/$(TOP)_context.v \
+	  FLAT_TIMING=$(VIEWS_WORK)/$(1)_flat.txt \
+	  PORT_TIMING=$(VIEWS_WORK)/$(1)_model.txt \
+	  TOLERANCE=$(VIEWS_TOLERANCE) \
+	  LOAD_TOLERANCE=$(VIEWS_LOAD_TOLERANCE) \
+	  PESSIMISM=$(VIEWS_PESSIMISM) \
+	  $(VIEWS_STA_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(FLOW_DIR)/views_check_model.tcl 2>&1 | tee $(VIEWS_WORK)/$(1)_model.log
+
+endef
+
+# The GDS and the netlist are copies of the revision's final files, and the
+# constraints of both modes copies of the committed ones. The timing models
+# are written in functional mode from a copy without set_driving_cell, because
+# the model would otherwise count the clock port's driver into every arc. The
+# SRAMs have a typical view only.
+$(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.done): $(VIEWS_STAMPS)/%.done: $(VIEWS_STAMPS)/%.sha
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_WORK)
+	cp $(VIEWS_LAYOUT)/$(TOP).gds $(VIEWS_LAYOUT)/$(TOP).v $(VIEWS_SDC) $(VIEWS_DIR)/
+	sed '/^ *set_driving_cell /d' $(FLOW_SDC) >$(VIEWS_WORK)/$(TOP)_model.sdc
+	! grep -n set_driving_cell $(VIEWS_WORK)/$(TOP)_model.sdc
+	cd $(VIEWS_WORK) && \
+	  LEF_FILES="$(FLOW_LEFS)" \
+	  DEF_FILE=$(VIEWS_LAYOUT)/$(TOP).def \
+	  ABSTRACT_FILE=$(VIEWS_DIR)/$(TOP).lef \
+	  $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
+	cd $(VIEWS_WORK) && \
+	  LEF_FILES="$(FLOW_LEFS)" \
+	  DEF_FILE=$(VIEWS_LAYOUT)/$(TOP).def \
+	  ABSTRACT_FILE=$(VIEWS_DIR)/$(TOP).lef \
+	  TOP=$(TOP) \
+	  $(VIEWS_CHECK_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views_check_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract_check.log
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(corner)))
+	touch $@
+
+# The pins and the outline are frozen, so an ECO revision's abstract must give
+# them exactly as the block's does. Its obstructions and the pins' antenna
+# figures follow the ECO's routing, so their differences are listed only.
+$(VIEWS_ECO_REVISIONS:%=$(VIEWS_STAMPS)/%.lef_equal): $(VIEWS_STAMPS)/%.lef_equal: \
+	  $(VIEWS_STAMPS)/%.done $(VIEWS_STAMPS)/pdaf.done $(FLOW_DIR)/views_compare_lef.py
+	$(FLOW_PYTHON) $(FLOW_DIR)/views_compare_lef.py $(VIEWS_ROOT)/pdaf/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef 2>&1 | tee $(VIEWS_WORK)/lef_compare.log
+	touch $@
+
+clean::
+	rm -rf $(VIEWS_ROOT)
