@@ -51,7 +51,7 @@ EQUIV_DIR ?= $(BUILD)/equivalence
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST ?= $(BUILD)/flow/results/sky130hd/pdaf/base/3_place.v
 
-.PHONY: all synth equivalence sim place route ci signoff power-sources floorplan-routed clean FORCE $(addprefix ci-,$(CI_STEPS))
+.PHONY: all synth equivalence sim place route ci signoff power-sources floorplan-routed check-cases clean FORCE $(addprefix ci-,$(CI_STEPS))
 all: synth
 
 include tools/tools.mk
@@ -146,6 +146,11 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt
 	tests/cases/floorplan_check/run.sh
 
+# the project's own checks, each seen to fail on its bad inputs
+check-cases: frozen-layout-cases clock-report-check
+	tests/cases/floorplan_check/run.sh
+	tests/cases/views_lef/run.sh
+
 # floorplan check of the routed block and revisions
 floorplan-routed:
 	python3 scripts/check_floorplan.py $(FLOW_FINAL)/$(TOP).def --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt
@@ -164,6 +169,8 @@ power-sources:
 # exits with 0 on an open or partial verdict, so its step passes only on a
 # line SIGNOFF PASS.
 SIGNOFF_STEP_LIST := $(BUILD)/signoff-steps.txt
+# The sign-off runs hold each revision to the release bars, with nothing open.
+SIGNOFF_ARGS ?= --release
 SIGNOFF_LOG := $(BUILD)/signoff-run.log
 signoff_step = echo "== $(1)"; if $(2); then echo "$(1): passed" >>$(SIGNOFF_STEP_LIST); else echo "$(1): FAILED" | tee -a $(SIGNOFF_STEP_LIST); fi
 
@@ -172,19 +179,21 @@ signoff:
 	@$(call signoff_step,route,$(MAKE) --no-print-directory route)
 	@$(call signoff_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	@$(call signoff_step,power-sources,$(MAKE) --no-print-directory power-sources)
-	@$(call signoff_step,signoff,signoff run signoff/pdaf.toml 2>&1 | tee $(SIGNOFF_LOG); grep -qE '^SIGNOFF PASS( |$$)' $(SIGNOFF_LOG))
+	@$(call signoff_step,signoff,signoff run signoff/pdaf.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); grep -qE '^SIGNOFF PASS( |$$)' $(SIGNOFF_LOG))
 	@$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state-check)
 	@$(call signoff_step,turnaround,$(MAKE) --no-print-directory -f tests/unit/unit.mk unit BUILD=$(BUILD))
 	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory ci-floorplan)
 	@$(call signoff_step,floorplan-routed,$(MAKE) --no-print-directory floorplan-routed)
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD))
-	@$(call signoff_step,views,$(MAKE) --no-print-directory views)
+	@$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
-	@$(foreach revision,eco1 eco2,$(call signoff_step,signoff-$(revision),signoff run signoff/pdaf_$(revision).toml --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
+	@$(foreach revision,eco1 eco2,$(call signoff_step,signoff-$(revision),signoff run signoff/pdaf_$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,frozen-layout-$(revision),$(MAKE) --no-print-directory frozen-layout-$(revision));)
-	@$(call signoff_step,frozen-layout-cases,$(MAKE) --no-print-directory frozen-layout-cases)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,floorplan-routed-$(revision),$(MAKE) --no-print-directory floorplan-routed-$(revision));)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
+	@$(foreach revision,eco1 eco2,$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
+	@$(call signoff_step,views,$(MAKE) --no-print-directory views-all)
+	@$(call signoff_step,check-cases,$(MAKE) --no-print-directory check-cases)
 	@passed=$$(grep -c ': passed$$' $(SIGNOFF_STEP_LIST) || true); \
 	failed=$$(grep -c ': FAILED$$' $(SIGNOFF_STEP_LIST) || true); \
 	echo "$$passed passed, $$failed failed"; \

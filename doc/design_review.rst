@@ -5,7 +5,10 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading added
 cases 13 to 18. Each row gives the failing case, its severity, the fix made
 to the specification, and the bench run or layout run that covers it. Bench
-runs are named by their ``+test`` plusarg.
+runs are named by their ``+test`` plusarg. Cases 19 to 23 come from a
+reading of the signed-off block and both ECO revisions. Cases 24 to 33 come
+from a review of the clock plan, given only the requirements and the plan,
+before the clock trees were rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +146,115 @@ runs are named by their ``+test`` plusarg.
      - After a reset only lines, register writes and frame ends are dropped
        until the first frame start. Table loads are taken.
      - ``frames``
+   * - 19
+     - The locked limits changed (62,000-cell ceiling, die-area goal of the
+       frozen outline), so the lock check fails and the pending row on the
+       old cell estimate no longer applies.
+     - moderate
+     - The project's copy equals the lock and the row is removed.
+     - lock and goals checks of all three revisions
+   * - 20
+     - ECO 1 adds 615 and moves 21 instances, 636 in all, over the 625 that
+       1.5% of the start allows, while the configurations bound each count
+       alone.
+     - serious
+     - One goal bounds cells_added + cells_moved in both ECO
+       configurations. ECO 1 is remade as a small patch on the existing
+       minimum-search tree (runs record of the ECOs).
+     - goals check of ``pdaf_eco1`` and ``pdaf_eco2``
+   * - 21
+     - Macros, ports, grid and clock tree are frozen in the ECOs, but only
+       pins, pin order and outline were checked, and the floorplan check's
+       failure on a routed DEF was read as a pass.
+     - serious
+     - ``ports`` and ``clock_tree`` are kept (ECO 2's new flops excepted as
+       new sinks on existing leaves); an own check holds macros and the
+       grid's special wires; the floorplan check reads routed DEFs.
+     - frozen check, ``frozen-layout-eco1``, ``frozen-layout-eco2`` and
+       their cases, ``floorplan-routed`` steps of ``make signoff``
+   * - 22
+     - The clock trees were the stock step with its defaults, and the plan
+       had no clock section.
+     - serious
+     - A clock plan (Specification, Clock trees) built by
+       ``flow/clock_tree.tcl``, and a clock report per revision.
+     - ``make clock-report``, clocks and slack checks
+   * - 23
+     - A parser mutant that delays ``link_ready`` survives, because the
+       interface did not fix the link's acceptance rate.
+     - moderate
+     - The interface gives the parser's acceptance rate, and the bench
+       checks ``link_ready`` against it.
+     - ``packets``, mutants check
+   * - 24
+     - The plan's SRAM clock pin positions need mirrored macro pairs, while
+       the floorplan text said R0 and MX only.
+     - serious
+     - The floorplan text gives the mirrored pairs (MY and R0 north, R180
+       and MX south), which the layout already had.
+     - floorplan check, macro orientation
+   * - 25
+     - Skew of 0.2 ns plus uncertainty and derate exceeds the hold repair's
+       margin of 0.1 ns on registers that part at the trunk, in both modes.
+     - moderate
+     - The plan states that hold is repaired after the tree with
+       propagated clocks, derates and both corners, and that the margin only
+       covers placement to extraction.
+     - slack check, hold in both modes
+   * - 26
+     - Matching the SRAM clock pins to their registers gives away margin on
+       the read side, whose data follow the falling edge and have half a
+       period.
+     - moderate
+     - The target is an SRAM clock no later than 0.05 ns after the mean of
+       all sinks, and sign-off times the read paths from the falling edge.
+     - ``make clock-report``, slack check
+   * - 27
+     - Latency costs port paths their derate (5% of it) and the register's
+       offset from the mean; the link input budget was 10.0 ns where it is
+       9.7 ns.
+     - moderate
+     - The plan counts both, adds targets on port-register skew and
+       ``clk_link`` latency, and the budget is corrected.
+     - clocks and slack checks, ``make clock-report``
+   * - 28
+     - The leaves aimed at 0.16 ns at the slow corner against a limit of
+       0.15 ns stated for the typical corner, with nothing measuring it.
+     - minor
+     - The plan names the limit's corner and its judge, sign-off's clock
+       check, and the slow-corner aim's typical equivalent.
+     - clocks check
+   * - 29
+     - Full leaves of 64 pins leave no room for ECO flops that join them.
+     - minor
+     - None in the plan. ECO 2's six flops join leaves of the register
+       sets, and their slew is judged in the revision's sign-off.
+     - clocks and electrical checks of ``pdaf_eco2``
+   * - 30
+     - A link reset may reach the core through the cleared write pointer
+       before ``link_up``, since both crossings were bounded by a whole
+       core period.
+     - serious
+     - Both crossings are held to 2 ns without clock latency, far below the
+       core period that ``link_up``'s saved stage gives.
+     - slack check (path delay), ``resets``
+   * - 31
+     - The clock pins of the tied-off port 1 have no timed path but count in
+       the skew over all sinks and the SRAM mean.
+     - minor
+     - The clock report lists them apart and leaves them out of those
+       figures.
+     - ``make clock-report``
+   * - 32
+     - The builder's skew bound of 0.1 ns and the target of 0.2 ns disagree.
+     - minor
+     - The plan gives the builder's bound on its estimate and the
+       signed-off target after extraction separately.
+     - ``make clock-report``
+   * - 33
+     - Both clock roots stood in one row 7 um apart and both trunks ran in
+       one column.
+     - minor
+     - The link root stands below the link receiver's centre, so its trunk
+       runs about 140 um east of the core trunk.
+     - layout picture, ``make clock-report``

@@ -202,12 +202,11 @@ Packet parser
    * - ``line_done``, ``line_window``, ``line_pupil``
      - out
      - The 40th word of a line has been written.
-   * - ``load_start``, ``load_byte_valid``, ``load_byte``, ``load_end``,
-       ``load_cut``
+   * - ``load_start``, ``load_byte_valid``, ``load_byte``, ``load_end``
      - out
      - Table load. ``load_start`` is issued only while ``load_allowed``.
-       Bytes follow in order. ``load_end`` follows byte 1023. ``load_cut``
-       ends a load that is cut off.
+       Bytes follow in order. ``load_end`` follows byte 1023. A load that is
+       cut off ends without ``load_end``, so its store stays invalid.
    * - ``frame_open``, ``open_bank``, ``open_present``, ``next_bank_free``
      - in
      - From the configuration unit.
@@ -330,8 +329,11 @@ Clocks, resets and test
 ``link_ready``. ``clk_link`` clocks about 300 flops next to the link pins.
 The only crossings are the FIFO's Gray pointers, its storage read under the
 synchronized write pointer, and the two status signals ``link_up`` and
-``core_up``. They are bounded by ``set_max_delay`` of one core period with
-``set_false_path -hold``. Resets are described under Units.
+``core_up``. They are bounded by ``set_max_delay`` of one core period,
+without clock latency, with ``set_false_path -hold``. The write pointer and
+``link_up`` are held to 2 ns, because a link reset must reach the core side
+through ``link_up``, whose synchronizer has one stage fewer, no later than
+through the cleared pointer. Resets are described under Units.
 
 Every flop is scanned. In scan shift ``test_mode`` and ``scan_en`` are 1,
 the reset synchronizers pass the reset pins straight through, and every
@@ -342,6 +344,132 @@ one on ``clk_link``. No chain ends on a synchronizer's first stage.
 Clock gates sit on each group of eight lanes' accumulators, the convolver's
 multiply-add stages, the pixel fetch and delay lines, the register groups of
 each set, the zone cache and the FIFO storage.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_core`` reaches 7,669 sinks: 2,455 flops directly, 5,200 flops behind 47
+clock gates, and the clock pins of the seven SRAMs. Each SRAM has two, because
+the wrappers tie the unused port 1 to the same clock with its select held
+off. The flops spread over the whole 3.1 mm strip. The middle region holds the
+lanes, the convolver, the configuration sets and the table unit, and the two
+cluster channels hold the pin registers of the macros.
+
+The SRAM clock pins follow the floorplan. The macros of each cluster are
+mirrored so that their port 0 clock pins face each other across the 40 um gap
+between the macros of a row, next to the channel. The four west pins meet at
+x = 713 um, and the east pins lie at x = 2,463 um (line buffer) and 2,670 um
+(tables), all within 80 um of the channel. The pin registers of each macro
+stand in the channel beside these pins, so an SRAM clock pin and the
+registers that talk to it are leaves of the same region of the tree. The
+clock pins of the tied-off port 1 lie in the corridors at the die edge. They
+have no timed path, but the tree still reaches them.
+
+The tree is built as follows (``flow/clock_tree.tcl``, run before the tree
+step, and the trunk rule in ``flow/cts_repair.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Plan
+   * - root
+     - ``clk_core`` enters on the south edge at x = 1,802 um. A
+       ``clkbuf_16`` stands in the second row above the pin, so that the pin
+       wire is short and no repair buffer joins it.
+   * - trunk
+     - From the root a single net runs 447 um north to a second ``clkbuf_16``
+       on the core's centre line (y = 464 um). The centre line lies inside
+       both cluster channels (west 427 to 500 um, east 457 to 500 um), so the
+       branches run east and west along the channels toward the SRAM pins and
+       their registers, and north and south into the middle region.
+   * - branches
+     - Built by the tree builder from the trunk buffer, for balance alone
+       (no timing-driven skew), with its own estimate of skew held to
+       0.1 ns at the slow corner. Routing and extraction add about 0.1 ns,
+       hence the signed-off target of 0.2 ns below. The builder sizes
+       ``clkbuf`` and ``clkinv`` cells by load. Leaves drive up to 64 pins
+       and aim at the builder's slew of 0.16 ns at the slow corner, about
+       0.11 ns at the typical corner, where sign-off limits it to 0.15 ns.
+   * - clock gates
+     - Stay beside their enable logic, at the root of their branches, and
+       the builder balances gated against free branches. Gates at their
+       leaves' centres were tried and cost 0.1 ns of latency and 150 more
+       buffers.
+   * - SRAM pins
+     - Leaves of the same balanced tree as their pin registers. Read data
+       follow the falling edge at the SRAM pin and are captured at the next
+       rising edge, half a period later, so an early SRAM clock gains on the
+       read side and costs only write setup, which has a full period. The
+       port 0 clock pins must therefore arrive no later than 0.05 ns after
+       the mean of all sinks. Sign-off times the read paths from the falling
+       edge, duty-cycle distortion of the tree included.
+   * - trunk routing
+     - Every net that drives only tree cells gets the rule ``clock_trunk``:
+       double width and double spacing on met3 to met5. Global routing keeps
+       clock nets that reach no register pin on met3 to met5. Leaf nets keep
+       the default rule, since their pins are reached on met1 and met2.
+   * - ``clk_link``
+     - 278 sinks next to the link pins on the north edge (x = 1,886 to
+       2,018 um, y = 650 to 835 um). The pin is on the south edge at
+       x = 1,809 um. A ``clkbuf_16`` root in the second row below the centre
+       of the link receiver's registers (about x = 1,950 um) drives a trunk
+       north, about 140 um east of the core trunk, to a ``clkbuf_16`` at that
+       centre. The builder builds the branches to the eight FIFO gates and
+       the flops from there.
+
+The targets are set by what the tree costs the data paths. Port budgets
+count from the mean arrival at the registers. Under the 5% derate a path
+within the block pays only for the part of the tree that its launch and
+capture do not share, at most 10% of the latency (0.35 ns at 3.5 ns) for a
+path that parts at the trunk. A port path shares nothing with the outside
+and pays 5% of the whole latency, up to 0.175 ns, plus its register's offset
+from the mean. Hold is repaired after the tree is built, with propagated
+clocks, the derates and both corners, so skew costs hold buffers but no
+margin; the repair's margin of 0.1 ns covers the change from placement to
+extraction. Clock gates stand at the root of their branches, so their
+enable paths lose the delay from the gate to its leaves.
+
+.. list-table:: Clock tree targets, slow corner unless stated
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Figure
+     - Target
+     - Reason
+   * - ``clk_core`` skew over all sinks
+     - 0.20 ns (0.10 ns fast)
+     - 1.7% of the period, paid by setup on paths that part at the trunk.
+   * - ``clk_core`` port register skew
+     - 0.20 ns
+     - Comes off a port budget, with the 0.175 ns derate within 0.4 ns.
+   * - SRAM port 0 clock pins, latest against the mean of all sinks
+     - at most +0.05 ns
+     - An early SRAM clock gains on the read side.
+   * - ``clk_core`` latency
+     - at most 3.5 ns (1.3 ns fast)
+     - At most 0.35 ns of derate on a path that parts at the trunk.
+   * - clock gate to its leaves, latest gated leaf less earliest gate
+     - at most 3.0 ns
+     - A quarter of the period, the part that a gate's enable path gives up.
+   * - ``clk_link`` skew
+     - 0.12 ns (0.06 ns fast)
+     - 0.75% of its 16 ns period.
+   * - ``clk_link`` latency
+     - at most 2.0 ns (0.8 ns fast)
+     - Its port paths pay 5% of it, 0.1 ns.
+   * - slew at register clock pins
+     - 0.15 ns at the typical corner
+     - The sign-off limit.
+
+``make clock-report`` measures insertion delay and skew per clock and per
+group (SRAM clock pins, port registers, gated leaves, the rest) at the slow
+and fast corners on the routed layout, one corner per timing session, and
+checks its figures against timing paths. The clock pins of the tied-off
+port 1 have no timed path and are reported apart, outside the skew over all
+sinks. Slew at the clock pins, at the typical corner, is judged by the
+sign-off clock check.
 
 Sizes and margins
 -----------------
@@ -372,7 +500,7 @@ Sizes and margins
      - Two link-side stages, three core-side stages and one clearing cycle,
        with margin, at the slower clock.
    * - link input budget
-     - 10.0 ns
+     - 9.7 ns
      - 16.0 ns period less 6.0 ns outside, less 0.3 ns uncertainty inside.
    * - result output budget
      - 5.82 ns
@@ -402,7 +530,10 @@ The macros are not turned, because their ports have pins on three or four
 edges and their met4 ring runs north and south, where the met5 straps cross
 it. They stand in two rows, one along the north edge and one along the south
 edge, each with its port 0 edge toward the channel between the rows.
-North-row macros are placed R0 and south-row macros MX. Each macro keeps a
+North-row macros are placed R0 or MY and south-row macros MX or R180. The
+two macros of a row in a cluster are mirrored against each other (MY and R0
+in the north row, R180 and MX in the south row), so that their port 0 clock
+pins face each other across the gap between them. Each macro keeps a
 corridor of about 10 um between the core and the die edge, so that the tied
 port 1 pins there can be reached.
 

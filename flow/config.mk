@@ -66,7 +66,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed.tcl
 # clock tree
 # Timing is repaired in the hook after the tree, once the port budgets have
 # been read again against the tree's mean arrival.
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,90 @@
+source [file join [file dirname [info script]] padding.tcl]
+
+# The flow sources this file inside a procedure, so the procedures below
+# share the block and the trunk cell by their global names.
+set ::block [ord::get_db_block]
+set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set dbu [$::block getDefUnits]
+set core [$::block getCoreArea]
+
+# A trunk buffer takes over every load of the net it is put on.
+proc trunk_buffer {name x y net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc clock_net {clock} {
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  return [$::block findNet $port]
+}
+
+proc root_x {net} {
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# roots at the clock pins
+# Both clock pins are on the south edge, 7 um apart. The core root stands in
+# the second row above its pin, so that the pin wire is short and no repair
+# buffers it. The link root stands in the same row below the centre of the
+# link receiver's registers, so that the link trunk runs north about 140 um
+# east of the core trunk.
+set root_y [expr {[$core yMin] + 2 * 2720}]
+set core_net [clock_net clk_core]
+set link_net [clock_net clk_link]
+set sum_x 0
+set sum_y 0
+set sinks 0
+foreach iterm [$link_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  incr sinks
+}
+set link_x [expr {$sum_x / $sinks}]
+set link_y [expr {$sum_y / $sinks}]
+set core_x [root_x $core_net]
+set core_root [trunk_buffer clk_core_root $core_x $root_y $core_net]
+set link_root [trunk_buffer clk_link_root $link_x $root_y $link_net]
+
+# core clock trunk
+# It runs north from the root to the core's centre line, which lies in both
+# cluster channels, where the SRAM clock pins and their pin registers stand.
+# The tree builder spreads the branches east and west from there.
+set axis_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set core_trunk [trunk_buffer clk_core_trunk $core_x $axis_y $core_root]
+
+# link clock trunk
+# It runs north from the root to the centre of the link receiver's registers,
+# next to the link pins on the north edge.
+set link_trunk [trunk_buffer clk_link_trunk $link_x $link_y $link_root]
+
+detailed_placement
+set trunk_cells [get_cells {clk_core_root clk_core_trunk clk_link_root clk_link_trunk}]
+set_dont_touch $trunk_cells
+puts "clock trunk: [llength $trunk_cells] buffers, core trunk from ([expr {$core_x / $dbu}], [expr {$root_y / $dbu}]) to ([expr {$core_x / $dbu}], [expr {$axis_y / $dbu}]) um"
+
+# tree builder settings
+# The tree is built for balance alone, with skew held to 0.1 ns, and timing
+# is repaired after it. Built for timing, the tree spent skew on paths and its
+# latency moved by up to 0.8 ns between trials that differed only slightly.
+# Clock gates stay beside their enable logic, at the root of their branches,
+# and the builder balances gated and free branches. The trunk rule is given
+# after the tree is built, so the builder adds none of its own.
+set ::env(CTS_ARGS) [list -no_timing -max_skew 0.1 -apply_ndr none]
