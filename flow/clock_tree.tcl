@@ -7,7 +7,8 @@ set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set dbu [$::block getDefUnits]
 set core [$::block getCoreArea]
 
-# A trunk buffer takes over every load of the net it is put on.
+# A trunk buffer takes over every load of the net it is put on, and its
+# output net takes the name that it is given.
 proc trunk_buffer {name x y net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -15,7 +16,7 @@ proc trunk_buffer {name x y net} {
       lappend loads $iterm
     }
   }
-  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  set inst [odb::dbInst_create $::block $::trunk_master ${name}_buffer]
   set output [odb::dbNet_create $::block $name]
   $output setSigType CLOCK
   foreach iterm $loads {
@@ -76,7 +77,7 @@ set core_trunk [trunk_buffer clk_core_trunk $core_x $axis_y $core_root]
 set link_trunk [trunk_buffer clk_link_trunk $link_x $link_y $link_root]
 
 detailed_placement
-set trunk_cells [get_cells {clk_core_root clk_core_trunk clk_link_root clk_link_trunk}]
+set trunk_cells [get_cells {clk_core_root_buffer clk_core_trunk_buffer clk_link_root_buffer clk_link_trunk_buffer}]
 set_dont_touch $trunk_cells
 puts "clock trunk: [llength $trunk_cells] buffers, core trunk from ([expr {$core_x / $dbu}], [expr {$root_y / $dbu}]) to ([expr {$core_x / $dbu}], [expr {$axis_y / $dbu}]) um"
 
