@@ -171,6 +171,9 @@ foreach pin [get_fanout -from $inputs -endpoints_only] {
     }
   } elseif {[get_property $cell is_clock_gate]} {
     dict set port_gates $cell_name 1
+  } elseif {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] == 0} {
+    # an antenna diode, which has no output
+    continue
   } else {
     error "input ports reach [get_full_name $pin], which is neither a register nor a clock gate"
   }

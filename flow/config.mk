@@ -35,6 +35,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/macros.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export START_UTILIZATION = 0.45
+# core frozen with the RTL: die 3,156.06 x 927.52 um
+export FROZEN_CORE_WIDTH = 3135.82
+export FROZEN_CORE_HEIGHT = 905.76
 export DIE_ASPECT_RATIO = 3.5
 # room between macros and die edge to reach the tied port 1 pins
 export DIE_CORRIDOR = 10

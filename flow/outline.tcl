@@ -65,6 +65,13 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {max($core_area / $core_height, 3.4 * ($core_height + 2 * $core_y0) - 2 * $core_x0)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
+# The outline was frozen with the RTL. The derivation above still runs, so that
+# the report shows how far the netlist has moved from it.
+set derived_width $core_width
+set derived_height $core_height
+set core_width $::env(FROZEN_CORE_WIDTH)
+set core_height $::env(FROZEN_CORE_HEIGHT)
+
 set middle_width [expr {$core_width - $west_width - $east_width - 2 * $halo_x}]
 if {$middle_width < 600} {
   utl::error FLW 902 "middle region only [format %.0f $middle_width] um wide; rearrange the clusters"
@@ -81,6 +88,8 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $c
 
 set report [open $::env(REPORTS_DIR)/2_outline.txt w]
 foreach {name value} [list \
+    derived_core_width_um $derived_width \
+    derived_core_height_um $derived_height \
     cell_area_um2 $cell_area \
     macro_area_um2 $macro_area \
     keepout_area_um2 $keepout \
