@@ -255,6 +255,8 @@ before the clock trees were rebuilt.
      - Both clock roots stood in one row 7 um apart and both trunks ran in
        one column.
      - minor
-     - The link root stands below the link receiver's centre, so its trunk
-       runs about 140 um east of the core trunk.
-     - layout picture, ``make clock-report``
+     - None in the layout: a link trunk placed 140 um east added about 0.5 ns
+       of latency for no less skew, so the link root stays at its pin. The
+       nets of both trunks carry the double-spacing rule, and the two clocks
+       meet only at the synchronizers.
+     - ``make clock-report``, crossings check

@@ -385,10 +385,11 @@ step, and the trunk rule in ``flow/cts_repair.tcl``).
        branches run east and west along the channels toward the SRAM pins and
        their registers, and north and south into the middle region.
    * - branches
-     - Built by the tree builder from the trunk buffer, for balance alone
-       (no timing-driven skew), with its own estimate of skew held to
-       0.1 ns at the slow corner. Routing and extraction add about 0.1 ns,
-       hence the signed-off target of 0.2 ns below. The builder sizes
+     - Built by the tree builder from the trunk buffer. It balances gated
+       against free branches and may spend skew on data paths. Built for
+       balance alone with its skew bound at 0.1 ns, the routed tree had more
+       skew (0.297 against 0.264 ns) and less setup slack, because routing
+       and extraction moved its estimate by 0.2 ns. The builder sizes
        ``clkbuf`` and ``clkinv`` cells by load. Leaves drive up to 64 pins
        and aim at the builder's slew of 0.16 ns at the slow corner, about
        0.11 ns at the typical corner, where sign-off limits it to 0.15 ns.
@@ -413,11 +414,10 @@ step, and the trunk rule in ``flow/cts_repair.tcl``).
    * - ``clk_link``
      - 278 sinks next to the link pins on the north edge (x = 1,886 to
        2,018 um, y = 650 to 835 um). The pin is on the south edge at
-       x = 1,809 um. A ``clkbuf_16`` root in the second row below the centre
-       of the link receiver's registers (about x = 1,950 um) drives a trunk
-       north, about 140 um east of the core trunk, to a ``clkbuf_16`` at that
-       centre. The builder builds the branches to the eight FIFO gates and
-       the flops from there.
+       x = 1,809 um. A ``clkbuf_16`` root stands in the second row above
+       the pin, and the builder takes the branches north to the eight FIFO
+       gates and the flops. A trunk to the centre of the link receiver's
+       registers was tried and added about 0.5 ns of latency and 0.02 ns of skew.
 
 The targets are set by what the tree costs the data paths. Port budgets
 count from the mean arrival at the registers. Under the 5% derate a path

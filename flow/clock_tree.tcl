@@ -41,28 +41,15 @@ proc root_x {net} {
 }
 
 # roots at the clock pins
-# Both clock pins are on the south edge, 7 um apart. The core root stands in
-# the second row above its pin, so that the pin wire is short and no repair
-# buffers it. The link root stands in the same row below the centre of the
-# link receiver's registers, so that the link trunk runs north about 140 um
-# east of the core trunk.
+# Both clock pins are on the south edge, 7 um apart. Each root stands in the
+# second row above its pin, so that the pin wire is short and no repair
+# buffers it.
 set root_y [expr {[$core yMin] + 2 * 2720}]
 set core_net [clock_net clk_core]
 set link_net [clock_net clk_link]
-set sum_x 0
-set sum_y 0
-set sinks 0
-foreach iterm [$link_net getITerms] {
-  set box [[$iterm getInst] getBBox]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-  incr sinks
-}
-set link_x [expr {$sum_x / $sinks}]
-set link_y [expr {$sum_y / $sinks}]
 set core_x [root_x $core_net]
 set core_root [trunk_buffer clk_core_root $core_x $root_y $core_net]
-set link_root [trunk_buffer clk_link_root $link_x $root_y $link_net]
+set link_root [trunk_buffer clk_link_root [root_x $link_net] $root_y $link_net]
 
 # core clock trunk
 # It runs north from the root to the core's centre line, which lies in both
@@ -71,21 +58,15 @@ set link_root [trunk_buffer clk_link_root $link_x $root_y $link_net]
 set axis_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set core_trunk [trunk_buffer clk_core_trunk $core_x $axis_y $core_root]
 
-# link clock trunk
-# It runs north from the root to the centre of the link receiver's registers,
-# next to the link pins on the north edge.
-set link_trunk [trunk_buffer clk_link_trunk $link_x $link_y $link_root]
-
 detailed_placement
-set trunk_cells [get_cells {clk_core_root_buffer clk_core_trunk_buffer clk_link_root_buffer clk_link_trunk_buffer}]
+set trunk_cells [get_cells {clk_core_root_buffer clk_core_trunk_buffer clk_link_root_buffer}]
 set_dont_touch $trunk_cells
 puts "clock trunk: [llength $trunk_cells] buffers, core trunk from ([expr {$core_x / $dbu}], [expr {$root_y / $dbu}]) to ([expr {$core_x / $dbu}], [expr {$axis_y / $dbu}]) um"
 
 # tree builder settings
-# The tree is built for balance alone, with skew held to 0.1 ns, and timing
-# is repaired after it. Built for timing, the tree spent skew on paths and its
-# latency moved by up to 0.8 ns between trials that differed only slightly.
-# Clock gates stay beside their enable logic, at the root of their branches,
-# and the builder balances gated and free branches. The trunk rule is given
-# after the tree is built, so the builder adds none of its own.
-set ::env(CTS_ARGS) [list -no_timing -max_skew 0.1 -apply_ndr none]
+# The builder balances gated and free branches and may spend skew on paths.
+# Built for balance alone, with its skew bound at 0.1 ns, the routed tree had
+# more skew (0.297 against 0.264 ns) and 0.26 ns less setup slack. Clock gates
+# stay beside their enable logic, at the root of their branches. The trunk
+# rule is given after the tree is built, so the builder adds none of its own.
+set ::env(CTS_ARGS) [list -apply_ndr none]
