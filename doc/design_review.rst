@@ -256,7 +256,7 @@ before the clock trees were rebuilt.
        one column.
      - minor
      - None in the layout: a link trunk placed 140 um east added about 0.5 ns
-       of latency for no less skew, so the link root stays at its pin. The
+       of latency and 0.02 ns of skew, so the link root stays at its pin. The
        nets of both trunks carry the double-spacing rule, and the two clocks
        meet only at the synchronizers.
      - ``make clock-report``, crossings check
