@@ -17,6 +17,9 @@ ECO_PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 # legalized, so that the patch spreads over the crowded channels.
 ECO_PADDING = 4
 
+# orders of register buses that a revision's patch holds, where it has them
+ECO_ORDERS = $(wildcard eco/$(1)/orders.txt)
+
 ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py)
 ECO_INPUTS = $(ECO_SCRIPTS) eco/layout.mk $(FLOW_SDC) $(FLOW_PLATFORM_LYT) $(ECO_SRAM_LIBS) \
 	$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -42,7 +45,7 @@ eco2: eco1 eco2-synth
 	$(MAKE) --no-print-directory $(BUILD)/eco2/final/$(TOP).gds
 
 $(ECO_LAYOUTS:%=$(BUILD)/%/layout/inputs.sha): $(BUILD)/%/layout/inputs.sha: FORCE
-	$(call write_stamp,$(ECO_INPUTS) $(ECO_START_$*) $(ECO_START_NETLIST_$*) $(ECO_START_CHAINS_$*) $(BUILD)/$*/synth/$(TOP).v,$(ECO_SETTINGS))
+	$(call write_stamp,$(ECO_INPUTS) $(call ECO_ORDERS,$*) $(ECO_START_$*) $(ECO_START_NETLIST_$*) $(ECO_START_CHAINS_$*) $(BUILD)/$*/synth/$(TOP).v,$(ECO_SETTINGS))
 
 # The patch, placement, routes and fill are one session on the database, and
 # the stream merges the macros' GDS and maps the fill as the frozen flow does.
@@ -53,6 +56,7 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	ECO_OLD_NETLIST=$(abspath $(ECO_START_NETLIST_$*)) \
 	ECO_NEW_NETLIST=$(abspath $(BUILD)/$*/synth/$(TOP).v) \
 	ECO_CHAINS=$(abspath $(ECO_START_CHAINS_$*)) \
+	ECO_ORDERS="$(abspath $(call ECO_ORDERS,$*))" \
 	ECO_PREFIX=$* \
 	ECO_TOP=$(TOP) \
 	ECO_WORK=$(abspath $(BUILD)/$*/layout/reports) \

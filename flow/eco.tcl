@@ -68,9 +68,12 @@ foreach library $::env(ECO_CELL_LIBS) {
 foreach library $::env(ECO_MACRO_LIBS) {
   lappend patch_arguments --macro-lib $library
 }
+if {$::env(ECO_ORDERS) ne ""} {
+  lappend patch_arguments --orders $::env(ECO_ORDERS)
+}
 exec $::env(FLOW_PYTHON) $flow_dir/eco_patch.py {*}$patch_arguments
 set report [open $work/patch.rpt]
-puts [join [lsearch -all -inline -regexp [split [read $report] "\n"] {^(registers|outputs|cells|nets|scan) }] "\n"]
+puts [join [lsearch -all -inline -regexp [split [read $report] "\n"] {^(registers|outputs|cells|nets|held|scan) }] "\n"]
 close $report
 
 # patch
@@ -131,9 +134,22 @@ proc legalize {cells padding} {
     }
   }
   source $::flow_dir/padding.tcl
-  set_placement_padding -instances $cells -left $padding -right $padding
+
+  # Tie cells keep the padding that padding.tcl gives their master, which
+  # a padding of the instance would replace for later rounds.
+  set padded {}
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      lappend padded $inst
+    }
+  }
+  if {$padded ne ""} {
+    set_placement_padding -instances $padded -left $padding -right $padding
+  }
   detailed_placement
-  set_placement_padding -instances $cells -left 0 -right 0
+  if {$padded ne ""} {
+    set_placement_padding -instances $padded -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

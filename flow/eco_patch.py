@@ -359,7 +359,9 @@ def leaf_value(name):
 
 
 def compile_function(function, inputs):
-    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    # a constant 1 stands for every pattern, as a tie cell's output
+    expression = re.sub(r"\b1\b", "MASK", function)
+    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
     return eval(f"lambda {', '.join(inputs) or '_unused=0'}: ({expression}) & MASK", {"MASK": MASK})
 
 
@@ -397,9 +399,11 @@ class Keys:
             if net in keys:
                 continue
             stack = [net]
+            expanding = set()
             while stack:
                 current = stack[-1]
                 if current in keys:
+                    expanding.discard(current)
                     stack.pop()
                     continue
                 if current.startswith("<const"):
@@ -435,7 +439,10 @@ class Keys:
                 pending = [pins[name] for name in inputs if pins.get(name) is not None
                            and pins[name] not in keys]
                 if pending:
-                    loop = [net_in for net_in in pending if net_in in stack]
+                    # A net that only waits on the stack is a reconverging
+                    # input, not a loop.
+                    expanding.add(current)
+                    loop = [net_in for net_in in pending if net_in in expanding]
                     if loop:
                         keys[loop[0]] = self.leaf(f"loop {loop[0]}")
                         supports[loop[0]] = self.support(f"loop {loop[0]}")
@@ -449,6 +456,7 @@ class Keys:
                     if pins.get(name) is not None:
                         support |= supports[pins[name]]
                 supports[current] = support
+                expanding.discard(current)
                 stack.pop()
         return {net: (keys[net], supports[net]) for net in keys}
 
@@ -608,6 +616,132 @@ def scan_twin(master, library):
     sys.exit(f"eco_patch: no scan twin of {master}")
 
 
+# held orders
+# An ECO may name orders of register buses that its patch holds before the
+# cones are copied, where a change of logic amounts to fixing a compare.
+# For a line "hold A < B" (bit 0 first) every net that compares the two
+# buses, either way round, strictly or not, hands its loads to a tie cell at
+# the value that the order gives, and every net that computes a bit of
+# their minimum or maximum hands them to that bit of A or B: synthesis
+# computes some bits of a minimum without the compare (the top bit of
+# min(A, B) is the AND of the top bits). The gates that then drive nothing
+# are swept.
+
+hold_pattern = re.compile(r"^hold\s+(\S+)\s*<\s*(\S+)$")
+
+
+def bus_registers(netlist, library, bus):
+    pattern = re.compile(re.escape(bus) + r"\[(\d+)\](\$.*)?$")
+    found = {}
+    for inst, master in netlist.masters.items():
+        match = pattern.match(inst)
+        if match and library[master].sequential:
+            found[int(match.group(1))] = inst
+    if not found or sorted(found) != list(range(len(found))):
+        sys.exit(f"eco_patch: no register bus {bus}")
+    return [found[bit] for bit in range(len(found))]
+
+
+def compare_key(low, high, or_equal):
+    result = MASK if or_equal else 0
+    for low_bit, high_bit in zip(low, high):
+        low_value = ~low_bit & MASK
+        result = (low_value & high_bit) | (low_value & result) | (high_bit & result)
+    return result
+
+
+def hold_order(text, low_bus, high_bus, patch, keys):
+    database = patch.database
+    library = patch.library
+    low_registers = bus_registers(database, library, low_bus)
+    high_registers = bus_registers(database, library, high_bus)
+    if len(low_registers) != len(high_registers):
+        sys.exit(f"eco_patch: the buses of '{text}' differ in width")
+    low = [keys.leaf(f"{inst} Q") for inst in low_registers]
+    high = [keys.leaf(f"{inst} Q") for inst in high_registers]
+    support = 0
+    for inst in low_registers + high_registers:
+        support |= keys.support(f"{inst} Q")
+
+    # wanted value of each function, a constant or a bit of one bus
+    wanted = {}
+    for or_equal in (False, True):
+        wanted[compare_key(low, high, or_equal)] = MASK
+        wanted[compare_key(high, low, or_equal)] = 0
+    low_first = compare_key(low, high, True)
+    for low_bit, high_bit in zip(low, high):
+        wanted.setdefault((low_first & low_bit) | (~low_first & high_bit & MASK), low_bit)
+        wanted.setdefault((low_first & high_bit) | (~low_first & low_bit & MASK), high_bit)
+    for value in list(wanted):
+        wanted.setdefault(~value & MASK, ~wanted[value] & MASK)
+
+    replaced = {}
+    by_value = defaultdict(list)
+    for net, (net_key, net_support) in keys.of(database).items():
+        if net not in database.driver:
+            continue
+        by_value[net_key].append(net)
+        if not net_support & ~support and net_key in wanted and net_key not in low + high:
+            replaced[net] = wanted[net_key]
+    if not replaced:
+        sys.exit(f"eco_patch: no net of the database depends on '{text}'")
+
+    inside = {database.driver[net][0] for net in replaced}
+    loads = defaultdict(list)
+    for net, value in replaced.items():
+        for inst, pin in database.loads.get(net, []):
+            if inst not in inside and library[database.masters[inst]].outputs:
+                loads[value].append((inst, pin))
+
+    tie = None
+
+    def source(value, x, y):
+        """A tie, the nearest net that carries the value, or an inverter."""
+        nonlocal tie
+        if value in (0, MASK):
+            if tie is None:
+                tie = patch.new_cell(f"{patch.prefix}_tie_{len(patch.added)}", "sky130_fd_sc_hd__conb_1")
+            pin = "HI" if value else "LO"
+            if pin not in database.connections[tie]:
+                patch.connect(tie, pin, patch.new_net(f"{tie}_{pin}"))
+            return database.connections[tie][pin]
+        found = [net for net in by_value.get(value, []) if net not in replaced]
+        if found:
+            def distance(net):
+                place = database.locations.get(database.driver[net][0], (0, 0))
+                return abs(place[0] - x) + abs(place[1] - y)
+            return min(found, key=distance)
+        inverter = patch.new_cell(f"{patch.prefix}_inverter_{len(patch.added)}", "sky130_fd_sc_hd__inv_1")
+        output = patch.new_net(f"{inverter}_Y")
+        patch.connect(inverter, "A", source(~value & MASK, x, y))
+        patch.connect(inverter, "Y", output)
+        by_value[value].append(output)
+        return output
+
+    pins = 0
+    for value, value_loads in loads.items():
+        points = [database.locations[inst] for inst, _pin in value_loads if inst in database.locations] or [(0, 0)]
+        net = source(value, sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+        for inst, pin in value_loads:
+            patch.connect(inst, pin, net)
+            pins += 1
+    patch.sweep(list(replaced))
+    return f"held {text}: {len(replaced)} nets, {pins} pins moved"
+
+
+def hold_orders(path, patch, keys):
+    lines = []
+    for line in open(path):
+        text = line.split("#")[0].strip()
+        if not text:
+            continue
+        match = hold_pattern.match(text)
+        if not match:
+            sys.exit(f"eco_patch: {path}: cannot read '{text}'")
+        lines.append(hold_order(f"{match.group(1)} < {match.group(2)}", match.group(1), match.group(2), patch, keys))
+    return lines
+
+
 # patch
 
 class Patch:
@@ -700,6 +834,47 @@ class Patch:
         self.touched.add(net)
         self.operations.append(("port", port, net))
 
+    def sweep(self, candidates):
+        """Removes the gates that drive nothing any more, back to registers."""
+        database = self.database
+        library = self.library
+        work = list(candidates)
+        while work:
+            net = work.pop()
+            if net not in database.loads and net not in database.driver:
+                continue
+            # antenna diodes are no loads
+            loads = [load for load in database.loads.get(net, [])
+                     if library[database.masters[load[0]]].outputs]
+            if loads or database.port_loads.get(net):
+                continue
+            driver = database.driver.get(net)
+            if driver and driver[0] == "":
+                continue
+            if driver:
+                inst = driver[0]
+                cell = library[database.masters[inst]]
+                if cell.sequential:
+                    continue
+                other_outputs = [out_net for out_pin, out_net in database.connections[inst].items()
+                                 if cell.pins.get(out_pin) == "output" and out_net != net
+                                 and (database.loads.get(out_net) or database.port_loads.get(out_net))]
+                if other_outputs:
+                    continue
+            for diode, _pin in list(database.loads.get(net, [])):
+                self.remove_cell(diode)
+            if driver:
+                inputs = [in_net for in_pin, in_net in database.connections[driver[0]].items()
+                          if library[database.masters[driver[0]]].pins.get(in_pin) == "input"]
+                outputs_of = [out_net for out_pin, out_net in database.connections[driver[0]].items()
+                              if library[database.masters[driver[0]]].pins.get(out_pin) == "output"]
+                self.remove_cell(driver[0])
+                for out_net in outputs_of:
+                    if out_net != net and not database.loads.get(out_net):
+                        self.remove_net(out_net)
+                work.extend(inputs)
+            self.remove_net(net)
+
 
 def main():
     sys.setrecursionlimit(100000)
@@ -717,6 +892,7 @@ def main():
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--hold", action="append", default=["scan_out*"],
                         help="output ports left out of the comparison")
+    parser.add_argument("--orders", help="orders of register buses that the patch holds")
     args = parser.parse_args()
 
     library = {}
@@ -732,9 +908,22 @@ def main():
     new.build(library)
     database.build(library, directions)
 
+    def members(netlist):
+        result = defaultdict(set)
+        for inst, pins in netlist.connections.items():
+            for pin, net in pins.items():
+                result[net].add((inst, pin))
+        for port, net in netlist.port_nets.items():
+            result[net].add(("", port))
+        return result
+
+    start_members = members(database)
+    patch = Patch(database, library, args.prefix)
+
     keys = Keys(library)
     old_keys = keys.of(old)
     new_keys = keys.of(new)
+    orders = hold_orders(args.orders, patch, keys) if args.orders else []
     database_keys = keys.of(database)
 
     # endpoints
@@ -808,17 +997,6 @@ def main():
         if key not in by_key or rank < by_key[key][0]:
             by_key[key] = (rank, net)
 
-    def members(netlist):
-        result = defaultdict(set)
-        for inst, pins in netlist.connections.items():
-            for pin, net in pins.items():
-                result[net].add((inst, pin))
-        for port, net in netlist.port_nets.items():
-            result[net].add(("", port))
-        return result
-
-    start_members = members(database)
-    patch = Patch(database, library, args.prefix)
     copies = {}
     nets = {}
 
@@ -879,6 +1057,22 @@ def main():
                 patch.connect(copy, input_pin, need(source))
         return result
 
+    # Inputs whose signatures agree but whose sets of leaves differ keep
+    # their nets where the solver proves them equal: a held order leaves
+    # gates that still read a leaf of no effect.
+    to_prove = []
+    for inst in changed:
+        for pin in library[new.masters[inst]].inputs:
+            source = new.connections[inst].get(pin)
+            current = database.connections[inst].get(pin)
+            if source is None or current is None or current not in database_keys:
+                continue
+            if database_keys[current][0] == new_keys[source][0] and database_keys[current] != new_keys[source] \
+                    and not weak(new_keys[source]):
+                to_prove.append((current, source))
+    kept_inputs = {pair for pair, same in zip(to_prove, same_by_solver(to_prove, database, new, library, args.solver))
+                   if same}
+
     # changed and new endpoints take their new cones
     swapped = []
     for inst in changed:
@@ -902,6 +1096,8 @@ def main():
                 continue
             if current is not None and database_keys.get(current) == new_keys[source] \
                     and not weak(new_keys[source]):
+                continue
+            if (current, source) in kept_inputs:
                 continue
             patch.connect(target, pin, need(source))
     for inst in added:
@@ -944,24 +1140,43 @@ def main():
     def location(inst):
         return database.locations.get(inst, (None, None, None))[:2]
 
-    # first places of new cells: the mean of their placed neighbours, twice
+    # First places of new cells: the mean of the cells that they drive, so
+    # that a copied cone stands by the register that it feeds and its long
+    # wires come from its leaves, where a repair buffers them at the source.
+    # A cell that drives none of them takes the mean of its neighbours.
+    def neighbours(inst, outputs_only):
+        points = []
+        for pin, net in database.connections[inst].items():
+            output = library[database.masters[inst]].pins.get(re.sub(r"\[.*", "", pin)) == "output"
+            if outputs_only and not output:
+                continue
+            if not outputs_only and len(database.loads.get(net, [])) > 32:
+                continue
+            others = list(database.loads.get(net, []))
+            if not outputs_only and net in database.driver:
+                others.append(database.driver[net])
+            for other, _pin in others:
+                if other and other != inst and other in database.locations:
+                    points.append(database.locations[other][:2])
+        return points
+
+    def mean(points):
+        return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points), "PLACED")
+
+    for _ in range(len(patch.added)):
+        moved = False
+        for inst in patch.added:
+            points = neighbours(inst, True)
+            if points and database.locations.get(inst) != mean(points):
+                database.locations[inst] = mean(points)
+                moved = True
+        if not moved:
+            break
     for _ in range(4):
         for inst in patch.added:
-            points = []
-            for pin, net in database.connections[inst].items():
-                if len(database.loads.get(net, [])) > 32:
-                    continue
-                others = list(database.loads.get(net, []))
-                if net in database.driver:
-                    others.append(database.driver[net])
-                for other, _pin in others:
-                    if other and other != inst and other in database.locations:
-                        x, y = location(other)[:2]
-                        if x is not None:
-                            points.append((x, y))
-            if points:
-                database.locations[inst] = (sum(p[0] for p in points) // len(points),
-                                            sum(p[1] for p in points) // len(points), "PLACED")
+            points = neighbours(inst, False)
+            if points and not neighbours(inst, True):
+                database.locations[inst] = mean(points)
     placed = [database.locations[inst][:2] for inst in patch.added if inst in database.locations]
     centre = (sum(p[0] for p in placed) // max(1, len(placed)), sum(p[1] for p in placed) // max(1, len(placed)))
     for inst in patch.added:
@@ -1033,45 +1248,7 @@ def main():
                 patch.connect(inst, pin, best[1])
 
     # dead gates of the old cones
-    def sweep(candidates):
-        work = list(candidates)
-        while work:
-            net = work.pop()
-            if net not in database.loads and net not in database.driver:
-                continue
-            # antenna diodes are no loads
-            loads = [load for load in database.loads.get(net, [])
-                     if library[database.masters[load[0]]].outputs]
-            if loads or database.port_loads.get(net):
-                continue
-            driver = database.driver.get(net)
-            if driver and driver[0] == "":
-                continue
-            if driver:
-                inst = driver[0]
-                cell = library[database.masters[inst]]
-                if cell.sequential:
-                    continue
-                other_outputs = [out_net for out_pin, out_net in database.connections[inst].items()
-                                 if cell.pins.get(out_pin) == "output" and out_net != net
-                                 and (database.loads.get(out_net) or database.port_loads.get(out_net))]
-                if other_outputs:
-                    continue
-            for diode, _pin in list(database.loads.get(net, [])):
-                patch.remove_cell(diode)
-            if driver:
-                inputs = [in_net for in_pin, in_net in database.connections[driver[0]].items()
-                          if library[database.masters[driver[0]]].pins.get(in_pin) == "input"]
-                outputs_of = [out_net for out_pin, out_net in database.connections[driver[0]].items()
-                              if library[database.masters[driver[0]]].pins.get(out_pin) == "output"]
-                patch.remove_cell(driver[0])
-                for out_net in outputs_of:
-                    if out_net != net and not database.loads.get(out_net):
-                        patch.remove_net(out_net)
-                work.extend(inputs)
-            patch.remove_net(net)
-
-    sweep(set(patch.touched))
+    patch.sweep(set(patch.touched))
 
     # registers that the new netlist no longer has
     for inst in gone:
@@ -1089,7 +1266,7 @@ def main():
         patch.remove_cell(inst)
         chain = chains[chain_of[inst]]
         chain.remove(inst)
-        sweep(inputs + [output])
+        patch.sweep(inputs + [output])
 
     # patch script
     def quoted_inst(name):
@@ -1142,6 +1319,8 @@ def main():
         report.write(f"cells added {len(patch.added)}\n")
         report.write(f"cells removed {len(patch.removed)}\n")
         report.write(f"nets touched {len(touched)}\n")
+        for line in orders:
+            report.write(line + "\n")
         for inst in changed:
             report.write(f"changed {inst}{' (new master)' if inst in swapped else ''}\n")
         for inst in added:
