@@ -28,6 +28,15 @@ foreach fill [$block getFills] {
 
 source $flow_dir/routing_layers.tcl
 source $flow_dir/global_route.tcl
+
+# On the routed database every wire already stands where it is, and the
+# routes read back from it already exceed the reserved capacity in places.
+# The patch is routed against the whole track supply, since the reserves of
+# the full route keep room for detours around wires not yet drawn. The
+# detailed route and the sign-off routing check judge the result.
+foreach layer {met1 met2 met3 met4 met5} {
+  set_global_routing_layer_adjustment $layer 0
+}
 global_route -start_incremental
 
 # connectivity for the patch
