@@ -68,6 +68,45 @@ can make den 0 or negative, or smaller than the difference of L' and R'.
 The minimum SAD field holds M'. Defocus, settle test and iteration control
 are unchanged.
 
+Netlist change
+~~~~~~~~~~~~~~
+
+The patch keeps the cells of the minimum search and changes the registers
+below. Node 0 of the first level takes lane 1 and node 23 takes lane 46:
+every net that compares the sums of lanes 0 and 1, or of lanes 46 and 47, is
+tied to the value of that choice, and every net that computes a bit of their
+minimum or maximum takes that bit of lane 1 or lane 46. The compare and
+select gates left without loads are removed. The out-of-range compare is
+placed beside ``outermost`` in the loop controller, next to the last stage of
+the minimum search, so that only the registered sums of lanes 0 and 47 run to
+it.
+
+.. list-table:: Registers changed by ECO 1
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Register
+     - Bits
+     - Next state
+   * - ``u_min_search.stage_1`` node 0
+     - 56
+     - Least sum of lanes 1 to 3, with its neighbours and index.
+   * - ``u_min_search.stage_1`` node 11
+     - 56
+     - Least sum of lanes 44 to 46, with its neighbours and index.
+   * - ``u_loop.outermost``
+     - 1
+     - SAD(0) at most M' or SAD(47) less than M', M' being the sum field of
+       ``u_min_search.stage_3``.
+   * - ``u_result.entry[0..3][49]``
+     - 4
+     - Out-of-range bit of the result word, equal to bit 46.
+
+The out-of-range test is equivalent to the least sum over all 48 shifts lying
+at lane 0 or lane 47 under the tie rule. The frozen block finds that least sum
+only through the index of its 48-lane search, which the held nodes replace,
+so no net of the frozen block can serve the test.
+
 ECO 2: iteration limit
 ----------------------
 
