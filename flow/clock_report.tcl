@@ -246,6 +246,9 @@ dict for {clock_name groups} $expected {
           set kind buffer
         } elseif {[get_property $cell is_inverter]} {
           set kind inverter
+        } elseif {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] == 0} {
+          # an antenna diode on a clock net, which has no output
+          continue
         } else {
           error "$clock_name reaches $pin_name ([get_property $cell ref_name]), which is neither a tree cell nor a register clock pin"
         }
