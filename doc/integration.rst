@@ -7,37 +7,148 @@ south side. This document lists what the chip level must provide and what it
 can rely on. Signal behaviour is specified in the interface document
 (Interface).
 
+Revisions
+---------
+
+Three revisions are delivered, each as a complete set of views built from
+its own routed layout: ``pdaf``, the frozen block, ``pdaf_eco1`` and
+``pdaf_eco2``. Each ECO revision was made on the routed database of the one
+before, with macros, pins, ports, power grid and clock tree unchanged, and is
+signed off on its own. A chip uses one revision and the views of that
+revision only.
+
+.. list-table:: What a CPU sees in each revision
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - ``pdaf``
+     - ``pdaf_eco1``
+     - ``pdaf_eco2``
+   * - Shifts used by the fit
+     - all 48
+     - 1 to 46
+     - 1 to 46
+   * - Status bit 46, low confidence
+     - minimum at an outermost shift
+     - the last iteration was out of range
+     - as ``pdaf_eco1``
+   * - Status bit 49, out of range
+     - 0
+     - the last iteration was out of range
+     - as ``pdaf_eco1``
+   * - Status bits 52:50, iteration count
+     - 0
+     - 0
+     - iterations run, 1 to 7, and 0 for a window not processed
+   * - Register 0x43
+     - reserved, writes have no effect
+     - reserved, writes have no effect
+     - ``ITERATION_LIMIT``, bits 2:0, reset 4, 0 acts as 1
+   * - Iterations of a window
+     - 2 to 4
+     - 2 to 4
+     - min(2, N) to N, with N the limit
+
+The ECO specification (Functional ECOs) gives the exact rules. With
+``ITERATION_LIMIT`` at its reset value of 4, ``pdaf_eco2`` gives the same
+words as ``pdaf_eco1`` but for the iteration count.
+
 Views
 -----
 
-``make views`` builds the hand-off views of each revision from the routed
-database.
+``make views-all`` builds the hand-off views of all three revisions, each
+from its own netlist and extraction, in ``build/views/REVISION``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 34 46
 
    * - View
+     - File in ``build/views/REVISION``
      - Use
    * - GDS
+     - ``pdaf_top.gds``
      - Layout, merged with the SRAM macros' layout.
    * - LEF
-     - Abstract for placement and routing at the chip level.
+     - ``pdaf_top.lef``
+     - Abstract for placement and routing at the chip level. Every layer in
+       use is blocked over the whole block.
    * - Liberty
-     - Timing views at the slow, typical and fast corners.
+     - ``pdaf_top_ss_100C_1v60.lib``, ``pdaf_top_tt_025C_1v80.lib``,
+       ``pdaf_top_ff_n40C_1v95.lib``
+     - Timing models at the slow, typical and fast corners, each written in
+       a session of its own.
    * - Verilog netlist
+     - ``pdaf_top.v``
      - Final netlist with scan, for gate-level simulation and equivalence.
+       It leaves out the antenna diodes, which the DEF, GDS and SPEF hold.
    * - SPEF
-     - Parasitics extracted from the routed block.
+     - ``pdaf_top_max.spef``, ``pdaf_top_nom.spef``, ``pdaf_top_min.spef``
+     - Parasitics extracted from the routed revision, for the slow, typical
+       and fast corners.
    * - SDC
+     - ``pdaf_func.sdc``, ``pdaf_shift.sdc``
      - The block's constraints in the functional and scan-shift modes.
+
+.. list-table:: Make targets and folders
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Revision
+     - Make target
+     - Folder
+   * - ``pdaf``
+     - ``make views``
+     - ``build/views/pdaf``
+   * - ``pdaf_eco1``
+     - ``make views-eco1``
+     - ``build/views/pdaf_eco1``
+   * - ``pdaf_eco2``
+     - ``make views-eco2``
+     - ``build/views/pdaf_eco2``
+
+The three LEF abstracts are equal in outline, pins and obstructions, and the
+ECO targets fail if they are not. The antenna metal areas of the pins follow
+each revision's own wiring of the pin nets, which an ECO may reroute, so a
+chip's antenna check must read the revision's own LEF. Each timing view is
+checked port by port against flat timing of its routed layout at its corner.
+It may be up to 0.1 ns pessimistic and never optimistic. The models apply the
+5% derate to setup and hold arcs but not to clock-to-output arcs, so a chip
+must apply the same cell derate around the block. The reset ports carry a
+12 ns bound without clock latency in the constraints, which the models
+cannot express.
 
 Clocks
 ------
 
-``clk_core`` and ``clk_link`` are asynchronous. Both enter on the south edge
-and have their own trees inside the block, whose insertion delay is given in
-the Liberty view. In scan shift both are driven at 25 MHz.
+``clk_core`` and ``clk_link`` are asynchronous. Both enter on the south
+edge, 7 um apart, and have their own trees inside the block (Specification,
+Clock trees). In scan shift both are driven at 25 MHz. The chip's tree must
+be balanced against the block's insertion delay at its clock pins, measured
+by ``make clock-report`` on each routed revision (rising edge, without
+derates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Revision
+     - ``clk_core``, slow (mean, min to max)
+     - ``clk_core``, fast
+     - ``clk_link``, slow and fast (mean)
+   * - ``pdaf``
+     - 3.486 (3.367 to 3.631) ns
+     - 1.230 (1.190 to 1.277) ns
+     - 1.403 and 0.498 ns
+   * - ``pdaf_eco1``
+     - 3.494 (3.371 to 3.640) ns
+     - 1.232 (1.191 to 1.279) ns
+     - 1.406 and 0.499 ns
+   * - ``pdaf_eco2``
+     - 3.497 (3.372 to 3.646) ns
+     - 1.233 (1.191 to 1.281) ns
+     - 1.406 and 0.499 ns
 
 Port timing
 -----------
@@ -88,6 +199,10 @@ Power
 -----
 
 The block has one supply pair, ``VPWR`` and ``VGND``, reached on the met5
-straps. The static IR drop within the block is held to 3% of the supply with
-each SRAM at 3 mW. A chip-level drop adds to it, so the chip's own budget
-must leave this share to the block.
+straps. The static IR-drop run assumes that the chip feeds both nets at both
+ends of every met5 strap, at the block's west and east edges (66 feed points
+per net, listed in ``signoff/pdaf.sources.toml``, which
+``make power-sources`` writes from the routed straps). Within the block the
+drop is held to 3% of the supply with each SRAM at 3 mW. A chip-level drop
+adds to it, so the chip's own budget must leave this share to the block and
+must reach the straps at both ends.
