@@ -27,9 +27,9 @@ Run on the ECO 1 of commit ``4ae41ab``, it failed as it should::
    figures: cells_added=615 cells_removed=598 cells_resized=2 cells_moved=21
 
 ECO 1 was then remade as a small patch on the existing minimum-search tree
-(ECO record). The bound is 1.5% of each start database's placed cells, fill
-and tap cells aside: 620 for ECO 1 (41,382 cells) and 621 for ECO 2
-(41,400 cells) on the rebuilt block.
+(ECO record). The bound is 1.5% of the placed cells that sign-off counts in
+each start database (fill and tap cells and macros aside): 620 for both ECO 1
+(41,375 cells) and ECO 2 (41,393 cells) on the rebuilt block.
 
 Frozen items
 ------------
