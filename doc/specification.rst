@@ -574,10 +574,11 @@ Physical Design Engineer Assistant", section 3.1.1 Initial Feature Types.
 .. image:: images/pin_density.png
    :alt: Pin density of the placed block
 
-On the signed-off placement the demand peaks at 0.63 of the tracks at
-(2,015, 495) um, in the middle region where the 48 lane sums converge on the
-minimum search, and runs along the channel axis from the west cluster to the
-east cluster. Its 99th percentile is 0.40. It stays below the track supply
-everywhere, and global routing has no overflow. Pin density peaks at 54 pins
-per 100 um2 in the middle region and is even elsewhere.
+On the placement of the signed-off block the demand peaks at 0.60 of the
+tracks at (1,665, 465) um, in the middle region where the 48 lane sums
+converge on the minimum search, and runs along the channel axis from the
+west cluster to the east cluster. Its 99th percentile is 0.38. It stays
+below the track supply everywhere, and global routing has no overflow. Pin
+density peaks at 57 pins per 100 um2 in the middle region and is even
+elsewhere.
 
