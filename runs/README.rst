@@ -4,8 +4,11 @@ Runs
 Each run that decided something has a record beside this table. Setup is
 the worst slack at the slow corner (ss, 1.60 V, 100 C) and hold the worst at
 the fast corner (ff, 1.95 V, -40 C), both with the specification's derates
-and uncertainty. Area is the standard-cell area. A dash marks a figure that
-the run did not reach or did not record.
+and uncertainty. Overflow is the global route's, DRC the count of the kit's
+deck on the GDS. Cells are the placed cells that sign-off counts, or the
+cells an ECO added, and area is the standard-cell area. A dash marks a
+figure that the run did not reach or did not record. The closure items of
+the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +94,7 @@ the run did not reach or did not record.
      - 0
      - 0
      - 615 added
-     - -
+     - 0.481
    * - `ECO 2 <08-ecos.rst>`_
      - sign-off
      - +1.157
@@ -100,4 +103,31 @@ the run did not reach or did not record.
      - 0
      - 0
      - 226 added
-     - -
+     - 0.482
+   * - `Clock trees, pdaf <10-clock-trees.rst>`_
+     - sign-off
+     - +0.602
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 41,375
+     - 0.480
+   * - `ECO 1 remade, pdaf_eco1 <08-ecos.rst>`_
+     - sign-off
+     - +0.521
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 41,393
+     - 0.480
+   * - `ECO 2 on the rebuilt block, pdaf_eco2 <08-ecos.rst>`_
+     - sign-off
+     - +0.505
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 41,494
+     - 0.481
