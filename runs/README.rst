@@ -131,3 +131,30 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0
      - 41,494
      - 0.481
+   * - `Release 1.0, pdaf <11-release.rst>`_
+     - release sign-off
+     - +0.602
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 41,375
+     - 0.480
+   * - `Release 1.0, pdaf_eco1 <11-release.rst>`_
+     - release sign-off
+     - +0.521
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 41,393
+     - 0.480
+   * - `Release 1.0, pdaf_eco2 <11-release.rst>`_
+     - release sign-off
+     - +0.505
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 41,494
+     - 0.481
