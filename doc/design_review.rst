@@ -8,7 +8,8 @@ to the specification, and the bench run or layout run that covers it. Bench
 runs are named by their ``+test`` plusarg. Cases 19 to 23 come from a
 reading of the signed-off block and both ECO revisions. Cases 24 to 33 come
 from a review of the clock plan, given only the requirements and the plan,
-before the clock trees were rebuilt.
+before the clock trees were rebuilt. Cases 34 to 41 come from a second
+review of the clock plan as built, given the same documents.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +261,63 @@ before the clock trees were rebuilt.
        nets of both trunks carry the double-spacing rule, and the two clocks
        meet only at the synchronizers.
      - ``make clock-report``, crossings check
+   * - 34
+     - A tree allowed to spend skew on paths misses the 0.20 ns skew target
+       (0.264 ns), and the target's reason no longer holds for skew placed
+       on purpose.
+     - moderate
+     - The plan says that the skew over all sinks includes skew placed on
+       purpose and that sign-off slack judges its cost. The target stays,
+       and its miss is an open item.
+     - ``make clock-report``, slack check, ``signoff/pending``
+   * - 35
+     - Routing and extraction moved the tree's estimate by 0.2 ns, more
+       than the hold repair's margin of 0.1 ns.
+     - moderate
+     - None in the flow: hold is repaired after the tree and again after
+       global routing, and sign-off judges it on the extracted layout
+       (+0.071 ns). The plan now says so.
+     - slack check, hold at every corner
+   * - 36
+     - Scan-shift hold across leaves that the builder skews apart is not
+       named in the repair.
+     - moderate
+     - None in the flow: the repair runs with the test pins free, so the
+       shift paths are repaired too. The plan now says so.
+     - slack check, hold in shift mode
+   * - 37
+     - The SRAM target compares a macro's clock pin with the mean of all
+       sinks, where the read path depends on the pin against its own read
+       registers.
+     - minor
+     - None: the read paths from the falling edge are timed by sign-off,
+       with the worst setup slack of the block at +0.60 ns elsewhere; the
+       clock report has no per-macro group.
+     - slack check
+   * - 38
+     - The convention that port budgets count from the mean arrival is not
+       stated, nor where the derate and offset come from.
+     - moderate
+     - The plan states that the constraints place the outside edge at the
+       registers' mean arrival and that the inside budget carries both.
+     - sdc and slack checks (output setup +2.91 ns)
+   * - 39
+     - The leaves aim at 0.16 ns at the slow corner while the limit is
+       0.15 ns at the typical corner.
+     - minor
+     - None: sign-off limits clock-pin slew at the typical corner, which
+       its clock check measures.
+     - clocks check
+   * - 40
+     - The unused port 1 clock pins are clocked, on unbuffered leaf wires
+       in the corridors.
+     - minor
+     - None: the wrappers are part of the frozen RTL. Sign-off's slew and
+       capacitance checks cover those wires.
+     - electrical check
+   * - 41
+     - Both clock roots stand in one row 7 um apart and overlap.
+     - minor
+     - None: legalization places them apart, and the two clocks meet only
+       at the synchronizers.
+     - placement check, crossings check

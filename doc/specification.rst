@@ -419,16 +419,25 @@ step, and the trunk rule in ``flow/cts_repair.tcl``).
        gates and the flops. A trunk to the centre of the link receiver's
        registers was tried and added about 0.5 ns of latency and 0.02 ns of skew.
 
-The targets are set by what the tree costs the data paths. Port budgets
-count from the mean arrival at the registers. Under the 5% derate a path
+The tree builder may spend skew on data paths, so the skew over all sinks
+includes skew placed on purpose. Its target bounds how far the tree may
+part neighbouring registers, and setup and hold slack at sign-off judge
+what the skew costs. The targets are set by what the tree costs the data
+paths. Port budgets
+count from the mean arrival at the registers: the constraints place the
+outside clock edge at the registers' mean arrival once the tree is built,
+so the inside part of each budget (9.7 ns on the link, 5.82 ns on the
+result port) also carries the derate and the register's offset from the
+mean. Under the 5% derate a path
 within the block pays only for the part of the tree that its launch and
 capture do not share, at most 10% of the latency (0.35 ns at 3.5 ns) for a
 path that parts at the trunk. A port path shares nothing with the outside
 and pays 5% of the whole latency, up to 0.175 ns, plus its register's offset
-from the mean. Hold is repaired after the tree is built, with propagated
-clocks, the derates and both corners, so skew costs hold buffers but no
-margin; the repair's margin of 0.1 ns covers the change from placement to
-extraction. Clock gates stand at the root of their branches, so their
+from the mean. Hold is repaired after the tree is built and again after
+global routing, with propagated clocks, the derates and both corners, and
+with the test pins free so that the scan-shift paths are repaired too.
+Skew therefore costs hold buffers but no margin, and sign-off judges hold on
+the extracted layout in both modes. Clock gates stand at the root of their branches, so their
 enable paths lose the delay from the gate to its leaves.
 
 .. list-table:: Clock tree targets, slow corner unless stated
