@@ -128,6 +128,7 @@ ci-eco-function: eco1-src eco2-src
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
+	$(MAKE) eco1-turnaround eco2-turnaround
 
 ci-four-state:
 	$(MAKE) four-state-check
@@ -186,6 +187,7 @@ signoff:
 	@$(call signoff_step,floorplan-routed,$(MAKE) --no-print-directory floorplan-routed)
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD))
 	@$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report)
+	@$(foreach revision,eco1 eco2,$(call signoff_step,turnaround-$(revision),$(MAKE) --no-print-directory $(revision)-turnaround);)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,signoff-$(revision),signoff run signoff/pdaf_$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,frozen-layout-$(revision),$(MAKE) --no-print-directory frozen-layout-$(revision));)

@@ -6,7 +6,7 @@ ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) $(sort $(wildcard eco/eco2/*.patch))
 
 ECO_FROZEN := $(sort $(wildcard rtl/* tb/* tests/unit/* tests/four_state/*)) design.json
 
-.PHONY: $(ECOS:%=%-src) $(ECOS:%=%-sim) $(ECOS:%=%-synth)
+.PHONY: $(ECOS:%=%-src) $(ECOS:%=%-sim) $(ECOS:%=%-synth) $(ECOS:%=%-turnaround)
 
 # patched copies
 $(ECOS:%=$(BUILD)/%/src.sha): $(BUILD)/%/src.sha: FORCE
@@ -46,3 +46,7 @@ $(ECOS:%=%-sim): %-sim: %-src
 
 $(ECOS:%=%-synth): %-synth: %-src
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(BUILD)/$*/src/design.json SYNTH_DIR=$(BUILD)/$*/synth
+
+# the turnaround unit test on the revision's own RTL and bench
+$(ECOS:%=%-turnaround): %-turnaround: %-src
+	$(MAKE) --no-print-directory -C $(BUILD)/$*/src -f tests/unit/unit.mk unit UNIT_DIR=$(abspath $(BUILD))/$*/sim/unit
