@@ -151,6 +151,7 @@ ci-floorplan:
 check-cases: frozen-layout-cases clock-report-check
 	tests/cases/floorplan_check/run.sh
 	tests/cases/views_lef/run.sh
+	tests/cases/worst_paths/run.sh
 
 # floorplan check of the routed block and revisions
 floorplan-routed:
@@ -158,6 +159,18 @@ floorplan-routed:
 
 floorplan-routed-%:
 	python3 scripts/check_floorplan.py $(BUILD)/$*/final/$(TOP).def --config flow/config.mk --chains $(BUILD)/$*/layout/scan_chains.txt
+
+# worst paths of each revision's last sign-off run
+WORST_PATHS_DIR := $(BUILD)/worst-paths
+WORST_PATHS_SIGNOFF_pdaf := $(BUILD)/signoff/pdaf
+WORST_PATHS_SIGNOFF_pdaf_eco1 := $(BUILD)/eco1/signoff
+WORST_PATHS_SIGNOFF_pdaf_eco2 := $(BUILD)/eco2/signoff
+WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_PATHS_DIR)
+	@$(foreach revision,$(WORST_PATHS_REVISIONS),python3 scripts/worst_paths.py $(WORST_PATHS_SIGNOFF_$(revision)) --revision $(revision) > $(WORST_PATHS_DIR)/$(revision).txt && echo "$(WORST_PATHS_DIR)/$(revision).txt";)
 
 # supply feed points, from the routed straps
 power-sources:
@@ -194,6 +207,7 @@ signoff:
 	@$(foreach revision,eco1 eco2,$(call signoff_step,floorplan-routed-$(revision),$(MAKE) --no-print-directory floorplan-routed-$(revision));)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
+	@$(call signoff_step,worst-paths,$(MAKE) --no-print-directory worst-paths)
 	@$(call signoff_step,views,$(MAKE) --no-print-directory views-all)
 	@$(call signoff_step,check-cases,$(MAKE) --no-print-directory check-cases)
 	@passed=$$(grep -c ': passed$$' $(SIGNOFF_STEP_LIST) || true); \
