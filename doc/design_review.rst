@@ -9,7 +9,9 @@ runs are named by their ``+test`` plusarg. Cases 19 to 23 come from a
 reading of the signed-off block and both ECO revisions. Cases 24 to 33 come
 from a review of the clock plan, given only the requirements and the plan,
 before the clock trees were rebuilt. Cases 34 to 41 come from a second
-review of the clock plan as built, given the same documents.
+review of the clock plan as built, given the same documents. Cases 42 to 47
+come from a review of the spare-cell plan before it was built, given the
+requirements, the plan and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +323,54 @@ review of the clock plan as built, given the same documents.
      - None: legalization places them apart, and the two clocks meet only
        at the synchronizers.
      - placement check, crossings check
+   * - 42
+     - The ECO 1 procedure removes the gates that the held compares leave
+       without loads, places its cells and may insert diodes and buffers,
+       so a metal-only revision made the same way changes the base layers.
+     - serious
+     - A metal-only fix has its own procedure: dead gates stay with open
+       outputs, new gates take spares, no fill removal, placement, diode or
+       buffer, and only the touched nets are routed again.
+     - ``pdaf_eco1_metal`` frozen check (base layers)
+   * - 43
+     - ECO 1's compare pair uses all the O21AI and NOR2 of one cluster and
+       leaves one of each other compare kind, so the OR and any mapping
+       for timing spill into the other cluster.
+     - moderate
+     - The five compare kinds are raised by about a quarter in the search
+       and loop clusters, and ECO 1 is assigned to the loop cluster.
+     - ``pdaf_eco1_metal`` spare report
+   * - 44
+     - A configuration field exists in both register sets, so an 8-bit
+       field needs 16 registers and 32 multiplexers; no spare register
+       resets to 1; ECO 2 does not fit the spares.
+     - moderate
+     - The configuration cluster holds one 8-bit field in both sets,
+       with four set registers, and the plan states that a change of
+       ECO 2's size adds cells.
+     - spare report of the placement stage
+   * - 45
+     - A window of twice the cluster's area over logic at 0.45 density ends
+       up 95% full, and the search may take the rows of the clock roots.
+     - moderate
+     - The window keeps the density below 0.70 (four times the cluster's
+       area at 0.45), avoids the clock root and trunk rows, and the spares
+       are fixed after legalization.
+     - spare report of the placement stage, placement check
+   * - 46
+     - Four diodes per cluster cannot protect the up to 54 new inputs of a
+       change of ECO 1's size, and tie cells give new wires no diffusion.
+     - moderate
+     - The search and loop clusters hold 16 diodes each, and a fault may
+       also be mended by a change of layer.
+     - ``pdaf_eco1_metal`` antenna check
+   * - 47
+     - Spare registers outside the chains break the rule that every
+       register is scanned, and buffers at the sink end cannot drive the
+       inbound lane sums.
+     - minor
+     - Spare registers are stitched into the chains with the others; the
+       inbound wires are driven by their own registers and the buffers
+       serve outbound wires.
+     - scan shift check
+

@@ -591,3 +591,178 @@ below the track supply everywhere, and global routing has no overflow. Pin
 density peaks at 57 pins per 100 um2 in the middle region and is even
 elsewhere.
 
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a late fix can be made in metal and
+vias alone once the base layers are fixed. Spares are set in four clusters
+beside the logic that a late change is most likely to touch: the minimum
+search with the out-of-range compare, the loop controller, the
+configuration registers and the result word at the result pins.
+
+The kinds follow from that logic. The minimum search and the loop
+controller compare 18-bit sums, and ECO 1 (Functional ECOs) showed the
+size of such a change: its out-of-range compare is a pair of 18-bit
+magnitude compares and an OR. Mapped by synthesis onto two-input gates,
+inverters and AND-OR-invert gates alone (a run of the compare pair by
+itself, for area, at the slow corner), the pair takes 117 cells: 23
+NAND2, 18 NOR2, 27 inverters, 23 A21OI and 26 O21AI. The search and loop
+clusters each hold these kinds with about a quarter more, since a mapping
+for timing or a slightly different change takes a few more gates, and
+the OR needs one or two. A field of a configuration register exists in
+both register sets, which are copied at frame start, so an 8-bit field
+takes 16 registers, a hold multiplexer and a source multiplexer for each,
+and some decoding. Some fields reset to 1, which needs a register with a
+set. A change to the result word moves or adds a status bit, which needs a
+few gates and, in the result queue, a register per word.
+
+.. list-table:: Spare cells per cluster
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - Cell (``sky130_fd_sc_hd__``)
+     - search
+     - loop
+     - config
+     - result
+     - Serves
+   * - ``a21oi_2``
+     - 30
+     - 30
+     - 4
+     - 4
+     - compare and carry chains
+   * - ``o21ai_2``
+     - 32
+     - 32
+     - 4
+     - 4
+     - compare and carry chains
+   * - ``nand2_2``
+     - 30
+     - 30
+     - 12
+     - 8
+     - general logic, decoding
+   * - ``nor2_2``
+     - 24
+     - 24
+     - 8
+     - 8
+     - general logic, decoding
+   * - ``inv_2``
+     - 34
+     - 34
+     - 8
+     - 8
+     - inversions
+   * - ``xor2_2``
+     - 4
+     - 4
+     - 2
+     - 2
+     - sums, parity, bit flips
+   * - ``xnor2_2``
+     - 4
+     - 4
+     - 2
+     - 2
+     - equality compares
+   * - ``mux2_2``
+     - 6
+     - 6
+     - 32
+     - 8
+     - selections, register hold
+   * - ``buf_4``
+     - 6
+     - 6
+     - 4
+     - 4
+     - new wires across the middle region
+   * - ``conb_1``
+     - 2
+     - 2
+     - 2
+     - 2
+     - new constants
+   * - ``sdfrtp_1``
+     - 4
+     - 8
+     - 12
+     - 8
+     - new registers that reset to 0
+   * - ``sdfstp_1``
+     - 0
+     - 0
+     - 4
+     - 0
+     - new registers that reset to 1
+   * - ``diode_2``
+     - 16
+     - 16
+     - 4
+     - 4
+     - antenna repair of new wires
+   * - Total
+     - 192
+     - 196
+     - 98
+     - 62
+     - 548 cells, 4,835 um2
+
+A change of ECO 1's size is made in the loop cluster, beside the register
+that it feeds, and leaves the search cluster free for a second change. The
+configuration cluster holds one 8-bit field in both register sets, and the
+result cluster a status bit across the four words of the result queue with
+room to spare. A change of ECO 2's size, with a 3-bit field and a 3-bit
+count in every result word, exceeds the spares and adds cells. The buffers
+repeat new outbound wires of several hundred micrometres. New inbound wires,
+such as the lane sums of lanes 0 and 47, which lie up to 400 um from the
+loop controller, are driven by their own registers. A new wire into a
+small gate can break the antenna rule, and a new diode would change the
+base layers, so each cluster keeps diodes that a fix can connect, the
+search and loop clusters one for every few of their gates.
+
+The clusters are placed after the first global placement, when the places
+of the logic and its routing demand are known. The centre of each cluster
+is found by query: the mean place of the registers of ``u_min_search``,
+``u_loop`` and ``u_config``, and of the ``res_*`` pins for the result
+cluster. Around each centre the routing demand (RUDY, as above) and the
+cell density are computed from the global placement. Each cluster needs a
+window in which its cells and the logic already there stay below a density
+of 0.70, which at the block's mean density of about 0.45 is four times the
+cluster's own area. The window with the lowest demand within 150 um of the
+centre is chosen, clear of the macros and their halos and of the rows that
+the clock plan gives the clock roots and the trunk buffer. The spares are
+set in rows across it, legalized with the rest of the design and then
+marked FIXED, so that later stages and ECOs leave them where they are.
+
+Every input of a spare gate is tied low by a ``conb_1`` of its cluster, and
+every output is left unconnected. The gates, their tie cells and the tie
+nets are marked dont_touch, so that timing repair neither sizes nor removes
+them. The spare registers are left free, because the tree builder cannot
+connect a dont_touch register. Each has its clock pin on ``clk_core``, so
+that the tree builder gives it a leaf of the ungated tree like any other
+register, and each is stitched into a scan chain by place with the other
+registers. Its D pin is tied low and its reset or set pin is tied to the
+inactive level. Every register of the block, spares included, is therefore
+in a chain.
+
+A fix that needs a new register takes a spare register, which is already
+clocked by the tree and already in a chain. It connects D to the new logic,
+the reset or set pin to the core reset net of its neighbours where the
+register needs one, and the new loads to its output, which keeps driving
+the next scan data pin. A register that must stay on a gated clock is built
+instead with a spare multiplexer holding its value.
+
+A metal-only fix keeps the base layers exactly. Its patch is mapped onto
+the spare kinds, each new gate takes the nearest free spare of its kind,
+and gates that the change leaves without loads stay in place with their
+outputs open. No cell is added, removed, moved or sized, fill cells
+included, and no diode or buffer is inserted: only the touched nets are
+routed again. An antenna fault on a new wire is mended by connecting a
+spare diode or by a change of layer. Its revision is signed off with the
+base layers and the clock tree frozen (Functional ECOs). The ECO flow that
+adds cells leaves the spares untouched.
