@@ -152,6 +152,7 @@ check-cases: frozen-layout-cases clock-report-check
 	tests/cases/floorplan_check/run.sh
 	tests/cases/views_lef/run.sh
 	tests/cases/worst_paths/run.sh
+	tests/cases/reset_order/run.sh
 
 # floorplan check of the routed block and revisions
 floorplan-routed:
@@ -171,6 +172,24 @@ WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2
 worst-paths:
 	@mkdir -p $(WORST_PATHS_DIR)
 	@$(foreach revision,$(WORST_PATHS_REVISIONS),python3 scripts/worst_paths.py $(WORST_PATHS_SIGNOFF_$(revision)) --revision $(revision) > $(WORST_PATHS_DIR)/$(revision).txt && echo "$(WORST_PATHS_DIR)/$(revision).txt";)
+
+# order of link_up and the cleared write pointer after a link reset, timed
+# with the clear arcs on, from each revision's layout and sign-off parasitics
+RESET_ORDER_CORNERS := ss_100C_1v60 ff_n40C_1v95
+RESET_ORDER_LEFS = $(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_VIEWS)/*.lef)
+reset_order = for corner in $(RESET_ORDER_CORNERS); do \
+	  ORDER_LIBERTY="$(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(MACRO_LIBS)" \
+	  ORDER_LEF="$(RESET_ORDER_LEFS)" ORDER_DEF=$(1)/$(TOP).def ORDER_SDC=$(FUNC_SDC) \
+	  ORDER_SPEF=$(2)/parasitics/$$corner.spef \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/reset_order.tcl || exit 1; \
+	done
+
+.PHONY: reset-order
+reset-order:
+	@$(call reset_order,$(FLOW_FINAL),$(BUILD)/signoff/pdaf)
+
+reset-order-%:
+	@$(call reset_order,$(BUILD)/$*/final,$(BUILD)/$*/signoff)
 
 # supply feed points, from the routed straps
 power-sources:
@@ -194,6 +213,7 @@ signoff:
 	@$(call signoff_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	@$(call signoff_step,power-sources,$(MAKE) --no-print-directory power-sources)
 	@$(call signoff_step,signoff,signoff run signoff/pdaf.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); grep -qE '^SIGNOFF PASS( |$$)' $(SIGNOFF_LOG))
+	@$(call signoff_step,reset-order,$(MAKE) --no-print-directory reset-order)
 	@$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state-check)
 	@$(call signoff_step,turnaround,$(MAKE) --no-print-directory -f tests/unit/unit.mk unit BUILD=$(BUILD))
 	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory ci-floorplan)
@@ -207,6 +227,7 @@ signoff:
 	@$(foreach revision,eco1 eco2,$(call signoff_step,floorplan-routed-$(revision),$(MAKE) --no-print-directory floorplan-routed-$(revision));)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
+	@$(foreach revision,eco1 eco2,$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)
 	@$(call signoff_step,worst-paths,$(MAKE) --no-print-directory worst-paths)
 	@$(call signoff_step,views,$(MAKE) --no-print-directory views-all)
 	@$(call signoff_step,check-cases,$(MAKE) --no-print-directory check-cases)

@@ -76,14 +76,17 @@ set_input_delay {*}$core_outside -min 0.0 $test_inputs
 # cycle after a change; its hold check is meaningless and removed.
 set crossing_ns 12.0
 
-# A link reset must reach the core side through link_up, whose synchronizer
-# has one stage fewer, no later than through the cleared write pointer. Both
-# crossings are held to 2 ns, so that their arrivals differ by far less than
-# the core period that the saved stage gives.
-set ordered_ns 2.0
+# A link reset clears write_gray and link_side_up through their asynchronous
+# clears, and link_up must stop the read side before a cleared pointer bit
+# reaches it. The timer follows no clear arc here, so no bound below times that
+# order. scripts/reset_order.tcl times it with the clear arcs enabled, from the
+# reset pins to link_up's first stage, against one core period less
+# uncertainty, hold and skew. link_up keeps a 2 ns bound so that the wire from
+# link_side_up, which the clear also takes, spends little of that period.
+set link_up_ns 2.0
 
 # Gray write pointer into the core side, one bit changing per write.
-set_max_delay $ordered_ns -ignore_clock_latency -from [get_clocks clk_link] -to [get_cells *u_write_gray_sync*stage?0?*]
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks clk_link] -to [get_cells *u_write_gray_sync*stage?0?*]
 # No hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks clk_link] -to [get_cells *u_write_gray_sync*stage?0?*]
 
@@ -93,7 +96,7 @@ set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_core] -to [get_cells *u_read_gray_sync*stage?0?*]
 
 # Link-side status into the core side through a two-stage synchronizer.
-set_max_delay $ordered_ns -ignore_clock_latency -from [get_clocks clk_link] -to [get_cells *u_link_up_sync*stage?0?*]
+set_max_delay $link_up_ns -ignore_clock_latency -from [get_clocks clk_link] -to [get_cells *u_link_up_sync*stage?0?*]
 # No hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks clk_link] -to [get_cells *u_link_up_sync*stage?0?*]
 

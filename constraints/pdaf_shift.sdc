@@ -85,7 +85,9 @@ set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks clk_core] -to
 # No hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_cells *u_read_gray_sync*stage?0?*]
 
-# Link-side status into the core side through a two-stage synchronizer.
+# Link-side status into the core side through a two-stage synchronizer. Shift
+# mode loads every flop through the chains with the resets held released, so
+# the link reset order of functional mode needs no bound here.
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks clk_link] -to [get_cells *u_link_up_sync*stage?0?*]
 # No hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks clk_link] -to [get_cells *u_link_up_sync*stage?0?*]

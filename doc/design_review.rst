@@ -11,7 +11,8 @@ from a review of the clock plan, given only the requirements and the plan,
 before the clock trees were rebuilt. Cases 34 to 41 come from a second
 review of the clock plan as built, given the same documents. Cases 42 to 47
 come from a review of the spare-cell plan before it was built, given the
-requirements, the plan and the specification.
+requirements, the plan and the specification. Case 48 comes from a reading
+of the reset order for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +239,10 @@ requirements, the plan and the specification.
        before ``link_up``, since both crossings were bounded by a whole
        core period.
      - serious
-     - Both crossings are held to 2 ns without clock latency, far below the
-       core period that ``link_up``'s saved stage gives.
-     - slack check (path delay), ``resets``
+     - Both crossings were held to 2 ns without clock latency. Case 48
+       showed that the order runs through the asynchronous clears instead,
+       and the write pointer is back at one core period.
+     - reset order check, ``resets``
    * - 31
      - The clock pins of the tied-off port 1 have no timed path but count in
        the skew over all sinks and the SRAM mean.
@@ -373,4 +375,17 @@ requirements, the plan and the specification.
        inbound wires are driven by their own registers and the buffers
        serve outbound wires.
      - scan shift check
+   * - 48
+     - A link reset clears the write pointer and ``link_side_up`` through
+       their asynchronous clears, which the sign-off timer does not follow,
+       so the 2 ns bounds of case 30 time none of the order. A slow reset
+       branch to ``link_side_up`` would let the read side take a cleared
+       pointer and read stale words.
+     - serious
+     - The plan derives the order: the cleared ``link_up`` level may reach
+       its first stage up to one core period after the earliest cleared
+       pointer bit, less uncertainty, setup, hold and skew. Since no bit
+       clears before a reset pin falls, the path from the pins through the
+       clear of ``link_side_up`` is timed with the clear arcs on.
+     - reset order check of every revision, ``tests/cases/reset_order``
 

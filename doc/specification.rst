@@ -157,13 +157,33 @@ Resets
 input is the AND of both reset pins, so either pin clears the whole link
 side at once. No flop on ``clk_core`` is cleared by ``rst_link_n``.
 
-A link reset clears the write pointer at once. The core side learns of it
-through ``link_up``, which has one stage fewer than the write-pointer
-synchronizer, so the read side stops before the cleared pointer can reach
-it. It then clears its read pointer and the parser's packet state
+A link reset clears the write pointer and ``link_side_up`` at once through
+their asynchronous clears, and the core side learns of it through
+``link_up``. The read side must stop before it sees any cleared bit of the
+pointer, because a pointer that moves back reads as a FIFO full of stale
+words. It then clears its read pointer and the parser's packet state
 synchronously. Clearing the parser this way, and not by the asynchronous
 reset, keeps the parser's writes to the register sets, the line buffer and
 the tables clean when the reset arrives close to a clock edge.
+
+That order rests on the stage counts and on one delay. A pointer bit taken
+by the first stage of ``u_write_gray_sync`` at a core clock edge reaches the
+read side two edges later, and ``link_up`` stops the read side one edge after
+its own first stage takes the cleared level. ``link_up`` may therefore be
+taken one edge after the earliest cleared pointer bit, and no later. A level
+that arrives inside a first stage's setup and hold window is taken at that
+edge or the next, as the stage settles, and the stage settles before its
+second stage samples it. In the worst case a pointer bit arrives at the end
+of its first stage's hold window and is taken at once, and the cleared
+``link_side_up`` must then reach its own first stage a setup time before the
+next edge. It must therefore arrive within one core period of the earliest
+cleared pointer bit, less the clock uncertainty of 0.3 ns, its own setup
+time, the hold time of the pointer's first stage and the skew between the
+two first stages. No pointer bit can clear before a reset pin falls, so the
+order holds if the cleared ``link_side_up`` arrives within that time of the
+pin, and the pointer's own delays need no bound. The same holds for a core
+reset, which reaches the link side through the AND. How the order is checked
+is given under Clocks, resets and test.
 
 A core reset clears the core side asynchronously and the link side through
 the AND. ``link_ready`` is cleared at once by either reset, and rises only
@@ -330,10 +350,24 @@ Clocks, resets and test
 The only crossings are the FIFO's Gray pointers, its storage read under the
 synchronized write pointer, and the two status signals ``link_up`` and
 ``core_up``. They are bounded by ``set_max_delay`` of one core period,
-without clock latency, with ``set_false_path -hold``. The write pointer and
-``link_up`` are held to 2 ns, because a link reset must reach the core side
-through ``link_up``, whose synchronizer has one stage fewer, no later than
-through the cleared pointer. Resets are described under Units.
+without clock latency, with ``set_false_path -hold``. ``link_up`` is held to
+2 ns, so that the wire from ``link_side_up`` takes little of the margin of
+the link reset order (Resets). That order runs through the asynchronous
+clears of ``link_side_up`` and the write pointer, which the sign-off timer
+does not follow, so no bound on the clocked crossings times it, and the
+write pointer keeps the one-period bound.
+``scripts/reset_order.tcl`` (``make reset-order``, and
+``reset-order-REVISION`` for the ECO revisions) times the order on the routed
+layout with the clear arcs enabled, at the slow and fast corners. It bounds
+the path from either reset pin through the clear of ``link_side_up`` to the
+first stage of ``u_link_up_sync`` by the core period less the clock
+uncertainty, 0.4 ns of hold time (above every entry of the kit's tables for
+these flops) and the skew between the two first stages. On the layout
+of release 1.0 the path took 3.11 ns of a budget of 11.05 ns at the slow
+corner and 0.94 ns of 11.29 ns at the fast corner, and both ECO revisions
+gave the same figures within 0.01 ns. Scan shift needs no such bound,
+because the chains load every flop while the resets are held released.
+Resets are described under Units.
 
 Every flop is scanned. In scan shift ``test_mode`` and ``scan_en`` are 1,
 the reset synchronizers pass the reset pins straight through, and every
