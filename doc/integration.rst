@@ -58,7 +58,7 @@ Views
 -----
 
 ``make views-all`` builds the hand-off views of all three revisions, each
-from its own netlist and extraction, in ``build/views/REVISION``.
+from its own routed layout and extraction, in ``build/views/REVISION``.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +78,16 @@ from its own netlist and extraction, in ``build/views/REVISION``.
      - ``pdaf_top_ss_100C_1v60.lib``, ``pdaf_top_tt_025C_1v80.lib``,
        ``pdaf_top_ff_n40C_1v95.lib``
      - Timing models at the slow, typical and fast corners, each written in
-       a session of its own.
+       a session of its own. The clock-to-output, setup and hold arcs
+       carry the block's 5% derate.
    * - Verilog netlist
      - ``pdaf_top.v``
-     - Final netlist with scan, for gate-level simulation and equivalence.
-       It leaves out the antenna diodes, which the DEF, GDS and SPEF hold.
+     - Final netlist with scan and antenna diodes, without supply pins, for
+       gate-level simulation and equivalence.
+   * - Verilog netlist with supplies
+     - ``pdaf_top_power.v``
+     - The same netlist with the supply pins of every cell, well taps and
+       decaps, for LVS of the chip.
    * - SPEF
      - ``pdaf_top_max.spef``, ``pdaf_top_nom.spef``, ``pdaf_top_min.spef``
      - Parasitics extracted from the routed revision, for the slow, typical
@@ -111,13 +116,51 @@ from its own netlist and extraction, in ``build/views/REVISION``.
 The three LEF abstracts are equal in outline, pins and obstructions, and the
 ECO targets fail if they are not. The antenna metal areas of the pins follow
 each revision's own wiring of the pin nets, which an ECO may reroute, so a
-chip's antenna check must read the revision's own LEF. Each timing view is
-checked port by port against flat timing of its routed layout at its corner.
-It may be up to 0.1 ns pessimistic and never optimistic. The models apply the
-5% derate to setup and hold arcs but not to clock-to-output arcs, so a chip
-must apply the same cell derate around the block. The reset ports carry a
-12 ns bound without clock latency in the constraints, which the models
-cannot express.
+chip's antenna check must read the revision's own LEF.
+
+Both netlists are written from the revision's routed layout. The views
+target compares the instances of each with the components of the layout and
+fails on any instance that is missing, extra or of another cell, and on a
+cell whose supply pins are missing from the netlist with supplies or present
+in the plain one. Fill cells are left out of both. They contain no device and
+no well or substrate contact, so an extracted layout holds nothing of
+theirs.
+
+.. list-table:: Cells in each netlist
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cells of the layout
+     - ``pdaf_top.v``
+     - ``pdaf_top_power.v``
+   * - Logic, registers, clock cells, ties and SRAMs
+     - yes
+     - yes
+   * - Antenna diodes
+     - yes
+     - yes
+   * - Well taps and decaps, which have supply pins only
+     - no
+     - yes
+   * - Fill cells
+     - no
+     - no
+
+Each timing view is checked port by port against flat timing of its routed
+layout at its corner, with sign-off's derates of 0.95 early and 1.05 late on
+cells and wires (0.90 and 1.10 on the SRAMs). A late clock-to-output delay,
+a setup requirement or a hold requirement of the model may be up to 0.1 ns
+larger than in flat timing, and an early clock-to-output delay up to 0.1 ns
+smaller. In the other direction only 2 ps are allowed, for interpolating the
+models' tables. The
+check times the model without derates, because the derates are part of its
+arcs. A chip must therefore set a derate of 1.0 on the block's cell, for
+example ``set_timing_derate -early -cell_delay 1.0 [get_lib_cells
+pdaf_top_*/pdaf_top]`` and the same with ``-late``, and keep its own derates
+for the wires outside. The clock tree arcs of the models give the insertion
+delay without derates, since a chip's tree is balanced against it. The reset
+ports carry a 12 ns bound without clock latency in the constraints, which the
+models cannot express.
 
 Clocks
 ------

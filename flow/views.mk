@@ -6,6 +6,7 @@ VIEWS_STA_EXE ?= sta
 VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 VIEWS_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
+VIEWS_CELL_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
 VIEWS_SDC = $(FLOW_SDC) $(abspath constraints/pdaf_shift.sdc)
 
 # revisions and their routed layouts
@@ -27,21 +28,29 @@ VIEWS_RC_ff_n40C_1v95 = min
 VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(VIEWS_RC_$(1)).calibre
 
 VIEWS_SCRIPTS = $(addprefix $(FLOW_DIR)/,views.mk views.tcl views_abstract.tcl views_check_abstract.tcl \
+	views_netlist.tcl views_check_netlist.py views_derate_model.py views_compare_timing.py \
 	views_check_timing.tcl views_check_model.tcl views_port_timing.tcl)
-VIEWS_INPUTS = $(VIEWS_SCRIPTS) $(VIEWS_SDC) $(VIEWS_SRAM_LIBS) $(FLOW_LEFS) \
+VIEWS_INPUTS = $(VIEWS_SCRIPTS) $(VIEWS_SDC) $(VIEWS_SRAM_LIBS) $(FLOW_LEFS) $(VIEWS_CELL_SPICE) \
 	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_CELL_LIB,$(corner)) $(call VIEWS_RC_RULES,$(corner)))
 VIEWS_SETTINGS = pnr=$(PNR_EXE) version=$(shell $(PNR_EXE) -version) threads=$(VIEWS_THREADS) \
 	check=$(shell $(VIEWS_CHECK_EXE) -version) sta=$(shell $(VIEWS_STA_EXE) -version) \
-	corners=$(VIEWS_CORNERS) tolerance=$(VIEWS_TOLERANCE) load_tolerance=$(VIEWS_LOAD_TOLERANCE) pessimism=$(VIEWS_PESSIMISM)
+	corners=$(VIEWS_CORNERS) derate=$(VIEWS_EARLY_DERATE),$(VIEWS_LATE_DERATE) \
+	tolerance=$(VIEWS_TOLERANCE) load_tolerance=$(VIEWS_LOAD_TOLERANCE) pessimism=$(VIEWS_PESSIMISM)
 
-# The timing views must agree with flat timing of the routed layout to within
-# these limits, in ns and pF, which leave room for interpolating the models'
-# tables and for the precision of their pin capacitances. A model may be more
-# pessimistic than that, up to the hold margin that the layout keeps, because
-# the router's timer gives some arcs less delay than the sign-off timer does
-# (sky130_fd_sc_hd__o22ai_1 from B2, rising, 0.110 ns for 0.188 ns at the slow
-# corner), and its models carry that into their hold arcs.
-VIEWS_TOLERANCE = 0.010
+# Sign-off's on-chip variation, as the constraints set it on cells and wires.
+# The timing models carry it in their clock-to-output and check arcs, because
+# a chip cannot apply it inside the block.
+VIEWS_EARLY_DERATE = 0.95
+VIEWS_LATE_DERATE = 1.05
+
+# A timing view may be optimistic against flat timing of the routed layout,
+# both with the derates, only by these limits in ns and pF, which leave room
+# for interpolating the models' tables and for the precision of their pin
+# capacitances. A model may be pessimistic up to the hold margin that the
+# layout keeps, because the router's timer gives some arcs less delay than the
+# sign-off timer does (sky130_fd_sc_hd__o22ai_1 from B2, rising, 0.110 ns for
+# 0.188 ns at the slow corner), and its models carry that into their hold arcs.
+VIEWS_TOLERANCE = 0.002
 VIEWS_LOAD_TOLERANCE = 0.0001
 VIEWS_PESSIMISM = 0.100
 
@@ -59,12 +68,13 @@ views-eco2: views eco2
 views-all: views views-eco1 views-eco2
 
 $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.sha): $(VIEWS_STAMPS)/%.sha: FORCE
-	$(call write_stamp,$(VIEWS_INPUTS) $(addprefix $(VIEWS_LAYOUT)/$(TOP).,def v gds),$(VIEWS_SETTINGS) layout=$(VIEWS_LAYOUT))
+	$(call write_stamp,$(VIEWS_INPUTS) $(addprefix $(VIEWS_LAYOUT)/$(TOP).,def gds),$(VIEWS_SETTINGS) layout=$(VIEWS_LAYOUT))
 
 # Each corner is written in a session of its own, since with several corners
-# loaded the fast view takes the slow clock-to-output delays. Flat timing and
-# the model in a context of its ports are timed in separate sessions as well,
-# because both name the same cell.
+# loaded the fast view takes the slow clock-to-output delays. The writer
+# leaves the derates off the clock-to-output arcs, so these are scaled
+# afterwards. Flat timing and the model in a context of its ports are timed in
+# separate sessions as well, because both name the same cell.
 define views_corner
 	cd $(VIEWS_WORK) && \
 	  LEF_FILES="$(FLOW_LEFS)" \
@@ -76,8 +86,10 @@ define views_corner
 	  SDC_FILE=$(VIEWS_WORK)/$(TOP)_model.sdc \
 	  TOP=$(TOP) \
 	  LIBRARY_NAME=$(TOP)_$(1) \
-	  LIBERTY_FILE=$(VIEWS_DIR)/$(TOP)_$(1).lib \
+	  LIBERTY_FILE=$(VIEWS_WORK)/$(1)_written.lib \
 	  $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views.tcl 2>&1 | tee $(VIEWS_WORK)/$(1).log
+	$(FLOW_PYTHON) $(FLOW_DIR)/views_derate_model.py --early $(VIEWS_EARLY_DERATE) --late $(VIEWS_LATE_DERATE) \
+	  $(VIEWS_WORK)/$(1)_written.lib $(VIEWS_DIR)/$(TOP)_$(1).lib 2>&1 | tee $(VIEWS_WORK)/$(1)_derate.log
 	cd $(VIEWS_WORK) && \
 	  LIB_FILES="$(call VIEWS_CELL_LIB,$(1)) $(VIEWS_SRAM_LIBS)" \
 	  NETLIST=$(VIEWS_DIR)/$(TOP).v \
@@ -95,24 +107,34 @@ define views_corner
 	  LIBERTY_FILE=$(VIEWS_DIR)/$(TOP)_$(1).lib \
 	  SDC_FILE=$(VIEWS_WORK)/$(TOP)_model.sdc \
 	  CONTEXT_FILE=$(VIEWS_WORK)/$(TOP)_context.v \
-	  FLAT_TIMING=$(VIEWS_WORK)/$(1)_flat.txt \
 	  PORT_TIMING=$(VIEWS_WORK)/$(1)_model.txt \
-	  TOLERANCE=$(VIEWS_TOLERANCE) \
-	  LOAD_TOLERANCE=$(VIEWS_LOAD_TOLERANCE) \
-	  PESSIMISM=$(VIEWS_PESSIMISM) \
 	  $(VIEWS_STA_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(FLOW_DIR)/views_check_model.tcl 2>&1 | tee $(VIEWS_WORK)/$(1)_model.log
+	$(FLOW_PYTHON) $(FLOW_DIR)/views_compare_timing.py $(VIEWS_WORK)/$(1)_flat.txt $(VIEWS_WORK)/$(1)_model.txt \
+	  --tolerance $(VIEWS_TOLERANCE) --load-tolerance $(VIEWS_LOAD_TOLERANCE) --pessimism $(VIEWS_PESSIMISM) \
+	  2>&1 | tee $(VIEWS_WORK)/$(1)_compare.log
 
 endef
 
-# The GDS and the netlist are copies of the revision's final files, and the
-# constraints of both modes copies of the committed ones. The timing models
-# are written in functional mode from a copy without set_driving_cell, because
+# The GDS is a copy of the revision's final file, and the constraints of both
+# modes copies of the committed ones. Both netlists are written from the
+# routed layout and checked against its components. The timing models are
+# written in functional mode from a copy without set_driving_cell, because
 # the model would otherwise count the clock port's driver into every arc. The
 # SRAMs have a typical view only.
 $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.done): $(VIEWS_STAMPS)/%.done: $(VIEWS_STAMPS)/%.sha
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_WORK)
-	cp $(VIEWS_LAYOUT)/$(TOP).gds $(VIEWS_LAYOUT)/$(TOP).v $(VIEWS_SDC) $(VIEWS_DIR)/
+	cp $(VIEWS_LAYOUT)/$(TOP).gds $(VIEWS_SDC) $(VIEWS_DIR)/
+	cd $(VIEWS_WORK) && \
+	  LEF_FILES="$(FLOW_LEFS)" \
+	  DEF_FILE=$(VIEWS_LAYOUT)/$(TOP).def \
+	  CELL_SPICE=$(VIEWS_CELL_SPICE) \
+	  NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	  POWER_NETLIST=$(VIEWS_DIR)/$(TOP)_power.v \
+	  $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views_netlist.tcl 2>&1 | tee $(VIEWS_WORK)/netlist.log
+	$(FLOW_PYTHON) $(FLOW_DIR)/views_check_netlist.py --def $(VIEWS_LAYOUT)/$(TOP).def --lef $(FLOW_LEFS) \
+	  --spice $(VIEWS_CELL_SPICE) --netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_power.v \
+	  2>&1 | tee $(VIEWS_WORK)/netlist_check.log
 	sed '/^ *set_driving_cell /d' $(FLOW_SDC) >$(VIEWS_WORK)/$(TOP)_model.sdc
 	! grep -n set_driving_cell $(VIEWS_WORK)/$(TOP)_model.sdc
 	cd $(VIEWS_WORK) && \

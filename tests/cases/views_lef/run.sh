@@ -42,4 +42,9 @@ same block.lef lef: 0 failures
 antenna antenna.lef antenna: 1 pins changed
 CASES
 
+# checks of the netlists and timing models
+for cases in views_netlist views_timing; do
+  "$here/../$cases/run.sh" || status=1
+done
+
 exit $status
