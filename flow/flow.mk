@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) \
 	$(FLOW_DIR)/flow.mk $(FLOW_DIR)/config.mk \
 	$(addprefix $(FLOW_DIR)/,outline.tcl macros.tcl pins.tcl scan_replace.tcl routing_layers.tcl tapcell.tcl pdn.tcl) \
 	$(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lef/$(macro).lef $(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
-PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl checks.tcl padding.tcl write_placed.tcl picture.tcl congestion_maps.py)
+PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl spares.tcl checks.tcl padding.tcl write_placed.tcl picture.tcl congestion_maps.py)
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/,padding.tcl clock_tree.tcl cts_repair.tcl timing_summary.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(FLOW_DIR)/,global_route.tcl padding.tcl after_global_route.tcl)
 ROUTE_INPUTS = $(addprefix $(FLOW_DIR)/,padding.tcl final_timing.tcl timing_summary.tcl gds_pins.py picture.tcl) $(FLOW_PLATFORM_LYT)

@@ -22,4 +22,22 @@ if {[info exists ::env(DENSITY_MAP)]} {
     save_image -width 4000 ${image}_density.png
   "
 }
+
+# spares
+# The last picture hides the heat map and the signal wires, so that the
+# highlighted spare cells and their tie cells stand out.
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
+}
+if {$spares > 0} {
+  append pictures "
+    gui::set_display_controls {Heat Maps/Placement Density} visible false
+    gui::set_display_controls {Nets/*} visible false
+    select -type Inst -name spare_* -highlight 0
+    save_image -width 4000 ${image}_spares.png
+  "
+}
 gui::show $pictures false

@@ -192,6 +192,12 @@ proc free_port {block name} {
   }
 }
 
+# Spare registers come without a scan enable.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+if {$scan_enable_net == "NULL"} {
+  utl::error FLW 927 "scan_en drives nothing"
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "chain order flop"
 set chain 0
@@ -216,6 +222,10 @@ foreach flops $chains {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
     $scan_data connect $previous
+    set scan_enable [$inst findITerm SCE]
+    if {[$scan_enable getNet] == "NULL"} {
+      $scan_enable connect $scan_enable_net
+    }
     set previous [output_net $block $inst "scan_chain${chain}_q${order}"]
     puts $report "$chain $order [string map {\\ {}} [$inst getName]]"
     incr order

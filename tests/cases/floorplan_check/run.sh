@@ -29,6 +29,7 @@ rotated_macro rotated_macro.def chains.txt macro_orientation
 link_pin_south link_pin_south.def chains.txt pin_sides
 short_chains base.def short_chains.txt scan_chains
 sync_end base.def sync_end_chains.txt scan_ends
+spare_unchained spare_unchained.def chains.txt scan_chains
 routed_li1_wire routed_li1_wire.def chains.txt routing_layers
 routed_unknown_via routed_unknown_via.def chains.txt routing_layers
 unparsed_line unparsed_line.def chains.txt die_aspect
