@@ -24,6 +24,10 @@ scan chains. Both revisions ship.
      - ``pdaf_eco1``
      - An iteration limit set by register, and the iteration count in the
        result word.
+   * - ``pdaf_eco1_metal``
+     - ``pdaf``
+     - The change of ``pdaf_eco1`` in metal and vias alone, on the spare
+       cells, for use once the base layers are fixed.
 
 The frozen RTL and scripts stay as they are, so that make rebuilds the
 frozen database. The RTL and testbench changes of each ECO are patches in
@@ -106,6 +110,40 @@ The out-of-range test is equivalent to the least sum over all 48 shifts lying
 at lane 0 or lane 47 under the tie rule. The frozen block finds that least sum
 only through the index of its 48-lane search, which the held nodes replace,
 so no net of the frozen block can serve the test.
+
+ECO 1 as a metal-only change
+----------------------------
+
+``pdaf_eco1_metal`` has the RTL, the testbench and the function of
+``pdaf_eco1`` and is made on the routed block by rewiring spare cells
+(Specification, Spare cells). It ships beside ``pdaf_eco1`` as the form to
+use once the base layers of the block are fixed.
+
+The patch is found as for ECO 1, from a synthesis of the changed RTL in
+which the only combinational cells are the spare kinds. Each new gate
+takes the free spare of its kind nearest to the cells that it connects to,
+and gates connected to each other are placed again until the choice no
+longer changes. The inputs of a spare that is taken leave their tie net.
+The held first-level nodes of the minimum search take their constants
+from tie nets and their bits from existing nets, as in ECO 1, and the
+gates that they leave without loads stay where they are with open
+outputs. The registers of bit 49 in the result queue take the next state
+of bit 46, through a spare multiplexer where that next state is not a net
+of its own.
+
+The stage (``flow/eco_metal.tcl``) adds, removes, moves and sizes no cell
+and leaves the fill as it is. Only the nets whose pins changed are routed
+again, with antenna bridges on upper metal. A net that still breaks the
+antenna rule takes the nearest free spare diode. A net that the patch
+extends far and that misses a slew, load or setup limit hands its new
+loads to the free spare buffer nearest to its driver, where one lies
+nearer than the loads. The stage ends with an error if a cell of the start
+differs, and writes a report of the spares used and left per kind and
+cluster and the longest new wires.
+
+The revision is signed off with ``base_layers``, pins, pin order, outline,
+ports and clock tree frozen against the routed block, so that sign-off
+itself holds every cell and fill cell in place.
 
 ECO 2: iteration limit
 ----------------------

@@ -1,13 +1,29 @@
-ECO_LAYOUTS := eco1 eco2
+ECO_LAYOUTS := eco1 eco2 eco1_metal
 
 # Each revision starts from the routed database, netlist and scan chains of
-# the one before.
+# the one before. The metal-only revision makes ECO 1 on the routed block
+# with its spare cells, and changes only metal and vias.
 ECO_START_eco1 := $(FLOW_FINAL)/$(TOP).odb
 ECO_START_NETLIST_eco1 := $(BUILD)/synth/$(TOP).v
 ECO_START_CHAINS_eco1 := $(FLOW_RESULTS)/scan_chains.txt
 ECO_START_eco2 := $(BUILD)/eco1/final/$(TOP).odb
 ECO_START_NETLIST_eco2 := $(BUILD)/eco1/synth/$(TOP).v
 ECO_START_CHAINS_eco2 := $(BUILD)/eco1/layout/scan_chains.txt
+ECO_START_eco1_metal := $(FLOW_FINAL)/$(TOP).odb
+ECO_START_NETLIST_eco1_metal := $(BUILD)/synth/$(TOP).v
+ECO_START_CHAINS_eco1_metal := $(FLOW_RESULTS)/scan_chains.txt
+
+# patched sources and layout script of each revision
+ECO_SOURCE_eco1 := eco1
+ECO_SOURCE_eco2 := eco2
+ECO_SOURCE_eco1_metal := eco1
+ECO_SCRIPT_eco1 := eco.tcl
+ECO_SCRIPT_eco2 := eco.tcl
+ECO_SCRIPT_eco1_metal := eco_metal.tcl
+
+# Spare cells are used only by the metal-only revision. The others leave
+# them as they are and take no function from their outputs.
+ECO_SPARES = spare_*
 
 ECO_CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 ECO_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_VIEWS)/$(macro)_TT_1p8V_25C.lib)
@@ -18,12 +34,12 @@ ECO_PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 ECO_PADDING = 4
 
 # orders of register buses that a revision's patch holds, where it has them
-ECO_ORDERS = $(wildcard eco/$(1)/orders.txt)
+ECO_ORDERS = $(wildcard eco/$(ECO_SOURCE_$(1))/orders.txt)
 
-ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py)
-ECO_INPUTS = $(ECO_SCRIPTS) eco/layout.mk $(FLOW_SDC) $(FLOW_PLATFORM_LYT) $(ECO_SRAM_LIBS) \
+ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,$(ECO_SCRIPT_$(1)) eco_database.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py)
+ECO_INPUTS = $(call ECO_SCRIPTS,$(1)) eco/layout.mk $(FLOW_SDC) $(FLOW_PLATFORM_LYT) $(ECO_SRAM_LIBS) \
 	$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-ECO_SETTINGS = $(FLOW_SETTINGS) padding=$(ECO_PADDING) stream=$(shell klayout -v)
+ECO_SETTINGS = $(FLOW_SETTINGS) padding=$(ECO_PADDING) spares=$(ECO_SPARES) stream=$(shell klayout -v)
 
 # the frozen flow's stream, run in a folder of the revision
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -44,11 +60,16 @@ eco1: eco1-synth
 eco2: eco1 eco2-synth
 	$(MAKE) --no-print-directory $(BUILD)/eco2/final/$(TOP).gds
 
+# Sign-off proves the revision against ECO 1's own synthesis, so both run.
+eco1_metal: eco1_metal-synth eco1-synth
+	$(MAKE) --no-print-directory $(BUILD)/eco1_metal/final/$(TOP).gds
+
 $(ECO_LAYOUTS:%=$(BUILD)/%/layout/inputs.sha): $(BUILD)/%/layout/inputs.sha: FORCE
-	$(call write_stamp,$(ECO_INPUTS) $(call ECO_ORDERS,$*) $(ECO_START_$*) $(ECO_START_NETLIST_$*) $(ECO_START_CHAINS_$*) $(BUILD)/$*/synth/$(TOP).v,$(ECO_SETTINGS))
+	$(call write_stamp,$(call ECO_INPUTS,$*) $(call ECO_ORDERS,$*) $(ECO_START_$*) $(ECO_START_NETLIST_$*) $(ECO_START_CHAINS_$*) $(BUILD)/$*/synth/$(TOP).v,$(ECO_SETTINGS))
 
 # The patch, placement, routes and fill are one session on the database, and
 # the stream merges the macros' GDS and maps the fill as the frozen flow does.
+# The metal-only revision's session places nothing and keeps the fill.
 $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUILD)/%/layout/inputs.sha
 	rm -rf $(BUILD)/$*/final $(BUILD)/$*/layout/orfs $(BUILD)/$*/layout/reports
 	mkdir -p $(BUILD)/$*/layout/reports $(BUILD)/$*/final
@@ -62,6 +83,8 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	ECO_WORK=$(abspath $(BUILD)/$*/layout/reports) \
 	ECO_FINAL=$(abspath $(BUILD)/$*/layout/reports/final) \
 	ECO_PADDING=$(ECO_PADDING) \
+	ECO_SPARES="$(ECO_SPARES)" \
+	ECO_SPARE_BUFFER=sky130_fd_sc_hd__buf_4 \
 	ECO_CELL_LIBS="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib" \
 	ECO_MACRO_LIBS="$(ECO_SRAM_LIBS)" \
 	CORNERS="slow fast" \
@@ -76,7 +99,7 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	FILL_CONFIG=$(ECO_PLATFORM_DIR)/fill.json \
 	RCX_RULES=$(ECO_PLATFORM_DIR)/rcx_patterns.rules \
 	FLOW_PYTHON=$(FLOW_PYTHON) \
-	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/$*/layout/reports/eco.log
+	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/$(ECO_SCRIPT_$*) 2>&1 | tee $(BUILD)/$*/layout/reports/eco.log
 	cp $(BUILD)/$*/layout/reports/scan_chains.txt $(BUILD)/$*/layout/scan_chains.txt
 	mkdir -p $(BUILD)/$*/layout/orfs/results/sky130hd/pdaf/$* $(BUILD)/$*/layout/orfs/logs/sky130hd/pdaf/$*
 	cp $(BUILD)/$*/layout/reports/final/$(TOP).def $(BUILD)/$*/layout/orfs/results/sky130hd/pdaf/$*/6_final.def
@@ -86,11 +109,12 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	$(FLOW_PYTHON) $(FLOW_DIR)/gds_pins.py --top $(TOP) $(BUILD)/$*/layout/orfs/results/sky130hd/pdaf/$*/6_final.gds $(BUILD)/$*/layout/reports/final/$(TOP).gds
 	cp $(BUILD)/$*/layout/reports/final/$(TOP).{odb,def,v,gds} $(BUILD)/$*/final/
 
-# equivalence of the patched netlist with the revision's RTL
+# equivalence of the patched netlist with the revision's RTL, with the hints
+# of the synthesis of its own sources
 $(ECO_LAYOUTS:%=%-equivalence): %-equivalence: %
 	$(MAKE) --no-print-directory equivalence \
-	  DESIGN_JSON=$(BUILD)/$*/src/design.json \
-	  SYNTH_DIR=$(BUILD)/$*/synth \
+	  DESIGN_JSON=$(BUILD)/$(ECO_SOURCE_$*)/src/design.json \
+	  SYNTH_DIR=$(BUILD)/$(ECO_SOURCE_$*)/synth \
 	  NETLIST=$(BUILD)/$*/final/$(TOP).v \
 	  EQUIV_DIR=$(BUILD)/$*/equivalence
 

@@ -21,7 +21,8 @@ CLOCK_REPORT_OTHER_PORTS = $(CLOCK_PORTS) $(RESET_PORTS) $(SCAN_ENABLE) test_mod
 CLOCK_REPORT_DEF_pdaf = $(FLOW_FINAL)/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco1 = $(abspath $(BUILD))/eco1/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco2 = $(abspath $(BUILD))/eco2/final/$(TOP).def
-CLOCK_REPORT_LAYOUTS = pdaf pdaf_eco1 pdaf_eco2
+CLOCK_REPORT_DEF_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final/$(TOP).def
+CLOCK_REPORT_LAYOUTS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal
 
 CLOCK_REPORT_INPUTS = $(FLOW_LEFS) $(FLOW_SDC) $(CLOCK_REPORT_SRAM_LIBS) \
 	$(FLOW_DIR)/clock.mk $(FLOW_DIR)/clock_report.tcl scripts/clock_report.py \
@@ -29,11 +30,12 @@ CLOCK_REPORT_INPUTS = $(FLOW_LEFS) $(FLOW_SDC) $(CLOCK_REPORT_SRAM_LIBS) \
 CLOCK_REPORT_SETTINGS = pnr=$(PNR_EXE) version=$(shell $(PNR_EXE) -version) threads=$(CLOCK_REPORT_THREADS) \
 	groups=$(CLOCK_REPORT_GROUPS) other_ports=$(CLOCK_REPORT_OTHER_PORTS)
 
-.PHONY: clock-report clock-report-eco1 clock-report-eco2 clock-report-check
+.PHONY: clock-report clock-report-eco1 clock-report-eco2 clock-report-eco1_metal clock-report-check
 
 clock-report: $(CLOCK_REPORT_DIR)/pdaf/report.rst
 clock-report-eco1: $(CLOCK_REPORT_DIR)/pdaf_eco1/report.rst
 clock-report-eco2: $(CLOCK_REPORT_DIR)/pdaf_eco2/report.rst
+clock-report-eco1_metal: $(CLOCK_REPORT_DIR)/pdaf_eco1_metal/report.rst
 
 $(CLOCK_REPORT_LAYOUTS:%=$(CLOCK_REPORT_DIR)/%/inputs.sha): $(CLOCK_REPORT_DIR)/%/inputs.sha: FORCE
 	$(call write_stamp,$(CLOCK_REPORT_DEF_$*) $(CLOCK_REPORT_INPUTS),$(CLOCK_REPORT_SETTINGS))

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import hashlib
 import random
 import re
@@ -678,7 +679,7 @@ def hold_order(text, low_bus, high_bus, patch, keys):
     replaced = {}
     by_value = defaultdict(list)
     for net, (net_key, net_support) in keys.of(database).items():
-        if net not in database.driver:
+        if net not in database.driver or database.driver[net][0] in patch.spares:
             continue
         by_value[net_key].append(net)
         if not net_support & ~support and net_key in wanted and net_key not in low + high:
@@ -698,6 +699,8 @@ def hold_order(text, low_bus, high_bus, patch, keys):
     def source(value, x, y):
         """A tie, the nearest net that carries the value, or an inverter."""
         nonlocal tie
+        if value in (0, MASK) and patch.metal:
+            return patch.constant(1 if value else 0, x, y)
         if value in (0, MASK):
             if tie is None:
                 tie = patch.new_cell(f"{patch.prefix}_tie_{len(patch.added)}", "sky130_fd_sc_hd__conb_1")
@@ -711,7 +714,7 @@ def hold_order(text, low_bus, high_bus, patch, keys):
                 place = database.locations.get(database.driver[net][0], (0, 0))
                 return abs(place[0] - x) + abs(place[1] - y)
             return min(found, key=distance)
-        inverter = patch.new_cell(f"{patch.prefix}_inverter_{len(patch.added)}", "sky130_fd_sc_hd__inv_1")
+        inverter = patch.new_cell(f"{patch.prefix}_inverter_{len(patch.added)}", patch.inverter)
         output = patch.new_net(f"{inverter}_Y")
         patch.connect(inverter, "A", source(~value & MASK, x, y))
         patch.connect(inverter, "Y", output)
@@ -725,8 +728,75 @@ def hold_order(text, low_bus, high_bus, patch, keys):
         for inst, pin in value_loads:
             patch.connect(inst, pin, net)
             pins += 1
+    folded = fold_bits(patch, keys, low_registers, high_registers, inside, text)
     patch.sweep(list(replaced))
-    return f"held {text}: {len(replaced)} nets, {pins} pins moved"
+    return f"held {text}: {len(replaced)} nets, {pins} pins moved, {folded} gates of folded bits"
+
+
+def ordered_keys(keys, low_registers, high_registers, seed):
+    """Keys under patterns in which the low bus lies below the high bus."""
+    ordered = Keys(keys.library)
+    generator = random.Random(hashlib.sha256(seed.encode()).digest())
+    width = len(low_registers)
+    low_bits = [0] * width
+    high_bits = [0] * width
+    for position in range(WIDTH):
+        high = generator.randrange(1, 1 << width)
+        low = max(0, high - 1 - generator.getrandbits(generator.randrange(width + 1)))
+        for bit in range(width):
+            low_bits[bit] |= ((low >> bit) & 1) << position
+            high_bits[bit] |= ((high >> bit) & 1) << position
+    for bit in range(width):
+        for inst, value in ((low_registers[bit], low_bits[bit]), (high_registers[bit], high_bits[bit])):
+            ordered.leaf(f"{inst} Q")
+            ordered.leaves[f"{inst} Q"] = value
+    return ordered
+
+
+def fold_bits(patch, keys, low_registers, high_registers, inside, text):
+    """Gates that read a bit of both buses, folded into them by synthesis."""
+    # The top bit of min(A, B) is the AND of the top bits, and synthesis may
+    # fold that AND into a larger gate that no held net feeds. A gate that
+    # reads the same bit of both buses reads it from one bus only, where that
+    # gives its value under the order.
+    database = patch.database
+    library = patch.library
+    current = keys.of(database)
+    ordered = ordered_keys(keys, low_registers, high_registers, text).of(database)
+    low_bits = {keys.leaf(f"{inst} Q"): bit for bit, inst in enumerate(low_registers)}
+    high_bits = {keys.leaf(f"{inst} Q"): bit for bit, inst in enumerate(high_registers)}
+    folded = 0
+    for inst, master in list(database.masters.items()):
+        cell = library[master]
+        if cell.sequential or inst in inside or inst in patch.spares or len(cell.outputs) != 1:
+            continue
+        pins = database.connections[inst]
+        output = pins.get(cell.outputs[0])
+        if output is None or output not in ordered:
+            continue
+        low_pins = {}
+        high_pins = {}
+        for pin in cell.inputs:
+            value = current.get(pins.get(pin), (None,))[0]
+            if value in low_bits:
+                low_pins[low_bits[value]] = pin
+            elif value in high_bits:
+                high_pins[high_bits[value]] = pin
+        if not set(low_pins) & set(high_pins):
+            continue
+        inputs, evaluate = keys.function(master, cell.outputs[0])
+
+        def value_with(changed, net):
+            return evaluate(*[ordered[net][0] if name == changed else ordered[pins[name]][0] if pins.get(name) else 0
+                              for name in inputs])
+
+        for bit in sorted(set(low_pins) & set(high_pins)):
+            for pin, other in ((high_pins[bit], low_pins[bit]), (low_pins[bit], high_pins[bit])):
+                if value_with(pin, pins[other]) == ordered[output][0]:
+                    patch.connect(inst, pin, pins[other])
+                    folded += 1
+                    break
+    return folded
 
 
 def hold_orders(path, patch, keys):
@@ -745,7 +815,7 @@ def hold_orders(path, patch, keys):
 # patch
 
 class Patch:
-    def __init__(self, database, library, prefix):
+    def __init__(self, database, library, prefix, spares=(), metal=False):
         self.database = database
         self.library = library
         self.prefix = prefix
@@ -754,6 +824,10 @@ class Patch:
         self.connected = set()
         self.added = []
         self.removed = []
+        self.spares = set(spares)
+        self.metal = metal
+        self.inverter = "sky130_fd_sc_hd__inv_1"
+        self.constants = {}
 
     def name_for(self, wanted, taken):
         name = wanted
@@ -815,6 +889,27 @@ class Patch:
         else:
             self.removed.append(inst)
 
+    def constant(self, value, x, y):
+        return constant_net(self, self.pool, value, x, y)
+
+    def take_spare(self, cell, spare):
+        """Hands the connections of a new cell to a spare."""
+        database = self.database
+        master = database.masters.pop(cell)
+        pins = database.connections.pop(cell)
+        for pin, net in pins.items():
+            if pin_direction(self.library, master, pin) == "output":
+                database.driver.pop(net, None)
+            else:
+                database.loads[net].remove((cell, pin))
+        self.operations = [operation for operation in self.operations
+                           if not (operation[0] in ("cell", "connect") and operation[1] == cell)]
+        self.connected = {(inst, pin) for inst, pin in self.connected if inst != cell}
+        self.added.remove(cell)
+        database.locations.pop(cell, None)
+        for pin, net in pins.items():
+            self.connect(spare, pin, net)
+
     def remove_net(self, net):
         self.database.driver.pop(net, None)
         self.database.loads.pop(net, None)
@@ -836,6 +931,9 @@ class Patch:
 
     def sweep(self, candidates):
         """Removes the gates that drive nothing any more, back to registers."""
+        # A metal-only patch keeps every cell, dead gates too.
+        if self.metal:
+            return
         database = self.database
         library = self.library
         work = list(candidates)
@@ -849,7 +947,7 @@ class Patch:
             if loads or database.port_loads.get(net):
                 continue
             driver = database.driver.get(net)
-            if driver and driver[0] == "":
+            if driver and (driver[0] == "" or driver[0] in self.spares):
                 continue
             if driver:
                 inst = driver[0]
@@ -862,7 +960,8 @@ class Patch:
                 if other_outputs:
                     continue
             for diode, _pin in list(database.loads.get(net, [])):
-                self.remove_cell(diode)
+                if diode not in self.spares:
+                    self.remove_cell(diode)
             if driver:
                 inputs = [in_net for in_pin, in_net in database.connections[driver[0]].items()
                           if library[database.masters[driver[0]]].pins.get(in_pin) == "input"]
@@ -874,6 +973,159 @@ class Patch:
                         self.remove_net(out_net)
                 work.extend(inputs)
             self.remove_net(net)
+
+
+# spares
+# A metal-only patch makes and removes no cell. Each cell that it needs takes
+# a free spare of the same master: first at the place where its connections
+# are, then again in rounds, so that cells of one cone end near each other.
+# Constants come from the nearest tie output of the right value.
+
+def pin_direction(library, master, pin):
+    return library[master].pins.get(re.sub(r"\[.*", "", pin))
+
+
+def tie_source(database, library, net):
+    driver = database.driver.get(net)
+    return bool(driver and driver[0]) and library[database.masters[driver[0]]].tie_value(driver[1]) is not None
+
+
+def spare_is_free(database, library, inst):
+    """Outputs that drive nothing, and inputs on ties, clocks aside."""
+    master = database.masters[inst]
+    for pin, net in database.connections[inst].items():
+        if pin_direction(library, master, pin) == "output":
+            if database.loads.get(net) or database.port_loads.get(net):
+                return False
+        elif pin != "CLK" and not tie_source(database, library, net):
+            return False
+    return True
+
+
+class Spares:
+    def __init__(self, patch):
+        self.patch = patch
+        database = patch.database
+        library = patch.library
+        self.free = defaultdict(list)
+        for inst in sorted(patch.spares):
+            if spare_is_free(database, library, inst):
+                self.free[database.masters[inst]].append(inst)
+        self.start = {master: list(names) for master, names in self.free.items()}
+        self.clock_key = {}
+
+    def read_clocks(self, keys):
+        for inst in self.patch.spares:
+            clock = self.patch.database.connections[inst].get("CLK")
+            if clock is not None:
+                self.clock_key[inst] = keys.get(clock, (None,))[0]
+
+    def master(self, kind):
+        """The spare master of a kind, such as inv or mux2."""
+        masters = sorted(master for master in self.start if base_master(master) == f"sky130_fd_sc_hd__{kind}")
+        if not masters:
+            sys.exit(f"eco_patch: the spare cells have no {kind}, which the metal-only patch needs")
+        return masters[0]
+
+    def flop_master(self, new_master, inst):
+        """The spare register that serves a new register of this master."""
+        kind = base_master(new_master).replace("sky130_fd_sc_hd__", "")
+        if kind not in ("dfxtp", "dfrtp", "edfxtp"):
+            sys.exit(f"eco_patch: no spare register serves {inst} ({new_master})")
+        return self.master("sdfrtp")
+
+
+def place_of(database, inst):
+    return database.locations[inst][:2]
+
+
+def nearest(points, x, y):
+    return min(points, key=lambda item: (abs(item[1][0] - x) + abs(item[1][1] - y), item[0]))
+
+
+def constant_net(patch, spares, value, x, y):
+    """The net of the nearest tie output of the value."""
+    database = patch.database
+    library = patch.library
+    choices = []
+    for inst, master in database.masters.items():
+        cell = library[master]
+        if cell.inputs or inst not in database.locations:
+            continue
+        for pin in cell.outputs:
+            if cell.tie_value(pin) != value:
+                continue
+            choices.append(((inst, pin), place_of(database, inst)))
+    if not choices:
+        sys.exit(f"eco_patch: no tie cell gives a constant {value}")
+    (inst, pin), _place = nearest(choices, x, y)
+    net = database.connections[inst].get(pin)
+    if net is None:
+        if inst in spares.free.get(database.masters[inst], []):
+            spares.free[database.masters[inst]].remove(inst)
+        patch.constants[inst] = True
+        net = patch.new_net(f"{patch.prefix}_{inst}_{pin}")
+        patch.connect(inst, pin, net)
+    return net
+
+
+def assign_spares(patch, spares, clocks, rounds=12):
+    """Maps each new cell of the patch onto a free spare; returns the map."""
+    database = patch.database
+    library = patch.library
+    cells = list(patch.added)
+    wanted = defaultdict(list)
+    for inst in cells:
+        wanted[database.masters[inst]].append(inst)
+    missing = []
+    needs = []
+    for master, names in sorted(wanted.items()):
+        have = [spare for spare in spares.free.get(master, [])
+                if all(spares.clock_key.get(spare) == clocks[inst] for inst in names if inst in clocks)]
+        needs.append(f"{master} {len(names)} of {len(have)} free")
+        if len(names) > len(have):
+            missing.append(f"{master}: {len(names)} needed, {len(have)} free")
+    if missing:
+        sys.exit("eco_patch: the spare cells are too few for the metal-only patch: " + "; ".join(missing)
+                 + ". The patch needs " + ", ".join(needs))
+
+    def target(inst):
+        points = []
+        for pin, net in database.connections[inst].items():
+            if pin == "CLK" or tie_source(database, library, net):
+                continue
+            members = list(database.loads.get(net, []))
+            if net in database.driver:
+                members.append(database.driver[net])
+            if len(members) > 32:
+                continue
+            for other, _pin in members:
+                if other and other != inst and other in database.locations:
+                    points.append(place_of(database, other))
+        if not points:
+            return place_of(database, inst)
+        return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+
+    assigned = {}
+    for _round in range(rounds):
+        moved = 0
+        for inst in cells:
+            master = database.masters[inst]
+            previous = assigned.pop(inst, None)
+            if previous is not None:
+                spares.free[master].append(previous)
+            x, y = target(inst)
+            pool = [(spare, place_of(database, spare)) for spare in spares.free[master]
+                    if inst not in clocks or spares.clock_key.get(spare) == clocks[inst]]
+            spare, place = nearest(pool, x, y)
+            spares.free[master].remove(spare)
+            assigned[inst] = spare
+            database.locations[inst] = (place[0], place[1], "PLACED")
+            if spare != previous:
+                moved += 1
+        if not moved:
+            break
+    return assigned
 
 
 def main():
@@ -893,7 +1145,11 @@ def main():
     parser.add_argument("--hold", action="append", default=["scan_out*"],
                         help="output ports left out of the comparison")
     parser.add_argument("--orders", help="orders of register buses that the patch holds")
+    parser.add_argument("--spares", help="pattern of the spare cells' names, which only a metal-only patch uses")
+    parser.add_argument("--metal-only", action="store_true", help="take spares for new cells and remove none")
     args = parser.parse_args()
+    if args.metal_only and not args.spares:
+        sys.exit("eco_patch: --metal-only needs --spares")
 
     library = {}
     for path in args.lib:
@@ -918,13 +1174,22 @@ def main():
         return result
 
     start_members = members(database)
-    patch = Patch(database, library, args.prefix)
+    spare_pattern = re.compile(fnmatch.translate(args.spares)) if args.spares else None
+    spare_cells = {inst for inst in database.masters if spare_pattern and spare_pattern.match(inst)}
+    if args.metal_only and not spare_cells:
+        sys.exit(f"eco_patch: no cell of the database matches the spares' pattern {args.spares}")
+    patch = Patch(database, library, args.prefix, spare_cells, args.metal_only)
+    if args.metal_only:
+        patch.pool = Spares(patch)
+        patch.inverter = patch.pool.master("inv")
 
     keys = Keys(library)
     old_keys = keys.of(old)
     new_keys = keys.of(new)
     orders = hold_orders(args.orders, patch, keys) if args.orders else []
     database_keys = keys.of(database)
+    if args.metal_only:
+        patch.pool.read_clocks(database_keys)
 
     # endpoints
     def endpoints(netlist):
@@ -986,6 +1251,8 @@ def main():
     by_key = {}
     candidates = defaultdict(list)
     for net, key in database_keys.items():
+        if net in database.driver and database.driver[net][0] in spare_cells:
+            continue
         if net in database.driver and database.driver[net][0]:
             candidates[key].append(net)
         driver = database.driver.get(net)
@@ -999,14 +1266,32 @@ def main():
 
     copies = {}
     nets = {}
+    near = [0, 0]
+    clocks = {}
 
     def endpoint_copy(inst):
         """Creates a new register, clock gate or macro of the new netlist."""
         if inst in copies:
             return copies[inst]
         master = scan_twin(new.masters[inst], library)
+        if patch.metal:
+            master = patch.pool.flop_master(new.masters[inst], inst)
         copies[inst] = patch.new_cell(inst, master)
         return copies[inst]
+
+    def hold_mux(register, data, enable):
+        """Data pin of a register without enable, held by a spare multiplexer."""
+        mux = patch.new_cell(f"{args.prefix}_hold_{len(patch.added)}", patch.pool.master("mux2"))
+        output = database.connections[register].get("Q")
+        if output is None:
+            output = patch.new_net(f"{register}_Q")
+            patch.connect(register, "Q", output)
+        result = patch.new_net(f"{mux}_X")
+        patch.connect(mux, "A0", output)
+        patch.connect(mux, "A1", data)
+        patch.connect(mux, "S", enable)
+        patch.connect(mux, "X", result)
+        patch.connect(register, "D", result)
 
     def need(net):
         """Database net that carries the new netlist's net."""
@@ -1017,6 +1302,9 @@ def main():
         value = net[6] if net.startswith("<const") else None
         if driver and driver[0]:
             value = library[new.masters[driver[0]]].tie_value(driver[1])
+        if value is not None and patch.metal:
+            nets[net] = patch.constant(int(value), near[0], near[1])
+            return nets[net]
         if value is not None:
             tie = patch.new_cell(f"{args.prefix}_tie_{len(patch.added)}", "sky130_fd_sc_hd__conb_1")
             result = patch.new_net(f"{args.prefix}_tie_{len(patch.added)}")
@@ -1075,9 +1363,19 @@ def main():
 
     # changed and new endpoints take their new cones
     swapped = []
+    held = []
     for inst in changed:
         target = inst
-        if base_master(scan_twin(new.masters[inst], library)) != base_master(database.masters[inst]):
+        near[:] = database.locations[inst][:2]
+        twin = base_master(scan_twin(new.masters[inst], library))
+        if twin != base_master(database.masters[inst]) and patch.metal:
+            # A register that gains an enable keeps its cell and takes a
+            # multiplexer that holds its value.
+            if twin != base_master(database.masters[inst]).replace("__sdf", "__sedf"):
+                sys.exit(f"eco_patch: {inst} needs {twin} in place of {database.masters[inst]}, "
+                         "and a metal-only patch keeps every cell")
+            held.append(inst)
+        elif twin != base_master(database.masters[inst]):
             x, y, _status = database.locations[inst]
             kept = dict(database.connections[inst])
             patch.remove_cell(inst)
@@ -1089,6 +1387,9 @@ def main():
                 if pin in kept and pin in library[database.masters[target]].pins:
                     patch.connect(target, pin, kept[pin])
             swapped.append(inst)
+        if inst in held:
+            hold_mux(inst, need(new.connections[inst]["D"]), need(new.connections[inst]["DE"]))
+            continue
         for pin in library[new.masters[inst]].inputs:
             source = new.connections[inst].get(pin)
             current = database.connections[target].get(pin)
@@ -1102,11 +1403,26 @@ def main():
             patch.connect(target, pin, need(source))
     for inst in added:
         target = endpoint_copy(inst)
-        for pin, source in new.connections[inst].items():
-            if pin == "CLK":
+        pins = new.connections[inst]
+        enable = pins.get("DE")
+        if patch.metal:
+            # A spare register runs on the ungated clock, so the enable of a
+            # clock gate or of the register goes to a holding multiplexer.
+            clock = pins["CLK"]
+            gate = new.driver.get(clock, ("", ""))[0]
+            if gate and library[new.masters[gate]].sequential:
+                if enable is not None:
+                    sys.exit(f"eco_patch: {inst} has an enable behind a clock gate, which no spare serves")
+                enable = new.connections[gate]["GATE"]
+                clock = new.connections[gate]["CLK"]
+            clocks[target] = new_keys[clock][0]
+        for pin, source in pins.items():
+            if pin == "CLK" or (patch.metal and enable is not None and pin in ("D", "DE")):
                 continue
             if library[new.masters[inst]].pins.get(re.sub(r"\[.*", "", pin)) == "input":
                 patch.connect(target, pin, need(source))
+        if patch.metal and enable is not None:
+            hold_mux(target, need(pins["D"]), need(enable))
         for pin in library[new.masters[inst]].outputs:
             source = new.connections[inst].get(pin)
             if source is not None and source in nets:
@@ -1182,6 +1498,8 @@ def main():
     for inst in patch.added:
         database.locations.setdefault(inst, (centre[0], centre[1], "PLACED"))
 
+    assigned = assign_spares(patch, patch.pool, clocks) if patch.metal else {}
+
     new_flops = [inst for inst in patch.added if library[database.masters[inst]].sequential
                  and "SCD" in library[database.masters[inst]].pins]
     joined = []
@@ -1194,7 +1512,11 @@ def main():
             if flop not in database.masters:
                 continue
             clock_net = database.connections[flop].get("CLK")
-            if clock_net is None or database_keys.get(clock_net) != clock_key:
+            if clock_net is None:
+                continue
+            if patch.metal and database_keys.get(clock_net, (None,))[0] != clocks[inst]:
+                continue
+            if not patch.metal and database_keys.get(clock_net) != clock_key:
                 continue
             fx, fy = location(flop)
             distance = abs(fx - x) + abs(fy - y)
@@ -1203,9 +1525,11 @@ def main():
         if best is None:
             sys.exit(f"eco_patch: no flop on the clock of {inst}")
         neighbour = best[1]
-        # The new flop is placed beside its neighbour, whose clock leaf it joins.
-        database.locations[inst] = database.locations[neighbour]
-        patch.connect(inst, "CLK", database.connections[neighbour]["CLK"])
+        # The new flop is placed beside its neighbour, whose clock leaf it
+        # joins. A spare keeps its place and its own leaf.
+        if not patch.metal:
+            database.locations[inst] = database.locations[neighbour]
+            patch.connect(inst, "CLK", database.connections[neighbour]["CLK"])
         patch.connect(inst, "SCE", database.connections[neighbour]["SCE"])
         patch.connect(inst, "SCD", database.connections[neighbour]["SCD"])
         output = database.connections[inst].get("Q") or patch.new_net(f"{inst}_scan")
@@ -1251,7 +1575,8 @@ def main():
     patch.sweep(set(patch.touched))
 
     # registers that the new netlist no longer has
-    for inst in gone:
+    # A metal-only patch leaves them in place and in their chains.
+    for inst in gone if not patch.metal else []:
         scan_in = database.connections[inst].get("SCD")
         output = database.connections[inst].get("Q") or database.connections[inst].get("Q_N")
         for load, pin in list(database.loads.get(output, [])):
@@ -1267,6 +1592,14 @@ def main():
         chain = chains[chain_of[inst]]
         chain.remove(inst)
         patch.sweep(inputs + [output])
+
+    # new cells onto their spares
+    for cell, spare in assigned.items():
+        patch.take_spare(cell, spare)
+        for chain in chains:
+            if cell in chain:
+                chain[chain.index(cell)] = spare
+    joined = [(assigned.get(inst, inst), chain, neighbour, clock) for inst, chain, neighbour, clock in joined]
 
     # patch script
     def quoted_inst(name):
@@ -1294,14 +1627,14 @@ def main():
                 script.write(f"eco_port {operation[1]} {quoted(operation[2])}\n")
         end_members = members(database)
         touched = sorted(net for net in end_members if end_members[net] != start_members.get(net))
-        script.write("set eco_touched_nets [list \\\n")
-        for net in touched:
-            script.write(f"  {quoted(net)} \\\n")
-        script.write("]\n")
-        script.write("set eco_new_cells [list \\\n")
-        for inst in patch.added + swapped:
-            script.write(f"  {quoted_inst(inst)} \\\n")
-        script.write("]\n")
+        extended = [net for net in touched if end_members[net] - start_members.get(net, set())]
+        for name, items, quote in (("eco_touched_nets", touched, quoted), ("eco_extended_nets", extended, quoted),
+                                   ("eco_new_cells", patch.added + swapped, quoted_inst),
+                                   ("eco_spare_cells", sorted(assigned.values()), quoted_inst)):
+            script.write(f"set {name} [list \\\n")
+            for item in items:
+                script.write(f"  {quote(item)} \\\n")
+            script.write("]\n")
 
     with open(args.chains_out, "w") as chain_file:
         chain_file.write(header)
@@ -1319,14 +1652,27 @@ def main():
         report.write(f"cells added {len(patch.added)}\n")
         report.write(f"cells removed {len(patch.removed)}\n")
         report.write(f"nets touched {len(touched)}\n")
+        if patch.metal:
+            used = defaultdict(list)
+            for spare in assigned.values():
+                used[database.masters[spare]].append(spare)
+            for inst in patch.constants:
+                if inst in spare_cells:
+                    used[database.masters[inst]].append(inst)
+            report.write(f"spares taken {sum(len(names) for names in used.values())}\n")
+            for master in sorted(set(patch.pool.start) | set(used)):
+                report.write(f"spares {master} taken {len(used[master])} of {len(patch.pool.start.get(master, []))}\n")
         for line in orders:
             report.write(line + "\n")
         for inst in changed:
-            report.write(f"changed {inst}{' (new master)' if inst in swapped else ''}\n")
+            note = " (new master)" if inst in swapped else " (held by a multiplexer)" if inst in held else ""
+            report.write(f"changed {inst}{note}\n")
         for inst in added:
             report.write(f"added {inst}\n")
         for inst in gone:
-            report.write(f"removed {inst}\n")
+            report.write(f"{'left in place' if patch.metal else 'removed'} {inst}\n")
+        for cell, spare in sorted(assigned.items()):
+            report.write(f"spare {spare} {database.masters[spare]} for {cell}\n")
         for port in outputs:
             report.write(f"output {port}\n")
         for inst in unsure:

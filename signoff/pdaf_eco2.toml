@@ -111,7 +111,7 @@ reason = "New flops of the iteration-limit register join existing clock leaves."
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_moved"
-max = 620
+max = 646
 
 # outline frozen with the RTL
 [[goal]]

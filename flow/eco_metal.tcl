@@ -1,0 +1,474 @@
+set flow_dir [file dirname [info script]]
+set work $::env(ECO_WORK)
+set final $::env(ECO_FINAL)
+set spares $::env(ECO_SPARES)
+source $flow_dir/eco_database.tcl
+
+# libraries at both corners
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# constraints as after the clock tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The patch changes metal and vias alone. Every cell of the start, fill and
+# taps too, keeps its master and place, and the end is held to this list.
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+  }
+  return $places
+}
+set start_places [cell_places]
+
+# spares
+# A spare is free while its outputs drive nothing and its inputs, the clock
+# aside, sit on tie cells.
+proc tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          return 0
+        }
+      }
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return 0
+      }
+    } elseif {[[$iterm getMTerm] getName] ne "CLK" && ![tie_net $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc spare_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::spares [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc free_spares {} {
+  set free {}
+  foreach inst [spare_cells] {
+    if {[spare_is_free $inst]} {
+      lappend free [$inst getName]
+    }
+  }
+  return $free
+}
+
+set start_free [free_spares]
+if {[llength [spare_cells]] == 0} {
+  utl::error FLW 960 "no cell matches the spares' pattern $spares"
+}
+
+source $flow_dir/routing_layers.tcl
+source $flow_dir/global_route.tcl
+
+# The patch is routed against the whole track supply, as in the ECO that
+# adds cells: the reserves of the full route keep room for wires not yet
+# drawn, and every wire of the start already stands.
+foreach layer {met1 met2 met3 met4 met5} {
+  set_global_routing_layer_adjustment $layer 0
+}
+global_route -start_incremental
+
+# patch
+write_connectivity $work/database.txt
+exec $::env(FLOW_PYTHON) $flow_dir/eco_patch.py {*}[patch_arguments $work] --metal-only
+print_patch_report $work
+
+proc eco_cell {name args} {
+  utl::error FLW 961 "the metal-only patch asks for a new cell $name"
+}
+
+proc eco_remove {name} {
+  utl::error FLW 962 "the metal-only patch asks to remove $name"
+}
+
+proc eco_remove_net {name} {
+  utl::error FLW 963 "the metal-only patch asks to remove the net $name"
+}
+
+# input pins that the patch puts on each net, for the buffers below
+rename eco_connect eco_connect_pin
+proc eco_connect {inst_name pin net_name} {
+  eco_connect_pin $inst_name $pin $net_name
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+  if {![$iterm isOutputSignal]} {
+    lappend ::eco_loads($net_name) [list $inst_name $pin]
+  }
+}
+
+# Spare cells and their tie nets are dont_touch, which bars new connections,
+# so the mark is lifted for the session and set again at the end.
+set kept_untouched {}
+foreach inst [spare_cells] {
+  foreach object [concat [list $inst] [lmap iterm [$inst getITerms] {$iterm getNet}]] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend kept_untouched $object
+    }
+  }
+}
+
+source $work/patch.tcl
+puts "patch: [llength $eco_spare_cells] spares taken, wires of [destroy_wires $eco_touched_nets] nets removed"
+
+# routes
+# Cells cannot move, so a global route that overflows stops the revision.
+proc route_changes {name} {
+  set report_file $::work/congestion_$name.rpt
+  file delete $report_file
+  global_route -end_incremental -congestion_report_file $report_file
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    set overflow [regexp -all {usage:\d+ congestion:[1-9]} [read $report]]
+    close $report
+    if {$overflow > 0} {
+      utl::error FLW 964 "global route of $name overflows on $overflow gcell edges, listed in [file tail $report_file]"
+    }
+  }
+  # Bridges on upper metal cure antennas without cells.
+  detailed_route -bridge_antennas -output_drc $::work/route_drc_$name.rpt -verbose 1
+}
+
+route_changes patch
+
+# antennas
+# A net that still breaks the rule takes the nearest free spare diode, taken
+# from its tie net, and both nets are routed again.
+proc load_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $points
+}
+
+proc nearest_diode {net} {
+  set best ""
+  foreach inst [spare_cells] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || ![spare_is_free $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach point [load_points $net] {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $inst]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 965 "no free spare diode is left for the antenna of [$net getName]"
+  }
+  return [lindex $best 1]
+}
+
+proc mend_antennas {} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    set failing {}
+    foreach name [lsort -unique [concat $::eco_touched_nets $::eco_extended_nets]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [check_antennas -net $name] > 0} {
+        lappend failing $net
+      }
+    }
+    puts "antennas: [llength $failing] patch nets break the rule"
+    if {[llength $failing] == 0} {
+      return
+    }
+    if {$round > 3} {
+      utl::error FLW 966 "antenna rule still broken on [llength $failing] nets after three rounds of spare diodes"
+    }
+    global_route -start_incremental
+    set rerouted {}
+    foreach net $failing {
+      set diode [nearest_diode $net]
+      foreach iterm [$diode getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[$iterm getNet] ne "NULL"} {
+          lappend rerouted [[$iterm getNet] getName]
+          $iterm disconnect
+        }
+        $iterm connect $net
+      }
+      lappend rerouted [$net getName]
+      lappend ::diodes [list [$diode getName] [$net getName]]
+      lappend ::eco_extended_nets [$net getName]
+      puts "antennas: [$diode getName] on [$net getName]"
+    }
+    destroy_wires [lsort -unique $rerouted]
+    route_changes antenna_[incr ::antenna_round]
+  }
+}
+
+set diodes {}
+set antenna_round 0
+mend_antennas
+
+# slew, load and setup
+# A net that the patch extends far can break the slew or load limit, and its
+# new loads can slow a path that met. The new loads of such a net move behind
+# the free spare buffer nearest to its driver. Each round costs another
+# route, so it runs only on a miss.
+proc extract_wires {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::work/$::env(ECO_TOP).spef
+  read_spef $::work/$::env(ECO_TOP).spef
+}
+
+proc net_of_pin {name} {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  return [expr {$net eq "" ? "" : [get_full_name $net]}]
+}
+
+# extended nets that miss a limit or lie on a failing setup path
+proc missing_nets {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+  }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line - pin_name]} {
+      lappend nets [net_of_pin $pin_name]
+    }
+  }
+  foreach end [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0.0] {
+    foreach pin [[$end path] pins] {
+      lappend nets [net_of_pin [get_full_name $pin]]
+    }
+  }
+  set missing {}
+  foreach name [lsort -unique $nets] {
+    if {[info exists ::eco_loads($name)]} {
+      lappend missing $name
+    }
+  }
+  return $missing
+}
+
+proc place_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer serves only if it lies nearer to the driver than the new loads do.
+proc nearest_buffer {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [place_of [$iterm getInst]] x y
+    }
+  }
+  if {![info exists x]} {
+    return ""
+  }
+  set loads 0
+  set count 0
+  foreach load $::eco_loads($name) {
+    lassign [place_of [$block findInst [lindex $load 0]]] load_x load_y
+    incr loads [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    incr count
+  }
+  set best ""
+  foreach inst [spare_cells] {
+    if {[[$inst getMaster] getName] ne $::env(ECO_SPARE_BUFFER) || ![spare_is_free $inst]} {
+      continue
+    }
+    lassign [place_of $inst] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance * $count < $loads && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $inst]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc buffer_loads {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set buffer [nearest_buffer $name]
+  if {$buffer eq ""} {
+    puts "timing: no free spare buffer lies between the driver and the new loads of $name"
+    set ::buffered($name) 0
+    return {}
+  }
+  set output [odb::dbNet_create $block "[$buffer getName]_$name"]
+  set rerouted [list $name [$output getName]]
+  foreach iterm [$buffer getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      lappend rerouted [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+    $iterm connect [expr {[$iterm isOutputSignal] ? $output : $net}]
+  }
+  foreach load $::eco_loads($name) {
+    set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
+    if {[$iterm getNet] eq $net} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  set ::buffered($name) 1
+  lappend ::eco_extended_nets [$output getName]
+  puts "timing: [$buffer getName] drives the new loads of $name"
+  return $rerouted
+}
+
+for {set round 1} {1} {incr round} {
+  extract_wires
+  set misses [missing_nets]
+  puts "timing: [llength $misses] extended nets miss a limit or lie on a failing path"
+  set untried [lmap name $misses {expr {[info exists ::buffered($name)] ? [continue] : $name}}]
+  if {[llength $misses] == 0} {
+    break
+  }
+  if {$round > 3 || [llength $untried] == 0} {
+    utl::warn FLW 969 "[llength $misses] extended nets still miss after [expr {$round - 1}] rounds of spare buffers: [lrange $misses 0 9]"
+    break
+  }
+  global_route -start_incremental
+  set rerouted {}
+  foreach name $untried {
+    lappend rerouted {*}[buffer_loads $name]
+  }
+  if {$rerouted eq ""} {
+    global_route -end_incremental
+    utl::warn FLW 970 "[llength $misses] extended nets miss, and no spare buffer serves them: [lrange $misses 0 9]"
+    break
+  }
+  destroy_wires [lsort -unique $rerouted]
+  route_changes buffers_$round
+  mend_antennas
+}
+
+# Every cell of the start is still there, of the same master and in the
+# same place, and there is no other.
+set end_places [cell_places]
+set differ 0
+dict for {name place} $start_places {
+  if {![dict exists $end_places $name] || [dict get $end_places $name] ne $place} {
+    incr differ
+  }
+}
+if {$differ > 0 || [dict size $end_places] != [dict size $start_places]} {
+  utl::error FLW 967 "cells changed: $differ of the start's differ, [dict size $end_places] cells for [dict size $start_places]"
+}
+
+foreach object [lsort -unique $kept_untouched] {
+  $object setDoNotTouch 1
+}
+
+# final views
+file mkdir $final
+write_db $final/$::env(ECO_TOP).odb
+write_def $final/$::env(ECO_TOP).def
+set physical_only {}
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $final/$::env(ECO_TOP).v
+
+# spares by cluster and kind
+# Names run spare_CLUSTER_KIND_N, so the cluster is the second word.
+set end_free [free_spares]
+set count {}
+set used {}
+set left {}
+foreach inst [spare_cells] {
+  set name [$inst getName]
+  if {$name ni $start_free} {
+    continue
+  }
+  set key [list [lindex [split $name _] 1] [[$inst getMaster] getName]]
+  dict incr count $key
+  if {$name in $end_free} {
+    dict incr left $key
+  }
+  if {$name in $start_free && $name ni $end_free} {
+    dict incr used $key
+  }
+}
+set report [open $work/spares.rpt w]
+puts $report [format "%-10s %-28s %6s %6s %6s" cluster cell spares used left]
+foreach key [lsort [dict keys $count]] {
+  puts $report [format "%-10s %-28s %6d %6d %6d" {*}$key [dict get $count $key] \
+    [expr {[dict exists $used $key] ? [dict get $used $key] : 0}] \
+    [expr {[dict exists $left $key] ? [dict get $left $key] : 0}]]
+}
+puts $report "total: [llength $start_free] spares, [expr {[llength $start_free] - [llength $end_free]}] used, [llength $end_free] left"
+foreach diode $diodes {
+  puts $report "antenna diode [lindex $diode 0] on [lindex $diode 1]"
+}
+
+# routed length of the nets that the patch made or extended
+set lengths {}
+foreach name [lsort -unique $eco_extended_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend lengths [list [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}] $name]
+  }
+}
+set lengths [lsort -real -decreasing -index 0 $lengths]
+puts $report "new or extended nets: [llength $lengths]"
+foreach item [lrange $lengths 0 9] {
+  puts $report [format "wire %9.1f um %s" {*}$item]
+}
+close $report
+set report [open $work/spares.rpt]
+puts [read $report]
+close $report
+
+# timing on the extracted wires
+extract_wires
+set summary_file $work/timing_final.rpt
+source $flow_dir/timing_summary.tcl
