@@ -125,6 +125,7 @@ ci-function:
 ci-eco-function: eco1-src eco2-src
 	signoff run signoff/pdaf_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1-function
 	signoff run signoff/pdaf_eco2.toml --only lock,design,bench --out $(CI_OUT)/eco2-function
+	signoff run signoff/pdaf_eco1_metal.toml --only lock,design,bench --out $(CI_OUT)/eco1_metal-function
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
@@ -166,7 +167,8 @@ WORST_PATHS_DIR := $(BUILD)/worst-paths
 WORST_PATHS_SIGNOFF_pdaf := $(BUILD)/signoff/pdaf
 WORST_PATHS_SIGNOFF_pdaf_eco1 := $(BUILD)/eco1/signoff
 WORST_PATHS_SIGNOFF_pdaf_eco2 := $(BUILD)/eco2/signoff
-WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2
+WORST_PATHS_SIGNOFF_pdaf_eco1_metal := $(BUILD)/eco1_metal/signoff
+WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal
 
 .PHONY: worst-paths
 worst-paths:
@@ -221,13 +223,13 @@ signoff:
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD))
 	@$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,turnaround-$(revision),$(MAKE) --no-print-directory $(revision)-turnaround);)
-	@$(foreach revision,eco1 eco2,$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
-	@$(foreach revision,eco1 eco2,$(call signoff_step,signoff-$(revision),signoff run signoff/pdaf_$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
-	@$(foreach revision,eco1 eco2,$(call signoff_step,frozen-layout-$(revision),$(MAKE) --no-print-directory frozen-layout-$(revision));)
-	@$(foreach revision,eco1 eco2,$(call signoff_step,floorplan-routed-$(revision),$(MAKE) --no-print-directory floorplan-routed-$(revision));)
-	@$(foreach revision,eco1 eco2,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
-	@$(foreach revision,eco1 eco2,$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
-	@$(foreach revision,eco1 eco2,$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)
+	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
+	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,signoff-$(revision),signoff run signoff/pdaf_$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
+	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,frozen-layout-$(revision),$(MAKE) --no-print-directory frozen-layout-$(revision));)
+	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,floorplan-routed-$(revision),$(MAKE) --no-print-directory floorplan-routed-$(revision));)
+	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
+	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
+	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)
 	@$(call signoff_step,worst-paths,$(MAKE) --no-print-directory worst-paths)
 	@$(call signoff_step,views,$(MAKE) --no-print-directory views-all)
 	@$(call signoff_step,check-cases,$(MAKE) --no-print-directory check-cases)

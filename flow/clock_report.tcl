@@ -138,6 +138,16 @@ foreach pin [all_registers -clock_pins] {
   dict lappend register_cells $cell_name $pin_name
 }
 
+proc drives_loads {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # interface ports
 set excluded {}
 foreach pattern $::env(OTHER_PORTS) {
@@ -173,6 +183,9 @@ foreach pin [get_fanout -from $inputs -endpoints_only] {
     dict set port_gates $cell_name 1
   } elseif {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] == 0} {
     # an antenna diode, which has no output
+    continue
+  } elseif {![drives_loads $cell]} {
+    # a gate that a metal-only ECO left without loads
     continue
   } else {
     error "input ports reach [get_full_name $pin], which is neither a register nor a clock gate"
