@@ -746,8 +746,9 @@ few gates and, in the result queue, a register per word.
      - 62
      - 548 cells, 4,835 um2
 
-A change of ECO 1's size is made in the loop cluster, beside the register
-that it feeds, and leaves the search cluster free for a second change. The
+A change of ECO 1's size takes the spares nearest to its connections,
+which for ECO 1 are mostly those of the search cluster, and leaves the
+loop cluster nearly free for a second change. The
 configuration cluster holds one 8-bit field in both register sets, and the
 result cluster a status bit across the four words of the result queue with
 room to spare. A change of ECO 2's size, with a 3-bit field and a 3-bit
@@ -766,12 +767,24 @@ is found by query: the mean place of the registers of ``u_min_search``,
 cluster. Around each centre the routing demand (RUDY, as above) and the
 cell density are computed from the global placement. Each cluster needs a
 window in which its cells and the logic already there stay below a density
-of 0.70, which at the block's mean density of about 0.45 is four times the
-cluster's own area. The window with the lowest demand within 150 um of the
+of 0.70. The global placement spreads the logic at 0.57 to 0.59 around the
+clusters, so the window starts at four times the cluster's area and grows
+in steps of half that until it qualifies, which gave seven to eight and a
+half times. The window with the lowest demand within 150 um of the
 centre is chosen, clear of the macros and their halos and of the rows that
 the clock plan gives the clock roots and the trunk buffer. The spares are
-set in rows across it, legalized with the rest of the design and then
-marked FIXED, so that later stages and ECOs leave them where they are.
+set in compact groups around one tie cell for every 40 tied inputs,
+legalized with the rest of the design and then marked fixed, so that later
+stages and ECOs leave them where they are. The windows also keep 20 um
+from the clock roots, the trunk buffer and the places to which the tree
+builder moves the clock gates, the centres of the registers that each
+gate clocks.
+
+With 548 spares and 28 tie cells the block holds 43,098 placed cells, of
+which the spares are 1.3%. They raise the utilization of the placed block
+from 52.1% to 52.6% and of the routed block from 53.1% to 54.4%. The
+routed figure also carries a deeper clock tree, since the 36 spare
+registers sit on the ungated ``clk_core`` tree.
 
 Every input of a spare gate is tied low by a ``conb_1`` of its cluster, and
 every output is left unconnected. The gates, their tie cells and the tie
