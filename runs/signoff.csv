@@ -1,19 +1,19 @@
 name,figure,value
 pdaf,bench_iteration_cycles,190
-pdaf,cell_area_um2,479943
+pdaf,cell_area_um2,488627
 pdaf,core_area_um2,2.8403e+06
 pdaf,die_area_um2,2.92731e+06
 pdaf,excepted_endpoints,3848
 pdaf,exceptions,28
-pdaf,hold_slack_ns,0.071452
+pdaf,hold_slack_ns,0.105297
 pdaf,max_delays_ns,14
 pdaf,outline_aspect,3.40269
 pdaf,period_ns,12.12
-pdaf,power_mw,85.5678
-pdaf,setup_slack_ns,0.602485
-pdaf,synth_cells,31177
-pdaf,timed_endpoints,37356
-pdaf,wire_length_um,1.7986e+06
+pdaf,power_mw,84.4728
+pdaf,setup_slack_ns,0.516143
+pdaf,synth_cells,31623
+pdaf,timed_endpoints,37428
+pdaf,wire_length_um,1.78655e+06
 pdaf_eco1,bench_iteration_cycles,190
 pdaf_eco1,cell_area_um2,480361
 pdaf_eco1,core_area_um2,2.8403e+06
