@@ -321,6 +321,10 @@ proc missing_nets {} {
   return [lsort -unique $nets]
 }
 
+# Sign-off's extraction reads a few ps more slew than this one, so the
+# rounds hold the nets to 2% under the constraints' limit.
+set_max_transition 0.49 [current_design]
+
 for {set round 1} {$round <= 3} {incr round} {
   extract_wires
   set misses [missing_nets]
@@ -338,6 +342,8 @@ for {set round 1} {$round <= 3} {incr round} {
   place_and_route_repair $before_repair repair_design_$round
   route_in_detail
 }
+
+set_max_transition 0.5 [current_design]
 
 # fill
 filler_placement $::env(FILL_CELLS)
