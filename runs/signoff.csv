@@ -15,34 +15,34 @@ pdaf,synth_cells,31623
 pdaf,timed_endpoints,37428
 pdaf,wire_length_um,1.78655e+06
 pdaf_eco1,bench_iteration_cycles,190
-pdaf_eco1,cell_area_um2,480361
+pdaf_eco1,cell_area_um2,489114
 pdaf_eco1,core_area_um2,2.8403e+06
 pdaf_eco1,die_area_um2,2.92731e+06
-pdaf_eco1,eco_changed_cells,168
+pdaf_eco1,eco_changed_cells,188
 pdaf_eco1,excepted_endpoints,3848
 pdaf_eco1,exceptions,28
-pdaf_eco1,hold_slack_ns,0.070557
+pdaf_eco1,hold_slack_ns,0.105352
 pdaf_eco1,max_delays_ns,14
 pdaf_eco1,outline_aspect,3.40269
 pdaf_eco1,period_ns,12.12
-pdaf_eco1,power_mw,85.7083
-pdaf_eco1,setup_slack_ns,0.520777
-pdaf_eco1,synth_cells,31054
-pdaf_eco1,timed_endpoints,37360
-pdaf_eco1,wire_length_um,1.8318e+06
+pdaf_eco1,power_mw,84.6264
+pdaf_eco1,setup_slack_ns,0.51486
+pdaf_eco1,synth_cells,31184
+pdaf_eco1,timed_endpoints,37432
+pdaf_eco1,wire_length_um,1.82276e+06
 pdaf_eco2,bench_iteration_cycles,190
-pdaf_eco2,cell_area_um2,481149
+pdaf_eco2,cell_area_um2,489880
 pdaf_eco2,core_area_um2,2.8403e+06
 pdaf_eco2,die_area_um2,2.92731e+06
-pdaf_eco2,eco_changed_cells,202
+pdaf_eco2,eco_changed_cells,198
 pdaf_eco2,excepted_endpoints,3860
 pdaf_eco2,exceptions,28
-pdaf_eco2,hold_slack_ns,0.07072
+pdaf_eco2,hold_slack_ns,0.105355
 pdaf_eco2,max_delays_ns,14
 pdaf_eco2,outline_aspect,3.40269
 pdaf_eco2,period_ns,12.12
-pdaf_eco2,power_mw,85.7248
-pdaf_eco2,setup_slack_ns,0.505399
-pdaf_eco2,synth_cells,31921
-pdaf_eco2,timed_endpoints,37408
-pdaf_eco2,wire_length_um,1.84478e+06
+pdaf_eco2,power_mw,84.6452
+pdaf_eco2,setup_slack_ns,0.514602
+pdaf_eco2,synth_cells,31954
+pdaf_eco2,timed_endpoints,37480
+pdaf_eco2,wire_length_um,1.8358e+06
