@@ -158,3 +158,48 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0
      - 41,494
      - 0.481
+   * - `Spare base, pdaf <12-spares.rst>`_
+     - recording sign-off
+     - +0.516
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 43,098
+     - 0.489
+   * - `Spare base, pdaf_eco1 <12-spares.rst>`_
+     - recording sign-off
+     - +0.515
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 177 added
+     - 0.489
+   * - `Spare base, pdaf_eco2 <12-spares.rst>`_
+     - recording sign-off
+     - +0.515
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 190 added
+     - 0.490
+   * - `Metal-only ECO 1 <12-spares.rst>`_
+     - partial sign-off, fails slew and load
+     - +0.064
+     - 0
+     - +0.106
+     - 0
+     - 0 (first spare base)
+     - 0 added
+     - -
+   * - `Spares beside lanes 0 and 47 <12-spares.rst>`_
+     - global route, 3 tracks over
+     - -
+     - -
+     - -
+     - 3
+     - -
+     - -
+     - -
