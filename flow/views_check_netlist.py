@@ -243,7 +243,11 @@ def main():
     empty = {name for name, master in components.items()
              if masters[master]["class"] == "CORE SPACER" and devices.get(master, 1) == 0}
 
-    expected_plain = signal
+    # A cell with signal pins stays in the plain netlist even when none of
+    # them is connected, as a spare tie cell: its devices are in the layout.
+    with_signal_pins = {name for name, master in components.items()
+                        if any(use not in ("POWER", "GROUND") for use in masters[master]["pins"].values())}
+    expected_plain = signal | with_signal_pins
     expected_power = (signal | supply) - empty
     failures += compare("plain", plain, expected_plain, components, masters, False, arguments.listed)
     failures += compare("supplies", power, expected_power, components, masters, True, arguments.listed)

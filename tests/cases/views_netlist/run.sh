@@ -28,6 +28,7 @@ truncated_netlist block.def plain_truncated.v power.v netlist:
 missing_netlist block.def absent.v power.v netlist:
 unknown_component unknown_component.def plain.v power.v netlist: net stage names an unknown component
 truncated_layout truncated.def plain.v power.v netlist:
+spare_tie_left_out spare_tie.def plain.v power_spare_tie.v plain: 1 instance missing from the netlist
 CASES
 
 # the netlists as written from the layout
@@ -38,6 +39,17 @@ if [ $code -eq 0 ] && grep -qF "netlist: 0 failures" <<<"$output"; then
 else
   echo "$output"
   echo "WRONG written: exit $code"
+  status=1
+fi
+
+# an unconnected spare tie cell, kept in both netlists
+output=$($check --def "$here/spare_tie.def" --netlist "$here/plain_spare_tie.v" --power-netlist "$here/power_spare_tie.v")
+code=$?
+if [ $code -eq 0 ] && grep -qF "netlist: 0 failures" <<<"$output"; then
+  echo "ok    spare tie: $(grep "^total" <<<"$output")"
+else
+  echo "$output"
+  echo "WRONG spare tie: exit $code"
   status=1
 fi
 
