@@ -10,11 +10,12 @@ VIEWS_CELL_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_
 VIEWS_SDC = $(FLOW_SDC) $(abspath constraints/pdaf_shift.sdc)
 
 # revisions and their routed layouts
-VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2
-VIEWS_ECO_REVISIONS = pdaf_eco1 pdaf_eco2
+VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal
+VIEWS_ECO_REVISIONS = pdaf_eco1 pdaf_eco2 pdaf_eco1_metal
 VIEWS_LAYOUT_pdaf = $(FLOW_FINAL)
 VIEWS_LAYOUT_pdaf_eco1 = $(abspath $(BUILD))/eco1/final
 VIEWS_LAYOUT_pdaf_eco2 = $(abspath $(BUILD))/eco2/final
+VIEWS_LAYOUT_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final
 
 # folders of the revision that a recipe builds
 VIEWS_DIR = $(VIEWS_ROOT)/$*
@@ -54,7 +55,7 @@ VIEWS_TOLERANCE = 0.002
 VIEWS_LOAD_TOLERANCE = 0.0001
 VIEWS_PESSIMISM = 0.100
 
-.PHONY: views views-eco1 views-eco2 views-all
+.PHONY: views views-eco1 views-eco2 views-eco1_metal views-all
 
 views: route
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf.done
@@ -65,7 +66,10 @@ views-eco1: views eco1
 views-eco2: views eco2
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_eco2.done $(VIEWS_STAMPS)/pdaf_eco2.lef_equal
 
-views-all: views views-eco1 views-eco2
+views-eco1_metal: views eco1_metal
+	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_eco1_metal.done $(VIEWS_STAMPS)/pdaf_eco1_metal.lef_equal
+
+views-all: views views-eco1 views-eco2 views-eco1_metal
 
 $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.sha): $(VIEWS_STAMPS)/%.sha: FORCE
 	$(call write_stamp,$(VIEWS_INPUTS) $(addprefix $(VIEWS_LAYOUT)/$(TOP).,def gds),$(VIEWS_SETTINGS) layout=$(VIEWS_LAYOUT))
