@@ -61,7 +61,13 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# room beyond the configuration clock gates' places, in um, and the logic
+# density there, in percent
+export CONFIG_GATE_MARGIN = 12
+export CONFIG_GATE_DENSITY = 30
 export CORE_SCAN_CHAINS = 16
+# the input buffer of each scan chain
+export SCAN_INPUT_BUFFER = sky130_fd_sc_hd__buf_2
 export PRE_RESIZE_TCL = $(FLOW_DIR)/checks.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed.tcl

@@ -139,6 +139,30 @@ proc port_net {block name} {
   return $net
 }
 
+# scan inputs
+# The scan inputs drove nothing when the flow buffered the ports, so each
+# chain gets its input buffer here, at the port, like every other input.
+# Without it a chain began at the port itself wherever hold repair put no
+# delay cell on the first shift path.
+proc input_buffer {block name chain} {
+  set port [port_net $block $name]
+  set master [[ord::get_db] findMaster $::env(SCAN_INPUT_BUFFER)]
+  if {$master == "NULL"} {
+    utl::error FLW 928 "no cell $::env(SCAN_INPUT_BUFFER) for the scan inputs"
+  }
+  set inst [odb::dbInst_create $block $master scan_input_buffer_$chain]
+  set buffered [odb::dbNet_create $block scan_input_$chain]
+  [$inst findITerm A] connect $port
+  [$inst findITerm X] connect $buffered
+  lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $buffered
+}
+
 proc output_net {block inst name} {
   set q [$inst findITerm Q]
   if {[$q getNet] == "NULL"} {
@@ -216,7 +240,7 @@ foreach flops $chains {
   }
   set insts [concat [lreplace $insts $last $last] [list [lindex $insts $last]]]
 
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [input_buffer $block "scan_in\[$chain\]" $chain]
   set order 0
   foreach inst $insts {
     set scan_data [$inst findITerm SCD]
@@ -236,3 +260,4 @@ foreach flops $chains {
   incr chain
 }
 close $report
+global_connect

@@ -4,23 +4,33 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # spare cells per cluster
-set clusters {search loop config result}
+set clusters {search loop config result first last}
 set spare_counts {
-  a21oi_2  {30 30  4  4}
-  o21ai_2  {32 32  4  4}
-  nand2_2  {30 30 12  8}
-  nor2_2   {24 24  8  8}
-  inv_2    {34 34  8  8}
-  xor2_2   { 4  4  2  2}
-  xnor2_2  { 4  4  2  2}
-  mux2_2   { 6  6 32  8}
-  buf_4    { 6  6  4  4}
-  conb_1   { 2  2  2  2}
-  sdfrtp_1 { 4  8 12  8}
-  sdfstp_1 { 0  0  4  0}
-  diode_2  {16 16  4  4}
+  a21oi_2  {30 30  4  4  0  0}
+  o21ai_2  {32 32  4  4  0  0}
+  nand2_2  {30 30 12  8  0  0}
+  nor2_2   {24 24  8  8  0  0}
+  inv_2    {34 34  8  8  0  0}
+  xor2_2   { 4  4  2  2  0  0}
+  xnor2_2  { 4  4  2  2  0  0}
+  mux2_2   { 6  6 32  8  0  0}
+  buf_4    { 6  6  4  4 24 24}
+  conb_1   { 2  2  2  2  0  0}
+  sdfrtp_1 { 4  8 12  8  0  0}
+  sdfstp_1 { 0  0  4  0  0  0}
+  diode_2  {16 16  4  4  4  4}
 }
-set cluster_units {search u_min_search loop u_loop config u_config}
+# The groups first and last repeat the sums of lanes 0 and 47 from beside
+# their registers: ECO 1 made in metal alone ran them up to 940 um from their
+# own registers, and broke the slew and load limits.
+# registers whose mean place is each cluster's centre
+set cluster_units {
+  search u_min_search.*
+  loop   u_loop.*
+  config u_config.*
+  first  {u_correlator.g_lane\[0\].*}
+  last   {u_correlator.g_lane\[47\].*}
+}
 set result_ports res_*
 set search_radius 150.0
 set density_limit 0.70
@@ -46,19 +56,21 @@ proc master_of {kind} {
 # The registers of each unit are found by their names, the result cluster by
 # its ports.
 set sums {}
-foreach {cluster unit} $cluster_units {
-  dict set sums $unit {0 0 0}
+foreach {cluster pattern} $cluster_units {
+  dict set sums $cluster {0 0 0}
 }
 foreach inst [$block getInsts] {
-  if {![regexp {^([^.]+)\.} [$inst getName] - unit] || ![dict exists $sums $unit]} {
-    continue
-  }
   if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
     continue
   }
-  set box [$inst getBBox]
-  lassign [dict get $sums $unit] x y count
-  dict set sums $unit [list [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}] [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}] [incr count]]
+  set name [string map [list "\\" ""] [$inst getName]]
+  foreach {cluster pattern} $cluster_units {
+    if {[string match $pattern $name]} {
+      set box [$inst getBBox]
+      lassign [dict get $sums $cluster] x y count
+      dict set sums $cluster [list [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}] [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}] [incr count]]
+    }
+  }
 }
 set result_sum {0 0 0}
 foreach bterm [$block getBTerms] {
@@ -71,12 +83,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 set centres {}
-foreach {cluster unit} $cluster_units {
-  lassign [dict get $sums $unit] x y count
+foreach {cluster pattern} $cluster_units {
+  lassign [dict get $sums $cluster] x y count
   if {$count == 0} {
-    utl::error FLW 952 "no registers of $unit for the $cluster spares"
+    utl::error FLW 952 "no registers $pattern for the $cluster spares"
   }
-  dict set centres $cluster [list [expr {$x / $count}] [expr {$y / $count}] "$count registers of $unit"]
+  dict set centres $cluster [list [expr {$x / $count}] [expr {$y / $count}] "$count registers $pattern"]
 }
 lassign $result_sum x y count
 if {$count == 0} {
