@@ -279,13 +279,23 @@ proc missing_nets {} {
       lappend nets [net_of_pin [get_full_name $pin]]
     }
   }
+  # The timer names nets without the database's escapes, so both are
+  # compared as plain names.
+  set keys {}
+  foreach key [array names ::eco_loads] {
+    dict set keys [plain_name $key] $key
+  }
   set missing {}
   foreach name [lsort -unique $nets] {
-    if {[info exists ::eco_loads($name)]} {
-      lappend missing $name
+    if {[dict exists $keys [plain_name $name]]} {
+      lappend missing [dict get $keys [plain_name $name]]
     }
   }
-  return $missing
+  return [lsort -unique $missing]
+}
+
+proc plain_name {name} {
+  return [string map [list "\\" ""] $name]
 }
 
 proc place_of {inst} {
@@ -356,6 +366,9 @@ proc buffer_loads {name} {
   }
   set ::buffered($name) 1
   lappend ::eco_extended_nets [$output getName]
+  # The buffer's own net may miss in turn, and a later round may then repeat
+  # it with a spare buffer between this one and the loads.
+  set ::eco_loads([$output getName]) $::eco_loads($name)
   puts "timing: [$buffer getName] drives the new loads of $name"
   return $rerouted
 }
