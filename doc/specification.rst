@@ -373,7 +373,9 @@ Every flop is scanned. In scan shift ``test_mode`` and ``scan_en`` are 1,
 the reset synchronizers pass the reset pins straight through, and every
 clock gate is open through its SCE pin. The chains are stitched by placement
 after global placement, one clock per chain: 16 chains on ``clk_core`` and
-one on ``clk_link``. No chain ends on a synchronizer's first stage.
+one on ``clk_link``. No chain ends on a synchronizer's first stage. The scan
+inputs drive nothing when the flow buffers the ports, so the stitching puts
+an input buffer at each ``scan_in`` pin, as every other input has.
 
 Clock gates sit on each group of eight lanes' accumulators, the convolver's
 multiply-add stages, the pixel fetch and delay lines, the register groups of
@@ -625,6 +627,18 @@ below the track supply everywhere, and global routing has no overflow. Pin
 density peaks at 57 pins per 100 um2 in the middle region and is even
 elsewhere.
 
+The configuration registers of all 32 windows are spread over one area, so
+the tree builder brings all 32 window clock gates to nearly one centre, the
+mean place of the registers of each, and their branches leave from there.
+The demand there stays under the supply on average, but global routing has
+overflowed there by one to three tracks in some placements, with and without
+spares. After the first global placement the flow therefore finds the gates'
+places by the same query and holds the logic to a density of 0.30 in a box
+12 um beyond them, by a second, incremental global placement while the
+channel blockages still stand (``flow/global_place.tcl``). Where the
+incremental route updates after the repairs still leave overflow, the whole
+design is routed once more before the flow stops on it.
+
 
 Spare cells
 ~~~~~~~~~~~
@@ -653,89 +667,117 @@ few gates and, in the result queue, a register per word.
 
 .. list-table:: Spare cells per cluster
    :header-rows: 1
-   :widths: 28 12 12 12 12 24
+   :widths: 22 10 10 10 10 10 10 18
 
    * - Cell (``sky130_fd_sc_hd__``)
      - search
      - loop
      - config
      - result
+     - lane 0
+     - lane 47
      - Serves
    * - ``a21oi_2``
      - 30
      - 30
      - 4
      - 4
+     - 0
+     - 0
      - compare and carry chains
    * - ``o21ai_2``
      - 32
      - 32
      - 4
      - 4
+     - 0
+     - 0
      - compare and carry chains
    * - ``nand2_2``
      - 30
      - 30
      - 12
      - 8
+     - 0
+     - 0
      - general logic, decoding
    * - ``nor2_2``
      - 24
      - 24
      - 8
      - 8
+     - 0
+     - 0
      - general logic, decoding
    * - ``inv_2``
      - 34
      - 34
      - 8
      - 8
+     - 0
+     - 0
      - inversions
    * - ``xor2_2``
      - 4
      - 4
      - 2
      - 2
+     - 0
+     - 0
      - sums, parity, bit flips
    * - ``xnor2_2``
      - 4
      - 4
      - 2
      - 2
+     - 0
+     - 0
      - equality compares
    * - ``mux2_2``
      - 6
      - 6
      - 32
      - 8
+     - 0
+     - 0
      - selections, register hold
    * - ``buf_4``
      - 6
      - 6
      - 4
      - 4
-     - new wires across the middle region
+     - 24
+     - 24
+     - new wires across the middle region, lane sums
    * - ``conb_1``
      - 2
      - 2
      - 2
      - 2
+     - 0
+     - 0
      - new constants
    * - ``sdfrtp_1``
      - 4
      - 8
      - 12
      - 8
+     - 0
+     - 0
      - new registers that reset to 0
    * - ``sdfstp_1``
      - 0
      - 0
      - 4
      - 0
+     - 0
+     - 0
      - new registers that reset to 1
    * - ``diode_2``
      - 16
      - 16
+     - 4
+     - 4
      - 4
      - 4
      - antenna repair of new wires
@@ -744,7 +786,9 @@ few gates and, in the result queue, a register per word.
      - 196
      - 98
      - 62
-     - 548 cells, 4,835 um2
+     - 28
+     - 28
+     - 604 cells, 5,215 um2
 
 A change of ECO 1's size takes the spares nearest to its connections,
 which for ECO 1 are mostly those of the search cluster, and leaves the
@@ -754,8 +798,12 @@ result cluster a status bit across the four words of the result queue with
 room to spare. A change of ECO 2's size, with a 3-bit field and a 3-bit
 count in every result word, exceeds the spares and adds cells. The buffers
 repeat new outbound wires of several hundred micrometres. New inbound wires,
-such as the lane sums of lanes 0 and 47, which lie up to 400 um from the
-loop controller, are driven by their own registers. A new wire into a
+such as the sums of lanes 0 and 47, which lie up to 400 um from the loop
+controller, start at registers with weak outputs. The plan as first built
+left them to be driven by their own registers, and ECO 1 made in metal alone
+then broke the slew and load limits on them. Two groups of 24 buffers and 4
+diodes therefore stand beside the registers of lanes 0 and 47: a buffer for
+each of the 18 bits of the lane's sum and a quarter more. A new wire into a
 small gate can break the antenna rule, and a new diode would change the
 base layers, so each cluster keeps diodes that a fix can connect, the
 search and loop clusters one for every few of their gates.
@@ -763,8 +811,8 @@ search and loop clusters one for every few of their gates.
 The clusters are placed after the first global placement, when the places
 of the logic and its routing demand are known. The centre of each cluster
 is found by query: the mean place of the registers of ``u_min_search``,
-``u_loop`` and ``u_config``, and of the ``res_*`` pins for the result
-cluster. Around each centre the routing demand (RUDY, as above) and the
+``u_loop`` and ``u_config``, of the ``res_*`` pins for the result cluster,
+and of the registers of lanes 0 and 47 for their groups. Around each centre the routing demand (RUDY, as above) and the
 cell density are computed from the global placement. Each cluster needs a
 window in which its cells and the logic already there stay below a density
 of 0.70. The global placement spreads the logic at 0.57 to 0.59 around the
