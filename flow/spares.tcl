@@ -4,33 +4,45 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # spare cells per cluster
-set clusters {search loop config result first last}
+set clusters {search loop config result first_west first_east last_west last_east minimum}
 set spare_counts {
-  a21oi_2  {30 30  4  4  0  0}
-  o21ai_2  {32 32  4  4  0  0}
-  nand2_2  {30 30 12  8  0  0}
-  nor2_2   {24 24  8  8  0  0}
-  inv_2    {34 34  8  8  0  0}
-  xor2_2   { 4  4  2  2  0  0}
-  xnor2_2  { 4  4  2  2  0  0}
-  mux2_2   { 6  6 32  8  0  0}
-  buf_4    { 6  6  4  4 24 24}
-  conb_1   { 2  2  2  2  0  0}
-  sdfrtp_1 { 4  8 12  8  0  0}
-  sdfstp_1 { 0  0  4  0  0  0}
-  diode_2  {16 16  4  4  4  4}
+  a21oi_2  {30 30  4  4  0  0  0  0  0}
+  o21ai_2  {32 32  4  4  0  0  0  0  0}
+  nand2_2  {30 30 12  8  0  0  0  0  0}
+  nor2_2   {24 24  8  8  0  0  0  0  0}
+  inv_2    {34 34  8  8  0  0  0  0  0}
+  xor2_2   { 4  4  2  2  0  0  0  0  0}
+  xnor2_2  { 4  4  2  2  0  0  0  0  0}
+  mux2_2   { 6  6 32  8  0  0  0  0  0}
+  buf_4    {12 12  4  4 16 16 12 12 24}
+  conb_1   { 2  2  2  2  0  0  0  0  0}
+  sdfrtp_1 { 4  8 12  8  0  0  0  0  0}
+  sdfstp_1 { 0  0  4  0  0  0  0  0  0}
+  diode_2  {16 16  4  4  2  2  2  2  4}
 }
-# The groups first and last repeat the sums of lanes 0 and 47 from beside
-# their registers: ECO 1 made in metal alone ran them up to 940 um from their
-# own registers, and broke the slew and load limits.
-# registers whose mean place is each cluster's centre
+# The groups first, last and minimum repeat the sums of lanes 0 and 47 and
+# the least sum of the minimum search from beside their registers, whose
+# outputs are weak: ECO 1 made in metal alone ran them 100 to 940 um to the
+# search cluster and broke the slew limit. A lane's registers spread over
+# some 100 um, so each lane has a group beside the west half of them and one
+# beside the east half.
+# registers whose mean place is each cluster's centre, by their names, and
+# the half of them, by place, for a cluster that takes only one
 set cluster_units {
-  search u_min_search.*
-  loop   u_loop.*
-  config u_config.*
-  first  {u_correlator.g_lane\[0\].*}
-  last   {u_correlator.g_lane\[47\].*}
+  search     {^u_min_search\.}
+  loop       {^u_loop\.}
+  config     {^u_config\.}
+  first_west {^u_correlator\.g_lane\[0\]\.}
+  first_east {^u_correlator\.g_lane\[0\]\.}
+  last_west  {^u_correlator\.g_lane\[47\]\.}
+  last_east  {^u_correlator\.g_lane\[47\]\.}
+  minimum    {^u_min_search\.stage_3\[(4[2-9]|5[0-9])\]}
 }
+set cluster_halves {first_west west first_east east last_west west last_east east}
+# The repeater groups stand as near to their registers as the density
+# allows, so that the weak outputs drive only a short wire to them.
+set repeater_clusters {first_west first_east last_west last_east minimum}
+set repeater_radius 60.0
 set result_ports res_*
 set search_radius 150.0
 set density_limit 0.70
@@ -55,9 +67,9 @@ proc master_of {kind} {
 # cluster centres
 # The registers of each unit are found by their names, the result cluster by
 # its ports.
-set sums {}
+set places {}
 foreach {cluster pattern} $cluster_units {
-  dict set sums $cluster {0 0 0}
+  dict set places $cluster {}
 }
 foreach inst [$block getInsts] {
   if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
@@ -65,12 +77,16 @@ foreach inst [$block getInsts] {
   }
   set name [string map [list "\\" ""] [$inst getName]]
   foreach {cluster pattern} $cluster_units {
-    if {[string match $pattern $name]} {
+    if {[regexp $pattern $name]} {
       set box [$inst getBBox]
-      lassign [dict get $sums $cluster] x y count
-      dict set sums $cluster [list [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}] [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}] [incr count]]
+      dict lappend places $cluster [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
   }
+}
+dict for {cluster half} $cluster_halves {
+  set sorted [lsort -real -index 0 [dict get $places $cluster]]
+  set middle [expr {[llength $sorted] / 2}]
+  dict set places $cluster [expr {$half eq "west" ? [lrange $sorted 0 [expr {$middle - 1}]] : [lrange $sorted $middle end]}]
 }
 set result_sum {0 0 0}
 foreach bterm [$block getBTerms] {
@@ -84,11 +100,14 @@ foreach bterm [$block getBTerms] {
 }
 set centres {}
 foreach {cluster pattern} $cluster_units {
-  lassign [dict get $sums $cluster] x y count
+  set count [llength [dict get $places $cluster]]
   if {$count == 0} {
     utl::error FLW 952 "no registers $pattern for the $cluster spares"
   }
-  dict set centres $cluster [list [expr {$x / $count}] [expr {$y / $count}] "$count registers $pattern"]
+  set x [tcl::mathop::+ {*}[lmap place [dict get $places $cluster] {lindex $place 0}]]
+  set y [tcl::mathop::+ {*}[lmap place [dict get $places $cluster] {lindex $place 1}]]
+  set half [expr {[dict exists $cluster_halves $cluster] ? "[dict get $cluster_halves $cluster] half of " : ""}]
+  dict set centres $cluster [list [expr {$x / $count}] [expr {$y / $count}] "$count registers, ${half}$pattern"]
 }
 lassign $result_sum x y count
 if {$count == 0} {
@@ -384,7 +403,8 @@ foreach cluster $clusters {
   # the density limit in it. The window starts at four times the cluster's
   # area and grows until one qualifies, and of those the one with the lowest
   # demand is taken.
-  set radius [expr {$search_radius * $dbu}]
+  set repeaters [expr {$cluster in $repeater_clusters}]
+  set radius [expr {($repeaters ? $repeater_radius : $search_radius) * $dbu}]
   set blocked_totals [running_totals $blocked $columns $lines]
   set best {}
   set least_density Inf
@@ -410,15 +430,16 @@ foreach cluster $clusters {
           continue
         }
         set window_demand [expr {[window_sum $demand_totals $columns $column $line $width $height] / ($width * $height)}]
-        if {$best == {} || $window_demand < [lindex $best 0]
-            || ($window_demand == [lindex $best 0] && $distance < [lindex $best 1])} {
+        if {$best == {} || ($repeaters && $distance < [lindex $best 1])
+            || (!$repeaters && ($window_demand < [lindex $best 0]
+                || ($window_demand == [lindex $best 0] && $distance < [lindex $best 1])))} {
           set best [list $window_demand $distance $column $line $logic_density]
         }
       }
     }
   }
   if {$best == {}} {
-    utl::error FLW 955 "no free window up to $largest_window_factor times the $cluster cluster's area within $search_radius um of its centre stays under a density of $density_limit (least logic density [format %.2f $least_density])"
+    utl::error FLW 955 "no free window up to $largest_window_factor times the $cluster cluster's area within [expr {$radius / $dbu}] um of its centre stays under a density of $density_limit (least logic density [format %.2f $least_density])"
   }
   set factor [expr {$factor - 0.5}]
   lassign $best window_demand distance column line logic_density
