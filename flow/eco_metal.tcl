@@ -304,7 +304,12 @@ proc place_of {inst} {
 }
 
 # A buffer serves only if it lies nearer to the driver than the new loads do.
-proc nearest_buffer {name} {
+# One that repeats a spare buffer's net must also lie on the way to the loads:
+# the way through it may be longer than the direct one from the driver to the
+# loads' centre by a quarter, or by 40 um on a short net, so that a chain of
+# buffers does not turn away from its loads. The candidates of a net are the free spare buffers that serve it, with
+# their distances from its driver.
+proc buffer_candidates {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   foreach iterm [$net getITerms] {
@@ -313,38 +318,75 @@ proc nearest_buffer {name} {
     }
   }
   if {![info exists x]} {
-    return ""
+    return {}
   }
   set loads 0
   set count 0
+  set sum_x 0
+  set sum_y 0
   foreach load $::eco_loads($name) {
     lassign [place_of [$block findInst [lindex $load 0]]] load_x load_y
     incr loads [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    incr sum_x $load_x
+    incr sum_y $load_y
     incr count
   }
-  set best ""
+  if {$count == 0} {
+    return {}
+  }
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set direct [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+  set allowed [expr {[info exists ::repeated($name)] ? $direct + max(40 * [[ord::get_db_block] getDbUnitsPerMicron], $direct / 4) : Inf}]
+  set candidates {}
   foreach inst [spare_cells] {
     if {[[$inst getMaster] getName] ne $::env(ECO_SPARE_BUFFER) || ![spare_is_free $inst]} {
       continue
     }
     lassign [place_of $inst] buffer_x buffer_y
     set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$distance * $count < $loads && ($best eq "" || $distance < [lindex $best 0])} {
-      set best [list $distance $inst]
+    set onward [expr {abs($centre_x - $buffer_x) + abs($centre_y - $buffer_y)}]
+    if {$distance * $count < $loads && $distance + $onward <= $allowed} {
+      lappend candidates [list $distance $inst]
     }
   }
-  return [lindex $best 1]
+  return $candidates
 }
 
-proc buffer_loads {name} {
+# A largest matching of nets to buffers within a bound, by augmenting paths,
+# each net trying its nearest buffers first.
+proc match_buffers {candidates bound} {
+  set ::match_owner {}
+  set ::match_of {}
+  dict for {name -} $candidates {
+    set ::match_seen {}
+    augment $candidates $bound $name
+  }
+  return $::match_of
+}
+
+proc augment {candidates bound name} {
+  foreach candidate [dict get $candidates $name] {
+    lassign $candidate distance buffer
+    if {$distance > $bound} {
+      break
+    }
+    if {[dict exists $::match_seen $buffer]} {
+      continue
+    }
+    dict set ::match_seen $buffer 1
+    if {![dict exists $::match_owner $buffer] || [augment $candidates $bound [dict get $::match_owner $buffer]]} {
+      dict set ::match_owner $buffer $name
+      dict set ::match_of $name $buffer
+      return 1
+    }
+  }
+  return 0
+}
+
+proc buffer_loads {name buffer} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
-  set buffer [nearest_buffer $name]
-  if {$buffer eq ""} {
-    puts "timing: no free spare buffer lies between the driver and the new loads of $name"
-    set ::buffered($name) 0
-    return {}
-  }
   set output [odb::dbNet_create $block "[$buffer getName]_$name"]
   set rerouted [list $name [$output getName]]
   foreach iterm [$buffer getITerms] {
@@ -369,6 +411,7 @@ proc buffer_loads {name} {
   # The buffer's own net may miss in turn, and a later round may then repeat
   # it with a spare buffer between this one and the loads.
   set ::eco_loads([$output getName]) $::eco_loads($name)
+  set ::repeated([$output getName]) 1
   puts "timing: [$buffer getName] drives the new loads of $name"
   return $rerouted
 }
@@ -386,9 +429,65 @@ for {set round 1} {1} {incr round} {
     break
   }
   global_route -start_incremental
-  set rerouted {}
+  # The nets share the free buffers so that the longest wire from a driver to
+  # its buffer is as short as it can be: the least bound under which as many
+  # nets find a buffer as without one, each net within it taking the nearest.
+  set candidates {}
+  set bounds {}
   foreach name $untried {
-    lappend rerouted {*}[buffer_loads $name]
+    set ::buffered($name) 0
+    set sorted [lsort -real -index 0 [buffer_candidates $name]]
+    dict set candidates $name $sorted
+    lappend bounds {*}[lmap candidate $sorted {lindex $candidate 0}]
+  }
+  set bounds [lsort -real -unique $bounds]
+  set matching [match_buffers $candidates Inf]
+  set most [dict size $matching]
+  set low 0
+  set high [expr {[llength $bounds] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[dict size [match_buffers $candidates [lindex $bounds $middle]]] == $most} {
+      set high $middle
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
+  if {[llength $bounds] > 0} {
+    set matching [match_buffers $candidates [lindex $bounds $low]]
+    puts "timing: [dict size $matching] nets take a spare buffer, each within [expr {[lindex $bounds $low] / [[ord::get_db_block] getDbUnitsPerMicron]}] um of its driver"
+  }
+  # Then each net moves to a nearer buffer that no net took, while one is left.
+  set owner {}
+  dict for {name buffer} $matching {
+    dict set owner $buffer $name
+  }
+  for {set moved 1} {$moved} {} {
+    set moved 0
+    dict for {name buffer} $matching {
+      foreach candidate [dict get $candidates $name] {
+        lassign $candidate distance nearer
+        if {$nearer eq $buffer} {
+          break
+        }
+        if {![dict exists $owner $nearer]} {
+          dict unset owner $buffer
+          dict set owner $nearer $name
+          dict set matching $name $nearer
+          set moved 1
+          break
+        }
+      }
+    }
+  }
+  set rerouted {}
+  dict for {name buffer} $matching {
+    lappend rerouted {*}[buffer_loads $name $buffer]
+  }
+  foreach name $untried {
+    if {!$::buffered($name)} {
+      puts "timing: no free spare buffer lies between the driver and the new loads of $name"
+    }
   }
   if {$rerouted eq ""} {
     global_route -end_incremental
@@ -432,7 +531,8 @@ foreach library [$db getLibs] {
 write_verilog -remove_cells $physical_only $final/$::env(ECO_TOP).v
 
 # spares by cluster and kind
-# Names run spare_CLUSTER_KIND_N, so the cluster is the second word.
+# Names run spare_CLUSTER_KIND_N, with KIND the master's name without its
+# library and drive, and CLUSTER one or more words.
 set end_free [free_spares]
 set count {}
 set used {}
@@ -442,7 +542,12 @@ foreach inst [spare_cells] {
   if {$name ni $start_free} {
     continue
   }
-  set key [list [lindex [split $name _] 1] [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  regsub {^sky130_fd_sc_hd__(.*)_[0-9]+$} $master {\1} kind
+  if {![regexp "^spare_(.+)_${kind}_\[0-9\]+\$" $name - cluster]} {
+    utl::error FLW 972 "spare $name has no cluster in its name"
+  }
+  set key [list $cluster $master]
   dict incr count $key
   if {$name in $end_free} {
     dict incr left $key
