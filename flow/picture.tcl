@@ -38,6 +38,7 @@ if {$spares > 0} {
     gui::set_display_controls {Nets/*} visible false
     select -type Inst -name spare_* -highlight 0
     save_image -width 4000 ${image}_spares.png
+    save_image -width 1400 ${image}_spares_small.png
   "
 }
 gui::show $pictures false
