@@ -28,6 +28,8 @@ ECO_SPARES = spare_*
 ECO_CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 ECO_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_VIEWS)/$(macro)_TT_1p8V_25C.lib)
 ECO_PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+# extraction rules of the slow corner, as sign-off reads it
+ECO_SLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # New cells are padded by this many sites on each side while they are
 # legalized, so that the patch spreads over the crowded channels.
@@ -37,7 +39,7 @@ ECO_PADDING = 4
 ECO_ORDERS = $(wildcard eco/$(ECO_SOURCE_$(1))/orders.txt)
 
 ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,$(ECO_SCRIPT_$(1)) eco_database.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py)
-ECO_INPUTS = $(call ECO_SCRIPTS,$(1)) eco/layout.mk $(FLOW_SDC) $(FLOW_PLATFORM_LYT) $(ECO_SRAM_LIBS) \
+ECO_INPUTS = $(call ECO_SCRIPTS,$(1)) eco/layout.mk $(FLOW_SDC) $(FLOW_PLATFORM_LYT) $(ECO_SRAM_LIBS) $(ECO_SLOW_RCX_RULES) \
 	$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 ECO_SETTINGS = $(FLOW_SETTINGS) padding=$(ECO_PADDING) spares=$(ECO_SPARES) stream=$(shell klayout -v)
 
@@ -98,6 +100,7 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	FILL_CONFIG=$(ECO_PLATFORM_DIR)/fill.json \
 	RCX_RULES=$(ECO_PLATFORM_DIR)/rcx_patterns.rules \
+	SLOW_RCX_RULES=$(ECO_SLOW_RCX_RULES) \
 	FLOW_PYTHON=$(FLOW_PYTHON) \
 	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/$(ECO_SCRIPT_$*) 2>&1 | tee $(BUILD)/$*/layout/reports/eco.log
 	cp $(BUILD)/$*/layout/reports/scan_chains.txt $(BUILD)/$*/layout/scan_chains.txt

@@ -252,8 +252,11 @@ mend_antennas
 # new loads can slow a path that met. The new loads of such a net move behind
 # the free spare buffer nearest to its driver. Each round costs another
 # route, so it runs only on a miss.
+# The patch's long new wires read up to 6% more slew in sign-off's extraction
+# at the slow corner than in the flow's own rules (0.532 against under
+# 0.5 ns), so the stage judges them with the kit's rules for the slow corner.
 proc extract_wires {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(SLOW_RCX_RULES)
   write_spef $::work/$::env(ECO_TOP).spef
   read_spef $::work/$::env(ECO_TOP).spef
 }
@@ -303,12 +306,13 @@ proc place_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A buffer serves only if it lies nearer to the driver than the new loads do.
-# One that repeats a spare buffer's net must also lie on the way to the loads:
-# the way through it may be longer than the direct one from the driver to the
-# loads' centre by a quarter, or by 40 um on a short net, so that a chain of
-# buffers does not turn away from its loads. The candidates of a net are the free spare buffers that serve it, with
-# their distances from its driver.
+# A buffer serves only if it lies nearer to the driver than the new loads do;
+# the nearest serves best, since the driver is weak. One that repeats a spare
+# buffer's net must also lie on the way to the loads and nearer to them than
+# the buffer before it: the way through it may be longer than the direct one
+# from the driver to the loads' centre by a quarter, or by 40 um on a short
+# net, and the one nearest to halfway serves best. The candidates of a net
+# are the free spare buffers that serve it, with that measure.
 proc buffer_candidates {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
@@ -337,7 +341,8 @@ proc buffer_candidates {name} {
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
   set direct [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
-  set allowed [expr {[info exists ::repeated($name)] ? $direct + max(40 * [[ord::get_db_block] getDbUnitsPerMicron], $direct / 4) : Inf}]
+  set repeats [info exists ::repeated($name)]
+  set allowed [expr {$repeats ? $direct + max(40 * [[ord::get_db_block] getDbUnitsPerMicron], $direct / 4) : Inf}]
   set candidates {}
   foreach inst [spare_cells] {
     if {[[$inst getMaster] getName] ne $::env(ECO_SPARE_BUFFER) || ![spare_is_free $inst]} {
@@ -346,9 +351,10 @@ proc buffer_candidates {name} {
     lassign [place_of $inst] buffer_x buffer_y
     set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     set onward [expr {abs($centre_x - $buffer_x) + abs($centre_y - $buffer_y)}]
-    if {$distance * $count < $loads && $distance + $onward <= $allowed} {
-      lappend candidates [list $distance $inst]
+    if {$distance * $count >= $loads || $distance + $onward > $allowed || ($repeats && $onward >= $direct)} {
+      continue
     }
+    lappend candidates [list [expr {$repeats ? abs($distance - $onward) : $distance}] $inst]
   }
   return $candidates
 }
@@ -455,7 +461,7 @@ for {set round 1} {1} {incr round} {
   }
   if {[llength $bounds] > 0} {
     set matching [match_buffers $candidates [lindex $bounds $low]]
-    puts "timing: [dict size $matching] nets take a spare buffer, each within [expr {[lindex $bounds $low] / [[ord::get_db_block] getDbUnitsPerMicron]}] um of its driver"
+    puts "timing: [dict size $matching] nets take a spare buffer, each within [expr {[lindex $bounds $low] / [[ord::get_db_block] getDbUnitsPerMicron]}] um of its driver, or of halfway for a repeat"
   }
   # Then each net moves to a nearer buffer that no net took, while one is left.
   set owner {}
