@@ -579,7 +579,7 @@ global_connect
 # placed spares, counted from the block
 set placed {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_([a-z]+)_([a-z0-9]+)_\d+$} [$inst getName] - cluster name]} {
+  if {[regexp {^spare_([a-z_]+?)_([a-z0-9]+)_\d+$} [$inst getName] - cluster name]} {
     dict incr placed [list $cluster $name [[$inst getMaster] getName]]
   }
 }
@@ -587,25 +587,27 @@ proc placed_count {placed cluster name master} {
   set key [list $cluster $name $master]
   return [expr {[dict exists $placed $key] ? [dict get $placed $key] : 0}]
 }
-set table [list [format "%-34s %7s %7s %7s %7s" cell {*}$clusters]]
+set columns_format "%-34s[string repeat { %10s} [llength $clusters]]"
+set counts_format "%-34s[string repeat { %10d} [llength $clusters]]"
+set table [list [format $columns_format cell {*}$clusters]]
 set sums [lrepeat [llength $clusters] 0]
 foreach {kind counts} [concat $spare_counts [list tie {}]] {
   set master sky130_fd_sc_hd__[expr {$kind == "tie" ? $tie_master_name : $kind}]
   set name [regsub {_\d+$} $kind {}]
   set row [lmap cluster $clusters {placed_count $placed $cluster $name $master}]
   if {$kind == "tie"} {
-    lappend table [format "%-34s %7d %7d %7d %7d" "$master (tie)" {*}$row]
+    lappend table [format $counts_format "$master (tie)" {*}$row]
   } else {
-    lappend table [format "%-34s %7d %7d %7d %7d" $master {*}$row]
+    lappend table [format $counts_format $master {*}$row]
     set sums [lmap sum $sums count $row {expr {$sum + $count}}]
   }
 }
-lappend table [format "%-34s %7d %7d %7d %7d" "spares" {*}$sums]
+lappend table [format $counts_format "spares" {*}$sums]
 lappend table ""
-lappend table "cluster  centre (um)         from                           window (um)                          distance  size  logic  with spares  demand  centre demand"
+lappend table "cluster    centre (um)         from                           window (um)                          distance  size  logic  with spares  demand  centre demand"
 foreach line $report_lines {
   lassign $line cluster centre source window distance factor logic_density density window_demand centre_demand
-  lappend table [format "%-8s %-19s %-30s %-36s %8s  %4s  %5s  %11s  %6s  %13s" $cluster $centre $source $window $distance $factor $logic_density $density $window_demand $centre_demand]
+  lappend table [format "%-10s %-19s %-30s %-36s %8s  %4s  %5s  %11s  %6s  %13s" $cluster $centre $source $window $distance $factor $logic_density $density $window_demand $centre_demand]
 }
 lappend table "size: window area over the cluster's cell area; logic: density of the global placement in the window"
 lappend table ""
