@@ -12,7 +12,9 @@ before the clock trees were rebuilt. Cases 34 to 41 come from a second
 review of the clock plan as built, given the same documents. Cases 42 to 47
 come from a review of the spare-cell plan before it was built, given the
 requirements, the plan and the specification. Case 48 comes from a reading
-of the reset order for release 1.1.
+of the reset order for release 1.1. Cases 49 to 56 come from a review of
+the spare-cell plan as resized and built, given the same documents; where a
+row says open, the case is not handled in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -371,10 +373,11 @@ of the reset order for release 1.1.
        register is scanned, and buffers at the sink end cannot drive the
        inbound lane sums.
      - minor
-     - Spare registers are stitched into the chains with the others; the
-       inbound wires are driven by their own registers and the buffers
-       serve outbound wires.
-     - scan shift check
+     - Spare registers are stitched into the chains with the others. The
+       inbound wires were first left to their own registers; since ECO 1
+       in metal then broke the slew limit on them, repeater groups stand
+       beside those registers (cases 50 and 51).
+     - scan shift check, ``pdaf_eco1_metal`` electrical check
    * - 48
      - A link reset clears the write pointer and ``link_side_up`` through
        their asynchronous clears, which the sign-off timer does not follow,
@@ -388,4 +391,75 @@ of the reset order for release 1.1.
        clears before a reset pin falls, the path from the pins through the
        clear of ``link_side_up`` is timed with the clear arcs on.
      - reset order check of every revision, ``tests/cases/reset_order``
-
+   * - 49
+     - ECO 2, the change still awaiting approval, cannot be made on the
+       spares: its 3-bit count in four result words needs more registers
+       and multiplexers than the result cluster holds, and nothing gives a
+       chip that took ``pdaf_eco1_metal`` a way to ECO 2.
+     - serious
+     - Open. The specification states that a change of ECO 2's size exceeds
+       the spares and adds cells; such a chip would need new base masks.
+     - not covered
+   * - 50
+     - The buffer counts were fitted to ECO 1 by trial. Other far registers
+       with weak outputs, such as the sums of lanes 1 and 46, have only the
+       clusters' buffers, and lane 0's extra buffers follow repair buffers
+       of one build.
+     - moderate
+     - The specification states that the sizes follow from ECO 1 alone and
+       names the limit. No trial of a change chosen without the spares in
+       view was run.
+     - ``pdaf_eco1_metal`` electrical check for ECO 1 only
+   * - 51
+     - The repeater groups were not fully stated: the split between a
+       lane's two groups, their centres and the 60 um rule, and what happens
+       when no window qualifies.
+     - minor
+     - The specification gives the split (16 and 16, 12 and 12, with one
+       diode each), the centres (the west and east half of a lane's
+       registers by place, the least sum's 18 registers) and the rule. The
+       placement stops when no window qualifies, as one trial placement did.
+     - spare report of every placement
+   * - 52
+     - The totals, tie count and percentages disagreed between the table,
+       the text and the integration notes.
+     - minor
+     - All figures are taken from the recording sign-off run of release 1.1:
+       652 spares, 33 tie cells, 42,453 placed cells, 1.5%, 0.6 of a point.
+     - spare report of the placement, ``runs/signoff.csv``
+   * - 53
+     - The limits of the metal-only method were not stated: which layers,
+       what timing budget, and what the stage does when a limit is still
+       missed after its buffers.
+     - moderate
+     - The base layers are those that sign-off's frozen check holds. The
+       stage judges new wires at the slow corner with sign-off's extraction
+       rules and warns on a net that still misses; sign-off's electrical,
+       slack and frozen checks decide.
+     - ``pdaf_eco1_metal`` sign-off
+   * - 54
+     - The spare registers' limits were not stated: none on ``clk_link``,
+       gated clocks only through a spare multiplexer, and the order of
+       spares and stitching.
+     - minor
+     - The specification states that ``clk_link`` has no spare register and
+       that the stage does not yet take a spare register. Spares are placed
+       before the chains are stitched.
+     - scan shift check, ``tests/cases/floorplan_check``
+   * - 55
+     - Equivalence and the reset state of a revision made on the spares
+       were not addressed.
+     - minor
+     - Sign-off's equivalence check passes on each revision's layout
+       netlist, spares included, against its synthesis, which has none. The
+       four-state check runs on the RTL only, not on the metal-only
+       netlist.
+     - sign-off equivalence of ``pdaf`` and ``pdaf_eco1_metal``
+   * - 56
+     - The room claimed for a second change was not shown: no used and left
+       figures, and one 8-bit field fills the configuration cluster.
+     - minor
+     - The runs record gives the used and left spares of
+       ``pdaf_eco1_metal`` per kind and cluster. No trial mapping of a
+       configuration field was run.
+     - ``pdaf_eco1_metal`` spare report

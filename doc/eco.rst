@@ -134,12 +134,17 @@ of its own.
 The stage (``flow/eco_metal.tcl``) adds, removes, moves and sizes no cell
 and leaves the fill as it is. Only the nets whose pins changed are routed
 again, with antenna bridges on upper metal. A net that still breaks the
-antenna rule takes the nearest free spare diode. A net that the patch
-extends far and that misses a slew, load or setup limit hands its new
-loads to the free spare buffer nearest to its driver, where one lies
-nearer than the loads. The stage ends with an error if a cell of the start
-differs, and writes a report of the spares used and left per kind and
-cluster and the longest new wires.
+antenna rule takes the nearest free spare diode. The stage then extracts the
+wires with the kit's rules for the slow corner, as sign-off does there. A
+new or extended net that misses a slew, load or setup limit hands its new
+loads to a free spare buffer that lies nearer to its driver than the loads
+do. The nets share the buffers so that the longest wire from a driver to its
+buffer is as short as it can be, each then taking a nearer free buffer where
+one is left. A buffer's net that still misses takes, in up to three rounds,
+a further buffer that lies on the way to the loads, the one nearest halfway.
+The stage ends with an error if a cell of the start differs, and writes a
+report of the spares used and left per kind and cluster and the longest new
+wires.
 
 The revision is signed off with ``base_layers``, pins, pin order, outline,
 ports and clock tree frozen against the routed block, so that sign-off

@@ -57,30 +57,31 @@ words as ``pdaf_eco1`` but for the iteration count.
 Spare cells and late fixes
 --------------------------
 
-From release 1.1 the block carries 548 spare cells in four clusters beside
-the minimum search, the loop controller, the configuration registers and
-the result pins (Specification, Spare cells). Their inputs are tied, their
-outputs are open, and the 36 spare registers are clocked by ``clk_core`` and
-stitched into the scan chains, so the spares are invisible at the ports and
-in every mode. They add 1.3% to the placed cells and about half a point of
-utilization, and change no view at the ports.
+From release 1.1 the block carries 652 spare cells (Specification, Spare
+cells): four clusters beside the minimum search, the loop controller, the
+configuration registers and the result pins, and five groups of buffers
+beside the registers of lanes 0 and 47 and of the minimum search's least
+sum. Their inputs are tied, their outputs are open, and the 36 spare
+registers are clocked by ``clk_core`` and stitched into the scan chains, so
+the spares are invisible at the ports and in every mode. They are 1.5% of
+the placed cells, add about 0.6 of a point of utilization, and change no
+view at the ports.
 
 Until the base layers of the chip are fixed, a change to the block is made
 by the ECO flow that adds cells, as for ``pdaf_eco1`` and ``pdaf_eco2``, and
-the chip takes the new revision's GDS whole. Once the base layers are
-fixed, a change must be made on the spares in metal and vias alone, as
+the chip takes the new revision's GDS whole. Once the base layers are fixed,
+a change must be made on the spares in metal and vias alone, as
 ``pdaf_eco1_metal`` shows for ECO 1: its layout keeps every cell and fill
 cell of ``pdaf`` in place, so the chip's base masks stay valid and only the
 block's metal and via layers change. ``pdaf_eco1_metal`` has the function of
-``pdaf_eco1``; a chip uses one of the two, not both. In release 1.1
-``pdaf_eco1_metal`` is not signed off: its long new wires from lanes 0 and 47
-break the slew and load limits (runs, Spare cells and the metal-only ECO),
-so a chip that needs ECO 1 after base-layer tapeout cannot take it yet.
+``pdaf_eco1``, and a chip uses one of the two, not both: ``pdaf_eco1``
+before base-layer tapeout and ``pdaf_eco1_metal`` after it. Its views are
+built like the others' and its LEF equals the block's.
 
 Views
 -----
 
-``make views-all`` builds the hand-off views of all three revisions, each
+``make views-all`` builds the hand-off views of all four revisions, each
 from its own routed layout and extraction, in ``build/views/REVISION``.
 
 .. list-table::

@@ -619,13 +619,14 @@ Physical Design Engineer Assistant", section 3.1.1 Initial Feature Types.
 .. image:: images/pin_density.png
    :alt: Pin density of the placed block
 
-On the placement of the signed-off block the demand peaks at 0.60 of the
-tracks at (1,665, 465) um, in the middle region where the 48 lane sums
-converge on the minimum search, and runs along the channel axis from the
-west cluster to the east cluster. Its 99th percentile is 0.38. It stays
-below the track supply everywhere, and global routing has no overflow. Pin
-density peaks at 57 pins per 100 um2 in the middle region and is even
-elsewhere.
+On the placement of the signed-off block (release 1.1) the demand peaks at
+0.52 of the tracks at (755, 455) um, on the channel axis in the west
+cluster, where the line-buffer buses run to the middle. It runs along that
+axis from the west cluster to the east cluster, and in the middle region it
+is highest where the lane sums meet the minimum search, around (2,000, 480)
+um. Its 99th percentile is 0.36. It stays below the track supply everywhere,
+and global routing has no overflow. Pin density peaks at 57 pins per 100 um2
+at (2,055, 575) um in the middle region and is even elsewhere.
 
 The configuration registers of all 32 windows are spread over one area, so
 the tree builder brings all 32 window clock gates to nearly one centre, the
@@ -646,28 +647,29 @@ Spare cells
 The block carries spare cells so that a late fix can be made in metal and
 vias alone once the base layers are fixed. Spares are set in four clusters
 beside the logic that a late change is most likely to touch: the minimum
-search with the out-of-range compare, the loop controller, the
-configuration registers and the result word at the result pins.
+search with the out-of-range compare, the loop controller, the configuration
+registers and the result word at the result pins. Five groups of buffers
+stand beside registers with weak outputs that such a change reads from afar.
 
-The kinds follow from that logic. The minimum search and the loop
-controller compare 18-bit sums, and ECO 1 (Functional ECOs) showed the
-size of such a change: its out-of-range compare is a pair of 18-bit
-magnitude compares and an OR. Mapped by synthesis onto two-input gates,
-inverters and AND-OR-invert gates alone (a run of the compare pair by
-itself, for area, at the slow corner), the pair takes 117 cells: 23
-NAND2, 18 NOR2, 27 inverters, 23 A21OI and 26 O21AI. The search and loop
-clusters each hold these kinds with about a quarter more, since a mapping
-for timing or a slightly different change takes a few more gates, and
-the OR needs one or two. A field of a configuration register exists in
-both register sets, which are copied at frame start, so an 8-bit field
-takes 16 registers, a hold multiplexer and a source multiplexer for each,
-and some decoding. Some fields reset to 1, which needs a register with a
-set. A change to the result word moves or adds a status bit, which needs a
-few gates and, in the result queue, a register per word.
+The kinds follow from that logic. The minimum search and the loop controller
+compare 18-bit sums, and ECO 1 (Functional ECOs) showed the size of such a
+change: its out-of-range compare is a pair of 18-bit magnitude compares and
+an OR. Mapped by synthesis onto two-input gates, inverters and AND-OR-invert
+gates alone (a run of the compare pair by itself, for area, at the slow
+corner), the pair takes 117 cells: 23 NAND2, 18 NOR2, 27 inverters, 23 A21OI
+and 26 O21AI. The search and loop clusters each hold these kinds with about
+a quarter more, since a mapping for timing or a slightly different change
+takes a few more gates, and the OR needs one or two. A field of a
+configuration register exists in both register sets, which are copied at
+frame start, so an 8-bit field takes 16 registers, a hold multiplexer and a
+source multiplexer for each, and some decoding. Some fields reset to 1,
+which needs a register with a set. A change to the result word moves or adds
+a status bit, which needs a few gates and, in the result queue, a register
+per word.
 
 .. list-table:: Spare cells per cluster
    :header-rows: 1
-   :widths: 22 10 10 10 10 10 10 18
+   :widths: 20 9 9 9 9 9 9 9 17
 
    * - Cell (``sky130_fd_sc_hd__``)
      - search
@@ -676,12 +678,14 @@ few gates and, in the result queue, a register per word.
      - result
      - lane 0
      - lane 47
+     - least sum
      - Serves
    * - ``a21oi_2``
      - 30
      - 30
      - 4
      - 4
+     - 0
      - 0
      - 0
      - compare and carry chains
@@ -692,12 +696,14 @@ few gates and, in the result queue, a register per word.
      - 4
      - 0
      - 0
+     - 0
      - compare and carry chains
    * - ``nand2_2``
      - 30
      - 30
      - 12
      - 8
+     - 0
      - 0
      - 0
      - general logic, decoding
@@ -708,12 +714,14 @@ few gates and, in the result queue, a register per word.
      - 8
      - 0
      - 0
+     - 0
      - general logic, decoding
    * - ``inv_2``
      - 34
      - 34
      - 8
      - 8
+     - 0
      - 0
      - 0
      - inversions
@@ -724,12 +732,14 @@ few gates and, in the result queue, a register per word.
      - 2
      - 0
      - 0
+     - 0
      - sums, parity, bit flips
    * - ``xnor2_2``
      - 4
      - 4
      - 2
      - 2
+     - 0
      - 0
      - 0
      - equality compares
@@ -740,20 +750,23 @@ few gates and, in the result queue, a register per word.
      - 8
      - 0
      - 0
+     - 0
      - selections, register hold
    * - ``buf_4``
-     - 6
-     - 6
+     - 12
+     - 12
      - 4
      - 4
+     - 32
      - 24
      - 24
-     - new wires across the middle region, lane sums
+     - repeaters of new wires
    * - ``conb_1``
      - 2
      - 2
      - 2
      - 2
+     - 0
      - 0
      - 0
      - new constants
@@ -764,11 +777,13 @@ few gates and, in the result queue, a register per word.
      - 8
      - 0
      - 0
+     - 0
      - new registers that reset to 0
    * - ``sdfstp_1``
      - 0
      - 0
      - 4
+     - 0
      - 0
      - 0
      - 0
@@ -780,59 +795,76 @@ few gates and, in the result queue, a register per word.
      - 4
      - 4
      - 4
+     - 4
      - antenna repair of new wires
    * - Total
-     - 192
-     - 196
+     - 198
+     - 202
      - 98
      - 62
+     - 36
      - 28
      - 28
-     - 604 cells, 5,215 um2
+     - 652 cells, 5,555 um2
 
-A change of ECO 1's size takes the spares nearest to its connections,
-which for ECO 1 are mostly those of the search cluster, and leaves the
-loop cluster nearly free for a second change. The
-configuration cluster holds one 8-bit field in both register sets, and the
-result cluster a status bit across the four words of the result queue with
-room to spare. A change of ECO 2's size, with a 3-bit field and a 3-bit
-count in every result word, exceeds the spares and adds cells. The buffers
-repeat new outbound wires of several hundred micrometres. New inbound wires,
-such as the sums of lanes 0 and 47, which lie up to 400 um from the loop
-controller, start at registers with weak outputs. The plan as first built
-left them to be driven by their own registers, and ECO 1 made in metal alone
-then broke the slew and load limits on them. Two groups of 24 buffers and 4
-diodes therefore stand beside the registers of lanes 0 and 47: a buffer for
-each of the 18 bits of the lane's sum and a quarter more. A new wire into a
-small gate can break the antenna rule, and a new diode would change the
-base layers, so each cluster keeps diodes that a fix can connect, the
-search and loop clusters one for every few of their gates.
+A change of ECO 1's size takes the spares nearest to its connections, which
+for ECO 1 are mostly those of the search cluster, and leaves the loop
+cluster nearly free for a second change. The configuration cluster holds one
+8-bit field in both register sets, and the result cluster a status bit
+across the four words of the result queue with room to spare. A change of
+ECO 2's size, with a 3-bit field and a 3-bit count in every result word,
+exceeds the spares and adds cells. The buffers repeat new outbound wires of
+several hundred micrometres. New inbound wires, such as the sums of lanes 0
+and 47 and the least sum of the search's last stage, start at registers with
+weak outputs, 100 to 400 um from the loop controller. The plan as first
+built had no buffer near them, and ECO 1 made in metal alone broke the slew
+and load limits on them. A first resize gave each of lanes 0 and 47 one
+group of 24 buffers, and ECO 1 still missed the slew limit where a lane's
+registers lay up to 100 um from its group and where it took all 24 of lane
+0's, since it also taps that lane's repair buffers. The groups now stand
+beside the west and the east half of each lane's registers, 16 and 16 for
+lane 0 and 12 and 12 for lane 47, with one diode each, and a group of 24
+with 4 diodes stands beside the 18 registers of the least sum (``least sum``
+above). The search and loop clusters hold 12 buffers each, since ECO 1 took
+all six of the search cluster's and still needed more. These sizes follow
+from ECO 1 alone. A change that reads other far registers, such as the sums
+of lanes 1 and 46, has only the clusters' buffers. A new wire into a small
+gate can break the antenna rule, and a new diode would change the base
+layers, so each cluster keeps diodes that a fix can connect, the search and
+loop clusters one for every few of their gates.
 
-The clusters are placed after the first global placement, when the places
-of the logic and its routing demand are known. The centre of each cluster
-is found by query: the mean place of the registers of ``u_min_search``,
+The clusters are placed after the first global placement, when the places of
+the logic and its routing demand are known. The centre of each cluster is
+found by query: the mean place of the registers of ``u_min_search``,
 ``u_loop`` and ``u_config``, of the ``res_*`` pins for the result cluster,
-and of the registers of lanes 0 and 47 for their groups. Around each centre the routing demand (RUDY, as above) and the
-cell density are computed from the global placement. Each cluster needs a
-window in which its cells and the logic already there stay below a density
-of 0.70. The global placement spreads the logic at 0.57 to 0.59 around the
-clusters, so the window starts at four times the cluster's area and grows
-in steps of half that until it qualifies, which gave seven to eight and a
-half times. The window with the lowest demand within 150 um of the
-centre is chosen, clear of the macros and their halos and of the rows that
-the clock plan gives the clock roots and the trunk buffer. The spares are
-set in compact groups around one tie cell for every 40 tied inputs,
-legalized with the rest of the design and then marked fixed, so that later
-stages and ECOs leave them where they are. The windows also keep 20 um
-from the clock roots, the trunk buffer and the places to which the tree
-builder moves the clock gates, the centres of the registers that each
-gate clocks.
+of each half, west or east by place, of the registers of lanes 0 and 47, and
+of the least sum's registers for the repeater groups. Around each centre the
+routing demand (RUDY, as above) and the cell density are computed from the
+global placement. Each cluster needs a window in which its cells and the
+logic already there stay below a density of 0.70. The global placement
+spreads the logic at 0.57 to 0.59 around the clusters, so the window starts
+at four times the cluster's area and grows in steps of half that until it
+qualifies, which gave seven to eight and a half times. For the four clusters
+the window with the lowest demand within 150 um of the centre is chosen, and
+for the repeater groups the window nearest to the centre within 60 um, since
+they serve only if they stand close to their weak drivers; all windows stay
+clear of the macros and their halos and of the rows that the clock plan
+gives the clock roots and the trunk buffer. The spares are set in compact
+groups around one tie cell for every 40 tied inputs, legalized with the rest
+of the design and then marked fixed, so that later stages and ECOs leave
+them where they are. The windows also keep 20 um from the clock roots, the
+trunk buffer and the places to which the tree builder moves the clock gates,
+the centres of the registers that each gate clocks.
 
-With 548 spares and 28 tie cells the block holds 43,098 placed cells, of
-which the spares are 1.3%. They raise the utilization of the placed block
-from 52.1% to 52.6% and of the routed block from 53.1% to 54.4%. The
-routed figure also carries a deeper clock tree, since the 36 spare
-registers sit on the ungated ``clk_core`` tree.
+.. image:: images/spares.png
+   :alt: Routed block with the spare cells highlighted
+
+With 652 spares and 33 tie cells the block holds 42,453 placed cells (its
+recording sign-off run in release 1.1), of which the spares are 1.5%. With
+their ties they take 5,680 um2 of the 898,802 um2 beside the macros and
+halos, 0.6 of a point of utilization. The placed block is at 52.8% and the
+routed block at 53.9%. The 36 spare registers sit on the ungated
+``clk_core`` tree and deepen it.
 
 Every input of a spare gate is tied low by a ``conb_1`` of its cluster, and
 every output is left unconnected. The gates, their tie cells and the tie
@@ -852,12 +884,20 @@ register needs one, and the new loads to its output, which keeps driving
 the next scan data pin. A register that must stay on a gated clock is built
 instead with a spare multiplexer holding its value.
 
-A metal-only fix keeps the base layers exactly. Its patch is mapped onto
-the spare kinds, each new gate takes the nearest free spare of its kind,
-and gates that the change leaves without loads stay in place with their
-outputs open. No cell is added, removed, moved or sized, fill cells
-included, and no diode or buffer is inserted: only the touched nets are
-routed again. An antenna fault on a new wire is mended by connecting a
-spare diode or by a change of layer. Its revision is signed off with the
-base layers and the clock tree frozen (Functional ECOs). The ECO flow that
-adds cells leaves the spares untouched.
+A metal-only fix keeps the base layers exactly. Its patch is mapped onto the
+spare kinds, each new gate takes the nearest free spare of its kind, and
+gates that the change leaves without loads stay in place with their outputs
+open. No cell is added, removed, moved or sized, fill cells included, and no
+diode or buffer is inserted: only the touched nets are routed again. A new
+or extended net that breaks a slew or load limit, or lies on a failing path,
+at the slow corner with the kit's extraction rules for that corner, hands
+its new loads to a spare buffer. The nets share the free buffers so that the
+longest wire from a driver to its buffer is as short as it can be, and a
+buffer's own net that still misses takes a further buffer on the way to its
+loads. An antenna fault on a new wire is mended by connecting a spare diode
+or by a change of layer. Its revision is signed off with the base layers and
+the clock tree frozen (Functional ECOs). The ECO flow that adds cells leaves
+the spares untouched. The metal-only stage does not yet take a spare
+register for a new register, since it counts a register whose output feeds
+the next scan data pin as in use, and the ``clk_link`` domain has no spare
+register.
