@@ -10,11 +10,12 @@ can rely on. Signal behaviour is specified in the interface document
 Revisions
 ---------
 
-Three revisions are delivered, each as a complete set of views built from
-its own routed layout: ``pdaf``, the frozen block, ``pdaf_eco1`` and
-``pdaf_eco2``. Each ECO revision was made on the routed database of the one
-before, with macros, pins, ports, power grid and clock tree unchanged, and is
-signed off on its own. A chip uses one revision and the views of that
+Four revisions are delivered, each as a complete set of views built from
+its own routed layout: ``pdaf``, the frozen block, ``pdaf_eco1``,
+``pdaf_eco2`` and ``pdaf_eco1_metal``. Each ECO revision was made on the
+routed database of the one before it (``pdaf_eco1_metal`` on that of
+``pdaf``), with macros, pins, ports, power grid and clock tree unchanged, and
+is signed off on its own. A chip uses one revision and the views of that
 revision only.
 
 .. list-table:: What a CPU sees in each revision
@@ -50,7 +51,8 @@ revision only.
      - 2 to 4
      - min(2, N) to N, with N the limit
 
-The ECO specification (Functional ECOs) gives the exact rules. With
+The ECO specification (Functional ECOs) gives the exact rules.
+``pdaf_eco1_metal`` behaves as ``pdaf_eco1`` in every row. With
 ``ITERATION_LIMIT`` at its reset value of 4, ``pdaf_eco2`` gives the same
 words as ``pdaf_eco1`` but for the iteration count.
 
@@ -136,8 +138,11 @@ from its own routed layout and extraction, in ``build/views/REVISION``.
    * - ``pdaf_eco2``
      - ``make views-eco2``
      - ``build/views/pdaf_eco2``
+   * - ``pdaf_eco1_metal``
+     - ``make views-eco1_metal``
+     - ``build/views/pdaf_eco1_metal``
 
-The three LEF abstracts are equal in outline, pins and obstructions, and the
+The four LEF abstracts are equal in outline, pins and obstructions, and the
 ECO targets fail if they are not. The antenna metal areas of the pins follow
 each revision's own wiring of the pin nets, which an ECO may reroute, so a
 chip's antenna check must read the revision's own LEF.
@@ -205,17 +210,23 @@ derates).
      - ``clk_core``, fast
      - ``clk_link``, slow and fast (mean)
    * - ``pdaf``
-     - 3.486 (3.367 to 3.631) ns
-     - 1.230 (1.190 to 1.277) ns
-     - 1.403 and 0.498 ns
+     - 3.321 (3.188 to 3.502) ns
+     - 1.194 (1.137 to 1.256) ns
+     - 1.313 and 0.463 ns
    * - ``pdaf_eco1``
-     - 3.494 (3.371 to 3.640) ns
-     - 1.232 (1.191 to 1.279) ns
-     - 1.406 and 0.499 ns
+     - 3.331 (3.191 to 3.513) ns
+     - 1.197 (1.138 to 1.258) ns
+     - 1.318 and 0.464 ns
    * - ``pdaf_eco2``
-     - 3.497 (3.372 to 3.646) ns
-     - 1.233 (1.191 to 1.281) ns
-     - 1.406 and 0.499 ns
+     - 3.334 (3.192 to 3.516) ns
+     - 1.198 (1.138 to 1.259) ns
+     - 1.317 and 0.464 ns
+   * - ``pdaf_eco1_metal``
+     - 3.329 (3.189 to 3.502) ns
+     - 1.196 (1.137 to 1.256) ns
+     - 1.315 and 0.463 ns
+
+These are the figures of release 1.1's recording sign-off layouts.
 
 Port timing
 -----------
