@@ -186,7 +186,7 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 190 added
      - 0.490
    * - `Metal-only ECO 1 <12-spares.rst>`_
-     - partial sign-off, fails slew and load
+     - whole sign-off, fails slew and load
      - +0.064
      - 0
      - +0.106
@@ -203,3 +203,93 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - -
      - -
      - -
+   * - `Lane groups, pdaf <12-spares.rst>`_
+     - recording sign-off
+     - +0.575
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 42,869
+     - 0.492
+   * - `Lane groups, pdaf_eco1 <12-spares.rst>`_
+     - recording sign-off
+     - +0.574
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 158 added
+     - 0.493
+   * - `Lane groups, pdaf_eco2 <12-spares.rst>`_
+     - recording sign-off
+     - +0.574
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 203 added
+     - 0.494
+   * - `Lane groups, pdaf_eco1_metal <12-spares.rst>`_
+     - recording sign-off, fails slew
+     - +0.575
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 0 added
+     - 0.492
+   * - `Repeater groups, first route <12-spares.rst>`_
+     - global route, 1 track over
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - -
+   * - `Release 1.1 base, pdaf_eco1_metal, first stage <12-spares.rst>`_
+     - recording sign-off, 25 slew pins over
+     - +0.287
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
+   * - `Release 1.1 base, pdaf <12-spares.rst>`_
+     - recording sign-off
+     - +0.411
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 42,453
+     - 0.484
+   * - `Release 1.1 base, pdaf_eco1 <12-spares.rst>`_
+     - recording sign-off
+     - +0.409
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 181 added
+     - 0.485
+   * - `Release 1.1 base, pdaf_eco2 <12-spares.rst>`_
+     - recording sign-off
+     - +0.407
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 201 added
+     - 0.486
+   * - `Release 1.1 base, pdaf_eco1_metal <12-spares.rst>`_
+     - recording sign-off
+     - +0.284
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
