@@ -293,3 +293,39 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0
      - 0 added
      - 0.484
+   * - `Release 1.1, pdaf <13-release-1.1.rst>`_
+     - release sign-off
+     - +0.411
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 42,453
+     - 0.484
+   * - `Release 1.1, pdaf_eco1 <13-release-1.1.rst>`_
+     - release sign-off
+     - +0.409
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 181 added
+     - 0.485
+   * - `Release 1.1, pdaf_eco2 <13-release-1.1.rst>`_
+     - release sign-off
+     - +0.407
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 201 added
+     - 0.486
+   * - `Release 1.1, pdaf_eco1_metal <13-release-1.1.rst>`_
+     - release sign-off
+     - +0.284
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
