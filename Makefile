@@ -100,7 +100,8 @@ place route:
 	@echo "$@: flow/flow.mk is missing" >&2; exit 1
 endif
 
-# functional ECOs
+# speed grades and functional ECOs
+include $(wildcard speed/*.mk)
 include $(wildcard eco/*.mk)
 
 # continuous integration

@@ -4,20 +4,23 @@ ECOS := eco1 eco2
 ECO_PATCHES_eco1 := $(sort $(wildcard eco/eco1/*.patch))
 ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) $(sort $(wildcard eco/eco2/*.patch))
 
-ECO_FROZEN := $(sort $(wildcard rtl/* tb/* tests/unit/* tests/four_state/*)) design.json
+ECO_FROZEN := $(sort $(wildcard rtl/* tb/* tests/unit/* tests/four_state/* constraints/*)) design.json
 
-.PHONY: $(ECOS:%=%-src) $(ECOS:%=%-sim) $(ECOS:%=%-synth) $(ECOS:%=%-turnaround)
+# The speed grades take the same copies, with their own patches.
+PATCHED := $(ECOS) $(SPEED_GRADES)
+
+.PHONY: $(PATCHED:%=%-src) $(PATCHED:%=%-sim) $(ECOS:%=%-synth) $(PATCHED:%=%-turnaround)
 
 # patched copies
-$(ECOS:%=$(BUILD)/%/src.sha): $(BUILD)/%/src.sha: FORCE
+$(PATCHED:%=$(BUILD)/%/src.sha): $(BUILD)/%/src.sha: FORCE
 	$(call write_stamp,$(ECO_FROZEN) $(ECO_PATCHES_$*) eco/eco.mk,patches=$(ECO_PATCHES_$*))
 
 # The copy is built beside its final place and moved there whole, so that a
 # failing patch leaves no half-patched copy behind.
-$(ECOS:%=$(BUILD)/%/src/design.json): $(BUILD)/%/src/design.json: $(BUILD)/%/src.sha
+$(PATCHED:%=$(BUILD)/%/src/design.json): $(BUILD)/%/src/design.json: $(BUILD)/%/src.sha
 	rm -rf $(BUILD)/$*/src $(BUILD)/$*/src.new
 	mkdir -p $(BUILD)/$*/src.new/tests
-	cp -r rtl tb design.json $(BUILD)/$*/src.new
+	cp -r rtl tb design.json constraints $(BUILD)/$*/src.new
 	cp -r tests/unit tests/four_state $(BUILD)/$*/src.new/tests
 	for patch in $(ECO_PATCHES_$*); do \
 	  echo "$*: applying $$patch"; \
@@ -28,27 +31,32 @@ $(ECOS:%=$(BUILD)/%/src/design.json): $(BUILD)/%/src/design.json: $(BUILD)/%/src
 	  moved = lambda names: [f"{root}/{name}" for name in names]; \
 	  design["files"] = moved(design["files"]); design["inc"] = moved(design["inc"]); \
 	  design["bench"]["files"] = moved(design["bench"]["files"]); design["bench"]["inc"] = moved(design["bench"]["inc"]); \
+	  design["flow"]["sdc"] = moved(design["flow"]["sdc"]); \
 	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' \
 	  $(BUILD)/$*/src.new/design.json $(BUILD)/$*/src
 	printf 'include tb/bench.mk\n' > $(BUILD)/$*/src.new/Makefile
 	mv $(BUILD)/$*/src.new $(BUILD)/$*/src
 
-$(ECOS:%=%-src): %-src: $(BUILD)/%/src/design.json
+$(PATCHED:%=%-src): %-src: $(BUILD)/%/src/design.json
 
 # The bench runs inside the copy, because its include path names tb/ and the
 # copy's headers must win over the frozen ones. The copy's Makefile includes
 # its tb/bench.mk, and tools/ is found through the include path.
 eco_files = $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.relpath(name, sys.argv[2]) for name in json.load(open(sys.argv[1]))["files"]))' $(BUILD)/$(1)/src/design.json $(BUILD)/$(1)/src)
 
-$(ECOS:%=%-sim): %-sim: %-src
+# The bench runs at the copy's own core period.
+eco_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BUILD)/$(1)/src/design.json)
+
+$(PATCHED:%=%-sim): %-sim: %-src
 	$(MAKE) --no-print-directory -C $(BUILD)/$*/src -I $(CURDIR) \
-	  BUILD=$(abspath $(BUILD)) BENCH_DIR=$(abspath $(BUILD)/$*/sim) RTL_FILES="$(call eco_files,$*)" sim
+	  BUILD=$(abspath $(BUILD)) BENCH_DIR=$(abspath $(BUILD)/$*/sim) RTL_FILES="$(call eco_files,$*)" \
+	  BENCH_PERIOD_NS=$(call eco_period,$*) sim
 
 $(ECOS:%=%-synth): %-synth: %-src
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(BUILD)/$*/src/design.json SYNTH_DIR=$(BUILD)/$*/synth
 
 # the turnaround unit test on the revision's own RTL and bench
-$(ECOS:%=%-turnaround): %-turnaround: %-src
+$(PATCHED:%=%-turnaround): %-turnaround: %-src
 	$(MAKE) --no-print-directory -C $(BUILD)/$*/src -f tests/unit/unit.mk unit UNIT_DIR=$(abspath $(BUILD))/$*/sim/unit
 
 # metal-only revision

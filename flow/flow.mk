@@ -6,6 +6,7 @@ FLOW_PYTHON ?= python3
 FLOW_NETLIST ?= $(abspath $(NETLIST))
 FLOW_SDC ?= $(abspath $(FUNC_SDC))
 FLOW_BUILD ?= $(abspath $(BUILD))/flow
+FLOW_CONFIG ?= $(FLOW_DIR)/config.mk
 FLOW_VIEWS = $(FLOW_BUILD)/views
 FLOW_RESULTS = $(FLOW_BUILD)/results/sky130hd/pdaf/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/sky130hd/pdaf/base
@@ -25,7 +26,7 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 FLOW_THREADS = 8
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
 	NUM_CORES=$(FLOW_THREADS) \
@@ -35,7 +36,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VIEWS=$(FLOW_VIEWS)
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) \
-	$(FLOW_DIR)/flow.mk $(FLOW_DIR)/config.mk \
+	$(FLOW_DIR)/flow.mk $(sort $(FLOW_DIR)/config.mk $(FLOW_CONFIG)) \
 	$(addprefix $(FLOW_DIR)/,outline.tcl macros.tcl pins.tcl scan_replace.tcl routing_layers.tcl tapcell.tcl pdn.tcl) \
 	$(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lef/$(macro).lef $(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
 PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl spares.tcl checks.tcl padding.tcl write_placed.tcl picture.tcl congestion_maps.py)
