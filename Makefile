@@ -107,7 +107,8 @@ include $(wildcard eco/*.mk)
 # continuous integration
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := function eco-function turnaround four-state synth place equivalence early floorplan
+CI_STEPS := function eco-function turnaround four-state synth place equivalence early floorplan \
+	speed-function speed-place speed-equivalence speed-early speed-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -130,10 +131,11 @@ ci-eco-function: eco1-src eco2-src
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
-	$(MAKE) eco1-turnaround eco2-turnaround
+	$(MAKE) eco1-turnaround eco2-turnaround pdaf_100-turnaround
 
 ci-four-state:
 	$(MAKE) four-state-check
+	$(MAKE) pdaf_100-four-state
 
 ci-synth: synth
 
@@ -148,6 +150,18 @@ ci-early:
 ci-floorplan:
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt
 	tests/cases/floorplan_check/run.sh
+
+# the speed grade's patched sources and bench, and its flow through placement
+ci-speed-function: pdaf_100-src
+	signoff run signoff/pdaf_100.toml --only lock,design,bench --out $(CI_OUT)/pdaf_100-function
+
+ci-speed-place: pdaf_100-place
+
+ci-speed-equivalence: pdaf_100-equivalence-place
+
+ci-speed-early: pdaf_100-early
+
+ci-speed-floorplan: pdaf_100-floorplan
 
 # the project's own checks, each seen to fail on its bad inputs
 check-cases: frozen-layout-cases clock-report-check
@@ -169,7 +183,8 @@ WORST_PATHS_SIGNOFF_pdaf := $(BUILD)/signoff/pdaf
 WORST_PATHS_SIGNOFF_pdaf_eco1 := $(BUILD)/eco1/signoff
 WORST_PATHS_SIGNOFF_pdaf_eco2 := $(BUILD)/eco2/signoff
 WORST_PATHS_SIGNOFF_pdaf_eco1_metal := $(BUILD)/eco1_metal/signoff
-WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal
+WORST_PATHS_SIGNOFF_pdaf_100 := $(BUILD)/pdaf_100/signoff
+WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100
 
 .PHONY: worst-paths
 worst-paths:
@@ -182,7 +197,7 @@ RESET_ORDER_CORNERS := ss_100C_1v60 ff_n40C_1v95
 RESET_ORDER_LEFS = $(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_VIEWS)/*.lef)
 reset_order = for corner in $(RESET_ORDER_CORNERS); do \
 	  ORDER_LIBERTY="$(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(MACRO_LIBS)" \
-	  ORDER_LEF="$(RESET_ORDER_LEFS)" ORDER_DEF=$(1)/$(TOP).def ORDER_SDC=$(FUNC_SDC) \
+	  ORDER_LEF="$(RESET_ORDER_LEFS)" ORDER_DEF=$(1)/$(TOP).def ORDER_SDC=$(or $(3),$(FUNC_SDC)) \
 	  ORDER_SPEF=$(2)/parasitics/$$corner.spef \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/reset_order.tcl || exit 1; \
 	done
@@ -193,6 +208,9 @@ reset-order:
 
 reset-order-%:
 	@$(call reset_order,$(BUILD)/$*/final,$(BUILD)/$*/signoff)
+
+reset-order-pdaf_100:
+	@$(call reset_order,$(BUILD)/pdaf_100/flow/final,$(BUILD)/pdaf_100/signoff,$(BUILD)/pdaf_100/src/constraints/pdaf_func.sdc)
 
 # supply feed points, from the routed straps
 power-sources:
@@ -231,6 +249,12 @@ signoff:
 	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
 	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
 	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)
+	@$(call signoff_step,pdaf_100,$(MAKE) --no-print-directory pdaf_100 pdaf_100-equivalence)
+	@$(call signoff_step,power-sources-pdaf_100,$(MAKE) --no-print-directory pdaf_100-power-sources)
+	@$(call signoff_step,signoff-pdaf_100,signoff run signoff/pdaf_100.toml $(SIGNOFF_ARGS) --out $(BUILD)/pdaf_100/signoff 2>&1 | tee $(BUILD)/pdaf_100/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/pdaf_100/signoff-run.log)
+	@$(foreach check,turnaround four-state floorplan floorplan-routed scan-shift,$(call signoff_step,$(check)-pdaf_100,$(MAKE) --no-print-directory pdaf_100-$(check));)
+	@$(call signoff_step,clock-report-pdaf_100,$(MAKE) --no-print-directory clock-report-pdaf_100)
+	@$(call signoff_step,reset-order-pdaf_100,$(MAKE) --no-print-directory reset-order-pdaf_100)
 	@$(call signoff_step,worst-paths,$(MAKE) --no-print-directory worst-paths)
 	@$(call signoff_step,views,$(MAKE) --no-print-directory views-all)
 	@$(call signoff_step,check-cases,$(MAKE) --no-print-directory check-cases)

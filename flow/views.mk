@@ -7,15 +7,20 @@ VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 VIEWS_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
 VIEWS_CELL_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
-VIEWS_SDC = $(FLOW_SDC) $(abspath constraints/pdaf_shift.sdc)
+# constraints of both modes, the speed grade's from its patched copy
+VIEWS_FUNC_SDC_pdaf_100 = $(abspath $(BUILD))/pdaf_100/src/constraints/pdaf_func.sdc
+VIEWS_SHIFT_SDC_pdaf_100 = $(abspath $(BUILD))/pdaf_100/src/constraints/pdaf_shift.sdc
+VIEWS_FUNC_SDC = $(or $(VIEWS_FUNC_SDC_$*),$(FLOW_SDC))
+VIEWS_SDC = $(VIEWS_FUNC_SDC) $(or $(VIEWS_SHIFT_SDC_$*),$(abspath constraints/pdaf_shift.sdc))
 
 # revisions and their routed layouts
-VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal
-VIEWS_ECO_REVISIONS = pdaf_eco1 pdaf_eco2 pdaf_eco1_metal
+VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100
+VIEWS_SAME_PINS = pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100
 VIEWS_LAYOUT_pdaf = $(FLOW_FINAL)
 VIEWS_LAYOUT_pdaf_eco1 = $(abspath $(BUILD))/eco1/final
 VIEWS_LAYOUT_pdaf_eco2 = $(abspath $(BUILD))/eco2/final
 VIEWS_LAYOUT_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final
+VIEWS_LAYOUT_pdaf_100 = $(abspath $(BUILD))/pdaf_100/flow/final
 
 # folders of the revision that a recipe builds
 VIEWS_DIR = $(VIEWS_ROOT)/$*
@@ -55,7 +60,7 @@ VIEWS_TOLERANCE = 0.002
 VIEWS_LOAD_TOLERANCE = 0.0001
 VIEWS_PESSIMISM = 0.100
 
-.PHONY: views views-eco1 views-eco2 views-eco1_metal views-all
+.PHONY: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-all
 
 views: route
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf.done
@@ -69,7 +74,10 @@ views-eco2: views eco2
 views-eco1_metal: views eco1_metal
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_eco1_metal.done $(VIEWS_STAMPS)/pdaf_eco1_metal.lef_equal
 
-views-all: views views-eco1 views-eco2 views-eco1_metal
+views-pdaf_100: views pdaf_100
+	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_100.done $(VIEWS_STAMPS)/pdaf_100.lef_equal
+
+views-all: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100
 
 $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.sha): $(VIEWS_STAMPS)/%.sha: FORCE
 	$(call write_stamp,$(VIEWS_INPUTS) $(addprefix $(VIEWS_LAYOUT)/$(TOP).,def gds),$(VIEWS_SETTINGS) layout=$(VIEWS_LAYOUT))
@@ -139,7 +147,7 @@ $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.done): $(VIEWS_STAMPS)/%.done: $(VIEWS_STA
 	$(FLOW_PYTHON) $(FLOW_DIR)/views_check_netlist.py --def $(VIEWS_LAYOUT)/$(TOP).def --lef $(FLOW_LEFS) \
 	  --spice $(VIEWS_CELL_SPICE) --netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_power.v \
 	  2>&1 | tee $(VIEWS_WORK)/netlist_check.log
-	sed '/^ *set_driving_cell /d' $(FLOW_SDC) >$(VIEWS_WORK)/$(TOP)_model.sdc
+	sed '/^ *set_driving_cell /d' $(VIEWS_FUNC_SDC) >$(VIEWS_WORK)/$(TOP)_model.sdc
 	! grep -n set_driving_cell $(VIEWS_WORK)/$(TOP)_model.sdc
 	cd $(VIEWS_WORK) && \
 	  LEF_FILES="$(FLOW_LEFS)" \
@@ -155,10 +163,11 @@ $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.done): $(VIEWS_STAMPS)/%.done: $(VIEWS_STA
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(corner)))
 	touch $@
 
-# The pins and the outline are frozen, so an ECO revision's abstract must give
-# them exactly as the block's does. Its obstructions and the pins' antenna
-# figures follow the ECO's routing, so their differences are listed only.
-$(VIEWS_ECO_REVISIONS:%=$(VIEWS_STAMPS)/%.lef_equal): $(VIEWS_STAMPS)/%.lef_equal: \
+# The pins and the outline are frozen, so the abstract of an ECO revision or
+# of the speed grade must give them exactly as the block's does. Its
+# obstructions and the pins' antenna figures follow its own routing, so their
+# differences are listed only.
+$(VIEWS_SAME_PINS:%=$(VIEWS_STAMPS)/%.lef_equal): $(VIEWS_STAMPS)/%.lef_equal: \
 	  $(VIEWS_STAMPS)/%.done $(VIEWS_STAMPS)/pdaf.done $(FLOW_DIR)/views_compare_lef.py
 	$(FLOW_PYTHON) $(FLOW_DIR)/views_compare_lef.py $(VIEWS_ROOT)/pdaf/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef 2>&1 | tee $(VIEWS_WORK)/lef_compare.log
 	touch $@
