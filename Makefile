@@ -169,6 +169,9 @@ check-cases: frozen-layout-cases clock-report-check
 	tests/cases/views_lef/run.sh
 	tests/cases/worst_paths/run.sh
 	tests/cases/reset_order/run.sh
+	tests/cases/min_search/run.sh
+	$(MAKE) --no-print-directory pdaf_100-src
+	tests/cases/min_search/run.sh $(BUILD)/pdaf_100/src/rtl/pdaf_min_search.sv
 
 # floorplan check of the routed block and revisions
 floorplan-routed:

@@ -56,8 +56,11 @@ $(ECOS:%=%-synth): %-synth: %-src
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(BUILD)/$*/src/design.json SYNTH_DIR=$(BUILD)/$*/synth
 
 # the turnaround unit test on the revision's own RTL and bench
+# The minimum search's unit test checks the search over all 48 lanes, which
+# ECO 1 narrows, so the ECO copies run the turnaround test alone.
 $(PATCHED:%=%-turnaround): %-turnaround: %-src
-	$(MAKE) --no-print-directory -C $(BUILD)/$*/src -f tests/unit/unit.mk unit UNIT_DIR=$(abspath $(BUILD))/$*/sim/unit
+	$(MAKE) --no-print-directory -C $(BUILD)/$*/src -f tests/unit/unit.mk $(if $(filter $*,$(ECOS)),unit-turnaround,unit) \
+	  UNIT_DIR=$(abspath $(BUILD))/$*/sim/unit
 
 # metal-only revision
 # The revision takes ECO 1's patched copy and maps its logic onto the kinds of

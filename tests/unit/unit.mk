@@ -28,10 +28,24 @@ $(UNIT_TURNAROUND): tests/unit/pdaf_turnaround_tb.sv $(UNIT_RTL)
 	  -DFUNCTIONAL -DUNIT_DELAY= --top-module pdaf_turnaround_tb \
 	  -Mdir $(UNIT_DIR)/turnaround $^ $(UNIT_MODELS)
 
+# minimum search against its reference, ties included
+UNIT_MIN_SEARCH_RTL ?= rtl/pdaf_min_search.sv
+UNIT_MIN_SEARCH_DIR ?= $(UNIT_DIR)/min_search
+UNIT_MIN_SEARCH := $(UNIT_MIN_SEARCH_DIR)/Vpdaf_min_search_tb
+
+$(UNIT_MIN_SEARCH): tests/unit/pdaf_min_search_tb.sv $(UNIT_MIN_SEARCH_RTL)
+	mkdir -p $(UNIT_MIN_SEARCH_DIR)
+	verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module pdaf_min_search_tb -Mdir $(UNIT_MIN_SEARCH_DIR) $^
+
 # The macro model reports every access, so those lines are dropped.
 # UNIT_ARGS=+turnaround_limit=N tightens the limit, to see the test fail.
-.PHONY: unit unit-turnaround
-unit: unit-turnaround
+.PHONY: unit unit-turnaround unit-min-search
+unit: unit-turnaround unit-min-search
+
+unit-min-search: $(UNIT_MIN_SEARCH)
+	set -o pipefail; $(UNIT_MIN_SEARCH) | tee $(UNIT_MIN_SEARCH_DIR)/min_search.log
+	grep -q '^minimum search passed' $(UNIT_MIN_SEARCH_DIR)/min_search.log
 
 unit-turnaround: $(UNIT_TURNAROUND)
 	set -o pipefail; $(UNIT_TURNAROUND) $(UNIT_ARGS) | grep -v ' Reading \| Writing ' | tee $(UNIT_DIR)/turnaround.log
