@@ -4,6 +4,7 @@ UNIT_THREADS ?= 4
 UNIT_KIT := $(PDK_ROOT)/sky130A/libs.ref
 
 UNIT_RTL := \
+  rtl/pdaf_pkg.sv \
   rtl/pdaf_clock_gate.sv \
   rtl/pdaf_tb_ram.sv \
   rtl/pdaf_table.sv \
