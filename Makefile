@@ -172,6 +172,7 @@ check-cases: frozen-layout-cases clock-report-check
 	tests/cases/min_search/run.sh
 	$(MAKE) --no-print-directory pdaf_100-src
 	tests/cases/min_search/run.sh $(BUILD)/pdaf_100/src/rtl/pdaf_min_search.sv
+	tests/cases/loop_gain/run.sh $(BUILD)/pdaf_100/src/rtl
 
 # floorplan check of the routed block and revisions
 floorplan-routed:

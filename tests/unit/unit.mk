@@ -39,10 +39,26 @@ $(UNIT_MIN_SEARCH): tests/unit/pdaf_min_search_tb.sv $(UNIT_MIN_SEARCH_RTL)
 	verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module pdaf_min_search_tb -Mdir $(UNIT_MIN_SEARCH_DIR) $^
 
+# the loop's defocus products for every bit of the gain
+# The test forces the loop's state from a plain value, which is not one of
+# the enum's names to the compiler.
+UNIT_LOOP_GAIN_RTL ?= rtl/pdaf_pkg.sv rtl/pdaf_loop.sv
+UNIT_LOOP_GAIN_DIR ?= $(UNIT_DIR)/loop_gain
+UNIT_LOOP_GAIN := $(UNIT_LOOP_GAIN_DIR)/Vpdaf_loop_gain_tb
+
+$(UNIT_LOOP_GAIN): tests/unit/pdaf_loop_gain_tb.sv $(UNIT_LOOP_GAIN_RTL)
+	mkdir -p $(UNIT_LOOP_GAIN_DIR)
+	verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ENUMVALUE \
+	  --top-module pdaf_loop_gain_tb -Mdir $(UNIT_LOOP_GAIN_DIR) $(UNIT_LOOP_GAIN_RTL) tests/unit/pdaf_loop_gain_tb.sv
+
 # The macro model reports every access, so those lines are dropped.
 # UNIT_ARGS=+turnaround_limit=N tightens the limit, to see the test fail.
-.PHONY: unit unit-turnaround unit-min-search
-unit: unit-turnaround unit-min-search
+.PHONY: unit unit-turnaround unit-min-search unit-loop-gain
+unit: unit-turnaround unit-min-search unit-loop-gain
+
+unit-loop-gain: $(UNIT_LOOP_GAIN)
+	set -o pipefail; $(UNIT_LOOP_GAIN) | tee $(UNIT_LOOP_GAIN_DIR)/loop_gain.log
+	grep -q '^loop gain passed' $(UNIT_LOOP_GAIN_DIR)/loop_gain.log
 
 unit-min-search: $(UNIT_MIN_SEARCH)
 	set -o pipefail; $(UNIT_MIN_SEARCH) | tee $(UNIT_MIN_SEARCH_DIR)/min_search.log
