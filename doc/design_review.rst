@@ -14,7 +14,11 @@ come from a review of the spare-cell plan before it was built, given the
 requirements, the plan and the specification. Case 48 comes from a reading
 of the reset order for release 1.1. Cases 49 to 56 come from a review of
 the spare-cell plan as resized and built, given the same documents; where a
-row says open, the case is not handled in release 1.1.
+row says open, the case is not handled in release 1.1. Cases 57 to 61 come
+from a review of the budgets and limits of the 100 MHz speed grade, and
+cases 62 to 74 from a review of its plan (Specification, Speed grade
+pdaf_100), given only the requirements, the specification and the plan,
+before the speed grade was built for release.
 
 .. list-table::
    :header-rows: 1
@@ -463,3 +467,147 @@ row says open, the case is not handled in release 1.1.
        ``pdaf_eco1_metal`` per kind and cluster. No trial mapping of a
        configuration field was run.
      - ``pdaf_eco1_metal`` spare report
+   * - 57
+     - The fixed outline leaves room for about 1,400 scan flops and nothing
+       else: 36,850 um2 between the routed block's 53.9% and the floorplan
+       check's 58%, and both routing hot spots lie where new registers go.
+     - serious
+     - Area is a budget in the plan. The speed grade adds no register stage
+       but seven copies, and takes 20,900 um2 (routed 56.1%). Global
+       routing ends with no overflow, and the configuration gates keep
+       their density hold.
+     - first placements at 10 ns in ``runs/``, floorplan check of the
+       routed speed grade
+   * - 58
+     - The result port's inside budget was stated as 4.0 ns, and by an
+       estimate ``res_ready`` misses by 0.7 ns at 10 ns on 83 of 374
+       endpoints, because the pop selects all 260 queue registers.
+     - serious
+     - The plan states the budget and what comes out of it, about 3.4 ns
+       for the logic. Synthesis at 10 ns built the select faster, and the
+       path meets the budget with the transfer rule unchanged.
+     - sign-off slack of ``pdaf_100``, bench runs with random ``res_ready``
+       on its RTL and netlists
+   * - 59
+     - A placement gate of 5% of the period lets an unclosable placement go
+       on to the tree and routing, and the flow's functional timing carries
+       ``test_mode`` with 6.0 ns of input delay into the reset tree.
+     - moderate
+     - The gate is no negative slack at placement with the planned skew in
+       the setup uncertainty (``CLOCK_PLAN_SKEW``), and the flow bounds the
+       test pins by the scan ports' shift budget.
+     - placement runs of the speed grade with their worst paths
+   * - 60
+     - The cell setting of 66,000 reads as the planned size, so the size
+       check's bar is 99,000 cells while the outline holds about 34,000
+       logic cells.
+     - minor
+     - None to the setting, which is a ceiling at twice the estimate. The
+       floorplan check's utilization bound and the die goals limit the area
+       first.
+     - sign-off size check (34,097 cells), floorplan check of the routed
+       speed grade
+   * - 61
+     - The table resampler (``u_table.part_high_a``) misses by about 1.6 ns
+       on the turnaround path by an estimate, and a stage there costs a
+       turnaround cycle.
+     - moderate
+     - The plan names the class. Synthesized at 10 ns it keeps +0.69 ns
+       placed and +0.84 ns routed, so no stage is added.
+     - turnaround test on the speed grade's RTL, sign-off slack
+   * - 62
+     - The placement gate reserves only the planned skew, not the derate on
+       the unshared tree, the time that a clock gate's enable gives up to
+       its leaves, or a routing loss, so a path that just meets it could
+       fail after the tree.
+     - serious
+     - The gate stays as planned. The specification states what it leaves
+       out, and the runs give each class placed and routed: every class
+       gained at least 0.15 ns from placement to the routed layout.
+     - placed and routed slack per class in ``runs/``, sign-off slack
+   * - 63
+     - The timing table was for the unchanged RTL and for a skew reserve of
+       0.30 ns, and the convolver product had no fix.
+     - serious
+     - The table now gives each class for the unchanged and the built RTL
+       at the gate's reserve, placed and routed. The convolver product
+       meets the gate without a change.
+     - placement and routed runs of the speed grade
+   * - 64
+     - The area table left out the four-way compares and the repair.
+     - moderate
+     - The figures are those of the speed grade as built, with all
+       changes: 54.9% placed, 56.1% routed.
+     - floorplan check of the routed speed grade
+   * - 65
+     - The route without overflow predated the change at the lane-array hot
+       spot, where the four-way stage adds at least 1,728 sink pins.
+     - moderate
+     - The route and the demand map are of the speed grade as built. Its
+       demand peaks lower than the unchanged RTL's (0.51 against 0.64), and
+       every build stops on overflow.
+     - global route of every speed grade build
+   * - 66
+     - The clock targets are scaled from the period, but the tree's
+       structure is unchanged, and the block's tree already misses the
+       scaled figures.
+     - moderate
+     - The targets stay as derived. The cause of the skew and latency was
+       found on the routed tree and two trunks with taps were tried, both
+       worse. The targets are open, with their best figures.
+     - clock report of the speed grade, open items
+   * - 67
+     - IR drop at 100 MHz was not addressed: the current rises about 1.3
+       times, and the block's drop was not stated.
+     - moderate
+     - Sign-off's static drop of the speed grade with the SRAMs at 3.64 mW
+       and the workload at 10 ns is 0.44% (the block's 0.36%).
+     - sign-off IR check of ``pdaf_100``
+   * - 68
+     - The copied bank select and the ``add_first`` copies were not
+       specified: a delayed copy or one without reset disagrees with the
+       original, and synthesis may merge an exact copy.
+     - moderate
+     - Each copy has the original's next state, clock and core reset, so it
+       equals it in every cycle after a reset. Synthesis keeps equal
+       registers, and the netlists hold all seven.
+     - sign-off equivalence and RTL checks, ``resets`` bench run
+   * - 69
+     - Neither ECO carries over to the speed grade, and ECO 1 would touch
+       six compares and their decode in the four-way stage.
+     - moderate
+     - The speed grade is the frozen block's function, as the integration
+       notes state. The spare plan is kept, and no metal-only change was
+       tried on it.
+     - open
+   * - 70
+     - The four-way stage's compare rule was not stated, and a symmetric
+       rule picks no lane or two lanes on a tie.
+     - minor
+     - The specification states the rule. A unit test checks the search on
+       40,000 sets of sums, most with tied minima.
+     - minimum search unit test, ``tests/cases/min_search``
+   * - 71
+     - About 3.4 ns remain for the logic behind the result port, not 3.5 ns.
+     - minor
+     - Corrected.
+     - sign-off slack of ``pdaf_100``
+   * - 72
+     - The half-period SRAM reads at 10 ns rest on a typical-only model
+       that the plan did not mark.
+     - minor
+     - The table lists the reads (+1.73 ns routed) as an estimate.
+     - sign-off slack, with its note on the SRAM models
+   * - 73
+     - The flow's 32 ns bound on the test pins had no derivation, and
+       sign-off holds both pins constant in scan shift too.
+     - minor
+     - The specification states that sign-off holds both pins in each mode
+       and derives the bound from the scan ports' budget.
+     - sign-off ``sdc`` and ``constrained`` checks of ``pdaf_100``
+   * - 74
+     - The turnaround is stated as 40 cycles, but its plan adds up to 39.
+     - minor
+     - The specification gives both. The unit test's 40 cycles is the
+       figure held to the limit of 52.
+     - turnaround unit test

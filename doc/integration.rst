@@ -56,6 +56,49 @@ The ECO specification (Functional ECOs) gives the exact rules.
 ``ITERATION_LIMIT`` at its reset value of 4, ``pdaf_eco2`` gives the same
 words as ``pdaf_eco1`` but for the iteration count.
 
+Speed grade
+-----------
+
+``pdaf_100`` is ``pdaf`` at 100 MHz on ``clk_core`` (Specification, Speed
+grade pdaf_100). It has ``pdaf``'s function, with neither ECO, so a CPU sees
+it as it sees ``pdaf`` in every row above, and its outline, pins, macros and
+power grid are ``pdaf``'s, so it drops into the same place on the chip. A
+chip that takes it differs from one that takes ``pdaf`` in these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``pdaf``
+     - ``pdaf_100``
+   * - ``clk_core``
+     - 82.5 MHz (12.12 ns)
+     - 100 MHz (10.0 ns)
+   * - Result port, inside the block
+     - 6.12 ns of the period
+     - 4.0 ns of the period, with 6.0 ns outside as before
+   * - ``clk_core`` insertion delay, slow corner (mean, min to max)
+     - 3.321 (3.188 to 3.502) ns
+     - 3.457 (3.365 to 3.583) ns
+   * - Reset ports and crossings, bound without clock latency
+     - 12 ns
+     - 10 ns
+   * - Power, workload run at the slow corner
+     - 84.4 mW
+     - 103.5 mW, with each SRAM at 3.64 mW
+   * - Static IR drop within the block
+     - 0.36%
+     - 0.44%
+   * - Views
+     - ``build/views/pdaf``
+     - ``build/views/pdaf_100``, from its own layout and constraints
+
+The link port, scan shift, resets and test pins are as for ``pdaf``. The
+speed grade's views must be used together: its Liberty models carry its own
+arcs and its SDC the 10 ns period, and its LEF abstract gives ``pdaf``'s
+outline and pins. No ECO revision exists for the speed grade.
+
 Spare cells and late fixes
 --------------------------
 
@@ -83,7 +126,7 @@ built like the others' and its LEF equals the block's.
 Views
 -----
 
-``make views-all`` builds the hand-off views of all four revisions, each
+``make views-all`` builds the hand-off views of all five revisions, each
 from its own routed layout and extraction, in ``build/views/REVISION``.
 
 .. list-table::
@@ -141,9 +184,12 @@ from its own routed layout and extraction, in ``build/views/REVISION``.
    * - ``pdaf_eco1_metal``
      - ``make views-eco1_metal``
      - ``build/views/pdaf_eco1_metal``
+   * - ``pdaf_100``
+     - ``make views-pdaf_100``
+     - ``build/views/pdaf_100``
 
-The four LEF abstracts are equal in outline, pins and obstructions, and the
-ECO targets fail if they are not. The antenna metal areas of the pins follow
+The five LEF abstracts are equal in outline, pins and obstructions, and the
+view targets of the ECO revisions and the speed grade fail if they are not. The antenna metal areas of the pins follow
 each revision's own wiring of the pin nets, which an ECO may reroute, so a
 chip's antenna check must read the revision's own LEF.
 
@@ -225,8 +271,13 @@ derates).
      - 3.329 (3.189 to 3.502) ns
      - 1.196 (1.137 to 1.256) ns
      - 1.315 and 0.463 ns
+   * - ``pdaf_100``
+     - 3.457 (3.365 to 3.583) ns
+     - 1.240 (1.197 to 1.279) ns
+     - 1.392 and 0.489 ns
 
-These are the figures of release 1.1's recording sign-off layouts.
+These are the figures of the recording sign-off layouts of release 1.1 and,
+for ``pdaf_100``, of release 1.2.
 
 Port timing
 -----------

@@ -901,3 +901,277 @@ the spares untouched. The metal-only stage does not yet take a spare
 register for a new register, since it counts a register whose output feeds
 the next scan data pin as in use, and the ``clk_link`` domain has no spare
 register.
+
+Speed grade pdaf_100
+--------------------
+
+``pdaf_100`` is the frozen block's function with ``clk_core`` at 100 MHz
+(10.0 ns), which shortens every autofocus iteration by 17.5%. It has neither
+ECO, so a CPU sees it as it sees ``pdaf``. It takes the block's outline,
+pins, macros, macro sides and power grid, so that it drops into the block's
+place on the chip, and keeps every other target: ``clk_link`` at 62.5 MHz,
+scan shift at 25 MHz, the uncertainties, the derates, the corners and the
+cycle budgets of 230 cycles an iteration and 52 cycles of turnaround. Its
+sources are the block's, changed by the patches in ``speed/pdaf_100``, which
+make applies to a copy. Its flow settings (``speed/pdaf_100/config.mk``)
+include the block's and add the clock plan's skew.
+
+Timing at 10 ns
+~~~~~~~~~~~~~~~
+
+The unchanged RTL was first synthesized and placed at 10 ns with scan, clock
+gates, the derates and the uncertainty. Synthesis builds its adders, compares
+and selects for the clock it is given, so the lane accumulators, the table
+resampler and the result queue came out faster than in the block's netlist,
+and estimates made by moving each of the block's full-period checks 2.12 ns
+earlier overstate them. The table gives each path class that an estimate
+named or that came within 0.5 ns of failing, at the slow corner. Placed
+slacks count the clock plan's skew of 0.17 ns into the setup uncertainty, as
+the placement gate does. Routed slacks are from the extracted layout with
+propagated clocks. All figures are from runs recorded in ``runs/``.
+
+.. list-table:: Path classes at 10 ns, slow corner
+   :header-rows: 1
+   :widths: 25 9 10 10 10 36
+
+   * - Class
+     - Estimate
+     - Unchanged RTL, placed
+     - Built, placed
+     - Built, routed
+     - Cause and fix
+   * - ``u_min_search.stage_1`` to ``stage_2``
+     - none
+     - -0.227 ns
+     - +0.268 ns
+     - above +1.5 ns
+     - Two compares of 18 bits and two selects of 60 bits in a row. Each
+       stage now takes the lowest of four neighbouring nodes from all six
+       compares at once and one select.
+   * - lane sums to ``u_min_search.stage_1``
+     - none
+     - +0.057 ns
+     - +0.320 ns
+     - +1.256 ns
+     - The same two compares in a row, the same fix.
+   * - ``u_convolver.line_b`` to ``product_b``
+     - none
+     - +0.104 ns
+     - +0.401 ns
+     - +0.493 ns
+     - An 8 x 10 product. Written as a carry-save tree (Equivalence), not
+       for speed.
+   * - ``u_config.oldest_bank`` to ``u_loop.product_high``
+     - none
+     - +0.153 ns
+     - +0.400 ns
+     - +0.458 ns
+     - The bank select drives the multiplexers of every field ahead of the
+       loop's multiplier. The loop's operands are now selected by
+       ``u_config.operand_bank``, a copy of ``oldest_bank`` that drives only
+       those fields.
+   * - ``u_config.window_slope_b`` to ``u_vignette.ramp_b``
+     - none
+     - above +0.73 ns
+     - +0.198 ns
+     - +0.403 ns
+     - No change. The worst placed class of the speed grade as built.
+   * - ``u_correlator.add_first`` to the lane sums
+     - -1.7 ns
+     - +0.286 ns
+     - above +0.6 ns
+     - above +1.5 ns
+     - One flop drives the first flag of 864 sum bits in front of the
+       adder. Each group of eight lanes now has its own copy, and the first
+       term replaces the sum after the adder, so the flag no longer waits in
+       front of the carry chain.
+   * - ``res_ready`` to the result queue
+     - -0.7 ns
+     - +0.415 ns
+     - +0.254 ns
+     - +0.476 ns
+     - Within the port's inside budget (Port budgets). The queue and its
+       transfer rule stay as they are.
+   * - table resampler (``u_table.part_high_a``)
+     - -1.6 ns
+     - above +0.73 ns
+     - above +0.6 ns
+     - +0.581 ns
+     - No change.
+   * - SRAM reads, half a period
+     - none
+     - -
+     - -
+     - +2.17 ns
+     - No change. An estimate, since the macros have typical views only.
+
+On the routed speed grade the worst classes are the bank select into the
+zone of the selected window (+0.329 ns) and the lane accumulators
+(+0.333 ns), and sign-off reads +0.427 ns of setup slack over every path and
++0.090 ns of hold slack at the fast corner.
+
+None of the changes adds a pipeline stage. An iteration still takes at most
+190 cycles of the 230 allowed, and the turnaround unit test still measures
+40 cycles of the 52 allowed (the turnaround plan's table counts 39).
+
+A four-way stage compares every pair of its nodes once. A node is picked
+when its sum is strictly less than that of every lower node and no higher
+node has a strictly smaller sum. Exactly one node is then picked, the lowest
+lane among the equal minima, as in the block's two-level tree. The minimum search's unit test checks this on 40,000
+sets of sums, most of them with tied minima.
+
+The copies keep the function of the registers that they copy. The six bits
+of ``u_correlator.add_first`` and ``u_config.operand_bank`` have the same
+next state, the same clock (the ungated core clock) and the same core reset
+to 0 as the register that they copy, so they equal it in every cycle after a
+reset. Synthesis keeps equal registers, and the netlists hold all seven.
+
+The placement gate is no negative setup slack at the slow corner on the
+paths that sign-off times, with the clock plan's skew added to the setup
+uncertainty until the tree is built (``CLOCK_PLAN_SKEW``). It does not
+reserve the derate on the unshared part of the tree or the time that a clock
+gate's enable gives up to its leaves, because placement times ideal clocks.
+The runs show that these are covered: from placement to the routed layout
+every class in the table kept its slack or gained, from 0.06 ns to more
+than 1.2 ns. The tree and the routes are built
+only once placement meets the gate.
+
+The flow leaves ``test_mode`` and ``scan_en`` free so that hold is repaired
+on the shift paths. Sign-off holds both constant in each mode, at 0 in
+functional mode and at 1 in scan shift, because the tester changes them only
+while the clocks stand still. The flow bounds their paths by 32 ns, the
+40 ns shift period less the 8 ns that the scan ports keep outside, so that
+the reset bypass and the scan enable tree are neither repaired nor hidden at
+10 ns.
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's RTL check of the block proves all but a few hundred of its
+24,225 compare points, and the rest rest on random cycles. All of them are
+registers fed by a product or by a sum of three or more terms: synthesis
+builds its own adder trees for these, whose inner sums and carries match no
+signal of the RTL. In the speed grade the convolver's products and sums of
+four, the loop's two products, the vignetting products and the table's
+interpolation products are written as carry-save trees with one final adder
+(functions in ``pdaf_pkg``). Synthesis keeps those sums and carries, and
+the check proves every compare point of the speed grade. The trees cost 67
+cells and no cycle.
+
+Area
+~~~~
+
+The outline is fixed, so area is a budget. The routed block fills 53.9% of
+the 898,802 um2 beside macros and halos, and the floorplan check allows 58%,
+which leaves 37,000 um2, about 1,400 scan flops. The speed grade adds no
+register stage but the seven copies. Its cost is faster adders and compares
+from synthesis at 10 ns, the 46 more compares of the four-way minimum search
+and the repair at the shorter period.
+
+.. list-table:: Area of the speed grade against the block
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``pdaf``
+     - ``pdaf_100``
+     - Bound
+   * - synthesized cells
+     - 31,630
+     - 34,171
+     - 66,000
+   * - placed utilization
+     - 52.8%
+     - 54.8%
+     -
+   * - routed utilization
+     - 53.9%
+     - 56.0%
+     - 58%
+
+Of the 37,000 um2, the speed grade takes 19,200 um2 and leaves 17,800 um2.
+The two routing hot spots of the block, the configuration clock gates and
+the centre of the lane array where the lane sums meet the minimum search,
+stay under their supply. Routing demand peaks at 0.53 of the tracks at
+(1,885, 595) um, at the north edge of the lane array, against 0.64 for the
+unchanged RTL, and global routing ends with no overflow. The configuration
+gates keep the block's density hold, and the flow stops on any overflow.
+
+Port budgets
+~~~~~~~~~~~~
+
+The link keeps 6.0 ns of its 16 ns period outside and 9.7 ns inside. The
+result port keeps 6.0 ns outside, because the CPU is as far away as before,
+which leaves 4.0 ns of the core period inside. The uncertainty of 0.3 ns,
+the capture clock's derate (5% of its latency, 0.17 ns at 3.4 ns) and the
+port register's offset from the mean arrival (up to the port register skew)
+come out of that, so about 3.4 ns remain for the logic. ``res_data`` and
+``res_valid`` come straight from flops. ``res_ready`` selects the next state
+of the queue's 260 registers through one select, which meets the budget with
+the transfer rule unchanged: a word moves at the edge where ``res_valid``
+and ``res_ready`` are both high.
+
+Clock plan at 10 ns
+~~~~~~~~~~~~~~~~~~~
+
+The targets follow from the period by the block's rules: skew is paid by
+setup on paths that part at the trunk and comes off the result port's
+budget, and the derate on the unshared part of the tree costs up to 10% of
+the latency, so both keep the share of the period that the block gives them.
+
+.. list-table:: Clock tree targets of the speed grade, slow corner unless stated
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Figure
+     - Target
+     - Reason
+   * - ``clk_core`` skew over all sinks
+     - 0.17 ns (0.08 ns fast)
+     - 1.7% of the period, as for the block.
+   * - ``clk_core`` port register skew
+     - 0.17 ns
+     - Comes off the 4.0 ns inside the result port.
+   * - ``clk_core`` latency
+     - at most 2.9 ns (1.05 ns fast)
+     - At most 0.29 ns of derate on a path that parts at the trunk, 2.9%
+       of the period as for the block.
+   * - SRAM port 0 clock pins, latest against the mean of all sinks
+     - at most +0.05 ns
+     - As for the block.
+   * - clock gate to its leaves
+     - at most 2.5 ns
+     - A quarter of the period.
+   * - ``clk_link``
+     - as for the block
+     - Its period is unchanged.
+
+The speed grade keeps the block's tree. On the routed layout of the
+unchanged RTL 96% of the
+7,700 sinks lie between x = 1,400 and 2,500 um, but the builder spans one
+tree over the whole 3.1 mm strip, because the pin registers of the SRAMs
+stand in the cluster channels. Its top levels are nets of 550 to 820 um at
+about 0.4 ns each, and every branch is then padded to the same depth of nine
+or ten cells, so the middle sinks reach their fourth level at 1.6 ns and
+their leaves at about 3.3 ns. The builder's own spread is 0.16 ns, and
+extraction adds about 0.2 ns to every sink and 0.08 ns more to the leaves of
+the 32 configuration window gates, whose leaf nets are the longest. These
+are the latest sinks.
+
+Two trunks along the centre line with taps, and the builder below each tap,
+were tried on the speed grade. With four taps the builder did not balance
+the taps against each other, the taps that carry the channel ends came out
+0.6 ns later than the compact middle tap, and the skew was 0.89 ns. With two
+taps global routing overflowed beside the west tap, on the centre line. The
+block's tree was therefore kept. It meets timing with room but misses the
+skew and latency targets (Open items in the README).
+
+Spare cells
+~~~~~~~~~~~
+
+The speed grade keeps the block's spare plan: the same clusters, groups,
+kinds and counts, placed by the same query. With the logic denser at 10 ns,
+the cluster windows come out at 9 to 11 times the clusters' cell area. No
+metal-only change was tried on the speed grade, and ECO 1 would map
+differently there, because lanes 0 and 47 enter three compares of their
+four-way stage instead of one.

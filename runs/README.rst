@@ -329,3 +329,75 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0
      - 0 added
      - 0.484
+   * - `pdaf_100, unchanged RTL <14-speed-grade.rst>`_
+     - sign-off timing
+     - +0.578
+     - 0
+     - +0.105
+     - 0
+     - -
+     - -
+     - -
+   * - `pdaf_100, fixes <14-speed-grade.rst>`_
+     - sign-off timing
+     - +0.582
+     - 0
+     - +0.088
+     - 0
+     - -
+     - -
+     - -
+   * - `pdaf_100, test pins bounded <14-speed-grade.rst>`_
+     - sign-off
+     - +0.526
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 46,726
+     - 0.504
+   * - `pdaf_100, four clock taps <14-speed-grade.rst>`_
+     - sign-off timing
+     - +0.399
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - -
+     - -
+   * - `pdaf_100, two clock taps <14-speed-grade.rst>`_
+     - global route
+     - -
+     - -
+     - -
+     - 1 track
+     - -
+     - -
+     - -
+   * - `pdaf_100, carry-save convolver <14-speed-grade.rst>`_
+     - GDS
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 33,583 synthesized
+     - -
+   * - `pdaf_100, carry-save convolver and loop <14-speed-grade.rst>`_
+     - placement (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 33,634 synthesized
+     - -
+   * - `pdaf_100, release 1.2 recording <14-speed-grade.rst>`_
+     - recording sign-off
+     - +0.427
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 47,082
+     - 0.503
