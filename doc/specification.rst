@@ -1017,8 +1017,9 @@ None of the changes adds a pipeline stage. An iteration still takes at most
 A four-way stage compares every pair of its nodes once. A node is picked
 when its sum is strictly less than that of every lower node and no higher
 node has a strictly smaller sum. Exactly one node is then picked, the lowest
-lane among the equal minima, as in the block's two-level tree. The minimum search's unit test checks this on 40,000
-sets of sums, most of them with tied minima.
+lane among the equal minima, as in the block's two-level tree. The minimum
+search's unit test checks this on 40,000 sets of sums, most of them with
+tied minima.
 
 The copies keep the function of the registers that they copy. The six bits
 of ``u_correlator.add_first`` and ``u_config.operand_bank`` have the same
@@ -1032,9 +1033,9 @@ uncertainty until the tree is built (``CLOCK_PLAN_SKEW``). It does not
 reserve the derate on the unshared part of the tree or the time that a clock
 gate's enable gives up to its leaves, because placement times ideal clocks.
 The runs show that these are covered: from placement to the routed layout
-every class in the table kept its slack or gained, from 0.06 ns to more
-than 1.2 ns. The tree and the routes are built
-only once placement meets the gate.
+every class in the table kept its slack or gained, from 0.06 ns to more than
+1.2 ns. The tree and the routes are built only once placement meets the
+gate.
 
 The flow leaves ``test_mode`` and ``scan_en`` free so that hold is repaired
 on the shift paths. Sign-off holds both constant in each mode, at 0 in
@@ -1097,6 +1098,9 @@ stay under their supply. Routing demand peaks at 0.53 of the tracks at
 unchanged RTL, and global routing ends with no overflow. The configuration
 gates keep the block's density hold, and the flow stops on any overflow.
 
+.. image:: images/routing_demand_pdaf_100.png
+   :alt: Routing demand of the placed speed grade, release 1.2 build
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -1147,16 +1151,15 @@ the latency, so both keep the share of the period that the block gives them.
      - Its period is unchanged.
 
 The speed grade keeps the block's tree. On the routed layout of the
-unchanged RTL 96% of the
-7,700 sinks lie between x = 1,400 and 2,500 um, but the builder spans one
-tree over the whole 3.1 mm strip, because the pin registers of the SRAMs
-stand in the cluster channels. Its top levels are nets of 550 to 820 um at
-about 0.4 ns each, and every branch is then padded to the same depth of nine
-or ten cells, so the middle sinks reach their fourth level at 1.6 ns and
-their leaves at about 3.3 ns. The builder's own spread is 0.16 ns, and
-extraction adds about 0.2 ns to every sink and 0.08 ns more to the leaves of
-the 32 configuration window gates, whose leaf nets are the longest. These
-are the latest sinks.
+unchanged RTL 96% of the 7,700 sinks lie between x = 1,400 and 2,500 um, but
+the builder spans one tree over the whole 3.1 mm strip, because the pin
+registers of the SRAMs stand in the cluster channels. Its top levels are
+nets of 550 to 820 um at about 0.4 ns each, and every branch is then padded
+to the same depth of nine or ten cells, so the middle sinks reach their
+fourth level at 1.6 ns and their leaves at about 3.3 ns. The builder's own
+spread is 0.16 ns, and extraction adds about 0.2 ns to every sink and 0.08
+ns more to the leaves of the 32 configuration window gates, whose leaf nets
+are the longest. These are the latest sinks.
 
 Two trunks along the centre line with taps, and the builder below each tap,
 were tried on the speed grade. With four taps the builder did not balance
