@@ -1005,10 +1005,11 @@ propagated clocks. All figures are from runs recorded in ``runs/``.
      - +2.17 ns
      - No change. An estimate, since the macros have typical views only.
 
-On the routed speed grade the worst classes are the bank select into the
-zone of the selected window (+0.329 ns) and the lane accumulators
-(+0.333 ns), and sign-off reads +0.427 ns of setup slack over every path and
-+0.090 ns of hold slack at the fast corner.
+On the routed speed grade the worst classes by the table's extraction are
+the bank select into the zone of the selected window (+0.329 ns) and the
+lane accumulators (+0.333 ns). Sign-off reads +0.427 ns of setup slack over
+every path, on the 2 ns bound of ``link_up``, +0.525 ns on ``clk_core`` in a
+lane accumulator, and +0.090 ns of hold slack at the fast corner.
 
 None of the changes adds a pipeline stage. An iteration still takes at most
 190 cycles of the 230 allowed, and the turnaround unit test still measures

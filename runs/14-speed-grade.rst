@@ -47,6 +47,41 @@ tracks at (1,635, 475) um.
      - +0.415 ns
      -
 
+The two routing hot spots of the block were read on the placed DEFs, each in
+a window found by query: the configuration clock gates' box with the flow's
+12 um margin, and 200 um around the mean place of the 720 registers of
+``u_min_search.stage_1``, where the lane sums meet the minimum search.
+Utilization is the cell area in the window over its area, and demand the
+RUDY map's share of the tracks (``flow/congestion_maps.py``). Run 0 was
+placed again from commit ``08fe1b7`` for these figures, which moved its
+demand peak to 0.65 at (1,665, 475) um. Global routing of every build below
+ended with no overflow.
+
+.. list-table:: Hot spots at placement
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Window
+     - ``pdaf`` (release 1.1)
+     - run 0
+     - run 3 (release 1.2)
+   * - configuration clock gates, utilization
+     - 0.569
+     - 0.582
+     - 0.595
+   * - configuration clock gates, demand mean and peak
+     - 0.255, 0.432
+     - 0.228, 0.398
+     - 0.259, 0.340
+   * - lane sums into the minimum search, utilization
+     - 0.615
+     - 0.616
+     - 0.620
+   * - lane sums into the minimum search, demand mean and peak
+     - 0.219, 0.444
+     - 0.199, 0.407
+     - 0.230, 0.422
+
 The estimates made from the release 1.1 reports named ``add_first`` (-1.7
 ns), the table resampler (-1.6 ns) and ``res_ready`` (-0.7 ns). All three
 met at placement, because synthesis built them for the shorter clock. The

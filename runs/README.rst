@@ -401,3 +401,48 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0
      - 47,082
      - 0.503
+   * - `Release 1.2, pdaf <15-release-1.2.rst>`_
+     - release sign-off
+     - +0.411
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 42,453
+     - 0.484
+   * - `Release 1.2, pdaf_eco1 <15-release-1.2.rst>`_
+     - release sign-off
+     - +0.409
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 181 added
+     - 0.485
+   * - `Release 1.2, pdaf_eco2 <15-release-1.2.rst>`_
+     - release sign-off
+     - +0.407
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 201 added
+     - 0.486
+   * - `Release 1.2, pdaf_eco1_metal <15-release-1.2.rst>`_
+     - release sign-off
+     - +0.284
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
+   * - `Release 1.2, pdaf_100 <15-release-1.2.rst>`_
+     - release sign-off
+     - +0.427
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 47,082
+     - 0.503
