@@ -10,13 +10,15 @@ can rely on. Signal behaviour is specified in the interface document
 Revisions
 ---------
 
-Four revisions are delivered, each as a complete set of views built from
+Five revisions are delivered, each as a complete set of views built from
 its own routed layout: ``pdaf``, the frozen block, ``pdaf_eco1``,
-``pdaf_eco2`` and ``pdaf_eco1_metal``. Each ECO revision was made on the
-routed database of the one before it (``pdaf_eco1_metal`` on that of
-``pdaf``), with macros, pins, ports, power grid and clock tree unchanged, and
-is signed off on its own. A chip uses one revision and the views of that
-revision only.
+``pdaf_eco2``, ``pdaf_eco1_metal`` and the speed grade ``pdaf_100``. Each
+ECO revision was made on the routed database of the one before it
+(``pdaf_eco1_metal`` on that of ``pdaf``), with macros, pins, ports, power
+grid and clock tree unchanged. The speed grade is laid out anew from
+``pdaf``'s function at 100 MHz, in ``pdaf``'s outline and pins (Speed
+grade). Each revision is signed off on its own. A chip uses one revision
+and the views of that revision only.
 
 .. list-table:: What a CPU sees in each revision
    :header-rows: 1
