@@ -426,8 +426,11 @@ step, and the trunk rule in ``flow/cts_repair.tcl``).
        against free branches and may spend skew on data paths. Built for
        balance alone with its skew bound at 0.1 ns, the routed tree had more
        skew (0.297 against 0.264 ns) and less setup slack, because routing
-       and extraction moved its estimate by 0.2 ns. The builder sizes
-       ``clkbuf`` and ``clkinv`` cells by load. Leaves drive up to 64 pins
+       and extraction moved its estimate by 0.2 ns. The builder chooses
+       its cell family for each placement, ``buf`` cells for release 1.0
+       and ``clkbuf`` cells for release 1.1 and the speed grade, and sizes
+       them by load. The ``clkbuf`` tree of release 1.1 has more skew by
+       the builder's own estimate (``runs/16-block-clock-skew.rst``). Leaves drive up to 64 pins
        and aim at the builder's slew of 0.16 ns at the slow corner, about
        0.11 ns at the typical corner, where sign-off limits it to 0.15 ns.
    * - clock gates

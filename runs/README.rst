@@ -446,3 +446,12 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0
      - 47,082
      - 0.503
+   * - `Clock skew of the block, 1.0 against 1.1 <16-block-clock-skew.rst>`_
+     - clock tree reading
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
