@@ -1172,7 +1172,10 @@ the taps against each other, the taps that carry the channel ends came out
 0.6 ns later than the compact middle tap, and the skew was 0.89 ns. With two
 taps global routing overflowed beside the west tap, on the centre line. The
 block's tree was therefore kept. It meets timing with room but misses the
-skew and latency targets (Open items in the README).
+skew and latency targets (Open items in the README). The builder builds this
+tree from ``clkbuf`` cells. A tree of ``buf`` cells, tried after the release
+run, met the fast-corner skew and the SRAM pins' target and took 0.25 ns off
+the latency, and is left for the next build of the speed grade.
 
 Spare cells
 ~~~~~~~~~~~

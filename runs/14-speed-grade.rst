@@ -236,6 +236,11 @@ against gated branches only when they exist.
      - 2.86 to 3.26 ns (estimate)
      - -
      - global route overflows
+   * - block's tree of ``buf`` cells, on run 3's sources
+     - 0.214 ns (0.079 ns)
+     - 3.332 ns (1.182 ns fast)
+     - +0.565, +0.083 ns
+     - routed, timing checks pass
 
 With four taps the builder did not balance the taps against each other.
 The tap with the compact middle sinks reached 2.72 ns at the tree step and
@@ -247,6 +252,17 @@ taps the global route overflowed by one track at (1,615 to 1,642, 455 to
 483) um, 109% full, beside the west tap on the centre line, where the
 channel axis carries the most demand. The block's tree was kept, and the
 clock plan's targets stay open (signoff/pending).
+
+The reading of the block's trees (``runs/16-block-clock-skew.rst``) found
+after the release run that the builder's choice of cell family sets much of
+its balance. The speed grade's tree built from ``buf`` cells, named by
+``-buf_list``, was routed once on the sources of run 3 (first three rows of
+the table by the project's clock report, latency the latest sink; the skew
+row's sign-off figure is 0.165 ns). It meets the fast-corner skew and the
+SRAM clock pins' target (+0.008 ns after the mean) and comes 0.25 ns closer
+on latency, but the slow-corner skew stays at 0.214 ns. It was found after
+release 1.2 was signed off, so the release keeps the ``clkbuf`` tree, and
+the ``buf`` tree is left for the next build of the speed grade.
 
 Equivalence
 -----------
