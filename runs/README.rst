@@ -446,6 +446,15 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0
      - 47,082
      - 0.503
+   * - `pdaf_100, tree of buf cells <14-speed-grade.rst>`_
+     - sign-off timing
+     - +0.565
+     - 0
+     - +0.083
+     - 0
+     - -
+     - -
+     - -
    * - `Clock skew of the block, 1.0 against 1.1 <16-block-clock-skew.rst>`_
      - clock tree reading
      - -
