@@ -428,8 +428,7 @@ step, and the trunk rule in ``flow/cts_repair.tcl``).
        skew (0.297 against 0.264 ns) and less setup slack, because routing
        and extraction moved its estimate by 0.2 ns. The builder chooses
        its cell family for each placement, ``buf`` cells for release 1.0
-       and ``clkbuf`` cells for release 1.1 and the speed grade, and sizes
-       them by load. The ``clkbuf`` tree of release 1.1 has more skew by
+       and ``clkbuf`` cells for release 1.1, and sizes them by load. The ``clkbuf`` tree of release 1.1 has more skew by
        the builder's own estimate (``runs/16-block-clock-skew.rst``). Leaves drive up to 64 pins
        and aim at the builder's slew of 0.16 ns at the slow corner, about
        0.11 ns at the typical corner, where sign-off limits it to 0.15 ns.
@@ -956,20 +955,20 @@ propagated clocks. All figures are from runs recorded in ``runs/``.
      - none
      - +0.057 ns
      - +0.320 ns
-     - +1.256 ns
+     - +1.478 ns
      - The same two compares in a row, the same fix.
    * - ``u_convolver.line_b`` to ``product_b``
      - none
      - +0.104 ns
      - +0.401 ns
-     - +0.493 ns
+     - +0.709 ns
      - An 8 x 10 product. Written as a carry-save tree (Equivalence), not
        for speed.
    * - ``u_config.oldest_bank`` to ``u_loop.product_high``
      - none
      - +0.153 ns
      - +0.400 ns
-     - +0.458 ns
+     - +0.567 ns
      - The bank select drives the multiplexers of every field ahead of the
        loop's multiplier. The loop's operands are now selected by
        ``u_config.operand_bank``, a copy of ``oldest_bank`` that drives only
@@ -978,7 +977,7 @@ propagated clocks. All figures are from runs recorded in ``runs/``.
      - none
      - above +0.73 ns
      - +0.198 ns
-     - +0.403 ns
+     - +0.470 ns
      - No change. The worst placed class of the speed grade as built.
    * - ``u_correlator.add_first`` to the lane sums
      - -1.7 ns
@@ -993,27 +992,27 @@ propagated clocks. All figures are from runs recorded in ``runs/``.
      - -0.7 ns
      - +0.415 ns
      - +0.254 ns
-     - +0.476 ns
+     - +0.646 ns
      - Within the port's inside budget (Port budgets). The queue and its
        transfer rule stay as they are.
    * - table resampler (``u_table.part_high_a``)
      - -1.6 ns
      - above +0.73 ns
      - above +0.6 ns
-     - +0.581 ns
+     - +0.607 ns
      - No change.
    * - SRAM reads, half a period
      - none
      - -
      - -
-     - +2.17 ns
+     - +2.31 ns
      - No change. An estimate, since the macros have typical views only.
 
 On the routed speed grade the worst classes by the table's extraction are
-the bank select into the zone of the selected window (+0.329 ns) and the
-lane accumulators (+0.333 ns). Sign-off reads +0.427 ns of setup slack over
-every path, on the 2 ns bound of ``link_up``, +0.525 ns on ``clk_core`` in a
-lane accumulator, and +0.090 ns of hold slack at the fast corner.
+the slope of the selected window into the vignetting ramp (+0.470 ns) and
+the lane accumulators (+0.497 ns). Sign-off reads +0.565 ns of setup slack
+over every path, on the 2 ns bound of ``link_up``, +0.673 ns on ``clk_core``
+from ``res_ready``, and +0.083 ns of hold slack at the fast corner.
 
 None of the changes adds a pipeline stage. An iteration still takes at most
 190 cycles of the 230 allowed, and the turnaround unit test still measures
@@ -1038,7 +1037,7 @@ uncertainty until the tree is built (``CLOCK_PLAN_SKEW``). It does not
 reserve the derate on the unshared part of the tree or the time that a clock
 gate's enable gives up to its leaves, because placement times ideal clocks.
 The runs show that these are covered: from placement to the routed layout
-every class in the table kept its slack or gained, from 0.06 ns to more than
+every class in the table kept its slack or gained, by up to more than
 1.2 ns. The tree and the routes are built only once placement meets the
 gate.
 
@@ -1092,10 +1091,10 @@ and the repair at the shorter period.
      -
    * - routed utilization
      - 53.9%
-     - 56.0%
+     - 55.5%
      - 58%
 
-Of the 37,000 um2, the speed grade takes 19,200 um2 and leaves 17,800 um2.
+Of the 37,000 um2, the speed grade takes 14,600 um2 and leaves 22,400 um2.
 The two routing hot spots of the block, the configuration clock gates and
 the centre of the lane array where the lane sums meet the minimum search,
 stay under their supply. Routing demand peaks at 0.53 of the tracks at
@@ -1112,7 +1111,7 @@ Port budgets
 The link keeps 6.0 ns of its 16 ns period outside and 9.7 ns inside. The
 result port keeps 6.0 ns outside, because the CPU is as far away as before,
 which leaves 4.0 ns of the core period inside. The uncertainty of 0.3 ns,
-the capture clock's derate (5% of its latency, 0.17 ns at 3.4 ns) and the
+the capture clock's derate (5% of its latency, 0.17 ns at 3.3 ns) and the
 port register's offset from the mean arrival (up to the port register skew)
 come out of that, so about 3.4 ns remain for the logic. ``res_data`` and
 ``res_valid`` come straight from flops. ``res_ready`` selects the next state
@@ -1155,27 +1154,34 @@ the latency, so both keep the share of the period that the block gives them.
      - as for the block
      - Its period is unchanged.
 
-The speed grade keeps the block's tree. On the routed layout of the
-unchanged RTL 96% of the 7,700 sinks lie between x = 1,400 and 2,500 um, but
-the builder spans one tree over the whole 3.1 mm strip, because the pin
-registers of the SRAMs stand in the cluster channels. Its top levels are
-nets of 550 to 820 um at about 0.4 ns each, and every branch is then padded
-to the same depth of nine or ten cells, so the middle sinks reach their
-fourth level at 1.6 ns and their leaves at about 3.3 ns. The builder's own
-spread is 0.16 ns, and extraction adds about 0.2 ns to every sink and 0.08
-ns more to the leaves of the 32 configuration window gates, whose leaf nets
-are the longest. These are the latest sinks.
+The speed grade's tree has the block's root, trunk and settings, but the
+builder is given the ``buf`` cells (``CLOCK_TREE_CELLS``). Left to itself it
+takes ``clkbuf`` cells for this placement, as for the block's release 1.1,
+and its own estimate of that tree's skew is twice that of a ``buf`` tree on
+the same placement (``runs/16-block-clock-skew.rst``). On the speed grade
+the ``buf`` tree met the fast-corner skew and the SRAM pins' target and took
+0.25 ns off the latency. The trunk rule finds trunk nets by the names of
+``clkbuf``, ``clkinv`` and clock-gate cells, so on this tree only the root
+and trunk nets carry it.
+
+On the routed layout of the unchanged RTL 96% of the 7,700 sinks lie between
+x = 1,400 and 2,500 um, but the builder spans one tree over the whole 3.1 mm
+strip, because the pin registers of the SRAMs stand in the cluster channels.
+Its top levels are nets of 550 to 820 um at about 0.4 ns each, and every
+branch is then padded to the same depth of nine or ten cells, so the middle
+sinks reach their fourth level at 1.6 ns and their leaves at about 3.3 ns.
+The builder's own spread was 0.16 ns, and extraction added about 0.2 ns to
+every sink and 0.08 ns more to the leaves of the 32 configuration window
+gates, whose leaf nets are the longest. These were the latest sinks.
 
 Two trunks along the centre line with taps, and the builder below each tap,
-were tried on the speed grade. With four taps the builder did not balance
-the taps against each other, the taps that carry the channel ends came out
-0.6 ns later than the compact middle tap, and the skew was 0.89 ns. With two
-taps global routing overflowed beside the west tap, on the centre line. The
-block's tree was therefore kept. It meets timing with room but misses the
-skew and latency targets (Open items in the README). The builder builds this
-tree from ``clkbuf`` cells. A tree of ``buf`` cells, tried after the release
-run, met the fast-corner skew and the SRAM pins' target and took 0.25 ns off
-the latency, and is left for the next build of the speed grade.
+were tried. With four taps the builder did not balance the taps against
+each other, the taps that carry the channel ends came out 0.6 ns later than
+the compact middle tap, and the skew was 0.89 ns. With two taps global
+routing overflowed beside the west tap, on the centre line. The tree meets
+timing with room, the fast-corner skew, the SRAM pins' and the port
+registers' targets, but misses the slow-corner skew (0.214 ns) and the
+latency (3.332 ns, 1.182 ns fast), which stay open (README).
 
 Spare cells
 ~~~~~~~~~~~

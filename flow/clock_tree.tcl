@@ -69,4 +69,12 @@ puts "clock trunk: [llength $trunk_cells] buffers, core trunk from ([expr {$core
 # more skew (0.297 against 0.264 ns) and 0.26 ns less setup slack. Clock gates
 # stay beside their enable logic, at the root of their branches. The trunk
 # rule is given after the tree is built, so the builder adds none of its own.
-set ::env(CTS_ARGS) [list -apply_ndr none]
+set cts_args [list -apply_ndr none]
+
+# Left to itself the builder picks one cell family for each placement, and
+# the family sets much of its balance (clkbuf cells estimated 220 ps of skew
+# on the block where buf cells gave 80 ps). A layout may name the cells.
+if {[info exists ::env(CLOCK_TREE_CELLS)] && $::env(CLOCK_TREE_CELLS) ne ""} {
+  lappend cts_args -buf_list $::env(CLOCK_TREE_CELLS)
+}
+set ::env(CTS_ARGS) $cts_args

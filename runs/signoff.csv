@@ -15,20 +15,20 @@ pdaf,synth_cells,31623
 pdaf,timed_endpoints,37429
 pdaf,wire_length_um,1.71111e+06
 pdaf_100,bench_iteration_cycles,190
-pdaf_100,cell_area_um2,503498
+pdaf_100,cell_area_um2,498865
 pdaf_100,core_area_um2,2.8403e+06
 pdaf_100,die_area_um2,2.92731e+06
 pdaf_100,excepted_endpoints,3860
 pdaf_100,exceptions,28
-pdaf_100,hold_slack_ns,0.090145
+pdaf_100,hold_slack_ns,0.082782
 pdaf_100,max_delays_ns,12
 pdaf_100,outline_aspect,3.40269
 pdaf_100,period_ns,10
-pdaf_100,power_mw,104.056
-pdaf_100,setup_slack_ns,0.427013
+pdaf_100,power_mw,103.006
+pdaf_100,setup_slack_ns,0.564818
 pdaf_100,synth_cells,34164
 pdaf_100,timed_endpoints,37504
-pdaf_100,wire_length_um,1.75236e+06
+pdaf_100,wire_length_um,1.73533e+06
 pdaf_eco1,bench_iteration_cycles,190
 pdaf_eco1,cell_area_um2,484807
 pdaf_eco1,core_area_um2,2.8403e+06
