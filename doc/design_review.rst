@@ -553,8 +553,10 @@ before the speed grade was built for release.
        scaled figures.
      - moderate
      - The targets stay as derived. The cause of the skew and latency was
-       found on the routed tree and two trunks with taps were tried, both
-       worse. The targets are open, with their best figures.
+       found on the routed tree, and two trunks with taps were tried, both
+       worse. The tree is built from ``buf`` cells, which meets the
+       fast-corner skew and the SRAM pins' target. The slow-corner skew and
+       the latency are open, with their best figures.
      - clock report of the speed grade, open items
    * - 67
      - IR drop at 100 MHz was not addressed: the current rises about 1.3

@@ -82,13 +82,13 @@ chip that takes it differs from one that takes ``pdaf`` in these points.
      - 4.0 ns of the period, with 6.0 ns outside as before
    * - ``clk_core`` insertion delay, slow corner (mean, min to max)
      - 3.321 (3.188 to 3.502) ns
-     - 3.457 (3.365 to 3.583) ns
+     - 3.244 (3.118 to 3.332) ns
    * - Reset ports and crossings, bound without clock latency
      - 12 ns
      - 10 ns
    * - Power, workload run at the slow corner
      - 84.4 mW
-     - 103.5 mW, with each SRAM at 3.64 mW
+     - 103.0 mW, with each SRAM at 3.64 mW
    * - Static IR drop within the block
      - 0.36%
      - 0.44%
@@ -274,9 +274,9 @@ derates).
      - 1.196 (1.137 to 1.256) ns
      - 1.315 and 0.463 ns
    * - ``pdaf_100``
-     - 3.457 (3.365 to 3.583) ns
-     - 1.240 (1.197 to 1.279) ns
-     - 1.392 and 0.489 ns
+     - 3.244 (3.118 to 3.332) ns
+     - 1.151 (1.102 to 1.182) ns
+     - 1.331 and 0.464 ns
 
 These are the figures of the recording sign-off layouts of release 1.1 and,
 for ``pdaf_100``, of release 1.2.

@@ -3,9 +3,10 @@ Speed grade pdaf_100 at 10 ns
 
 The speed grade runs the block's function at 100 MHz in the block's outline
 and pins (Specification, Speed grade pdaf_100). These runs took it from the
-unchanged RTL to the layout that release 1.2 signs off. Each starts from
-synthesis, since every change was to the sources or the constraints. The
-flow takes about 2 minutes 10 seconds from synthesis to GDS on 8 threads.
+unchanged RTL to the layout that release 1.2 signs off. Each was laid out
+anew from the floorplan on, and from synthesis where the sources or the
+constraints changed. The flow takes about 2 minutes 10 seconds from
+synthesis to GDS on 8 threads.
 Placed classes are read at the slow corner with the placement estimate and
 the clock plan's skew of 0.17 ns in the setup uncertainty. Routed classes
 are read at the slow corner with extraction by the kit's maximum rules and
@@ -64,7 +65,7 @@ ended with no overflow.
    * - Window
      - ``pdaf`` (release 1.1)
      - run 0
-     - run 3 (release 1.2)
+     - run 3 (release 1.2 placement)
    * - configuration clock gates, utilization
      - 0.569
      - 0.582
@@ -236,11 +237,11 @@ against gated branches only when they exist.
      - 2.86 to 3.26 ns (estimate)
      - -
      - global route overflows
-   * - block's tree of ``buf`` cells, on run 3's sources
+   * - tree of ``buf`` cells (run 4)
      - 0.214 ns (0.079 ns)
      - 3.332 ns (1.182 ns fast)
      - +0.565, +0.083 ns
-     - routed, timing checks pass
+     - routed, all checks pass
 
 With four taps the builder did not balance the taps against each other.
 The tap with the compact middle sinks reached 2.72 ns at the tree step and
@@ -253,16 +254,16 @@ taps the global route overflowed by one track at (1,615 to 1,642, 455 to
 channel axis carries the most demand. The block's tree was kept, and the
 clock plan's targets stay open (signoff/pending).
 
-The reading of the block's trees (``runs/16-block-clock-skew.rst``) found
-after the release run that the builder's choice of cell family sets much of
-its balance. The speed grade's tree built from ``buf`` cells, named by
-``-buf_list``, was routed once on the sources of run 3 (first three rows of
-the table by the project's clock report, latency the latest sink; the skew
-row's sign-off figure is 0.165 ns). It meets the fast-corner skew and the
-SRAM clock pins' target (+0.008 ns after the mean) and comes 0.25 ns closer
-on latency, but the slow-corner skew stays at 0.214 ns. It was found after
-release 1.2 was signed off, so the release keeps the ``clkbuf`` tree, and
-the ``buf`` tree is left for the next build of the speed grade.
+The reading of the block's trees (``runs/16-block-clock-skew.rst``) then
+found that the builder's choice of cell family sets much of its balance: it
+takes ``clkbuf`` cells for these placements, and its own estimate of a
+``buf`` tree's skew on the same placement is half as large. The speed
+grade's tree built from ``buf`` cells, named by ``-buf_list``, is run 4 (its
+row in the table by the project's clock report, with the latest sink as the
+latency; sign-off's own skew figure is 0.165 ns). It meets the fast-corner
+skew and the SRAM clock pins' target (+0.008 ns after the mean) and comes
+0.25 ns closer on latency, but the slow-corner skew stays at 0.214 ns and
+the latency at 3.332 ns, which stay open (signoff/pending).
 
 Equivalence
 -----------
@@ -306,8 +307,8 @@ The second trial stopped in the spare placement (FLW-0955): no window within
 That is the placement near lane 0, not the loop's logic, and the third trial
 placed it.
 
-Run 3, release 1.2
-------------------
+Run 3, carry-save trees
+-----------------------
 
 The third trial's trees on the sources of run 2 (commit ``fb03fc7``).
 Synthesis gave 34,171 cells, placement 54.8% and routing 56.0%, with no
@@ -320,49 +321,11 @@ point. The clock report reads skew 0.219 ns (0.082 ns fast) and latency
 3.583 ns (1.279 ns fast), and the SRAM clock pins arrive up to 0.063 ns
 after the mean of all sinks.
 
-.. list-table:: Speed grade against the block, recording sign-off runs
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - ``pdaf`` (release 1.1)
-     - ``pdaf_100`` (run 3)
-   * - core period
-     - 12.12 ns
-     - 10.0 ns
-   * - synthesized cells
-     - 31,623
-     - 34,164
-   * - routed utilization
-     - 53.9%
-     - 56.0%
-   * - setup slack
-     - +0.411 ns
-     - +0.427 ns
-   * - hold slack
-     - +0.074 ns
-     - +0.090 ns
-   * - ``clk_core`` skew (clock report)
-     - 0.314 ns
-     - 0.219 ns
-   * - ``clk_core`` latency (clock report)
-     - 3.502 ns
-     - 3.583 ns
-   * - power, workload run
-     - 84.4 mW
-     - 104.1 mW
-   * - static IR drop
-     - 0.36%
-     - 0.44%
-   * - mutants caught
-     - 96.7%, 100%
-     - 90.0%, 100%
-
-The recording sign-off run of run 3 passed all 30 checks that apply, with
-``runs/signoff.csv`` written by it. Its mutants check left three survivors
-of 30. Two are the block's own (a stuck ``!header`` in the parser, and a
-window slope register of bank 0 that is never reset, whose reset value is
-never seen). The third is new::
+A recording sign-off run of run 3 passed all 30 checks that apply, with
+setup +0.427 ns, hold +0.090 ns, 104.1 mW and 0.44% of IR drop. Its mutants
+check left three survivors of 30. Two are the block's own (a stuck
+``!header`` in the parser, and a window slope register of bank 0 that is
+never reset, whose reset value is never seen). The third is new::
 
     survivor 28 (all): .../rtl/pdaf_pkg.sv:12: bit 11 of 'first ^ second ^ third'
       stuck at 1 in 'second[30:0] & third[30:0]', in the logic of
@@ -375,3 +338,55 @@ of the loop's products for every bit of the gain (``unit-loop-gain``), which
 fails with that carry bit stuck at 1 (``tests/cases/loop_gain``). Sign-off's
 mutant count at the release bars takes the bench alone, so the survivor
 stays in its count.
+
+Run 4, release 1.2
+------------------
+
+Run 3's sources with the clock tree built from ``buf`` cells
+(``CLOCK_TREE_CELLS``, commit ``ead5f13``). The block's routed DEF stayed
+byte for byte the same. Placement is run 3's. The tree has 710 buffers
+against 1,132, and routing filled 55.5% against 56.0%. Routed, the worst
+classes by the table's extraction are the selected window's slope into the
+vignetting ramp (+0.470 ns) and the lane accumulators (+0.497 ns). The
+recording sign-off run passed all 30 checks that apply, with
+``runs/signoff.csv`` written by it: setup +0.565 ns on the 2 ns bound of
+``link_up`` and +0.673 ns on ``clk_core`` from ``res_ready``, hold
++0.083 ns. Its mutants check left the same three survivors as run 3.
+
+.. list-table:: Speed grade against the block, recording sign-off runs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``pdaf`` (release 1.1)
+     - ``pdaf_100`` (run 4)
+   * - core period
+     - 12.12 ns
+     - 10.0 ns
+   * - synthesized cells
+     - 31,623
+     - 34,164
+   * - routed utilization
+     - 53.9%
+     - 55.5%
+   * - setup slack
+     - +0.411 ns
+     - +0.565 ns
+   * - hold slack
+     - +0.074 ns
+     - +0.083 ns
+   * - ``clk_core`` skew (clock report)
+     - 0.314 ns
+     - 0.214 ns
+   * - ``clk_core`` latency (clock report)
+     - 3.502 ns
+     - 3.332 ns
+   * - power, workload run
+     - 84.4 mW
+     - 103.0 mW
+   * - static IR drop
+     - 0.36%
+     - 0.44%
+   * - mutants caught
+     - 96.7%, 100%
+     - 90.0%, 100%

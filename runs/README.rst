@@ -392,7 +392,7 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - -
      - 33,634 synthesized
      - -
-   * - `pdaf_100, release 1.2 recording <14-speed-grade.rst>`_
+   * - `pdaf_100, carry-save trees <14-speed-grade.rst>`_
      - recording sign-off
      - +0.427
      - 0
@@ -401,6 +401,15 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0
      - 47,082
      - 0.503
+   * - `pdaf_100, buf tree, release 1.2 recording <14-speed-grade.rst>`_
+     - recording sign-off
+     - +0.565
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 46,527
+     - 0.499
    * - `Release 1.2, pdaf <15-release-1.2.rst>`_
      - release sign-off
      - +0.411
@@ -439,22 +448,13 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0.484
    * - `Release 1.2, pdaf_100 <15-release-1.2.rst>`_
      - release sign-off
-     - +0.427
-     - 0
-     - +0.090
-     - 0
-     - 0
-     - 47,082
-     - 0.503
-   * - `pdaf_100, tree of buf cells <14-speed-grade.rst>`_
-     - sign-off timing
      - +0.565
      - 0
      - +0.083
      - 0
-     - -
-     - -
-     - -
+     - 0
+     - 46,527
+     - 0.499
    * - `Clock skew of the block, 1.0 against 1.1 <16-block-clock-skew.rst>`_
      - clock tree reading
      - -
