@@ -1192,3 +1192,236 @@ the cluster windows come out at 9 to 11 times the clusters' cell area. No
 metal-only change was tried on the speed grade, and ECO 1 would map
 differently there, because lanes 0 and 47 enter three compares of their
 four-way stage instead of one.
+
+Low-power revision pdaf_lp
+--------------------------
+
+``pdaf_lp`` is the frozen block's function at 82.5 MHz (``clk_core``
+12.12 ns) with its workload power cut from 84.4 mW to 60 mW or less. It has
+neither ECO, so a CPU sees it as it sees ``pdaf``, and it takes the block's
+outline, pins, pin order, macros, macro sides and power grid, so that it
+drops into the block's place on the chip. Every other target is the
+block's: ``clk_link`` at 62.5 MHz, scan shift at 25 MHz, the uncertainties,
+derates and corners, 230 cycles an iteration and 52 cycles of turnaround.
+The logic and its clock tree (``logic_power_mw``, the workload power less
+the SRAMs') must also come out at least 10% below the block's, at
+30.8 mW or less. Its sources are the block's, changed by the patches in
+``revisions/pdaf_lp``, which make applies to a copy, and its flow settings
+(``revisions/pdaf_lp/config.mk``) include the block's.
+
+Power of the block
+~~~~~~~~~~~~~~~~~~
+
+Sign-off computes power on the final netlist with the activity of the
+workload run (``test=workload,seed=11``, 36,868 core cycles) at the typical
+corner, and adds 3 mW for each SRAM. ``scripts/power_breakdown.py`` sums
+its instance table by class, unit and clock gate and reads the select and
+enable duties from the same activity. The figures below come from the
+sign-off run of ``pdaf`` in the clean-checkout run of release 1.2, whose
+layout is that of release 1.1.
+
+.. list-table:: Workload power of pdaf by class
+   :header-rows: 1
+   :widths: 50 14 16
+
+   * - Class
+     - Cells
+     - mW
+   * - SRAM model, 3 mW each
+     - 7
+     - 21.00
+   * - SRAM clock pins (Liberty internal power)
+     - 7
+     - 29.11
+   * - flops on free-running leaves
+     - 2,513
+     - 9.49
+   * - flops behind clock gates
+     - 5,456
+     - 8.24
+   * - clock tree buffers on free-running branches
+     - 341
+     - 6.13
+   * - clock tree buffers behind clock gates
+     - 508
+     - 3.81
+   * - combinational logic and repair buffers
+     -
+     - 6.41
+   * - clock gates
+     - 55
+     - 0.17
+   * - total (``power_mw``)
+     -
+     - 84.36
+
+The SRAM Liberty charges 13.8 pJ (2 KB macro) or 9.4 pJ (1 KB macro) on
+every rise and every fall of ``clk0`` and ``clk1``, whether or not the port
+is selected, and nothing for an access. Both clock pins of every macro run
+at 82.5 MHz, so 2 x 2.278 mW go to each line-buffer macro and 2 x 1.549 mW
+to each table macro. The workload keeps the engine busy: 80 windows of 2.40
+iterations each in 36,868 cycles. Of the 2,513 flops on free-running
+leaves, 963 are the minimum search's pipeline, which takes a new set of
+sums once an iteration but loads in every cycle (3.47 mW), and 380 are the
+line buffer's macro pins and read registers (1.52 mW).
+
+.. list-table:: SRAM selects on the workload
+   :header-rows: 1
+   :widths: 34 14 14 12 12 14
+
+   * - Macro
+     - Select duty
+     - Write duty
+     - Reads
+     - Writes
+     - mW
+   * - ``u_line_buffer.u_ram_0``
+     - 0.145
+     - 0.042
+     - 3,824
+     - 1,536
+     - 4.58
+   * - ``u_line_buffer.u_ram_1``
+     - 0.135
+     - 0.042
+     - 3,440
+     - 1,536
+     - 4.58
+   * - ``u_line_buffer.u_ram_2``
+     - 0.115
+     - 0.035
+     - 2,976
+     - 1,280
+     - 4.58
+   * - ``u_line_buffer.u_ram_3``
+     - 0.098
+     - 0.028
+     - 2,592
+     - 1,024
+     - 4.58
+   * - ``u_line_buffer.u_ram_4``
+     - 0.096
+     - 0.028
+     - 2,528
+     - 1,024
+     - 4.58
+   * - ``u_table.u_ram_0``
+     - 0.083
+     - 0.028
+     - 2,048
+     - 1,024
+     - 3.11
+   * - ``u_table.u_ram_1``
+     - 0.139
+     - 0.056
+     - 3,072
+     - 2,048
+     - 3.11
+
+The line buffer makes 80 reads an iteration (two slots of three over 40
+words) and 80 line writes a window, so a window of n iterations makes
+80n + 80 accesses in 190 + 151(n - 1) cycles. On the workload (n = 2.40)
+that is 0.59 accesses a cycle shared by five macros. A macro clocked only
+when selected therefore sees 0.096 to 0.145 of the edges, and a table macro
+0.083 to 0.139.
+
+Power plan
+~~~~~~~~~~
+
+.. list-table:: Savings against pdaf on the workload, estimates
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - Change
+     - mW
+     - Cost
+   * - port 1 clocks held still
+     - -14.49
+     - One clock gate and one register in each SRAM wrapper.
+   * - port 0 clocks only in selected cycles
+     - -12.79
+     - One clock gate in each wrapper. 1.69 mW remain at the select duties
+       above.
+   * - minimum search loaded only when its data are new
+     - -3.4
+     - Three clock gates. No cycle.
+   * - free-running clock tree with 963 fewer sinks and no port 1 pins
+     - -1.5
+     - None.
+   * - line buffer read registers, addresses and write data loaded only
+       when used
+     - -0.8
+     - Eleven clock gates and five registers. No cycle.
+   * - new gates and registers
+     - +0.1
+     - 28 gates and 12 registers.
+   * - total
+     - -32.9
+     - 84.4 mW down to about 51.5 mW, logic about 29.4 mW (-14%).
+
+The other clock gates were read on the same workload. The stream gates of
+the vignetting, convolver and correlator are open 95% of the cycles and
+the lane gates 35%, because the workload runs windows back to back, so
+tighter enables there would save little. Leakage is 0.11 mW, so smaller
+cells on paths with slack would save little, and are left to timing repair.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM wrapper clocks port 0 through a clock gate (``sdlclkp``) whose
+enable is the inverted select that drives the macro's ``csb0`` pin. The
+select register changes at one edge and the macro samples it at the next,
+so the gate passes exactly the edges at which the macro is selected. The
+enable comes from a register with no logic behind it and meets the gate's
+setup at the rising edge with most of the period to spare. While the clock
+stops the macro holds ``dout0``, so the read data stay valid for the read
+register that takes them at the rising edge after the access.
+
+Port 1 is never read, but its clock pin must still carry a clock, because
+the Liberty keeps setup and hold checks on ``csb1`` and ``addr1``. A tie cell
+on ``clk1`` would leave those checks without a clock. ``clk1`` is therefore
+driven by a second clock gate whose clock is port 0's gated clock and whose
+enable comes from a register that is cleared by the core reset and loads 0.
+The timer cannot see through the register, so the clock propagates to
+``clk1``, while in functional mode the pin never toggles after reset. The
+register is clocked by ``clk_core`` and is scanned like every other.
+
+Both SRAM gates have their SCE pin tied low. In scan shift the select and
+write-enable registers carry scan data, so a macro is clocked at each shift
+edge at which its select register holds 0 and written where its
+write-enable register holds 0 too, at the address and data that its pin
+registers hold. Line and table contents are therefore lost over a scan
+test, and must be loaded again afterwards. Port 1's register carries scan
+data too, and port 1 may be clocked in shift, with its select held off.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` reaches the seven port 0 gates at the macros' port 0 clock pins
+instead of fourteen SRAM clock pins, so the tree no longer goes into the
+corridors at the die edge. The three minimum search gates and the line
+buffer's eleven move 963 and 225 registers behind gates, so 6,388 registers
+stand behind 61 gates and the seven SRAM port 0 gates hang on the tree
+beside them, with the port 1 gates below.
+The builder is given the ``buf`` cells (``CLOCK_TREE_CELLS``), which gave
+the lower skew on the block's placement and on the speed grade
+(``runs/16-block-clock-skew.rst``).
+
+The targets are the block's: skew 0.20 ns (0.10 ns fast), latency 3.5 ns
+(1.3 ns fast) and the port registers' skew. The SRAM pin target moves to
+the gate: each port 0 clock pin, behind its gate, must arrive no later than
+0.05 ns after the mean of all sinks, as for the block, because the read
+data still follow the falling edge and are captured half a period later.
+Port 1's pins carry no timed path.
+
+Timing and test
+~~~~~~~~~~~~~~~
+
+The gates add a clock gate's delay to each macro's branch and to the
+minimum search, which the builder balances. Their enables are registers or
+a few gates from registers, far from the critical paths of the block
+(+0.41 ns). No register stage or cycle is added, so the iteration stays at
+190 cycles and the turnaround at 40. The minimum search, read register,
+address and write-data gates take ``scan_en`` on SCE as the block's gates
+do, so every scanned register is clocked in shift. The revision adds about
+45 cells.
