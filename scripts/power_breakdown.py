@@ -227,12 +227,17 @@ def main():
                     gate_sinks[owner[name]] += 1
         classes[kind] += total_mw
         counts[kind] += 1
-        if not kind.startswith(("SRAM", "clock tree")):
+        if not kind.startswith(("SRAM", "clock tree", "fill")):
             unit = unit_of(name) if kind != "logic" else logic_unit.get(name, "outputs and unused")
             units[unit][kind] += total_mw
             unit_counts[unit][kind] += 1
 
     sram_count = counts["SRAM"]
+    total = sum(classes.values()) + sram_count * arguments.macro_mw
+    if abs(total - figures["power_mw"]) > 0.005 * figures["power_mw"]:
+        print(f"power_breakdown: the classes sum to {total:.2f} mW against power_mw {figures['power_mw']:.2f}",
+              file=sys.stderr)
+        return 1
     print(f"Workload: {cycles:.0f} core cycles ({figures['workload_ns']:.1f} ns)\n")
     print("Sign-off figures (mW)\n")
     for name in ["power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
@@ -244,7 +249,7 @@ def main():
     for kind in sorted(classes, key=lambda key: -classes[key]):
         print(f"  {kind:28} {counts[kind]:6d} {classes[kind]:8.2f}")
     print(f"  {'SRAM model':28} {sram_count:6d} {sram_count * arguments.macro_mw:8.2f}")
-    print(f"  {'sum':28} {'':6} {sum(classes.values()) + sram_count * arguments.macro_mw:8.2f}\n")
+    print(f"  {'sum':28} {'':6} {total:8.2f}\n")
 
     print("By unit (mW: free-running flops, gated flops, clock gates, logic)\n")
     for unit in sorted(units, key=lambda key: -sum(units[key].values())):
