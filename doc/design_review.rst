@@ -18,7 +18,10 @@ row says open, the case is not handled in release 1.1. Cases 57 to 61 come
 from a review of the budgets and limits of the 100 MHz speed grade, and
 cases 62 to 74 from a review of its plan (Specification, Speed grade
 pdaf_100), given only the requirements, the specification and the plan,
-before the speed grade was built for release.
+before the speed grade was built for release. Cases 75 to 77 come from a
+review of the low-power revision's job, and cases 78 to 82 from a review of
+its plan (Specification, Low-power revision pdaf_lp), given only the
+requirements, the specification and the plan, before it was built.
 
 .. list-table::
    :header-rows: 1
@@ -613,3 +616,81 @@ before the speed grade was built for release.
      - The specification gives both. The unit test's 40 cycles is the
        figure held to the limit of 52.
      - turnaround unit test
+   * - 75
+     - A tie cell on port 1's clock leaves the seven macros' ``csb1`` and
+       ``addr1`` checks without a clock, which the constrained check and
+       the early run fail. Driving ``clk1`` from port 0's gated clock costs
+       about 2 mW.
+     - serious
+     - ``clk1`` comes from a clock gate whose enable is a register that
+       loads 0, so the timer propagates the clock and the pin never toggles
+       in functional mode (Low-power revision pdaf_lp, SRAM clocks).
+     - timing of the synthesized and placed netlists in both modes, early
+       sign-off in CI, sign-off ``constrained`` check of ``pdaf_lp``
+   * - 76
+     - The line-buffer access rate of the power budget counted 80 line
+       writes an iteration, not a window, and overstated the accesses.
+     - moderate
+     - The plan carries the budget per window from the select duties and
+       iterations measured on the workload (2.40 iterations, 0.59 accesses
+       a cycle).
+     - power breakdown of the block's workload run, ``runs/17-pdaf-lp.rst``
+   * - 77
+     - In scan shift the select and write-enable registers carry scan
+       data, so gates that follow them open on about half of the shift
+       edges and write random words, and gates opened by ``scan_en`` write
+       at every edge that finds both low.
+     - moderate
+     - The specification states that the SRAM gates follow the select
+       registers in shift and that line and table contents are lost over a
+       scan test. The integration notes say so.
+     - SRAM shift case of the scan simulation of ``pdaf_lp``
+   * - 78
+     - The plan counted the minimum search's three valid bits among the
+       963 gated registers. Behind the gate enabled by ``sums_valid``,
+       ``stage_1_valid`` keeps its 1, the next gates stay open and
+       ``min_valid`` sticks at 1, so from the second iteration the loop
+       fits the previous minimum.
+     - serious
+     - Only the 960 node registers are gated; the valid bits stay on the
+       free clock.
+     - every bench run with more than one iteration, minimum search unit
+       test of ``pdaf_lp``
+   * - 79
+     - The macro keeps the word line of its last access on while its clock
+       is low, with precharge off, so a port 0 clock that stops after an
+       access leaves a word line on through the idle spell, and a port 1
+       clock that never toggles keeps its power-up select.
+     - serious
+     - Port 0's gate also passes the first edge after each run of accesses
+       and every edge in reset; port 1's gate is enabled by a register that
+       reset sets and that loads 0, so both ports start and stay
+       deselected. The 1.69 mW left on the port 0 pins may double.
+     - SRAM wrapper unit test (the edge after each access, the edges in
+       reset), sign-off power of ``pdaf_lp``
+   * - 80
+     - A register cleared by reset that loads 0 is a constant, which
+       synthesis removes, so the timer again sees no clock at ``clk1``.
+     - moderate
+     - The register is set by reset and loads 0 (case 79), which synthesis
+       keeps.
+     - timing of the synthesized netlist in both modes, sign-off
+       ``constrained`` check of ``pdaf_lp``
+   * - 81
+     - The port 1 pins are 0.8 to 1.0 mm of wire from the port 0 pins, so
+       the tree still reaches into the corridors, and a port 1 gate beside
+       port 1's pin would make the builder balance port 0's pin against
+       the far one.
+     - moderate
+     - The plan states that the corridors keep a quiet branch. The clock
+       report shows the port 1 pins as a group of their own, and port 0's
+       pins are held to their target.
+     - clock report of ``pdaf_lp``
+   * - 82
+     - The plan's logic figure (29.4 mW), access rate (0.59 a cycle against
+       0.68 by its own formula), gate and register counts and cell count
+       did not add up.
+     - minor
+     - Corrected: 28.7 mW of logic, 0.68 accesses a busy cycle, 69 gates
+       over 6,641 registers, about 75 cells.
+     - power breakdown of ``pdaf_lp``

@@ -1261,9 +1261,10 @@ is selected, and nothing for an access. Both clock pins of every macro run
 at 82.5 MHz, so 2 x 2.278 mW go to each line-buffer macro and 2 x 1.549 mW
 to each table macro. The workload keeps the engine busy: 80 windows of 2.40
 iterations each in 36,868 cycles. Of the 2,513 flops on free-running
-leaves, 963 are the minimum search's pipeline, which takes a new set of
-sums once an iteration but loads in every cycle (3.47 mW), and 380 are the
-line buffer's macro pins and read registers (1.52 mW).
+leaves, 963 are the minimum search's pipeline, whose 960 node registers
+take a new set of sums once an iteration but load in every cycle
+(3.47 mW with the three valid bits), and 380 are the line buffer's macro
+pins and read registers (1.52 mW).
 
 .. list-table:: SRAM selects on the workload
    :header-rows: 1
@@ -1320,8 +1321,10 @@ line buffer's macro pins and read registers (1.52 mW).
 
 The line buffer makes 80 reads an iteration (two slots of three over 40
 words) and 80 line writes a window, so a window of n iterations makes
-80n + 80 accesses in 190 + 151(n - 1) cycles. On the workload (n = 2.40)
-that is 0.59 accesses a cycle shared by five macros. A macro clocked only
+80n + 80 accesses in 190 + 151(n - 1) cycles, 0.68 accesses a busy cycle
+at the workload's n = 2.40. The 80 windows keep the engine busy for 32,100
+of the 36,868 cycles, so the workload averages 0.59 accesses a cycle,
+shared by five macros. A macro clocked only
 when selected therefore sees 0.096 to 0.145 of the edges, and a table macro
 0.083 to 0.139.
 
@@ -1338,11 +1341,13 @@ Power plan
    * - port 1 clocks held still
      - -14.49
      - One clock gate and one register in each SRAM wrapper.
-   * - port 0 clocks only in selected cycles
-     - -12.79
-     - One clock gate in each wrapper. 1.69 mW remain at the select duties
-       above.
-   * - minimum search loaded only when its data are new
+   * - port 0 clocks only in selected cycles and the cycle after
+     - -11.9
+     - One clock gate and one register in each wrapper. 1.69 mW remain at
+       the select duties above, and at most as much again for the
+       deselected edge after each run of accesses.
+   * - minimum search's 960 node registers loaded only when their data
+       are new
      - -3.4
      - Three clock gates. No cycle.
    * - free-running clock tree with 963 fewer sinks and no port 1 pins
@@ -1354,10 +1359,11 @@ Power plan
      - Eleven clock gates and five registers. No cycle.
    * - new gates and registers
      - +0.1
-     - 28 gates and 12 registers.
+     - 28 gates, 19 registers and about 20 gates of enable logic.
    * - total
-     - -32.9
-     - 84.4 mW down to about 51.5 mW, logic about 29.4 mW (-14%).
+     - -32.0
+     - 84.4 mW down to about 52.4 mW (53.2 mW at most), logic about
+       28.7 mW (-16%).
 
 The other clock gates were read on the same workload. The stream gates of
 the vignetting, convolver and correlator are open 95% of the cycles and
@@ -1368,41 +1374,53 @@ cells on paths with slack would save little, and are left to timing repair.
 SRAM clocks
 ~~~~~~~~~~~
 
-Each SRAM wrapper clocks port 0 through a clock gate (``sdlclkp``) whose
-enable is the inverted select that drives the macro's ``csb0`` pin. The
-select register changes at one edge and the macro samples it at the next,
-so the gate passes exactly the edges at which the macro is selected. The
-enable comes from a register with no logic behind it and meets the gate's
-setup at the rising edge with most of the period to spare. While the clock
-stops the macro holds ``dout0``, so the read data stay valid for the read
-register that takes them at the rising edge after the access.
+Each SRAM wrapper clocks port 0 through a clock gate (``sdlclkp``). The
+select register that drives ``csb0`` changes at one edge and the macro
+samples it at the next, so a gate enabled by the inverted select passes
+exactly the edges at which the macro is selected. The macro registers its
+select at the rising edge and keeps the addressed word line on while its
+clock is low, with precharge off, so a clock that stopped after an access
+would leave a word line on through the idle spell. The gate therefore also
+passes the first edge after each run of accesses, at which the macro takes
+the deselected state, and every edge while the core reset is asserted. Its
+enable is the inverted select, or the inverted select of the cycle before
+(a register in the wrapper), or the core reset. The enable comes from
+registers through one gate and meets the gate's setup at the rising edge
+with most of the period to spare. While the clock stops the macro holds
+``dout0``, so the read data stay valid for the read register that takes
+them at the rising edge after the access. ``clk_core`` must run during the
+core reset, which its minimum length in the Resets section already needs.
 
-Port 1 is never read, but its clock pin must still carry a clock, because
-the Liberty keeps setup and hold checks on ``csb1`` and ``addr1``. A tie cell
-on ``clk1`` would leave those checks without a clock. ``clk1`` is therefore
-driven by a second clock gate whose clock is port 0's gated clock and whose
-enable comes from a register that is cleared by the core reset and loads 0.
-The timer cannot see through the register, so the clock propagates to
-``clk1``, while in functional mode the pin never toggles after reset. The
-register is clocked by ``clk_core`` and is scanned like every other.
+Port 1 is never read. Its clock comes from a second gate, clocked by port
+0's gated clock, whose enable is a register that the core reset sets to 1
+and that loads 0. While reset is asserted and at the first edge after it,
+port 1 is clocked with its select held off, so it starts deselected, and
+afterwards ``clk1`` never toggles in functional mode. The register is not a
+constant, so synthesis keeps it and the timer propagates the clock to
+``clk1``. A tie cell in its place would leave ``clk1`` without a clock for
+the timer, which the constrained check reports. The register is clocked by
+``clk_core`` and is scanned like every other.
 
 Both SRAM gates have their SCE pin tied low. In scan shift the select and
 write-enable registers carry scan data, so a macro is clocked at each shift
-edge at which its select register holds 0 and written where its
-write-enable register holds 0 too, at the address and data that its pin
-registers hold. Line and table contents are therefore lost over a scan
-test, and must be loaded again afterwards. Port 1's register carries scan
-data too, and port 1 may be clocked in shift, with its select held off.
+edge at which its select register, the select of the cycle before or the
+reset enables the gate, and written where its write-enable register holds
+0 and its select 0 too, at the address and data that its pin registers
+hold. Line and table contents are therefore lost over a scan test, and
+must be loaded again afterwards. Port 1's register carries scan data too,
+and port 1 may be clocked in shift, with its select held off.
 
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` reaches the seven port 0 gates at the macros' port 0 clock pins
-instead of fourteen SRAM clock pins, so the tree no longer goes into the
-corridors at the die edge. The three minimum search gates and the line
-buffer's eleven move 963 and 225 registers behind gates, so 6,388 registers
-stand behind 61 gates and the seven SRAM port 0 gates hang on the tree
-beside them, with the port 1 gates below.
+``clk_core`` reaches the seven port 0 gates beside the macros' port 0
+clock pins instead of fourteen SRAM clock pins. The port 1 pins stay in the
+corridors at the die edge, 0.8 to 1.0 mm of wire around the macro from the
+port 0 pins, behind the port 1 gates, but that part of the tree never
+toggles in functional mode. The three minimum search gates and the line
+buffer's eleven move 960 and 225 registers behind gates, so 6,641 of the
+8,000 or so registers stand behind 69 gates, and the 14 SRAM gates hang on
+the tree beside them.
 The builder is given the ``buf`` cells (``CLOCK_TREE_CELLS``), which gave
 the lower skew on the block's placement and on the speed grade
 (``runs/16-block-clock-skew.rst``).
@@ -1412,7 +1430,8 @@ The targets are the block's: skew 0.20 ns (0.10 ns fast), latency 3.5 ns
 the gate: each port 0 clock pin, behind its gate, must arrive no later than
 0.05 ns after the mean of all sinks, as for the block, because the read
 data still follow the falling edge and are captured half a period later.
-Port 1's pins carry no timed path.
+Port 1's pins carry no timed path, and the clock report shows them as a
+group of their own.
 
 Timing and test
 ~~~~~~~~~~~~~~~
@@ -1424,4 +1443,4 @@ a few gates from registers, far from the critical paths of the block
 190 cycles and the turnaround at 40. The minimum search, read register,
 address and write-data gates take ``scan_en`` on SCE as the block's gates
 do, so every scanned register is clocked in shift. The revision adds about
-45 cells.
+75 cells.
