@@ -20,6 +20,9 @@ module pdaf_min_search_tb;
   pdaf_min_search dut (
     .clk(clk),
     .rst_n(rst_n),
+`ifdef MIN_SEARCH_SCAN_EN
+    .scan_en(1'b0),
+`endif
     .sums_valid(sums_valid),
     .sums(sums),
     .min_valid(min_valid),
@@ -95,11 +98,17 @@ module pdaf_min_search_tb;
     return count;
   endfunction
 
-  // one new set of sums in every cycle, as back-to-back iterations
+  // The first half sends a new set of sums in every cycle, as back-to-back
+  // iterations. The second half leaves up to three cycles between sets, in
+  // which the sums change but are not valid, as while the lanes accumulate.
+  // Inputs change 1 ns after the edge, so that a gated stage cannot take
+  // them at the edge at which they change.
   initial begin
     repeat (3) @(posedge clk);
+    #1;
     rst_n <= 1'b1;
     @(posedge clk);
+    #1;
     for (int unsigned number = 0; number < VECTORS; number++) begin
       logic [47:0][17:0] values;
       values = draw(number);
@@ -110,6 +119,15 @@ module pdaf_min_search_tb;
         ties++;
       end
       @(posedge clk);
+      #1;
+      if (number >= VECTORS / 2) begin
+        repeat ($urandom_range(3)) begin
+          sums <= draw($urandom);
+          sums_valid <= 1'b0;
+          @(posedge clk);
+          #1;
+        end
+      end
     end
     sums_valid <= 1'b0;
     repeat (LATENCY + 2) @(posedge clk);

@@ -165,6 +165,9 @@ module pdaf_turnaround_tb;
   pdaf_min_search #(.LANES(48)) u_min_search (
     .clk(clk),
     .rst_n(rst_n),
+`ifdef MIN_SEARCH_SCAN_EN
+    .scan_en(scan_en),
+`endif
     .sums_valid(sums_valid),
     .sums(sums),
     .min_valid(min_valid),

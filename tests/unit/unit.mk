@@ -23,10 +23,14 @@ UNIT_MODELS := \
 
 UNIT_TURNAROUND := $(UNIT_DIR)/turnaround/Vpdaf_turnaround_tb
 
+# A revision whose minimum search is clock-gated gives it a scan enable.
+UNIT_GATED_SEARCH = $(shell grep -l 'logic *scan_en' $(firstword $(UNIT_MIN_SEARCH_RTL)))
+UNIT_SEARCH_DEFINES = $(if $(UNIT_GATED_SEARCH),-DMIN_SEARCH_SCAN_EN)
+
 $(UNIT_TURNAROUND): tests/unit/pdaf_turnaround_tb.sv $(UNIT_RTL)
 	mkdir -p $(UNIT_DIR)/turnaround
 	verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL -DUNIT_DELAY= --top-module pdaf_turnaround_tb \
+	  -DFUNCTIONAL -DUNIT_DELAY= $(UNIT_SEARCH_DEFINES) --top-module pdaf_turnaround_tb \
 	  -Mdir $(UNIT_DIR)/turnaround $^ $(UNIT_MODELS)
 
 # minimum search against its reference, ties included
@@ -34,10 +38,13 @@ UNIT_MIN_SEARCH_RTL ?= rtl/pdaf_min_search.sv
 UNIT_MIN_SEARCH_DIR ?= $(UNIT_DIR)/min_search
 UNIT_MIN_SEARCH := $(UNIT_MIN_SEARCH_DIR)/Vpdaf_min_search_tb
 
-$(UNIT_MIN_SEARCH): tests/unit/pdaf_min_search_tb.sv $(UNIT_MIN_SEARCH_RTL)
+UNIT_SEARCH_GATE := $(if $(UNIT_GATED_SEARCH),rtl/pdaf_clock_gate.sv)
+
+$(UNIT_MIN_SEARCH): tests/unit/pdaf_min_search_tb.sv $(UNIT_MIN_SEARCH_RTL) $(UNIT_SEARCH_GATE)
 	mkdir -p $(UNIT_MIN_SEARCH_DIR)
 	verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module pdaf_min_search_tb -Mdir $(UNIT_MIN_SEARCH_DIR) $^
+	  -DFUNCTIONAL -DUNIT_DELAY= $(UNIT_SEARCH_DEFINES) \
+	  --top-module pdaf_min_search_tb -Mdir $(UNIT_MIN_SEARCH_DIR) $^ $(if $(UNIT_GATED_SEARCH),$(UNIT_MODELS))
 
 # the loop's defocus products for every bit of the gain
 # The test forces the loop's state from a plain value, which is not one of
