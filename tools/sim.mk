@@ -27,14 +27,16 @@ sim-random-start: $(BENCH_LIST)
 	$(MAKE) --no-print-directory sim-four-state-run RUN=resets FOUR_STATE_DIR=$(BENCH_DIR)/random-start \
 	  FOUR_STATE_OPTIONS="--two-state=random:$(FOUR_STATE_SEED) --two-state-module pdaf_top"
 
-# Four-state check of the control outputs after reset. Each case in
-# tests/four_state/cases.txt gives its name, the outcome it must have and its
-# plusargs. A case that must fail passes only when the simulator exits
-# non-zero and reports an unknown control.
+# Four-state check of the control outputs and the SRAM clock pins after
+# reset. Each case in tests/four_state/cases.txt gives its name, the outcome
+# it must have and its plusargs. A case that must fail passes only when the
+# simulator exits non-zero and reports an unknown control. The low-power
+# revision takes tests/four_state/cases_pdaf_lp.txt, whose last case must
+# find its gated SRAM clocks unknown without a core reset.
 FOUR_STATE_CHECK_DIR ?= $(BENCH_DIR)/four-state-check
 FOUR_STATE_CHECK_TOP := pdaf_four_state_tb
 FOUR_STATE_CHECK_FILES := tests/four_state/pdaf_four_state_tb.sv
-FOUR_STATE_CHECK_CASES := tests/four_state/cases.txt
+FOUR_STATE_CHECK_CASES ?= tests/four_state/cases.txt
 FOUR_STATE_CHECK_LIST := $(FOUR_STATE_CHECK_DIR)/files.f
 
 .PHONY: four-state-check

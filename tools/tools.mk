@@ -94,3 +94,6 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 
 # simulation, for the bench's rules: file list, top, seed, plusargs
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# a unit bench in four states: file list, top, seed, defines, threads
+simulate_unit = $(SIM) sim $(addprefix +define+,$(4)) -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads $(5)
