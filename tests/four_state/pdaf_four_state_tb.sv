@@ -3,6 +3,7 @@
 module pdaf_four_state_tb;
 
   localparam int CONTROLS = 16;
+  localparam int CLOCK_PINS = 14;
 
   logic clk_core = 1'b0;
   logic clk_link = 1'b0;
@@ -56,6 +57,37 @@ module pdaf_four_state_tb;
     dut.u_table.u_ram_1.u_macro.web0
   };
 
+  // clock pins of the macros
+  logic [CLOCK_PINS-1:0] clock_pins;
+  string clock_names [CLOCK_PINS];
+
+  assign clock_pins = {
+    dut.u_line_buffer.u_ram_0.u_macro.clk0,
+    dut.u_line_buffer.u_ram_0.u_macro.clk1,
+    dut.u_line_buffer.u_ram_1.u_macro.clk0,
+    dut.u_line_buffer.u_ram_1.u_macro.clk1,
+    dut.u_line_buffer.u_ram_2.u_macro.clk0,
+    dut.u_line_buffer.u_ram_2.u_macro.clk1,
+    dut.u_line_buffer.u_ram_3.u_macro.clk0,
+    dut.u_line_buffer.u_ram_3.u_macro.clk1,
+    dut.u_line_buffer.u_ram_4.u_macro.clk0,
+    dut.u_line_buffer.u_ram_4.u_macro.clk1,
+    dut.u_table.u_ram_0.u_macro.clk0,
+    dut.u_table.u_ram_0.u_macro.clk1,
+    dut.u_table.u_ram_1.u_macro.clk0,
+    dut.u_table.u_ram_1.u_macro.clk1
+  };
+
+  initial begin
+    clock_names = '{"u_line_buffer.u_ram_0 clk0", "u_line_buffer.u_ram_0 clk1",
+                    "u_line_buffer.u_ram_1 clk0", "u_line_buffer.u_ram_1 clk1",
+                    "u_line_buffer.u_ram_2 clk0", "u_line_buffer.u_ram_2 clk1",
+                    "u_line_buffer.u_ram_3 clk0", "u_line_buffer.u_ram_3 clk1",
+                    "u_line_buffer.u_ram_4 clk0", "u_line_buffer.u_ram_4 clk1",
+                    "u_table.u_ram_0 clk0", "u_table.u_ram_0 clk1",
+                    "u_table.u_ram_1 clk0", "u_table.u_ram_1 clk1"};
+  end
+
   initial begin
     names = '{"link_ready", "res_valid",
               "u_line_buffer.u_ram_0 csb0", "u_line_buffer.u_ram_0 web0",
@@ -75,20 +107,40 @@ module pdaf_four_state_tb;
   end
 
   bit checking;
+  bit clocks_only;
   int unknown_count;
   int words;
   logic [63:0] first_word;
 
   // checked at every rising edge of either clock
+  // +sram_clocks_only leaves the other controls out, so that a case can show
+  // that an unknown clock pin alone fails the check.
   task automatic check_controls(string edge_name);
     for (int i = 0; i < CONTROLS; i++) begin
-      if ($isunknown(controls[CONTROLS - 1 - i])) begin
+      if (!clocks_only && $isunknown(controls[CONTROLS - 1 - i])) begin
         unknown_count++;
         if (unknown_count <= 10)
           $error("%s is unknown at %s at %0t", names[i], edge_name, $realtime);
       end
     end
+    check_clock_pins(edge_name);
   endtask
+
+  task automatic check_clock_pins(string moment);
+    for (int i = 0; i < CLOCK_PINS; i++) begin
+      if ($isunknown(clock_pins[CLOCK_PINS - 1 - i])) begin
+        unknown_count++;
+        if (unknown_count <= 10)
+          $error("%s is unknown at %s at %0t", clock_names[i], moment, $realtime);
+      end
+    end
+  endtask
+
+  // The clock pins are also checked whenever one of them moves, because a
+  // gated clock can pulse unknown between the edges of clk_core.
+  always @(clock_pins) begin
+    if (checking) check_clock_pins("a clock pin change");
+  end
 
   always @(posedge clk_core) begin
     if (checking) check_controls("clk_core");
@@ -119,6 +171,7 @@ module pdaf_four_state_tb;
   initial begin
     // Without a core reset the core side keeps its unknown start, which the check must find.
     rst_core_n = $test$plusargs("no_core_reset") ? 1'b1 : 1'b0;
+    clocks_only = $test$plusargs("sram_clocks_only");
     checking = 1'b0;
     unknown_count = 0;
     words = 0;
@@ -159,7 +212,8 @@ module pdaf_four_state_tb;
       $error("%0d unknown control values after reset", unknown_count);
       $fatal(1, "four-state check failed");
     end
-    $display("four-state check passed: %0d controls known after reset", CONTROLS);
+    $display("four-state check passed: %0d controls and %0d SRAM clock pins known after reset",
+             clocks_only ? 0 : CONTROLS, CLOCK_PINS);
     $finish;
   end
 

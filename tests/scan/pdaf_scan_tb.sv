@@ -144,6 +144,240 @@ module pdaf_scan_tb;
     end
   end
 
+  // SRAM clocks and contents in shift, with +sram_clocks
+  // Each macro's port 0 clock must rise at every shift edge at which its csb0
+  // pin is low, and the macro must take exactly the writes seen at its pins,
+  // from contents that start as a known pattern. A rise at another edge comes
+  // from the wrapper's register of the select before, which holds scan data
+  // in shift, so those rises are counted but not checked.
+  localparam int MACROS = 7;
+  localparam int LINE_MACROS = 5;
+
+  bit sram_clocks = 1'b0;
+  string sram_names [MACROS];
+  wire sram_clk0 [MACROS];
+  wire sram_clk1 [MACROS];
+  wire sram_csb0 [MACROS];
+  wire sram_web0 [MACROS];
+  wire [3:0] sram_wmask0 [MACROS];
+  wire [9:0] sram_addr0 [MACROS];
+  wire [31:0] sram_din0 [MACROS];
+
+  assign sram_clk0[0] = dut.\u_line_buffer.u_ram_0.u_macro .clk0;
+  assign sram_clk1[0] = dut.\u_line_buffer.u_ram_0.u_macro .clk1;
+  assign sram_csb0[0] = dut.\u_line_buffer.u_ram_0.u_macro .csb0;
+  assign sram_web0[0] = dut.\u_line_buffer.u_ram_0.u_macro .web0;
+  assign sram_wmask0[0] = dut.\u_line_buffer.u_ram_0.u_macro .wmask0;
+  assign sram_addr0[0] = {1'b0, dut.\u_line_buffer.u_ram_0.u_macro .addr0};
+  assign sram_din0[0] = dut.\u_line_buffer.u_ram_0.u_macro .din0;
+
+  assign sram_clk0[1] = dut.\u_line_buffer.u_ram_1.u_macro .clk0;
+  assign sram_clk1[1] = dut.\u_line_buffer.u_ram_1.u_macro .clk1;
+  assign sram_csb0[1] = dut.\u_line_buffer.u_ram_1.u_macro .csb0;
+  assign sram_web0[1] = dut.\u_line_buffer.u_ram_1.u_macro .web0;
+  assign sram_wmask0[1] = dut.\u_line_buffer.u_ram_1.u_macro .wmask0;
+  assign sram_addr0[1] = {1'b0, dut.\u_line_buffer.u_ram_1.u_macro .addr0};
+  assign sram_din0[1] = dut.\u_line_buffer.u_ram_1.u_macro .din0;
+
+  assign sram_clk0[2] = dut.\u_line_buffer.u_ram_2.u_macro .clk0;
+  assign sram_clk1[2] = dut.\u_line_buffer.u_ram_2.u_macro .clk1;
+  assign sram_csb0[2] = dut.\u_line_buffer.u_ram_2.u_macro .csb0;
+  assign sram_web0[2] = dut.\u_line_buffer.u_ram_2.u_macro .web0;
+  assign sram_wmask0[2] = dut.\u_line_buffer.u_ram_2.u_macro .wmask0;
+  assign sram_addr0[2] = {1'b0, dut.\u_line_buffer.u_ram_2.u_macro .addr0};
+  assign sram_din0[2] = dut.\u_line_buffer.u_ram_2.u_macro .din0;
+
+  assign sram_clk0[3] = dut.\u_line_buffer.u_ram_3.u_macro .clk0;
+  assign sram_clk1[3] = dut.\u_line_buffer.u_ram_3.u_macro .clk1;
+  assign sram_csb0[3] = dut.\u_line_buffer.u_ram_3.u_macro .csb0;
+  assign sram_web0[3] = dut.\u_line_buffer.u_ram_3.u_macro .web0;
+  assign sram_wmask0[3] = dut.\u_line_buffer.u_ram_3.u_macro .wmask0;
+  assign sram_addr0[3] = {1'b0, dut.\u_line_buffer.u_ram_3.u_macro .addr0};
+  assign sram_din0[3] = dut.\u_line_buffer.u_ram_3.u_macro .din0;
+
+  assign sram_clk0[4] = dut.\u_line_buffer.u_ram_4.u_macro .clk0;
+  assign sram_clk1[4] = dut.\u_line_buffer.u_ram_4.u_macro .clk1;
+  assign sram_csb0[4] = dut.\u_line_buffer.u_ram_4.u_macro .csb0;
+  assign sram_web0[4] = dut.\u_line_buffer.u_ram_4.u_macro .web0;
+  assign sram_wmask0[4] = dut.\u_line_buffer.u_ram_4.u_macro .wmask0;
+  assign sram_addr0[4] = {1'b0, dut.\u_line_buffer.u_ram_4.u_macro .addr0};
+  assign sram_din0[4] = dut.\u_line_buffer.u_ram_4.u_macro .din0;
+
+  assign sram_clk0[5] = dut.\u_table.u_ram_0.u_macro .clk0;
+  assign sram_clk1[5] = dut.\u_table.u_ram_0.u_macro .clk1;
+  assign sram_csb0[5] = dut.\u_table.u_ram_0.u_macro .csb0;
+  assign sram_web0[5] = dut.\u_table.u_ram_0.u_macro .web0;
+  assign sram_wmask0[5] = {3'd0, dut.\u_table.u_ram_0.u_macro .wmask0};
+  assign sram_addr0[5] = dut.\u_table.u_ram_0.u_macro .addr0;
+  assign sram_din0[5] = {24'd0, dut.\u_table.u_ram_0.u_macro .din0};
+
+  assign sram_clk0[6] = dut.\u_table.u_ram_1.u_macro .clk0;
+  assign sram_clk1[6] = dut.\u_table.u_ram_1.u_macro .clk1;
+  assign sram_csb0[6] = dut.\u_table.u_ram_1.u_macro .csb0;
+  assign sram_web0[6] = dut.\u_table.u_ram_1.u_macro .web0;
+  assign sram_wmask0[6] = {3'd0, dut.\u_table.u_ram_1.u_macro .wmask0};
+  assign sram_addr0[6] = dut.\u_table.u_ram_1.u_macro .addr0;
+  assign sram_din0[6] = {24'd0, dut.\u_table.u_ram_1.u_macro .din0};
+
+  function automatic int sram_depth(int macro);
+    return macro < LINE_MACROS ? 512 : 1024;
+  endfunction
+
+  function automatic logic [31:0] sram_pattern(int macro, int word);
+    logic [31:0] value;
+    value = next_random(32'h6a09e667 ^ (macro << 16) ^ word);
+    return macro < LINE_MACROS ? value : {24'd0, value[7:0]};
+  endfunction
+
+  function automatic logic [31:0] sram_stored(int macro, int word);
+    case (macro)
+      0: return dut.\u_line_buffer.u_ram_0.u_macro .mem[word];
+      1: return dut.\u_line_buffer.u_ram_1.u_macro .mem[word];
+      2: return dut.\u_line_buffer.u_ram_2.u_macro .mem[word];
+      3: return dut.\u_line_buffer.u_ram_3.u_macro .mem[word];
+      4: return dut.\u_line_buffer.u_ram_4.u_macro .mem[word];
+      5: return {24'd0, dut.\u_table.u_ram_0.u_macro .mem[word]};
+      default: return {24'd0, dut.\u_table.u_ram_1.u_macro .mem[word]};
+    endcase
+  endfunction
+
+  task automatic sram_preload(int macro, int word, logic [31:0] value);
+    case (macro)
+      0: dut.\u_line_buffer.u_ram_0.u_macro .mem[word] = value;
+      1: dut.\u_line_buffer.u_ram_1.u_macro .mem[word] = value;
+      2: dut.\u_line_buffer.u_ram_2.u_macro .mem[word] = value;
+      3: dut.\u_line_buffer.u_ram_3.u_macro .mem[word] = value;
+      4: dut.\u_line_buffer.u_ram_4.u_macro .mem[word] = value;
+      5: dut.\u_table.u_ram_0.u_macro .mem[word] = value[7:0];
+      default: dut.\u_table.u_ram_1.u_macro .mem[word] = value[7:0];
+    endcase
+  endtask
+
+  logic [31:0] sram_model [MACROS][1024];
+  bit sram_selected [MACROS];
+  bit sram_write [MACROS];
+  logic [3:0] sram_mask [MACROS];
+  logic [9:0] sram_address [MACROS];
+  logic [31:0] sram_data [MACROS];
+  int sram_rises [MACROS];
+  int sram_rises_seen [MACROS];
+  int sram_clk1_rises [MACROS];
+  int sram_selected_edges [MACROS];
+  int sram_other_edges [MACROS];
+  int sram_writes [MACROS];
+  int sram_wrong_cycles [MACROS];
+  int sram_shift_edges = 0;
+  bit sram_ready = 1'b0;
+
+  initial begin
+    sram_names = '{"u_line_buffer.u_ram_0", "u_line_buffer.u_ram_1", "u_line_buffer.u_ram_2",
+                   "u_line_buffer.u_ram_3", "u_line_buffer.u_ram_4", "u_table.u_ram_0", "u_table.u_ram_1"};
+    sram_clocks = $test$plusargs("sram_clocks");
+    for (int macro = 0; macro < MACROS; macro++) begin
+      sram_rises[macro] = 0;
+      sram_rises_seen[macro] = 0;
+      sram_clk1_rises[macro] = 0;
+      sram_selected_edges[macro] = 0;
+      sram_other_edges[macro] = 0;
+      sram_writes[macro] = 0;
+      sram_wrong_cycles[macro] = 0;
+      if (sram_clocks) begin
+        for (int word = 0; word < sram_depth(macro); word++) begin
+          sram_model[macro][word] = sram_pattern(macro, word);
+          sram_preload(macro, word, sram_model[macro][word]);
+        end
+      end
+    end
+
+    // the pins for the first shift edge
+    #(HALF_PERIOD_NS / 2.0);
+    sram_sample();
+    sram_ready = sram_clocks;
+  end
+
+  task automatic sram_sample();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      sram_selected[macro] = sram_csb0[macro] == 1'b0;
+      sram_write[macro] = sram_web0[macro] == 1'b0;
+      sram_mask[macro] = sram_wmask0[macro];
+      sram_address[macro] = sram_addr0[macro];
+      sram_data[macro] = sram_din0[macro];
+    end
+  endtask
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_sram
+    always @(posedge sram_clk0[macro]) if (sram_ready) sram_rises[macro]++;
+    always @(posedge sram_clk1[macro]) if (sram_ready) sram_clk1_rises[macro]++;
+  end
+
+  always @(posedge clk_core) if (sram_ready) sram_shift_edges++;
+
+  // The pins are sampled in the low phase, where they hold their value for
+  // the next rising edge. A write of that edge goes into the model at the
+  // falling edge that follows it, as in the macro.
+  always @(negedge clk_core) begin
+    if (sram_ready) begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (sram_rises[macro] - sram_rises_seen[macro] > 1
+            || (sram_selected[macro] && sram_rises[macro] == sram_rises_seen[macro])) begin
+          sram_wrong_cycles[macro]++;
+          if (sram_wrong_cycles[macro] <= 3)
+            $display("sram %s: clk0 rose %0d times at a shift edge with csb0 %b", sram_names[macro],
+                     sram_rises[macro] - sram_rises_seen[macro], !sram_selected[macro]);
+        end
+        if (!sram_selected[macro] && sram_rises[macro] != sram_rises_seen[macro]) sram_other_edges[macro]++;
+        sram_rises_seen[macro] = sram_rises[macro];
+        if (sram_selected[macro]) begin
+          sram_selected_edges[macro]++;
+          if (sram_write[macro]) begin
+            sram_writes[macro]++;
+            for (int lane = 0; lane < 4; lane++) begin
+              if (sram_mask[macro][lane] && (macro < LINE_MACROS || lane == 0))
+                sram_model[macro][sram_address[macro]][8 * lane +: 8] = sram_data[macro][8 * lane +: 8];
+            end
+          end
+        end
+      end
+      sram_sample();
+    end
+  end
+
+  // contents against the model and against the preload
+  function automatic int sram_compare(string moment);
+    int failures;
+    int changed;
+    int differ;
+    failures = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      changed = 0;
+      differ = 0;
+      for (int word = 0; word < sram_depth(macro); word++) begin
+        if (sram_stored(macro, word) !== sram_model[macro][word]) differ++;
+        if (sram_stored(macro, word) !== sram_pattern(macro, word)) changed++;
+      end
+      $display("sram %s %s: %0d shift edges, %0d selected, %0d clk0 rises (%0d unselected), %0d clk1 rises, %0d writes, %0d of %0d words changed, %0d unlike the model, %0d cycles with wrong clk0 edges  %s",
+               sram_names[macro], moment, sram_shift_edges, sram_selected_edges[macro], sram_rises[macro],
+               sram_other_edges[macro], sram_clk1_rises[macro], sram_writes[macro], changed, sram_depth(macro), differ,
+               sram_wrong_cycles[macro], (differ == 0 && sram_wrong_cycles[macro] == 0) ? "pass" : "FAIL");
+      if (differ != 0 || sram_wrong_cycles[macro] != 0) failures++;
+    end
+    return failures;
+  endfunction
+
+  // one load of the longest chain, checked half a low phase after its last edge
+  int sram_failures = 0;
+
+  initial begin
+    int longest;
+    wait (list_ready);
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) if (listed[chain] > longest) longest = listed[chain];
+    wait (sram_ready && sram_shift_edges == longest);
+    @(negedge clk_core);
+    #(HALF_PERIOD_NS / 2.0);
+    sram_failures += sram_compare("one load");
+  end
+
   // compare
   function automatic int count_mismatches(int chain, int delay);
     int mismatches;
@@ -197,11 +431,17 @@ module pdaf_scan_tb;
                listed[chain], mismatches, unknown, passed ? "pass" : "FAIL");
     end
 
-    if (failed == 0) begin
+    if (sram_clocks) begin
+      @(negedge clk_core);
+      #(HALF_PERIOD_NS / 2.0);
+      sram_failures += sram_compare("all shifts");
+    end
+
+    if (failed == 0 && sram_failures == 0) begin
       $display("scan check passed: %0d chains, %0d flops", CHAINS, flops);
       $finish;
     end else begin
-      $display("scan check FAILED: %0d of %0d chains", failed, CHAINS);
+      $display("scan check FAILED: %0d of %0d chains, %0d macro checks", failed, CHAINS, sram_failures);
       $fatal(1);
     end
   end

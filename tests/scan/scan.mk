@@ -6,6 +6,10 @@ SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
 SCAN_BENCH := tests/scan/pdaf_scan_tb.sv
 
+# SCAN_SRAM_CLOCKS=1 also checks each macro's port 0 clock and contents over
+# the shift, for a revision whose macros are clocked only when enabled.
+SCAN_SRAM_CLOCKS ?= 0
+
 # kit models of the cells and the macros
 SCAN_KIT := $(PDK_ROOT)/sky130A/libs.ref
 SCAN_MODELS := \
@@ -21,7 +25,16 @@ SCAN_BROKEN_CHAIN ?= 5
 SCAN_BROKEN_ORDER ?= 200
 SCAN_BROKEN_NETLIST := $(SCAN_DIR)/broken/pdaf_top.v
 
-.PHONY: scan-check scan-check-broken
+# The stopped copy ties the port 0 clock of one table macro low, so that
+# scan-check-sram-stopped must fail on that macro's clock and contents.
+SCAN_STOPPED_MACRO ?= u_table.u_ram_1.u_macro
+SCAN_STOPPED_NETLIST := $(SCAN_DIR)/sram-stopped/pdaf_top.v
+
+.PHONY: scan-check scan-check-broken scan-check-sram-stopped
+
+$(SCAN_STOPPED_NETLIST): $(SCAN_NETLIST) tests/scan/stop_sram_clock.py
+	mkdir -p $(@D)
+	python3 tests/scan/stop_sram_clock.py $(SCAN_NETLIST) $@ --macro $(SCAN_STOPPED_MACRO)
 
 $(SCAN_BROKEN_NETLIST): $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/break_chain.py
 	mkdir -p $(@D)
@@ -42,6 +55,7 @@ $(SCAN_DIR)/%/Vpdaf_scan_tb: $(SCAN_BENCH) tests/scan/scan.mk
 
 $(SCAN_DIR)/routed/Vpdaf_scan_tb: $(SCAN_NETLIST)
 $(SCAN_DIR)/broken/Vpdaf_scan_tb: $(SCAN_BROKEN_NETLIST)
+$(SCAN_DIR)/sram-stopped/Vpdaf_scan_tb: $(SCAN_STOPPED_NETLIST)
 
 # A run passes when it exits with 0, no chain fails and its last line says so.
 # The macro models report every access, and Verilator closes with lines that
@@ -49,6 +63,7 @@ $(SCAN_DIR)/broken/Vpdaf_scan_tb: $(SCAN_BROKEN_NETLIST)
 define scan_run
 /usr/bin/time -f "%e" -o $(SCAN_DIR)/$(1)/run.seconds \
   $(SCAN_DIR)/$(1)/Vpdaf_scan_tb +chains=$(SCAN_CHAINS) +verilator+seed+$(SCAN_SEED) +verilator+rand+reset+2 \
+  $(if $(filter 1,$(SCAN_SRAM_CLOCKS)),+sram_clocks) \
   > $(SCAN_DIR)/$(1)/run.raw 2>&1 && echo 0 > $(SCAN_DIR)/$(1)/run.status || echo $$? > $(SCAN_DIR)/$(1)/run.status
 grep -v -e ' Reading ' -e ' Writing ' -e '^- ' $(SCAN_DIR)/$(1)/run.raw > $(SCAN_DIR)/$(1)/run.log || true
 cat $(SCAN_DIR)/$(1)/run.log
@@ -64,3 +79,7 @@ scan-check: $(SCAN_DIR)/routed/Vpdaf_scan_tb $(SCAN_CHAINS)
 # expected to fail, on chain $(SCAN_BROKEN_CHAIN)
 scan-check-broken: $(SCAN_DIR)/broken/Vpdaf_scan_tb $(SCAN_CHAINS)
 	$(call scan_run,broken)
+
+# expected to fail with SCAN_SRAM_CLOCKS=1, on the stopped macro alone
+scan-check-sram-stopped: $(SCAN_DIR)/sram-stopped/Vpdaf_scan_tb $(SCAN_CHAINS)
+	$(call scan_run,sram-stopped)

@@ -73,3 +73,53 @@ unit-min-search: $(UNIT_MIN_SEARCH)
 
 unit-turnaround: $(UNIT_TURNAROUND)
 	set -o pipefail; $(UNIT_TURNAROUND) $(UNIT_ARGS) | grep -v ' Reading \| Writing ' | tee $(UNIT_DIR)/turnaround.log
+
+# SRAM wrappers of the low-power revision and their clock gates, on RTL and
+# on each wrapper's own netlist
+LP_RTL ?= $(BUILD)/pdaf_lp/src/rtl
+UNIT_SRAM_DIR ?= $(UNIT_DIR)/sram_clock
+UNIT_SRAM_SEED ?= 1
+UNIT_SRAM_WRAPPERS := pdaf_lb_ram pdaf_tb_ram
+UNIT_SRAM_GATE ?= $(LP_RTL)/pdaf_clock_gate.sv
+UNIT_SRAM_RTL ?= $(UNIT_SRAM_GATE) $(UNIT_SRAM_WRAPPERS:%=$(LP_RTL)/%.sv)
+UNIT_SRAM_NETLISTS := $(foreach wrapper,$(UNIT_SRAM_WRAPPERS),$(UNIT_SRAM_DIR)/synth/$(wrapper)/$(wrapper).v)
+UNIT_SRAM_BENCH := tests/unit/pdaf_sram_clock_tb.sv
+UNIT_SRAM_SDC := tests/unit/pdaf_sram_wrapper.sdc
+UNIT_SRAM_MODELS := \
+  $(UNIT_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(UNIT_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+  $(UNIT_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+  $(UNIT_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+# Each wrapper is synthesized alone by the block's rule, with a clock on clk.
+.PHONY: unit-sram-clock unit-sram-clock-rtl unit-sram-clock-netlist unit-sram-synth
+unit-sram-synth:
+	$(foreach wrapper,$(UNIT_SRAM_WRAPPERS),$(MAKE) --no-print-directory -f Makefile synth BUILD=$(BUILD) THREADS=$(UNIT_THREADS) \
+	  TOP=$(wrapper) RTL_FILES="$(UNIT_SRAM_GATE) $(LP_RTL)/$(wrapper).sv" RTL_INCLUDES= RTL_DEFINES= \
+	  RESET_PORTS=rst_n FUNC_SDC=$(UNIT_SRAM_SDC) SYNTH_DIR=$(UNIT_SRAM_DIR)/synth/$(wrapper) &&) true
+
+# A run passes when the simulator exits with 0 and the last line of its log
+# is BENCH PASS. The macro models report every access, which the log leaves out.
+define unit_sram_run
+mkdir -p $(UNIT_SRAM_DIR)/$(1)
+printf '%s\n' $(2) $(UNIT_SRAM_MODELS) $(UNIT_SRAM_BENCH) > $(UNIT_SRAM_DIR)/$(1)/files.f
+$(call simulate_unit,$(UNIT_SRAM_DIR)/$(1)/files.f,pdaf_sram_clock_tb,$(UNIT_SRAM_SEED),FUNCTIONAL UNIT_DELAY=,$(UNIT_THREADS)) \
+  > $(UNIT_SRAM_DIR)/$(1)/run.raw 2>&1 && echo 0 > $(UNIT_SRAM_DIR)/$(1)/run.status || echo $$? > $(UNIT_SRAM_DIR)/$(1)/run.status
+grep -v -e ' Reading ' -e ' Writing ' $(UNIT_SRAM_DIR)/$(1)/run.raw > $(UNIT_SRAM_DIR)/$(1)/run.log || true
+grep -E '^(ram|cases|errors|BENCH)' $(UNIT_SRAM_DIR)/$(1)/run.log | tail -n 30
+test "$$(cat $(UNIT_SRAM_DIR)/$(1)/run.status)" = 0
+test "$$(grep -E '^BENCH' $(UNIT_SRAM_DIR)/$(1)/run.log | tail -n 1)" = "BENCH PASS"
+echo "sram clocks on $(1): pass"
+endef
+
+unit-sram-clock-rtl: $(UNIT_SRAM_RTL) $(UNIT_SRAM_BENCH)
+	$(call unit_sram_run,rtl,$(UNIT_SRAM_RTL))
+
+unit-sram-clock-netlist: unit-sram-synth $(UNIT_SRAM_BENCH)
+	$(call unit_sram_run,netlist,$(UNIT_SRAM_NETLISTS))
+
+unit-sram-clock: unit-sram-clock-rtl unit-sram-clock-netlist
+
+# The revisions' copies run this file without tools/, and only the tests
+# above need the simulator.
+-include tools/tools.mk
