@@ -100,15 +100,16 @@ place route:
 	@echo "$@: flow/flow.mk is missing" >&2; exit 1
 endif
 
-# speed grades and functional ECOs
-include $(wildcard speed/*.mk)
+# patched revisions and functional ECOs
+include $(wildcard revisions/*.mk)
 include $(wildcard eco/*.mk)
 
 # continuous integration
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := function eco-function turnaround four-state synth place equivalence early floorplan \
-	speed-function speed-place speed-equivalence speed-early speed-floorplan
+	speed-function speed-place speed-equivalence speed-early speed-floorplan \
+	lp-function lp-place lp-equivalence lp-early lp-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -131,11 +132,12 @@ ci-eco-function: eco1-src eco2-src
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
-	$(MAKE) eco1-turnaround eco2-turnaround pdaf_100-turnaround
+	$(MAKE) eco1-turnaround eco2-turnaround pdaf_100-turnaround pdaf_lp-turnaround
+	$(MAKE) pdaf_lp-sram-clock
 
 ci-four-state:
 	$(MAKE) four-state-check
-	$(MAKE) pdaf_100-four-state
+	$(MAKE) pdaf_100-four-state pdaf_lp-four-state
 
 ci-synth: synth
 
@@ -163,6 +165,18 @@ ci-speed-early: pdaf_100-early
 
 ci-speed-floorplan: pdaf_100-floorplan
 
+# the same for the low-power revision
+ci-lp-function: pdaf_lp-src
+	signoff run signoff/pdaf_lp.toml --only lock,design,bench --out $(CI_OUT)/pdaf_lp-function
+
+ci-lp-place: pdaf_lp-place
+
+ci-lp-equivalence: pdaf_lp-equivalence-place
+
+ci-lp-early: pdaf_lp-early
+
+ci-lp-floorplan: pdaf_lp-floorplan
+
 # the project's own checks, each seen to fail on its bad inputs
 check-cases: frozen-layout-cases clock-report-check
 	tests/cases/floorplan_check/run.sh
@@ -173,6 +187,10 @@ check-cases: frozen-layout-cases clock-report-check
 	$(MAKE) --no-print-directory pdaf_100-src
 	tests/cases/min_search/run.sh $(BUILD)/pdaf_100/src/rtl/pdaf_min_search.sv
 	tests/cases/loop_gain/run.sh $(BUILD)/pdaf_100/src/rtl
+	$(MAKE) --no-print-directory pdaf_lp-src
+	tests/cases/min_search_valid/run.sh $(BUILD)/pdaf_lp/src/rtl
+	tests/cases/sram_clock/run.sh $(BUILD)/pdaf_lp/src/rtl
+	tests/cases/power_breakdown/run.sh
 
 # floorplan check of the routed block and revisions
 floorplan-routed:
@@ -188,7 +206,8 @@ WORST_PATHS_SIGNOFF_pdaf_eco1 := $(BUILD)/eco1/signoff
 WORST_PATHS_SIGNOFF_pdaf_eco2 := $(BUILD)/eco2/signoff
 WORST_PATHS_SIGNOFF_pdaf_eco1_metal := $(BUILD)/eco1_metal/signoff
 WORST_PATHS_SIGNOFF_pdaf_100 := $(BUILD)/pdaf_100/signoff
-WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100
+WORST_PATHS_SIGNOFF_pdaf_lp := $(BUILD)/pdaf_lp/signoff
+WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp
 
 .PHONY: worst-paths
 worst-paths:
@@ -213,8 +232,8 @@ reset-order:
 reset-order-%:
 	@$(call reset_order,$(BUILD)/$*/final,$(BUILD)/$*/signoff)
 
-reset-order-pdaf_100:
-	@$(call reset_order,$(BUILD)/pdaf_100/flow/final,$(BUILD)/pdaf_100/signoff,$(BUILD)/pdaf_100/src/constraints/pdaf_func.sdc)
+$(REVISIONS:%=reset-order-%): reset-order-%:
+	@$(call reset_order,$(BUILD)/$*/flow/final,$(BUILD)/$*/signoff,$(BUILD)/$*/src/constraints/pdaf_func.sdc)
 
 # supply feed points, from the routed straps
 power-sources:
@@ -253,13 +272,15 @@ signoff:
 	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
 	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
 	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)
-	@$(call signoff_step,pdaf_100,$(MAKE) --no-print-directory pdaf_100 pdaf_100-equivalence)
-	@$(call signoff_step,power-sources-pdaf_100,$(MAKE) --no-print-directory pdaf_100-power-sources)
-	@$(call signoff_step,signoff-pdaf_100,signoff run signoff/pdaf_100.toml $(SIGNOFF_ARGS) --out $(BUILD)/pdaf_100/signoff 2>&1 | tee $(BUILD)/pdaf_100/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/pdaf_100/signoff-run.log)
-	@$(foreach check,turnaround four-state floorplan floorplan-routed scan-shift,$(call signoff_step,$(check)-pdaf_100,$(MAKE) --no-print-directory pdaf_100-$(check));)
-	@$(call signoff_step,clock-report-pdaf_100,$(MAKE) --no-print-directory clock-report-pdaf_100)
-	@$(call signoff_step,reset-order-pdaf_100,$(MAKE) --no-print-directory reset-order-pdaf_100)
+	@$(foreach revision,$(REVISIONS),$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
+	@$(foreach revision,$(REVISIONS),$(call signoff_step,power-sources-$(revision),$(MAKE) --no-print-directory $(revision)-power-sources);)
+	@$(foreach revision,$(REVISIONS),$(call signoff_step,signoff-$(revision),signoff run signoff/$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
+	@$(foreach revision,$(REVISIONS),$(foreach check,turnaround four-state floorplan floorplan-routed scan-shift,$(call signoff_step,$(check)-$(revision),$(MAKE) --no-print-directory $(revision)-$(check));))
+	@$(call signoff_step,sram-clock-pdaf_lp,$(MAKE) --no-print-directory pdaf_lp-sram-clock)
+	@$(foreach revision,$(REVISIONS),$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
+	@$(foreach revision,$(REVISIONS),$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)
 	@$(call signoff_step,worst-paths,$(MAKE) --no-print-directory worst-paths)
+	@$(foreach revision,pdaf pdaf_lp,$(call signoff_step,power-breakdown-$(revision),$(MAKE) --no-print-directory power-breakdown-$(revision));)
 	@$(call signoff_step,views,$(MAKE) --no-print-directory views-all)
 	@$(call signoff_step,check-cases,$(MAKE) --no-print-directory check-cases)
 	@passed=$$(grep -c ': passed$$' $(SIGNOFF_STEP_LIST) || true); \

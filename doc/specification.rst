@@ -915,9 +915,10 @@ pins, macros, macro sides and power grid, so that it drops into the block's
 place on the chip, and keeps every other target: ``clk_link`` at 62.5 MHz,
 scan shift at 25 MHz, the uncertainties, the derates, the corners and the
 cycle budgets of 230 cycles an iteration and 52 cycles of turnaround. Its
-sources are the block's, changed by the patches in ``speed/pdaf_100``, which
-make applies to a copy. Its flow settings (``speed/pdaf_100/config.mk``)
-include the block's and add the clock plan's skew.
+sources are the block's, changed by the patches in ``revisions/pdaf_100``,
+which make applies to a copy. Its flow settings
+(``revisions/pdaf_100/config.mk``) include the block's and add the clock
+plan's skew.
 
 Timing at 10 ns
 ~~~~~~~~~~~~~~~

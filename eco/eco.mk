@@ -6,8 +6,9 @@ ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) $(sort $(wildcard eco/eco2/*.patch))
 
 ECO_FROZEN := $(sort $(wildcard rtl/* tb/* tests/unit/* tests/four_state/* constraints/*)) design.json
 
-# The speed grades take the same copies, with their own patches.
-PATCHED := $(ECOS) $(SPEED_GRADES)
+# The speed grade and the low-power revision take the same copies, with their
+# own patches.
+PATCHED := $(ECOS) $(REVISIONS)
 
 .PHONY: $(PATCHED:%=%-src) $(PATCHED:%=%-sim) $(ECOS:%=%-synth) $(PATCHED:%=%-turnaround)
 

@@ -7,20 +7,24 @@ VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 VIEWS_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
 VIEWS_CELL_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
-# constraints of both modes, the speed grade's from its patched copy
+# constraints of both modes, those of the speed grade and the low-power
+# revision from their patched copies
 VIEWS_FUNC_SDC_pdaf_100 = $(abspath $(BUILD))/pdaf_100/src/constraints/pdaf_func.sdc
 VIEWS_SHIFT_SDC_pdaf_100 = $(abspath $(BUILD))/pdaf_100/src/constraints/pdaf_shift.sdc
+VIEWS_FUNC_SDC_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/src/constraints/pdaf_func.sdc
+VIEWS_SHIFT_SDC_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/src/constraints/pdaf_shift.sdc
 VIEWS_FUNC_SDC = $(or $(VIEWS_FUNC_SDC_$*),$(FLOW_SDC))
 VIEWS_SDC = $(VIEWS_FUNC_SDC) $(or $(VIEWS_SHIFT_SDC_$*),$(abspath constraints/pdaf_shift.sdc))
 
 # revisions and their routed layouts
-VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100
-VIEWS_SAME_PINS = pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100
+VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp
+VIEWS_SAME_PINS = pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp
 VIEWS_LAYOUT_pdaf = $(FLOW_FINAL)
 VIEWS_LAYOUT_pdaf_eco1 = $(abspath $(BUILD))/eco1/final
 VIEWS_LAYOUT_pdaf_eco2 = $(abspath $(BUILD))/eco2/final
 VIEWS_LAYOUT_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final
 VIEWS_LAYOUT_pdaf_100 = $(abspath $(BUILD))/pdaf_100/flow/final
+VIEWS_LAYOUT_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/flow/final
 
 # folders of the revision that a recipe builds
 VIEWS_DIR = $(VIEWS_ROOT)/$*
@@ -60,7 +64,7 @@ VIEWS_TOLERANCE = 0.002
 VIEWS_LOAD_TOLERANCE = 0.0001
 VIEWS_PESSIMISM = 0.100
 
-.PHONY: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-all
+.PHONY: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-pdaf_lp views-all
 
 views: route
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf.done
@@ -77,7 +81,10 @@ views-eco1_metal: views eco1_metal
 views-pdaf_100: views pdaf_100
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_100.done $(VIEWS_STAMPS)/pdaf_100.lef_equal
 
-views-all: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100
+views-pdaf_lp: views pdaf_lp
+	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_lp.done $(VIEWS_STAMPS)/pdaf_lp.lef_equal
+
+views-all: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-pdaf_lp
 
 $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.sha): $(VIEWS_STAMPS)/%.sha: FORCE
 	$(call write_stamp,$(VIEWS_INPUTS) $(addprefix $(VIEWS_LAYOUT)/$(TOP).,def gds),$(VIEWS_SETTINGS) layout=$(VIEWS_LAYOUT))
@@ -163,10 +170,10 @@ $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.done): $(VIEWS_STAMPS)/%.done: $(VIEWS_STA
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(corner)))
 	touch $@
 
-# The pins and the outline are frozen, so the abstract of an ECO revision or
-# of the speed grade must give them exactly as the block's does. Its
-# obstructions and the pins' antenna figures follow its own routing, so their
-# differences are listed only.
+# The pins and the outline are frozen, so the abstract of an ECO revision, of
+# the speed grade or of the low-power revision must give them exactly as the
+# block's does. Its obstructions and the pins' antenna figures follow its own
+# routing, so their differences are listed only.
 $(VIEWS_SAME_PINS:%=$(VIEWS_STAMPS)/%.lef_equal): $(VIEWS_STAMPS)/%.lef_equal: \
 	  $(VIEWS_STAMPS)/%.done $(VIEWS_STAMPS)/pdaf.done $(FLOW_DIR)/views_compare_lef.py
 	$(FLOW_PYTHON) $(FLOW_DIR)/views_compare_lef.py $(VIEWS_ROOT)/pdaf/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef 2>&1 | tee $(VIEWS_WORK)/lef_compare.log

@@ -1,0 +1,88 @@
+# the speed grade and the low-power revision
+REVISIONS := pdaf_100 pdaf_lp
+
+# patches of the frozen sources, in name order
+$(foreach revision,$(REVISIONS),$(eval ECO_PATCHES_$(revision) := $(sort $(wildcard revisions/$(revision)/*.patch))))
+
+# Each revision runs the block's own synthesis, layout and equivalence rules
+# in a make of its own, on its patched copy and in its own build folder.
+revision_make = $(MAKE) --no-print-directory \
+	DESIGN_JSON=$(BUILD)/$(1)/src/design.json \
+	FUNC_SDC=$(BUILD)/$(1)/src/constraints/pdaf_func.sdc \
+	SYNTH_DIR=$(BUILD)/$(1)/synth \
+	EQUIV_DIR=$(BUILD)/$(1)/equivalence \
+	FLOW_BUILD=$(abspath $(BUILD))/$(1)/flow \
+	FLOW_CONFIG=$(CURDIR)/revisions/$(1)/config.mk
+
+.PHONY: $(REVISIONS) $(REVISIONS:%=%-synth) $(REVISIONS:%=%-place) $(REVISIONS:%=%-equivalence) \
+	$(REVISIONS:%=%-equivalence-place)
+
+$(REVISIONS:%=%-synth): %-synth: %-src
+	$(call revision_make,$*) synth
+
+$(REVISIONS:%=%-place): %-place: %-src
+	$(call revision_make,$*) place
+
+$(REVISIONS): %: %-src
+	$(call revision_make,$*) route
+
+$(REVISIONS:%=%-equivalence): %-equivalence: %
+	$(call revision_make,$*) equivalence NETLIST=$(abspath $(BUILD))/$*/flow/final/$(TOP).v
+
+$(REVISIONS:%=%-equivalence-place): %-equivalence-place: %-place
+	$(call revision_make,$*) equivalence NETLIST=$(abspath $(BUILD))/$*/flow/results/sky130hd/pdaf/base/3_place.v \
+	  EQUIV_DIR=$(BUILD)/$*/equivalence-place
+
+# the project's own checks of each revision
+REVISION_RESULTS = $(BUILD)/$(1)/flow/results/sky130hd/pdaf/base
+
+# The low-power revision clocks its SRAMs only when they are used, so its
+# four-state cases and scan simulation check the SRAM clocks too.
+REVISION_FOUR_STATE_CASES_pdaf_lp := tests/four_state/cases_pdaf_lp.txt
+REVISION_SCAN_ARGS_pdaf_lp := SCAN_SRAM_CLOCKS=1
+
+.PHONY: $(foreach check,power-sources four-state floorplan floorplan-routed scan-shift early,$(REVISIONS:%=%-$(check)))
+
+$(REVISIONS:%=%-power-sources): %-power-sources:
+	python3 scripts/power_sources.py $(BUILD)/$*/flow/final/$(TOP).def > signoff/$*.sources.toml
+
+$(REVISIONS:%=%-four-state): %-four-state: %-src
+	$(MAKE) --no-print-directory four-state-check DESIGN_JSON=$(BUILD)/$*/src/design.json \
+	  FOUR_STATE_CHECK_DIR=$(BUILD)/$*/sim/four-state-check \
+	  $(if $(REVISION_FOUR_STATE_CASES_$*),FOUR_STATE_CHECK_CASES=$(REVISION_FOUR_STATE_CASES_$*))
+
+# A revision's settings add only clock settings to the block's, so the
+# floorplan targets are read from the block's settings.
+$(REVISIONS:%=%-floorplan): %-floorplan:
+	python3 scripts/check_floorplan.py $(call REVISION_RESULTS,$*)/3_place.def --config flow/config.mk \
+	  --chains $(call REVISION_RESULTS,$*)/scan_chains.txt
+
+$(REVISIONS:%=%-floorplan-routed): %-floorplan-routed:
+	python3 scripts/check_floorplan.py $(BUILD)/$*/flow/final/$(TOP).def --config flow/config.mk \
+	  --chains $(call REVISION_RESULTS,$*)/scan_chains.txt
+
+$(REVISIONS:%=%-scan-shift): %-scan-shift:
+	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$*/scan \
+	  SCAN_NETLIST=$(BUILD)/$*/flow/final/$(TOP).v SCAN_CHAINS=$(call REVISION_RESULTS,$*)/scan_chains.txt \
+	  $(REVISION_SCAN_ARGS_$*)
+
+$(REVISIONS:%=%-early): %-early:
+	signoff run signoff/$*.toml --early $(call REVISION_RESULTS,$*)/3_place.def --out $(BUILD)/ci/$*-early
+
+# the SRAM wrappers' clock gates of the low-power revision, on RTL and netlists
+.PHONY: pdaf_lp-sram-clock
+pdaf_lp-sram-clock: pdaf_lp-src
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit-sram-clock BUILD=$(BUILD) \
+	  LP_RTL=$(BUILD)/pdaf_lp/src/rtl UNIT_SRAM_DIR=$(BUILD)/pdaf_lp/sim/sram_clock
+
+# power by class, unit and clock gate from a sign-off run
+POWER_SIGNOFF_pdaf := $(BUILD)/signoff/pdaf
+POWER_NETLIST_pdaf := $(BUILD)/flow/final/$(TOP).v
+POWER_SIGNOFF_pdaf_lp := $(BUILD)/pdaf_lp/signoff
+POWER_NETLIST_pdaf_lp := $(BUILD)/pdaf_lp/flow/final/$(TOP).v
+
+.PHONY: power-breakdown-pdaf power-breakdown-pdaf_lp
+power-breakdown-pdaf power-breakdown-pdaf_lp: power-breakdown-%:
+	@mkdir -p $(BUILD)/power
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF_$*) $(POWER_NETLIST_$*) > $(BUILD)/power/$*.txt
+	@echo "$(BUILD)/power/$*.txt"
