@@ -273,6 +273,10 @@ module pdaf_scan_tb;
     sram_names = '{"u_line_buffer.u_ram_0", "u_line_buffer.u_ram_1", "u_line_buffer.u_ram_2",
                    "u_line_buffer.u_ram_3", "u_line_buffer.u_ram_4", "u_table.u_ram_0", "u_table.u_ram_1"};
     sram_clocks = $test$plusargs("sram_clocks");
+
+    // The preload waits for the clocks to settle after time 0, where a gated
+    // macro clock can fall from its power-up value and write a random word.
+    #(HALF_PERIOD_NS / 4.0);
     for (int macro = 0; macro < MACROS; macro++) begin
       sram_rises[macro] = 0;
       sram_rises_seen[macro] = 0;
@@ -290,7 +294,7 @@ module pdaf_scan_tb;
     end
 
     // the pins for the first shift edge
-    #(HALF_PERIOD_NS / 2.0);
+    #(HALF_PERIOD_NS / 4.0);
     sram_sample();
     sram_ready = sram_clocks;
   end

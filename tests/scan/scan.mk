@@ -15,8 +15,15 @@ SCAN_KIT := $(PDK_ROOT)/sky130A/libs.ref
 SCAN_MODELS := \
   $(SCAN_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
   $(SCAN_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
-  $(SCAN_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
   $(SCAN_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+# The kit's primitives are read as a library, so that the flop storage of the
+# bench replaces its edge primitives and the others still come from the kit.
+# The simulator drops the kit's unit delay (UNIT_DELAY) on a primitive, and
+# with the kit's flops the next flop after one that feeds a clock gate's
+# enable takes its new value at the same edge.
+SCAN_PRIMITIVES := $(SCAN_KIT)/sky130_fd_sc_hd/verilog/primitives.v
+SCAN_FLOPS := tests/scan/flop_storage.v
 
 # The broken copy swaps the scan inputs (SCD) of flops 200 and 201 of chain 5.
 # Flop 200 then shifts its own output and flop 201 takes flop 199's, so the
@@ -45,12 +52,13 @@ $(SCAN_BROKEN_NETLIST): $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/break_chain.py
 # has two states. Flops outside a chain then disagree with the pattern.
 # The model is compiled without optimization: -Os took five minutes at 41,500
 # cells, and the run lasts seconds either way.
-$(SCAN_DIR)/%/Vpdaf_scan_tb: $(SCAN_BENCH) tests/scan/scan.mk
+$(SCAN_DIR)/%/Vpdaf_scan_tb: $(SCAN_BENCH) $(SCAN_FLOPS) tests/scan/scan.mk
 	mkdir -p $(@D)
 	/usr/bin/time -f "%e" -o $(@D)/build.seconds \
 	  verilator --binary --timing -j $(SCAN_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
-	  -MAKEFLAGS OPT_FAST=-O0 --top-module pdaf_scan_tb -Mdir $(@D) $(filter %.v,$^) $(SCAN_MODELS) $(SCAN_BENCH) \
+	  -MAKEFLAGS OPT_FAST=-O0 --top-module pdaf_scan_tb -Mdir $(@D) $(filter %.v,$^) $(SCAN_MODELS) \
+	  -v $(SCAN_PRIMITIVES) $(SCAN_BENCH) \
 	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 $(SCAN_DIR)/routed/Vpdaf_scan_tb: $(SCAN_NETLIST)
