@@ -77,3 +77,19 @@ pdaf_eco2,setup_slack_ns,0.40679
 pdaf_eco2,synth_cells,31954
 pdaf_eco2,timed_endpoints,37481
 pdaf_eco2,wire_length_um,1.75942e+06
+pdaf_lp,bench_iteration_cycles,190
+pdaf_lp,cell_area_um2,489855
+pdaf_lp,core_area_um2,2.8403e+06
+pdaf_lp,die_area_um2,2.92731e+06
+pdaf_lp,excepted_endpoints,3902
+pdaf_lp,exceptions,28
+pdaf_lp,hold_slack_ns,0.081681
+pdaf_lp,logic_power_mw,28.1498
+pdaf_lp,max_delays_ns,14
+pdaf_lp,outline_aspect,3.40269
+pdaf_lp,period_ns,12.12
+pdaf_lp,power_mw,51.592
+pdaf_lp,setup_slack_ns,0.54019
+pdaf_lp,synth_cells,31252
+pdaf_lp,timed_endpoints,37525
+pdaf_lp,wire_length_um,1.7042e+06
