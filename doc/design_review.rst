@@ -683,9 +683,10 @@ requirements, the specification and the plan, before it was built.
        the far one.
      - moderate
      - The plan states that the corridors keep a quiet branch. The clock
-       report shows the port 1 pins as a group of their own, and port 0's
-       pins are held to their target.
-     - clock report of ``pdaf_lp``
+       report shows the port 1 pins as a group of their own. Port 0's pins
+       miss their target by 0.14 ns, and moving both gates to the ``clk0``
+       pin made the tree worse, so the item is open.
+     - clock report of ``pdaf_lp``, ``runs/17-pdaf-lp.rst``, open
    * - 82
      - The plan's logic figure (29.4 mW), access rate (0.59 a cycle against
        0.68 by its own formula), gate and register counts and cell count

@@ -10,14 +10,15 @@ can rely on. Signal behaviour is specified in the interface document
 Revisions
 ---------
 
-Five revisions are delivered, each as a complete set of views built from
+Six revisions are delivered, each as a complete set of views built from
 its own routed layout: ``pdaf``, the frozen block, ``pdaf_eco1``,
-``pdaf_eco2``, ``pdaf_eco1_metal`` and the speed grade ``pdaf_100``. Each
-ECO revision was made on the routed database of the one before it
-(``pdaf_eco1_metal`` on that of ``pdaf``), with macros, pins, ports, power
-grid and clock tree unchanged. The speed grade is laid out anew from
-``pdaf``'s function at 100 MHz, in ``pdaf``'s outline and pins (Speed
-grade). Each revision is signed off on its own. A chip uses one revision
+``pdaf_eco2``, ``pdaf_eco1_metal``, the speed grade ``pdaf_100`` and the
+low-power revision ``pdaf_lp``. Each ECO revision was made on the routed
+database of the one before it (``pdaf_eco1_metal`` on that of ``pdaf``),
+with macros, pins, ports, power grid and clock tree unchanged. The speed
+grade and the low-power revision are laid out anew from ``pdaf``'s
+function, in ``pdaf``'s outline and pins (Speed grade, Low-power
+revision). Each revision is signed off on its own. A chip uses one revision
 and the views of that revision only.
 
 .. list-table:: What a CPU sees in each revision
@@ -101,6 +102,63 @@ speed grade's views must be used together: its Liberty models carry its own
 arcs and its SDC the 10 ns period, and its LEF abstract gives ``pdaf``'s
 outline and pins. No ECO revision exists for the speed grade.
 
+Low-power revision
+------------------
+
+``pdaf_lp`` is ``pdaf`` with its SRAM clocks gated and two register groups
+loaded only when used (Specification, Low-power revision pdaf_lp). It has
+``pdaf``'s function, with neither ECO, so a CPU sees it as it sees ``pdaf``
+in every row above, and its outline, pins, macros and power grid are
+``pdaf``'s, so it drops into the same place on the chip. A chip that takes
+it differs from one that takes ``pdaf`` in these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``pdaf``
+     - ``pdaf_lp``
+   * - Power, workload run at the typical corner
+     - 84.4 mW
+     - 51.6 mW
+   * - of which SRAMs, on ``vccd1`` and ``vssd1`` of the macros
+     - 50.1 mW (21 mW modeled, 29.1 mW clock pins)
+     - 23.4 mW (21 mW modeled, 2.4 mW clock pins)
+   * - of which cells, on ``VPWR`` and ``VGND``
+     - 34.3 mW
+     - 28.2 mW
+   * - Static IR drop within the block
+     - 0.36%
+     - 0.25%
+   * - ``clk_core`` insertion delay, slow corner (mean, min to max)
+     - 3.321 (3.188 to 3.502) ns
+     - 3.259 (3.170 to 3.450) ns
+   * - SRAM port 1
+     - clocked in every cycle, select held off
+     - clocked only during the core reset and at the first edge after it
+   * - SRAM contents over a scan test
+     - lost
+     - lost
+   * - Views
+     - ``build/views/pdaf``
+     - ``build/views/pdaf_lp``, from its own layout
+
+Each SRAM's port 0 is clocked only in the cycles in which it is selected,
+at the first edge after each run of accesses and during the core reset.
+``clk_core`` must therefore run while ``rst_core_n`` is asserted, for the
+reset's minimum length (Resets), so that every macro starts deselected. In
+scan shift the SRAM gates follow the select registers, which carry scan
+data, so the macros are clocked and written at random. Line-buffer contents
+are rebuilt by the next frame, but a lens table must be loaded again after
+a scan test, before the next frame starts.
+
+The macros' supply pins join the block's grid, so the chip sees one supply
+pair for both rows of the table above. The link port, resets, scan and
+test pins, the port budgets and the SDC are as for ``pdaf``. The revision's
+views must be used together, and its LEF abstract gives ``pdaf``'s outline
+and pins.
+
 Spare cells and late fixes
 --------------------------
 
@@ -128,7 +186,7 @@ built like the others' and its LEF equals the block's.
 Views
 -----
 
-``make views-all`` builds the hand-off views of all five revisions, each
+``make views-all`` builds the hand-off views of all six revisions, each
 from its own routed layout and extraction, in ``build/views/REVISION``.
 
 .. list-table::
@@ -189,9 +247,13 @@ from its own routed layout and extraction, in ``build/views/REVISION``.
    * - ``pdaf_100``
      - ``make views-pdaf_100``
      - ``build/views/pdaf_100``
+   * - ``pdaf_lp``
+     - ``make views-pdaf_lp``
+     - ``build/views/pdaf_lp``
 
-The five LEF abstracts are equal in outline, pins and obstructions, and the
-view targets of the ECO revisions and the speed grade fail if they are not. The antenna metal areas of the pins follow
+The six LEF abstracts are equal in outline, pins and obstructions, and the
+view targets of the ECO revisions, the speed grade and the low-power
+revision fail if they are not. The antenna metal areas of the pins follow
 each revision's own wiring of the pin nets, which an ECO may reroute, so a
 chip's antenna check must read the revision's own LEF.
 
@@ -323,7 +385,8 @@ Test
 
 ``test_mode`` and ``scan_en`` are static in each mode. In operation both are
 0. For scan shift both are 1, which opens every clock gate and takes the
-flops' resets straight from the reset pins. There are 17 chains: 16 on
+flops' resets straight from the reset pins. In ``pdaf_lp`` the SRAM clock
+gates are the exception: they follow the select registers in shift too. There are 17 chains: 16 on
 ``clk_core`` flops and one on ``clk_link`` flops.
 
 Power

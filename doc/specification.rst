@@ -1366,6 +1366,11 @@ Power plan
      - 84.4 mW down to about 52.4 mW (53.2 mW at most), logic about
        28.7 mW (-16%).
 
+Built, the revision takes 51.6 mW on the workload, with 28.15 mW of logic
+(-17.8%) and 2.44 mW on the SRAM clock pins, whose port 0 gates are open in
+8.5 to 20.7% of the cycles with the deselected edges
+(``runs/17-pdaf-lp.rst``).
+
 The other clock gates were read on the same workload. The stream gates of
 the vignetting, convolver and correlator are open 95% of the cycles and
 the lane gates 35%, because the workload runs windows back to back, so
@@ -1433,6 +1438,16 @@ the gate: each port 0 clock pin, behind its gate, must arrive no later than
 data still follow the falling edge and are captured half a period later.
 Port 1's pins carry no timed path, and the clock report shows them as a
 group of their own.
+
+As built, the tree has 883 ``buf`` cells and 75 clock gates. Its latency is
+3.450 ns (1.195 ns fast) and meets the target, but its skew is 0.280 ns
+(0.103 ns fast), and the port 0 pins arrive up to 0.191 ns after the mean.
+The placer puts some port 0 gates far from their ``clk0`` pin and the port
+1 gate beside ``clk1``, and the builder balances ``clk0`` against the port 1
+gate's branch behind it. Both gates moved to the ``clk0`` pin before the
+tree step, with the port 1 gate on port 0's clock or on ``clk_core``, gave
+a worse tree (``runs/17-pdaf-lp.rst``), so both targets stay open. The read
+paths from the falling edge at the SRAM pins are timed as built and meet.
 
 Timing and test
 ~~~~~~~~~~~~~~~

@@ -464,3 +464,57 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - -
      - -
      - -
+   * - `pdaf_lp, block's RTL with the buf tree <17-pdaf-lp.rst>`_
+     - sign-off power
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - `pdaf_lp, SRAM gates on selected edges <17-pdaf-lp.rst>`_
+     - sign-off power
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - `pdaf_lp, reviewed plan <17-pdaf-lp.rst>`_
+     - sign-off (RTL check failed)
+     - +0.483
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 42,689
+     - 0.485
+   * - `pdaf_lp, packed registers, release 1.3 recording <17-pdaf-lp.rst>`_
+     - sign-off
+     - +0.540
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 43,433
+     - 0.490
+   * - `pdaf_lp, SRAM gates at clk0 <17-pdaf-lp.rst>`_
+     - clock report
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - `pdaf_lp, SRAM gates at clk0, port 1 on clk_core <17-pdaf-lp.rst>`_
+     - clock report
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
