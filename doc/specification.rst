@@ -14,7 +14,9 @@ The block ``pdaf_top`` is built flat in sky130hd. It runs at 82.5 MHz on
 ``clk_core`` and receives the sensor link on ``clk_link`` at 62.5 MHz. It
 holds seven SRAM macros and about 31,000 standard cells before scan and
 layout. A speed grade of the same function runs ``clk_core`` at 100 MHz in
-the same outline (Speed grade pdaf_100). Everything seen at the ports is
+the same outline (Speed grade pdaf_100), and a low-power revision gates the
+SRAM clocks and two register groups of the same function at 82.5 MHz
+(Low-power revision pdaf_lp). Everything seen at the ports is
 specified in the interface document (Interface). This document describes
 how the block is built.
 
