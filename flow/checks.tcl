@@ -31,6 +31,18 @@ if {[llength $messages] > 0} {
   lappend failures "endpoints: [string trim [lindex $messages 0]] [join $endpoints {, }]"
 }
 
+# unclocked registers
+# A register or macro clock pin behind a gate whose enable is a constant has
+# no clock for the timer, and its checks are lost without an unconstrained
+# endpoint when its data pins are tied.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set messages [split [string trim [sta::redirect_string_end]] "\n"]
+if {[llength $messages] > 0} {
+  set pins [lmap line [lrange $messages 1 20] {string trim $line}]
+  lappend failures "clocks: [string trim [lindex $messages 0]] [join $pins {, }]"
+}
+
 # macros
 # Each macro must be fixed, on the manufacturing grid, inside the core, clear
 # of the others and upright or mirrored only.
@@ -146,4 +158,4 @@ if {[llength $failures] > 0} {
   }
   utl::error FLW 931 "[llength $failures] failed checks after global placement, listed in 3_checks.rpt"
 }
-puts "check: constraints, endpoints, [llength $macros] macros and supply pins pass"
+puts "check: constraints, endpoints, clocks, [llength $macros] macros and supply pins pass"

@@ -248,3 +248,18 @@ by as much as the SRAM pins gained. Run 4 keeps the placer's gates, which
 gave the lowest skew and latency, and the skew and the SRAM pins' target
 stay open (``signoff/pending``). Sign-off times the read paths from the
 falling edge at the pins as built, and they meet with the block's margin.
+
+Unclocked registers in the flow
+-------------------------------
+
+The flow's checks after global placement now also fail on a register or
+macro clock pin without a clock (``check_setup -no_clock``), because a
+constant enable on a clock gate removes the clock without leaving an
+unconstrained endpoint where the data pins are tied. On the placed
+databases of the block and ``pdaf_lp`` the check passes. With the seven
+port 1 gates' enables held at 0 by case analysis on ``pdaf_lp``'s placed
+database it fails::
+
+   check: clocks: Warning: There are 7 unclocked register/latch pins.
+   u_line_buffer.u_ram_0.u_macro/clk1, u_line_buffer.u_ram_1.u_macro/clk1, ...
+   [ERROR FLW-0931] 1 failed checks after global placement, listed in 3_checks.rpt
