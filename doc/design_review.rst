@@ -625,7 +625,7 @@ requirements, the specification and the plan, before it was built.
      - ``clk1`` comes from a clock gate whose enable is a register that
        loads 0, so the timer propagates the clock and the pin never toggles
        in functional mode (Low-power revision pdaf_lp, SRAM clocks).
-     - timing of the synthesized and placed netlists in both modes, early
+     - the flow's check of unclocked pins after global placement, early
        sign-off in CI, sign-off ``constrained`` check of ``pdaf_lp``
    * - 76
      - The line-buffer access rate of the power budget counted 80 line
@@ -674,7 +674,8 @@ requirements, the specification and the plan, before it was built.
      - moderate
      - The register is set by reset and loads 0 (case 79), which synthesis
        keeps.
-     - timing of the synthesized netlist in both modes, sign-off
+     - timing of the synthesized netlist in both modes (all 14 SRAM clock
+       pins clocked), the flow's check of unclocked pins, sign-off
        ``constrained`` check of ``pdaf_lp``
    * - 81
      - The port 1 pins are 0.8 to 1.0 mm of wire from the port 0 pins, so
