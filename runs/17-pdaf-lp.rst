@@ -252,6 +252,13 @@ falling edge at the pins as built, and they meet with the block's margin.
 Unclocked registers in the flow
 -------------------------------
 
+Before the plan was built, the synthesized netlist of the reviewed RTL was
+timed once in each mode with the revision's constraints (``scan_en`` and
+``test_mode`` at 0 and at 1): all 14 SRAM clock pins carried ``clk_core``,
+``check_setup`` found no unclocked pin and no unconstrained endpoint, and
+the SRAM pins without a timed path were the 104 tied ones of the block. The
+port 1 registers stayed in the netlist as set flops.
+
 The flow's checks after global placement now also fail on a register or
 macro clock pin without a clock (``check_setup -no_clock``), because a
 constant enable on a clock gate removes the clock without leaving an
