@@ -518,3 +518,12 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - -
      - -
      - -
+   * - `Release 1.3, pdaf_lp (the other five as in release 1.2) <18-release-1.3.rst>`_
+     - release sign-off
+     - +0.540
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 43,433
+     - 0.490
