@@ -1462,3 +1462,323 @@ a few gates from registers, far from the critical paths of the block
 address and write-data gates take ``scan_en`` on SCE as the block's gates
 do, so every scanned register is clocked in shift. The revision adds about
 75 cells.
+
+Derivative pdaf_3to2
+--------------------
+
+``pdaf_3to2`` is the frozen block's function (the RTL of ``pdaf``, without
+either ECO, ``clk_core`` at 12.12 ns) in an outline of about 3 to 2 (aspect
+1.4 to 1.6), for a chip whose slot is squarer than the block's strip. The
+sensor receiver lies along its north edge and the CPU bus along its south
+edge, so the link pins stay on the north edge and the results, clocks,
+resets and scan on the south edge, each edge in the block's pin order.
+Every other target is the block's: ``clk_link`` at 62.5 MHz asynchronous,
+scan shift at 25 MHz, the uncertainties, the 5% derate, the corners, full
+scan and clock gating, met1 to met5 with straps on met4 and met5, 3% IR drop
+with each SRAM at 3 mW, 230 cycles an iteration, 52 cycles of turnaround,
+and a start utilization of 45% of the area that macros and halos leave free.
+Its die must be no larger than the block's 2,927,309 um2.
+
+The RTL and the bench are the block's, unchanged. The constraints take one
+patch (``revisions/pdaf_3to2/constraints.patch``) that acts in the layout
+flow only: until the tree is built, ``clk_core`` setup is timed with the
+clock plan's skew added to the uncertainty, and the test pins are bounded by
+their 32 ns shift budget, as sign-off treats them. Sign-off reads the
+constraints with the tree built, where the patch changes nothing. The
+floorplan, pins, power grid and clock tree are designed again for the
+shape; the settings that select them are in ``revisions/pdaf_3to2/config.mk``.
+
+This section was written before the first placement, as the plan. What the
+placements and routing found is added below it under Placed arrangements.
+
+Outline
+~~~~~~~
+
+The outline is derived as the block's: the macros' area, the keep-out of
+their halos, and the standard-cell area of the scan netlist divided by 0.45
+give the core area, and a corridor of about 10 um between core and die edge
+(10.12 um in x, 10.88 um in y, one site and four rows) gives the die.
+
+.. list-table:: Outline of pdaf_3to2, both arrangements
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - standard cells of the scan netlist
+     - 406,077 um2, divided by 0.45: 902,393 um2
+   * - macros (five 2 KB, two 1 KB)
+     - 1,829,239 um2
+   * - keep-out (union of the halos inside the core, less the macros)
+     - 103,795 um2
+   * - core area target
+     - 2,835,427 um2
+   * - core at a die aspect of 1.5, rounded up to the row and site grid
+     - 2,068.62 x 1,370.88 um
+   * - die
+     - 2,088.86 x 1,392.64 um = 2,909,030 um2, aspect 1.500 (block
+       2,927,309 um2)
+   * - start utilization after rounding
+     - 44.98%
+
+The keep-out is worked out as the union of each macro's halo box (20 um in
+x, 6 um in y, the block's ``MACRO_HALO``) clipped to the core, less the
+macros, so that halos which meet in a gap are counted once. The outline
+script solves for the core from this figure, and the floorplan check works
+the start utilization out again from the placed DEF, the halos and the scan
+netlist's cell area and holds it to 45% within the grid rounding.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Macros are not turned: their ports have pins on three or four edges and
+their met4 supply ring runs north and south, where the met5 straps cross it.
+Port 0 has its data, mask and two address pins on the south edge (x = 80 to
+530 um of the 683 um 2 KB macro) and its clock, select, write enable and
+seven address pins on the lower west edge (y = 40 to 185 um). Port 1 is tied
+off; its address pins lie on the east, north and south edges, its select on
+the east edge and its clock on the north (2 KB) or east (1 KB) edge.
+
+At this height three 2 KB macros stacked take 1,249.6 um of the 1,370.9 um
+core, so the five line-buffer macros cannot share a row, and the macros form
+a column against the west core edge and one against the east core edge. The
+logic fills the middle region between them, 662.4 um wide (x = 713.2 to
+1,375.6 um with the halos). The seventh macro has no room in a column and
+stands in the middle region at the north or south edge, as the pair of the
+east column's table macro. Every macro stands flush with the core edge
+behind it.
+
+West column, line-buffer macros ``u_ram_0`` to ``u_ram_2`` from south to
+north (x = 10.1 to 693.2 um): the two upper macros face each other with
+their port 0 edges across a channel of 79.3 um (the top one mirrored about
+the vertical axis, MY, the middle one turned by 180 degrees, R180, which is
+a mirror about both axes and not a turn by 90 degrees), and the bottom one
+(R180) faces its own channel of 42 um with port 0. All three are mirrored
+about the vertical axis, so that the port 0 pins of the west edge face the
+middle region, where the clock pins then stand within 42 um of a channel.
+
+East column (x = 1,395.6 to 2,078.7 um, the table macro 455.3 um wide
+against the east edge): line-buffer macros ``u_ram_3`` and ``u_ram_4`` and
+table macro ``u_ram_0``, and the second table macro ``u_ram_1`` as its pair
+in the middle region, 40 um from it (both halos). The east column keeps its
+macros unmirrored about the vertical axis (R0 or MX), so that the west-edge
+port 0 pins face the middle region. The table pair faces each other's port
+0 clock pins across the 40 um gap, as in the block's east cluster (the pair
+table MY or R180).
+
+.. list-table:: Arrangements to be placed (core coordinates in um, die
+   origin)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Part
+     - A: tables at the north-east
+     - B: tables at the south-east
+   * - west column
+     - ``u_ram_0`` R180 at y = 10.9, channel 42 um, ``u_ram_1`` R180 at
+       y = 469.4, channel 79.3 um, ``u_ram_2`` MY at y = 965.2
+     - as A
+   * - east column
+     - ``u_ram_3`` MX at y = 10.9, channel 42 um, ``u_ram_4`` MX at
+       y = 469.4, channel 49.3 um, table ``u_ram_0`` R0 at (1,623.4, 935.3)
+     - table ``u_ram_0`` MX at (1,623.4, 10.9), channel 42 um, ``u_ram_3``
+       MX at y = 499.3, channel 49.3 um, ``u_ram_4`` R0 at y = 965.2
+   * - table pair
+     - ``u_table.u_ram_1`` MY at (1,128.1, 935.3), port 0 data facing south
+       into the middle region and the east channel
+     - ``u_table.u_ram_1`` R180 at (1,128.1, 10.9), port 0 data facing north
+   * - channels serving two port 0 edges
+     - west 79.3 um (two 2 KB), east 49.3 um (one 2 KB, one 1 KB)
+     - west 79.3 um, east 49.3 um (two 2 KB)
+   * - channels serving one
+     - west 42 um, east 42 um
+     - west 42 um, east 42 um (one 1 KB)
+   * - link pins (north)
+     - 34 in 394.9 um between the west column and the table pair
+     - 34 over the middle region's 662.4 um
+   * - result, clock, reset and scan pins (south)
+     - 106 over the middle region's 662.4 um
+     - 106 in 394.9 um between the west column and the table pair
+
+The channel that two port 0 edges face takes the height that the column
+leaves over; a channel that one port 0 edge faces gets 42 um, the block's
+east channel, which served 110 macro wires there against about 70 here. The
+west two-macro channel serves 140 macro wires in 79.3 um, where the block's
+west channel served 280 in 72 um. Soft blockages keep the global placer from
+the last 40 um of each channel at its mouth on the middle region, and other
+logic is held to a density of 0.30 in the channel bodies, as in the block,
+because the pin registers and address drivers stand there.
+
+The data flow decides the rest. The link receiver and parser stand under the
+link pins, the line-buffer write data run from the parser to both columns,
+the pixel fetch, vignetting and convolvers read the line buffer from the
+channel mouths, the correlator lanes fill the middle region, the minimum
+search and loop controller lie toward the south and the result queue over
+the south pins. The table unit's resampler stands beside the table pair. In
+A it shares the north with the link receiver and leaves the whole south
+edge to the 106 pins and the result queue. In B the tables take the south
+corner, the result pins are packed at 3.7 um, and the link pins spread over
+the whole middle region. The plan expects A to be better, but both are
+possible and both are placed.
+
+The port 1 pins: the tied address, select and clock pins of the column
+macros face the die edge corridors (west column's east-edge pins are
+mirrored to the west, the column's outer edge) or the channels, and the
+north pins of the top macros face the north corridor. Each is reached from a
+tie cell or the clock tree through a corridor or a channel, as in the block.
+
+Longest wires
+~~~~~~~~~~~~~
+
+The block's routed layout (release 1.1, flow extraction, slow corner) gives
+the wire delays: a line-buffer read register to the word registers of the
+pixel fetch 1,440 um away took 1.83 ns from the clock pin, about 0.8 ns per
+mm of buffered wire beyond the launch; a result queue register to its pin
+381 um away took 0.74 ns; the lane sums to the first stage of the minimum
+search ran up to 306 um, inside 8.5 to 9.3 ns of logic, with 0.93 ns of
+slack.
+
+.. list-table:: Longest wires of arrangement A against 12.12 ns
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Wire
+     - Length
+     - Estimate
+   * - read data of ``u_line_buffer.u_ram_0`` (west, south) to the
+       farthest convolver input, north-east of the middle region
+     - about 1,300 um (Manhattan)
+     - about 1.8 ns from register to register, as the block's 1,440 um;
+       these paths had 6.8 ns or more of slack in the block. The SRAM's
+       read data reach their pin registers in the channel from the falling
+       edge, which the block met with 3.4 ns to spare.
+   * - lane sums to the minimum search
+     - up to 600 um, against 306 um in the block (lanes over 662 x 900 um)
+     - about 0.25 ns more wire than in the block, leaving about 0.6 ns of
+       the block's 0.93 ns.
+   * - ``add_first`` to all 48 lane sums (the block's worst path, +0.41 ns
+       at sign-off)
+     - the lanes cover about the same area (0.6 mm2) as in the block
+     - the broadcast tree keeps its depth; expected within 0.2 ns of the
+       block's figure.
+   * - result queue to the south pins
+     - up to 330 um
+     - under 0.7 ns; 3.9 ns of slack in the block.
+   * - link pins to the FIFO
+     - about 150 um, the receiver under the pins
+     - 8.1 ns of slack in the block, unchanged.
+   * - parser to the line-buffer write pins of the east column's bottom
+       macro
+     - about 1,400 um
+     - about 1.9 ns of a full period.
+   * - reset and test pins (south) to the link receiver's registers
+       (north)
+     - about 1,300 um
+     - about 1.2 ns of repeated wire; the reset release runs through the
+       synchronizers, and the link reset order's budget of 11 ns had 3.1 ns
+       used in the block.
+
+No wire of the plan needs a register stage, so the RTL stays unchanged
+unless a placed or routed report of this derivative shows a path that the
+new distances create.
+
+Pins
+~~~~
+
+Pins are on met2 tracks, 0.28 x 1.0 um, evenly spaced over the free span of
+their edge between the macros' halos and centred on it, in the block's
+order: on the south edge ``scan_in[0:16]``, ``res_data[0:31]``,
+``res_valid``, ``res_ready``, ``rst_core_n``, ``clk_core``, ``clk_link``,
+``rst_link_n``, ``test_mode``, ``scan_en``, ``res_data[32:63]``,
+``scan_out[0:16]``; on the north edge ``link_valid``, ``link_data[0:31]``,
+``link_ready``. In A the 106 south pins lie at a pitch of 5.98 um over
+x = 713.2 to 1,375.6 um and the 34 north pins at 11.04 um over x = 713.2 to
+1,108.1 um. In B the south pitch is 3.68 um over x = 713.2 to 1,108.1 um and
+the north pitch 18.86 um. A chip's bus routing needs no crossing, since the
+order along each edge is the block's.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's: met1 rails, met4 straps 1.6 um wide at a pitch of
+27.14 um over the middle region and channels (they stop at each macro),
+met5 straps 1.6 um wide at 27.2 um over the whole block, crossing the
+macros and joined to their met4 rings. The chip feeds the block at both ends
+of its met5 straps, on the west and east edges, since the sensor receiver
+and the CPU bus take the north and south edges. The straps are 2,089 um
+long against the block's 3,156 um, and the drop of a strap fed at both ends
+grows with the square of its length at the same power density, so the
+block's 0.36% gives an estimate of 0.36% x (2,089 / 3,156)^2 = 0.16%, say
+under 0.3% with the denser middle region, against 3%.
+
+Clock plan
+~~~~~~~~~~
+
+``clk_core`` enters at the centre of the south edge of the middle region
+(about x = 1,044 um). As in the block, a ``clkbuf_16`` root stands in the
+second row above the pin and a trunk runs north to a second ``clkbuf_16`` on
+the core's centre line (y = 696 um), 685 um against the block's 447 um, from
+where the builder spreads the branches. The middle region's registers lie
+within about 350 um east and west and 690 um north and south of the trunk
+buffer, and the pin registers and SRAM clock pins within 700 um (channels
+at y = 427 to 469, 886 to 965 um in the west and 427 to 469, 886 to 935 um
+in the east). The farthest sink is about 1,720 um (Manhattan) from the root
+against about 2,000 um in the strip.
+
+.. list-table:: Clock tree targets of pdaf_3to2, slow corner unless stated
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Target
+     - Reason
+   * - ``clk_core`` skew over all sinks
+     - 0.20 ns (0.10 ns fast)
+     - The period is the block's, so the block's share of it; also the
+       skew added to the setup uncertainty at placement.
+   * - ``clk_core`` port register skew
+     - 0.20 ns
+     - Comes off the result port's 5.82 ns inside budget.
+   * - ``clk_core`` latency
+     - at most 3.5 ns (1.3 ns fast)
+     - At most 0.35 ns of derate on a path that parts at the trunk. The
+       longer trunk (+0.2 ns) against the shorter spread (about 300 um less
+       to the farthest sink) gives an estimate of 3.3 ns.
+   * - SRAM port 0 clock pins, latest against the mean of all sinks
+     - at most +0.05 ns
+     - An early SRAM clock gains on the read side, as in the block.
+   * - clock gate to its leaves
+     - at most 3.0 ns
+     - A quarter of the period.
+   * - ``clk_link`` skew
+     - 0.12 ns (0.06 ns fast)
+     - 0.75% of its period.
+   * - ``clk_link`` latency
+     - at most 2.0 ns (0.8 ns fast); estimate 1.8 ns (0.65 ns fast)
+     - The link registers stand about 1,250 um from the south pin against
+       about 740 um in the block, whose root at the pin gave 1.30 ns; about
+       0.5 ns more wire and repeaters on the way north. The port paths pay
+       5% of it, 0.1 ns.
+
+``clk_link`` keeps its root at its pin, with no trunk: in the block a trunk
+to the link receiver's centre added 0.5 ns. The tree builder builds the
+branches from the ``buf`` cells, as for the speed grade and the low-power
+revision, since its ``clkbuf`` trees had twice the estimated skew on the
+block's placement.
+
+Placement gate
+~~~~~~~~~~~~~~
+
+Arrangements are judged at placement. Each placed arrangement is recorded
+with the routing demand (RUDY) and pin density maps of
+``flow/congestion_maps.py`` (image features of the kind described in
+"Multimodal Chip Physical Design Engineer Assistant", section 3.1.1 Initial
+Feature Types), global route overflow and the worst setup path at the slow
+corner with scan flops, clock gates, the derates and the uncertainty. The
+tree and routing are built only on a placement with no global route
+overflow and no negative setup slack at the slow corner on the paths that
+sign-off times, with the plan's 0.20 ns of skew added to the setup
+uncertainty and the test pins bounded by their shift budget. The block
+gained only about 0.2 ns from placement to routing, and its planned tree
+cost 0.55 ns, so a gate of a few percent of the period would let through a
+placement that cannot close.
