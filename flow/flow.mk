@@ -37,7 +37,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) \
 	$(FLOW_DIR)/flow.mk $(sort $(FLOW_DIR)/config.mk $(FLOW_CONFIG)) \
-	$(addprefix $(FLOW_DIR)/,outline.tcl macros.tcl pins.tcl scan_replace.tcl routing_layers.tcl tapcell.tcl pdn.tcl) \
+	$(addprefix $(FLOW_DIR)/,outline.tcl macros.tcl pins.tcl columns.tcl outline_columns.tcl macros_columns.tcl scan_replace.tcl routing_layers.tcl tapcell.tcl pdn.tcl) \
 	$(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lef/$(macro).lef $(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
 PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl spares.tcl checks.tcl padding.tcl write_placed.tcl picture.tcl congestion_maps.py)
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/,padding.tcl clock_tree.tcl cts_repair.tcl timing_summary.tcl)

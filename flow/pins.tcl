@@ -20,6 +20,40 @@ foreach inst [$block getInsts] {
 }
 set middle_x0 [expr {$middle_x0 / double($dbu) + $halo_x}]
 set middle_x1 [expr {$middle_x1 / double($dbu) - $halo_x}]
+set spans [dict create south [list $middle_x0 $middle_x1] north [list $middle_x0 $middle_x1]]
+
+# free span of each edge
+# With macros standing on both edges in different places, each edge takes the
+# widest span that the macros on it and their halos leave free.
+set edge_spans [expr {[info exists ::env(PIN_SPAN)] && $::env(PIN_SPAN) eq "edge"}]
+if {$edge_spans} {
+  set core [$block getCoreArea]
+  set edge_tolerance [expr {7 * $dbu}]
+  foreach edge {south north} {
+    set taken {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {($edge eq "south" && [$box yMin] - [$core yMin] <= $edge_tolerance)
+          || ($edge eq "north" && [$core yMax] - [$box yMax] <= $edge_tolerance)} {
+        lappend taken [list [expr {[$box xMin] / double($dbu) - $halo_x}] [expr {[$box xMax] / double($dbu) + $halo_x}]]
+      }
+    }
+    set best {0 0}
+    set x [expr {[$core xMin] / double($dbu)}]
+    foreach interval [concat [lsort -real -index 0 $taken] [list [list [expr {[$core xMax] / double($dbu)}] Inf]]] {
+      lassign $interval low high
+      if {$low - $x > [lindex $best 1] - [lindex $best 0]} {
+        set best [list $x $low]
+      }
+      set x [expr {max($x, $high)}]
+    }
+    dict set spans $edge $best
+    puts [format "pins: %s edge from x = %.2f to %.2f um" $edge {*}$best]
+  }
+}
 
 proc bus {name width} {
   set bits {}
@@ -46,9 +80,13 @@ set north [concat link_valid [bus link_data 32] link_ready]
 set track_pitch 0.46
 set track_offset 0.23
 set pitch [expr {floor(($middle_x1 - $middle_x0) / ([llength $south] + 1) / $track_pitch) * $track_pitch}]
-set center [expr {($middle_x0 + $middle_x1) / 2}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
-foreach {pins y} [list $south 0.5 $north [expr {$die_y1 - 0.5}]] {
+foreach {edge pins y} [list south $south 0.5 north $north [expr {$die_y1 - 0.5}]] {
+  lassign [dict get $spans $edge] span_x0 span_x1
+  if {$edge_spans} {
+    set pitch [expr {floor(($span_x1 - $span_x0) / ([llength $pins] + 1) / $track_pitch) * $track_pitch}]
+  }
+  set center [expr {($span_x0 + $span_x1) / 2}]
   set x [expr {$center - ([llength $pins] - 1) * $pitch / 2}]
   foreach pin $pins {
     if {[$block findBTerm $pin] == "NULL"} {
