@@ -1,5 +1,5 @@
-# the speed grade and the low-power revision
-REVISIONS := pdaf_100 pdaf_lp
+# the speed grade, the low-power revision and the 3:2 derivative
+REVISIONS := pdaf_100 pdaf_lp pdaf_3to2
 
 # patches of the frozen sources, in name order
 $(foreach revision,$(REVISIONS),$(eval ECO_PATCHES_$(revision) := $(sort $(wildcard revisions/$(revision)/*.patch))))
@@ -51,14 +51,22 @@ $(REVISIONS:%=%-four-state): %-four-state: %-src
 	  FOUR_STATE_CHECK_DIR=$(BUILD)/$*/sim/four-state-check \
 	  $(if $(REVISION_FOUR_STATE_CASES_$*),FOUR_STATE_CHECK_CASES=$(REVISION_FOUR_STATE_CASES_$*))
 
-# A revision's settings add only clock settings to the block's, so the
-# floorplan targets are read from the block's settings.
+# The speed grade's and the low-power revision's settings add only clock
+# settings to the block's, so their floorplan targets are read from the
+# block's settings. The derivative's floorplan is its own, and its start
+# utilization is worked out from its scan netlist.
+REVISION_FLOORPLAN_ARGS = --config flow/config.mk
+REVISION_FLOORPLAN_ARGS_pdaf_3to2 = --config flow/config.mk --config revisions/pdaf_3to2/config.mk \
+	--netlist $(call REVISION_RESULTS,pdaf_3to2)/2_scan_netlist.v
+
 $(REVISIONS:%=%-floorplan): %-floorplan:
-	python3 scripts/check_floorplan.py $(call REVISION_RESULTS,$*)/3_place.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py $(call REVISION_RESULTS,$*)/3_place.def \
+	  $(or $(REVISION_FLOORPLAN_ARGS_$*),$(REVISION_FLOORPLAN_ARGS)) \
 	  --chains $(call REVISION_RESULTS,$*)/scan_chains.txt
 
 $(REVISIONS:%=%-floorplan-routed): %-floorplan-routed:
-	python3 scripts/check_floorplan.py $(BUILD)/$*/flow/final/$(TOP).def --config flow/config.mk \
+	python3 scripts/check_floorplan.py $(BUILD)/$*/flow/final/$(TOP).def \
+	  $(or $(REVISION_FLOORPLAN_ARGS_$*),$(REVISION_FLOORPLAN_ARGS)) \
 	  --chains $(call REVISION_RESULTS,$*)/scan_chains.txt
 
 $(REVISIONS:%=%-scan-shift): %-scan-shift:
@@ -86,3 +94,10 @@ power-breakdown-pdaf power-breakdown-pdaf_lp: power-breakdown-%:
 	@mkdir -p $(BUILD)/power
 	python3 scripts/power_breakdown.py $(POWER_SIGNOFF_$*) $(POWER_NETLIST_$*) > $(BUILD)/power/$*.txt
 	@echo "$(BUILD)/power/$*.txt"
+
+# the derivative's second arrangement, placed for the comparison in its own
+# build folder
+.PHONY: pdaf_3to2-tables_south-place
+pdaf_3to2-tables_south-place: pdaf_3to2-src
+	$(call revision_make,pdaf_3to2) place FLOW_BUILD=$(abspath $(BUILD))/pdaf_3to2_tables_south/flow \
+	  FLOW_CONFIG=$(CURDIR)/revisions/pdaf_3to2/tables_south.mk
