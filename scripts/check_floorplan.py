@@ -56,6 +56,26 @@ PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "ENDCAP", "CORE ENDCAP",
                     "ENDCAP PRE", "ENDCAP POST", "ENDCAP TOPLEFT", "ENDCAP TOPRIGHT",
                     "ENDCAP BOTTOMLEFT", "ENDCAP BOTTOMRIGHT"}
 
+# The derivative in macro columns takes its arrangement from the flow
+# settings. Its die may be no larger than the block's.
+COLUMN_DIE_ASPECT = (1.4, 1.6)
+COLUMN_DIE_AREA = 2927309.0
+MACRO_KINDS = {"line_buffer": LINE_BUFFER_MACRO, "table": TABLE_MACRO}
+SETTING_ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+PORT0_NORTH = {"FS", "S"}
+
+# The column macros are mirrored so that the port 0 pins of the master's west
+# edge face the middle region.
+COLUMN_ORIENTATIONS = {"west": {"FN", "S"}, "east": {"N", "FS"}}
+
+PIN_ORDER = {
+    "south": [f"scan_in[{i}]" for i in range(17)] + [f"res_data[{i}]" for i in range(32)] +
+             ["res_valid", "res_ready", "rst_core_n", "clk_core", "clk_link", "rst_link_n",
+              "test_mode", "scan_en"] +
+             [f"res_data[{i}]" for i in range(32, 64)] + [f"scan_out[{i}]" for i in range(17)],
+    "north": ["link_valid"] + [f"link_data[{i}]" for i in range(32)] + ["link_ready"],
+}
+
 
 class InputError(Exception):
     pass
@@ -514,6 +534,7 @@ def read_def(path):
 def core_from_rows(design, tokens):
     xs = []
     ys = []
+    sites = []
     for words in design["rows"]:
         try:
             x = float(words[3]) / design["scale"]
@@ -525,8 +546,10 @@ def core_from_rows(design, tokens):
         if words[2] not in SITES:
             raise InputError(f"{tokens.path}: ROW on unknown site {words[2]}")
         width, height = SITES[words[2]]
+        sites.append((width, height))
         xs += [x, x + max(columns * step_x, width)]
         ys += [y, y + height]
+    design["site"] = min(sites, key=lambda site: site[1])
     return (min(xs), min(ys), max(xs), max(ys))
 
 
@@ -538,14 +561,20 @@ MAKE_INCLUDE = re.compile(r"^-?include\s")
 MAKE_EXPORT = re.compile(r"^export(\s+[A-Za-z_][A-Za-z0-9_]*)*\s*$")
 
 
-def read_config(path):
+def read_config(paths):
+    config = {"path": ", ".join(paths), "variables": {}, "conditional": set()}
+    for path in paths:
+        read_config_file(config, path)
+    return config
+
+
+def read_config_file(config, path):
     if not os.path.isfile(path):
         raise InputError(f"{path}: no such file")
-    variables = {}
-    conditional = set()
+    variables = config["variables"]
     depth = 0
-    with open(path) as config:
-        lines = config.read().split("\n")
+    with open(path) as settings:
+        lines = settings.read().split("\n")
     number = 0
     while number < len(lines):
         start = number + 1
@@ -571,14 +600,15 @@ def read_config(path):
             raise InputError(f"{path}:{start}: unparsed line: {text}")
         name, operator, value = assignment.group(2), assignment.group(3), assignment.group(4).strip()
         if depth > 0:
-            conditional.add(name)
+            config["conditional"].add(name)
+        elif operator in ("=", ":=", "::="):
+            config["conditional"].discard(name)
         if operator == "+=" and name in variables:
             variables[name] = variables[name] + " " + value
         elif operator == "?=" and name in variables:
             pass
         else:
             variables[name] = value
-    return {"path": path, "variables": variables, "conditional": conditional}
 
 
 def config_value(config, name):
@@ -633,6 +663,82 @@ def read_chains(path):
             raise InputError(f"{path}: chain {chain} has gaps in its order")
         ordered[chain] = [flops[order] for order in orders]
     return ordered
+
+
+# scan netlist
+
+VERILOG_TOKEN = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\)|`[^\n]*|\"[^\"]*\"|"
+                           r"[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][\w?]+|\d+|\S", re.S)
+VERILOG_DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1",
+                        "assign", "parameter", "localparam", "defparam", "timeunit", "timeprecision"}
+
+
+def read_netlist(path, masters):
+    if not os.path.isfile(path):
+        raise InputError(f"{path}: no such file")
+    with open(path) as netlist:
+        source = netlist.read()
+    statements = []
+    words = []
+    for match in VERILOG_TOKEN.finditer(source):
+        word = match.group(0)
+        if word[:2] in ("//", "/*", "(*") or word.startswith("`"):
+            continue
+        if word == "endmodule":
+            if words:
+                break
+            statements.append([(word, match.start())])
+        elif word == ";":
+            statements.append(words)
+            words = []
+        else:
+            words.append((word, match.start()))
+    if words:
+        line = source.count("\n", 0, words[0][1]) + 1
+        raise InputError(f"{path}:{line}: statement without an end: {' '.join(w for w, _ in words[:4])}")
+
+    found = {"cells": 0.0, "count": 0, "macros": 0, "physical": 0}
+    modules = 0
+    unknown = set()
+    for statement in statements:
+        if not statement:
+            continue
+        first = statement[0][0]
+        if first in ("module", "macromodule"):
+            modules += 1
+            continue
+        if first == "endmodule" or first in VERILOG_DECLARATIONS:
+            continue
+        names = [word for word, _ in statement]
+        index = 1
+        if names[index:index + 1] == ["#"]:
+            depth = 0
+            for index in range(2, len(names)):
+                depth += {"(": 1, ")": -1}.get(names[index], 0)
+                if depth == 0:
+                    break
+            index += 1
+        if len(names) < index + 3 or names[index + 1] != "(" or names[-1] != ")" or \
+                not re.fullmatch(r"\\\S+|[A-Za-z_][\w$]*", names[index]):
+            line = source.count("\n", 0, statement[0][1]) + 1
+            raise InputError(f"{path}:{line}: unparsed statement: {' '.join(names[:4])}")
+        master = masters.get(unescape(first))
+        if master is None:
+            unknown.add(first)
+        elif master["class"].startswith("BLOCK"):
+            found["macros"] += 1
+        elif master["class"] in PHYSICAL_CLASSES:
+            found["physical"] += 1
+        else:
+            found["cells"] += master["size"][0] * master["size"][1]
+            found["count"] += 1
+    if modules != 1:
+        raise InputError(f"{path}: {modules} modules, where a flat netlist has one")
+    if unknown:
+        raise InputError(f"{path}: no LEF gives the masters {listing(sorted(unknown))}")
+    if found["count"] == 0:
+        raise InputError(f"{path}: no standard cell")
+    return found
 
 
 # geometry
@@ -765,12 +871,18 @@ class Layout:
         return None
 
 
-def check_outline(report, layout):
+def check_outline(report, layout, limits=DIE_ASPECT):
     width = layout.die[2] - layout.die[0]
     height = layout.die[3] - layout.die[1]
     aspect = width / height
-    report.line(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1], "die_aspect",
-                f"{aspect:.3f} ({width:.2f} x {height:.2f} um; {DIE_ASPECT[0]} to {DIE_ASPECT[1]})")
+    report.line(limits[0] <= aspect <= limits[1], "die_aspect",
+                f"{aspect:.3f} ({width:.2f} x {height:.2f} um; {limits[0]} to {limits[1]})")
+
+
+def check_die_area(report, layout):
+    area = (layout.die[2] - layout.die[0]) * (layout.die[3] - layout.die[1])
+    report.line(area <= COLUMN_DIE_AREA, "die_area",
+                f"{area:.0f} um2 (the block's die {COLUMN_DIE_AREA:.0f} um2 at most)")
 
 
 def halo_of(component, config_halo):
@@ -987,6 +1099,276 @@ def check_pin_span(report, layout):
                 listing(faults) if faults else f"every pin between the clusters, x {low:.1f} to {high:.1f} um")
 
 
+def column_plan(config):
+    plan = {"channel": None}
+    for side, name in (("west", "MACRO_COLUMN_WEST"), ("east", "MACRO_COLUMN_EAST")):
+        value = config_value(config, name)
+        if not value:
+            raise InputError(f"{config['path']}: {name} is not set")
+        plan[side] = []
+        for entry in value.split():
+            fields = entry.split(":")
+            if len(fields) != 2 or fields[0] not in MACRO_KINDS or fields[1] not in SETTING_ORIENTATIONS:
+                raise InputError(f"{config['path']}: {name} entry {entry} is not kind:orientation")
+            plan[side].append((fields[0], SETTING_ORIENTATIONS[fields[1]]))
+    value = config_value(config, "MACRO_PAIR") or ""
+    fields = value.split(":")
+    if len(fields) != 3 or fields[0] not in MACRO_KINDS or fields[1] not in SETTING_ORIENTATIONS or \
+            fields[2] not in ("north", "south"):
+        raise InputError(f"{config['path']}: MACRO_PAIR = {value} is not kind:orientation:edge")
+    plan["pair"] = [(fields[0], SETTING_ORIENTATIONS[fields[1]])]
+    plan["pair_edge"] = fields[2]
+    value = config_value(config, "MACRO_CHANNEL")
+    try:
+        plan["channel"] = float(value)
+    except (TypeError, ValueError):
+        raise InputError(f"{config['path']}: MACRO_CHANNEL = {value} is not a number")
+    return plan
+
+
+# Instances of each kind are taken in name order: west column from the south,
+# east column from the south, then the pair.
+def column_places(layout, plan):
+    faults = []
+    instances = {kind: sorted((m for m in layout.macros if m["master"] == master), key=lambda m: m["name"])
+                 for kind, master in MACRO_KINDS.items()}
+    others = sorted(m["name"] for m in layout.macros if m["master"] not in MACRO_KINDS.values())
+    if others:
+        faults.append(f"macros of no planned kind: {listing(others)}")
+    places = []
+    for column in ("west", "east", "pair"):
+        for index, (kind, orient) in enumerate(plan[column]):
+            if not instances[kind]:
+                faults.append(f"no {kind} macro left for the {column if column == 'pair' else column + ' column'}")
+                continue
+            macro = instances[kind].pop(0)
+            places.append({"macro": macro, "kind": kind, "orient": orient, "column": column, "index": index,
+                           "box": component_box(macro, layout.masters)})
+    for kind, left in instances.items():
+        if left:
+            faults.append(f"{kind} macros beyond the plan: {listing(m['name'] for m in left)}")
+    return places, faults
+
+
+def short_name(macro):
+    return macro["name"].replace(".u_macro", "")
+
+
+def check_column_orientation(report, places, faults):
+    faults = list(faults)
+    for place in places:
+        macro = place["macro"]
+        if macro["orient"] in TURNED:
+            faults.append(f"{macro['name']} turned ({macro['orient']})")
+        elif macro["orient"] != place["orient"]:
+            faults.append(f"{macro['name']} {macro['orient']}, the plan {place['orient']}")
+        elif place["column"] in COLUMN_ORIENTATIONS and \
+                macro["orient"] not in COLUMN_ORIENTATIONS[place["column"]]:
+            faults.append(f"{macro['name']} {macro['orient']} in the {place['column']} column turns its "
+                          f"port 0 west-edge pins away from the middle")
+    shown = "; ".join(f"{column} {' '.join(p['macro']['orient'] for p in places if p['column'] == column)}"
+                      for column in ("west", "east", "pair"))
+    report.line(not faults and bool(places), "macro_orientation",
+                listing(faults) if faults else
+                (f"none of {len(places)} macros turned, each as planned ({shown})" if places else "no macro found"))
+
+
+def column_of(box, core):
+    if abs(box[0] - core[0]) <= ROW_EDGE_TOLERANCE_UM:
+        return "west"
+    if abs(core[2] - box[2]) <= ROW_EDGE_TOLERANCE_UM:
+        return "east"
+    return "middle"
+
+
+def check_macro_columns(report, layout, places, faults, plan, halo):
+    faults = list(faults)
+    core = layout.core
+    for column in ("west", "east"):
+        stack = [p for p in places if p["column"] == column]
+        for place in stack:
+            found = column_of(place["box"], core)
+            if found != column:
+                faults.append(f"{place['macro']['name']} in the {found} column, the plan {column} "
+                              f"(place {place['index'] + 1} from the south)")
+        for lower, upper in zip(stack, stack[1:]):
+            if upper["box"][1] < lower["box"][3] - 0.005:
+                faults.append(f"{upper['macro']['name']} not above {lower['macro']['name']}")
+        if stack and abs(stack[0]["box"][1] - core[1]) > ROW_EDGE_TOLERANCE_UM:
+            faults.append(f"{stack[0]['macro']['name']} stands {stack[0]['box'][1] - core[1]:.1f} um off "
+                          f"the core's south edge")
+        if stack and abs(core[3] - stack[-1]["box"][3]) > ROW_EDGE_TOLERANCE_UM:
+            faults.append(f"{stack[-1]['macro']['name']} stands {core[3] - stack[-1]['box'][3]:.1f} um off "
+                          f"the core's north edge")
+
+    pair_text = ""
+    edge = plan["pair_edge"]
+    for place in (p for p in places if p["column"] == "pair"):
+        box = place["box"]
+        offset = core[3] - box[3] if edge == "north" else box[1] - core[1]
+        if abs(offset) > ROW_EDGE_TOLERANCE_UM:
+            faults.append(f"{place['macro']['name']} stands {offset:.1f} um off the core's {edge} edge")
+        east = [p for p in places if p["column"] == "east"]
+        neighbour = (east[-1] if edge == "north" else east[0]) if east else None
+        if neighbour is None or neighbour["kind"] != place["kind"]:
+            faults.append(f"the east column has no {place['kind']} macro at the {edge} edge for the pair")
+            continue
+        gap = neighbour["box"][0] - box[2]
+        want = halo_of(place["macro"], halo)[2] + halo_of(neighbour["macro"], halo)[0]
+        # one site of slack for the placement grid
+        if abs(gap - want) > layout.design["site"][0] + 0.005:
+            faults.append(f"{place['macro']['name']} {gap:.2f} um west of {neighbour['macro']['name']}, "
+                          f"the plan {want:.2f} um")
+        pair_text = f"; pair {short_name(place['macro'])} {gap:.1f} um west of {short_name(neighbour['macro'])}"
+    spans = []
+    for column in ("west", "east"):
+        boxes = [p["box"] for p in places if p["column"] == column]
+        if boxes:
+            spans.append(f"{column} {len(boxes)} from x {min(b[0] for b in boxes):.1f} to "
+                         f"{max(b[2] for b in boxes):.1f} um")
+    report.line(not faults and bool(places), "macro_columns",
+                listing(faults) if faults else
+                "; ".join(spans) + f", each flush with its core edges{pair_text} at the {edge} edge")
+
+
+# Port 0 has its data pins on the master's south edge, so it faces north
+# under FS and S.
+def check_macro_channels(report, layout, places, plan):
+    faults = []
+    shown = {}
+    core = layout.core
+    for place in places:
+        macro = place["macro"]
+        box = place["box"]
+        if macro["orient"] in TURNED:
+            faults.append(f"{macro['name']} turned, port 0 not checked")
+            continue
+        north = macro["orient"] in PORT0_NORTH
+        nearest = None
+        for other in places:
+            other_box = other["box"]
+            if other is place or other_box[0] >= box[2] or box[0] >= other_box[2]:
+                continue
+            gap = other_box[1] - box[3] if north else box[1] - other_box[3]
+            if gap >= -0.005 and (nearest is None or gap < nearest[0]):
+                nearest = (gap, other["macro"]["name"])
+        edge_gap = core[3] - box[3] if north else box[1] - core[1]
+        side = "north" if north else "south"
+        if nearest is not None and nearest[0] < plan["channel"] - 0.005:
+            faults.append(f"port 0 of {macro['name']} faces {nearest[1]} across {nearest[0]:.1f} um")
+        elif nearest is None and edge_gap < plan["channel"] - 0.005:
+            faults.append(f"port 0 of {macro['name']} faces the core's {side} edge at {edge_gap:.1f} um")
+        shown.setdefault(place["column"], []).append(f"{nearest[0]:.1f}" if nearest else "open")
+    text = "; ".join(f"{column} {', '.join(widths)}" for column, widths in shown.items())
+    report.line(not faults and bool(places), "macro_channels",
+                listing(faults) if faults else
+                f"port 0 of every macro faces {plan['channel']:g} um or more or the open middle ({text} um)")
+
+
+def check_column_start_utilization(report, layout, halo, netlist):
+    core = layout.core
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    macros = 0.0
+    kept = []
+    for _, box, outer in keepout_boxes(layout, halo):
+        inside = clip(box, core)
+        macros += max(0.0, inside[2] - inside[0]) * max(0.0, inside[3] - inside[1])
+        kept.append(clip(outer, core))
+    blocked = union_area([box for box in kept if box[0] < box[2] and box[1] < box[3]])
+    free = width * height - blocked
+    utilization = netlist["cells"] / free if free > 0 else float("inf")
+
+    # The outline is rounded up to whole rows and sites, which moves the start
+    # utilization by up to one row of core width and one site of core height.
+    site_width, row_height = layout.design["site"]
+    tolerance = START_UTILIZATION * (width * row_height + height * site_width) / free if free > 0 else 0.0
+    faults = []
+    if netlist["macros"] != len(layout.macros):
+        faults.append(f"{netlist['macros']} macros in the netlist, {len(layout.macros)} in the layout")
+    figures = (f"{100 * utilization:.2f}% ({netlist['cells']:.0f} um2 of {netlist['count']} cells in the scan "
+               f"netlist; core {width:.2f} x {height:.2f} um less {macros:.0f} um2 of macros and "
+               f"{blocked - macros:.0f} um2 of halos; {100 * START_UTILIZATION:.0f}% within "
+               f"{100 * tolerance:.2f} points, a row and a site of the outline)")
+    report.line(abs(utilization - START_UTILIZATION) <= tolerance and not faults, "start_utilization",
+                "; ".join(faults + [figures]))
+
+
+def free_spans(layout, halo, edge):
+    core = layout.core
+    blocked = []
+    for _, box, outer in keepout_boxes(layout, halo):
+        if (edge == "north" and core[3] - box[3] <= ROW_EDGE_TOLERANCE_UM) or \
+                (edge == "south" and box[1] - core[1] <= ROW_EDGE_TOLERANCE_UM):
+            blocked.append((max(outer[0], core[0]), min(outer[2], core[2])))
+    spans = []
+    start = core[0]
+    for low, high in sorted(blocked):
+        if low > start:
+            spans.append((start, low))
+        start = max(start, high)
+    if start < core[2]:
+        spans.append((start, core[2]))
+    return spans
+
+
+def check_column_pin_span(report, layout, halo):
+    spans = {}
+    for edge in ("north", "south"):
+        free = free_spans(layout, halo, edge)
+        spans[edge] = max(free, key=lambda span: span[1] - span[0]) if free else None
+    faults = []
+    counts = {"north": 0, "south": 0}
+    for pin in sorted(signal_pins(layout), key=lambda p: p["name"]):
+        edges = pin_edges(layout, pin) & set(spans)
+        if len(edges) != 1:
+            faults.append(f"{pin['name']} on neither the north nor the south edge")
+            continue
+        edge = edges.pop()
+        counts[edge] += 1
+        span = spans[edge]
+        for port in pin["ports"]:
+            for _, box in port["boxes"]:
+                if span is None or box[0] < span[0] - 0.005 or box[2] > span[1] + 0.005:
+                    faults.append(f"{pin['name']} at x {box[0]:.1f} outside the {edge} span" +
+                                  (f" {span[0]:.1f} to {span[1]:.1f} um" if span else ""))
+                    break
+    shown = ", ".join(f"{edge} {spans[edge][0]:.1f} to {spans[edge][1]:.1f} um ({counts[edge]} pins)"
+                      for edge in ("north", "south") if spans[edge])
+    report.line(not faults, "pin_span",
+                listing(faults) if faults else f"every pin in its edge's widest span beside the macro halos: {shown}")
+
+
+def check_pin_order(report, layout):
+    faults = []
+    placed = {"north": [], "south": []}
+    for pin in signal_pins(layout):
+        edges = pin_edges(layout, pin) & set(placed)
+        boxes = [box for port in pin["ports"] for _, box in port["boxes"]]
+        if len(edges) == 1 and boxes:
+            placed[edges.pop()].append(((boxes[0][0] + boxes[0][2]) / 2, pin["name"]))
+    for edge, order in PIN_ORDER.items():
+        found = [name for _, name in sorted(placed[edge])]
+        missing = [name for name in order if name not in found]
+        extra = [name for name in found if name not in order]
+        if missing:
+            faults.append(f"{len(missing)} pins of the {edge} order not on the {edge} edge: {listing(missing, 3)}")
+        if extra:
+            faults.append(f"{edge} edge holds {listing(extra, 3)}, not in its order")
+        wanted = [name for name in order if name in found]
+        seen = [name for name in found if name in order]
+        for position, (have, want) in enumerate(zip(seen, wanted)):
+            if have != want:
+                faults.append(f"{edge} edge: {have} stands where {want} belongs, "
+                              f"after {seen[position - 1] if position else 'the west end'}")
+                break
+    report.line(not faults, "pin_order",
+                listing(faults) if faults else
+                f"west to east in the block's order: south {len(placed['south'])} pins from "
+                f"{PIN_ORDER['south'][0]} to {PIN_ORDER['south'][-1]}, north {len(placed['north'])} from "
+                f"{PIN_ORDER['north'][0]} to {PIN_ORDER['north'][-1]}")
+
+
 def check_routing_layers(report, layout, config):
     faults = []
     settings = []
@@ -1159,20 +1541,37 @@ def main():
     parser = argparse.ArgumentParser(
         description="Holds a placed or routed DEF and the flow settings to the floorplan and scan plan.")
     parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF")
-    parser.add_argument("--config", required=True, help="the layout flow's config.mk")
+    parser.add_argument("--config", required=True, action="append",
+                        help="the layout flow's config.mk; repeated, later files override earlier ones")
     parser.add_argument("--chains", required=True,
                         help="scan chain list, one line per flop: chain order instance")
     parser.add_argument("--lef", action="append", default=[],
                         help="a LEF beside the kit's cell and SRAM LEFs (repeatable)")
+    parser.add_argument("--netlist",
+                        help="flat scan netlist that sized the outline, for macro columns")
     arguments = parser.parse_args()
 
     report = Report()
-    layout_checks = ["die_aspect", "utilization", "macro_orientation", "macro_rows", "macro_keepout",
-                     "pin_sides", "pin_span"]
+    config = chains = halo = None
+    columns = False
+    try:
+        config = read_config(arguments.config)
+        halo = config_halo(config)
+        columns = config_value(config, "MACRO_COLUMN_WEST") not in (None, "")
+    except InputError as error:
+        config_error = str(error)
+        config = None
+
+    if columns:
+        layout_checks = ["die_aspect", "die_area", "utilization", "macro_orientation", "macro_columns",
+                         "macro_channels", "macro_keepout", "pin_sides", "pin_span", "pin_order"]
+    else:
+        layout_checks = ["die_aspect", "utilization", "macro_orientation", "macro_rows", "macro_keepout",
+                         "pin_sides", "pin_span"]
     config_checks = ["start_utilization", "routing_layers"]
     scan_checks = ["scan_chains", "scan_balance", "scan_ends"]
 
-    layout = config = chains = halo = None
+    layout = None
     try:
         lefs = default_lefs()
         if not lefs:
@@ -1185,19 +1584,37 @@ def main():
     except InputError as error:
         report.not_run(layout_checks + config_checks + scan_checks, str(error))
         return 1
-    try:
-        config = read_config(arguments.config)
-        halo = config_halo(config)
-        if halo is None and any(m["halo"] is None for m in layout.macros):
-            raise InputError(f"{arguments.config} sets no MACRO_HALO and the DEF gives no HALO")
-    except InputError as error:
-        config_error = str(error)
+    if config is not None and halo is None and any(m["halo"] is None for m in layout.macros):
+        config_error = f"{config['path']} sets no MACRO_HALO and the DEF gives no HALO"
         config = None
     try:
         chains = read_chains(arguments.chains)
     except InputError as error:
         chain_error = str(error)
 
+    if columns and config is None:
+        report.not_run(layout_checks + ["start_utilization"], config_error)
+    elif columns:
+        check_columns(report, layout, config, halo, arguments.netlist)
+    else:
+        check_rows(report, layout, config, halo, config_error if config is None else None)
+    if config is not None:
+        try:
+            check_routing_layers(report, layout, config)
+        except InputError as error:
+            report.not_run(["routing_layers"], str(error))
+    else:
+        report.not_run(["routing_layers"], config_error)
+    if chains is not None:
+        check_scan(report, layout, chains)
+        check_scan_balance(report, chains)
+        check_scan_ends(report, layout, chains)
+    else:
+        report.not_run(scan_checks, chain_error)
+    return 1 if report.failed else 0
+
+
+def check_rows(report, layout, config, halo, config_error):
     check_outline(report, layout)
     if config is not None:
         try:
@@ -1215,20 +1632,32 @@ def main():
         report.not_run(["macro_keepout"], config_error)
     check_pin_sides(report, layout)
     check_pin_span(report, layout)
-    if config is not None:
-        try:
-            check_routing_layers(report, layout, config)
-        except InputError as error:
-            report.not_run(["routing_layers"], str(error))
+
+
+def check_columns(report, layout, config, halo, netlist_path):
+    check_outline(report, layout, COLUMN_DIE_ASPECT)
+    check_die_area(report, layout)
+    try:
+        if not netlist_path:
+            raise InputError("no --netlist, and macro columns take the start utilization from the scan netlist")
+        netlist = read_netlist(netlist_path, layout.masters)
+        check_column_start_utilization(report, layout, halo, netlist)
+    except InputError as error:
+        report.not_run(["start_utilization"], str(error))
+    check_utilization(report, layout, halo)
+    try:
+        plan = column_plan(config)
+    except InputError as error:
+        report.not_run(["macro_orientation", "macro_columns", "macro_channels"], str(error))
     else:
-        report.not_run(["routing_layers"], config_error)
-    if chains is not None:
-        check_scan(report, layout, chains)
-        check_scan_balance(report, chains)
-        check_scan_ends(report, layout, chains)
-    else:
-        report.not_run(scan_checks, chain_error)
-    return 1 if report.failed else 0
+        places, faults = column_places(layout, plan)
+        check_column_orientation(report, places, faults)
+        check_macro_columns(report, layout, places, faults, plan, halo)
+        check_macro_channels(report, layout, places, plan)
+    check_keepout(report, layout, halo)
+    check_pin_sides(report, layout)
+    check_column_pin_span(report, layout, halo)
+    check_pin_order(report, layout)
 
 
 if __name__ == "__main__":

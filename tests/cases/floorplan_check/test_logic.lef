@@ -9,4 +9,11 @@ MACRO floorplan_test_logic
   SITE unithd ;
 END floorplan_test_logic
 
+MACRO floorplan_test_logic_narrow
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 440 BY 290 ;
+  SITE unithd ;
+END floorplan_test_logic_narrow
+
 END LIBRARY

@@ -1,0 +1,1 @@
+export MACRO_COLUMN_WEST = line_buffer:R180 line_buffer:R180 line_buffer:R0
