@@ -38,8 +38,8 @@ missing_def absent.def chains.txt die_aspect
 missing_chains base.def absent_chains.txt scan_chains
 CASES
 
-# macro columns, read from the derivative's settings
-columns="$script --config $here/columns_flow.mk --config $here/columns_config.mk --lef $here/test_logic.lef \
+# macro columns, read from the derivative's own settings
+columns="$script --config $here/columns_flow.mk --config $here/../../../revisions/pdaf_3to2/config.mk --lef $here/test_logic.lef \
   --chains $here/chains.txt"
 arguments() {
   local netlist=$1 settings=$2
@@ -58,7 +58,7 @@ while read -r name def settings; do
   fi
 done <<'CASES'
 columns columns.def -
-columns_south columns_south.def columns_south.mk
+columns_south columns_south.def ../../../revisions/pdaf_3to2/tables_south.mk
 CASES
 
 while read -r name def netlist settings failing; do
