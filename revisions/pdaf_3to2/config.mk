@@ -28,5 +28,10 @@ export MACRO_CHANNEL = 42
 export MACRO_COLUMN_WEST = line_buffer:R180 line_buffer:R180 line_buffer:MY
 export MACRO_COLUMN_EAST = line_buffer:MX line_buffer:MX table:R0
 export MACRO_PAIR = table:MY:north
+# The east channel of arrangement A opens beneath the pair table, whose data
+# pins reach down into its mouth, so the mouths are kept free for 60 um.
+# With the block's 40 um, global routing overflowed by one track just beyond
+# the east mouth.
+export CHANNEL_MOUTH = 60
 # pins on each edge over the widest span that the macros and halos leave free
 export PIN_SPAN = edge
