@@ -109,7 +109,8 @@ include $(wildcard eco/*.mk)
 CI_OUT := $(BUILD)/ci
 CI_STEPS := function eco-function turnaround four-state synth place equivalence early floorplan \
 	speed-function speed-place speed-equivalence speed-early speed-floorplan \
-	lp-function lp-place lp-equivalence lp-early lp-floorplan
+	lp-function lp-place lp-equivalence lp-early lp-floorplan \
+	3to2-place 3to2-equivalence 3to2-early 3to2-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -132,7 +133,7 @@ ci-eco-function: eco1-src eco2-src
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
-	$(MAKE) eco1-turnaround eco2-turnaround pdaf_100-turnaround pdaf_lp-turnaround
+	$(MAKE) eco1-turnaround eco2-turnaround pdaf_100-turnaround pdaf_lp-turnaround pdaf_3to2-turnaround
 	$(MAKE) pdaf_lp-sram-clock
 
 ci-four-state:
@@ -177,6 +178,15 @@ ci-lp-early: pdaf_lp-early
 
 ci-lp-floorplan: pdaf_lp-floorplan
 
+# the derivative's flow through placement, on the block's sources and bench
+ci-3to2-place: pdaf_3to2-place
+
+ci-3to2-equivalence: pdaf_3to2-equivalence-place
+
+ci-3to2-early: pdaf_3to2-early
+
+ci-3to2-floorplan: pdaf_3to2-floorplan
+
 # the project's own checks, each seen to fail on its bad inputs
 check-cases: frozen-layout-cases clock-report-check
 	tests/cases/floorplan_check/run.sh
@@ -207,7 +217,8 @@ WORST_PATHS_SIGNOFF_pdaf_eco2 := $(BUILD)/eco2/signoff
 WORST_PATHS_SIGNOFF_pdaf_eco1_metal := $(BUILD)/eco1_metal/signoff
 WORST_PATHS_SIGNOFF_pdaf_100 := $(BUILD)/pdaf_100/signoff
 WORST_PATHS_SIGNOFF_pdaf_lp := $(BUILD)/pdaf_lp/signoff
-WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp
+WORST_PATHS_SIGNOFF_pdaf_3to2 := $(BUILD)/pdaf_3to2/signoff
+WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp pdaf_3to2
 
 .PHONY: worst-paths
 worst-paths:

@@ -24,12 +24,14 @@ CLOCK_REPORT_DEF_pdaf_eco2 = $(abspath $(BUILD))/eco2/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_100 = $(abspath $(BUILD))/pdaf_100/flow/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/flow/final/$(TOP).def
-CLOCK_REPORT_LAYOUTS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp
+CLOCK_REPORT_DEF_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/flow/final/$(TOP).def
+CLOCK_REPORT_LAYOUTS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp pdaf_3to2
 
-# clocks of the speed grade and the low-power revision from their patched
-# constraints
+# clocks of the speed grade, the low-power revision and the derivative from
+# their patched constraints
 CLOCK_REPORT_SDC_pdaf_100 = $(abspath $(BUILD))/pdaf_100/src/constraints/pdaf_func.sdc
 CLOCK_REPORT_SDC_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/src/constraints/pdaf_func.sdc
+CLOCK_REPORT_SDC_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/src/constraints/pdaf_func.sdc
 CLOCK_REPORT_SDC = $(or $(CLOCK_REPORT_SDC_$(1)),$(FLOW_SDC))
 
 CLOCK_REPORT_INPUTS = $(FLOW_LEFS) $(CLOCK_REPORT_SRAM_LIBS) \
@@ -38,7 +40,7 @@ CLOCK_REPORT_INPUTS = $(FLOW_LEFS) $(CLOCK_REPORT_SRAM_LIBS) \
 CLOCK_REPORT_SETTINGS = pnr=$(PNR_EXE) version=$(shell $(PNR_EXE) -version) threads=$(CLOCK_REPORT_THREADS) \
 	groups=$(CLOCK_REPORT_GROUPS) other_ports=$(CLOCK_REPORT_OTHER_PORTS)
 
-.PHONY: clock-report clock-report-eco1 clock-report-eco2 clock-report-eco1_metal clock-report-pdaf_100 clock-report-pdaf_lp \
+.PHONY: clock-report clock-report-eco1 clock-report-eco2 clock-report-eco1_metal clock-report-pdaf_100 clock-report-pdaf_lp clock-report-pdaf_3to2 \
 	clock-report-check
 
 clock-report: $(CLOCK_REPORT_DIR)/pdaf/report.rst
@@ -47,6 +49,7 @@ clock-report-eco2: $(CLOCK_REPORT_DIR)/pdaf_eco2/report.rst
 clock-report-eco1_metal: $(CLOCK_REPORT_DIR)/pdaf_eco1_metal/report.rst
 clock-report-pdaf_100: $(CLOCK_REPORT_DIR)/pdaf_100/report.rst
 clock-report-pdaf_lp: $(CLOCK_REPORT_DIR)/pdaf_lp/report.rst
+clock-report-pdaf_3to2: $(CLOCK_REPORT_DIR)/pdaf_3to2/report.rst
 
 $(CLOCK_REPORT_LAYOUTS:%=$(CLOCK_REPORT_DIR)/%/inputs.sha): $(CLOCK_REPORT_DIR)/%/inputs.sha: FORCE
 	$(call write_stamp,$(CLOCK_REPORT_DEF_$*) $(call CLOCK_REPORT_SDC,$*) $(CLOCK_REPORT_INPUTS),$(CLOCK_REPORT_SETTINGS))

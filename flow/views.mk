@@ -7,17 +7,19 @@ VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 VIEWS_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
 VIEWS_CELL_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
-# constraints of both modes, those of the speed grade and the low-power
-# revision from their patched copies
+# constraints of both modes, those of the speed grade, the low-power revision
+# and the derivative from their patched copies
 VIEWS_FUNC_SDC_pdaf_100 = $(abspath $(BUILD))/pdaf_100/src/constraints/pdaf_func.sdc
 VIEWS_SHIFT_SDC_pdaf_100 = $(abspath $(BUILD))/pdaf_100/src/constraints/pdaf_shift.sdc
 VIEWS_FUNC_SDC_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/src/constraints/pdaf_func.sdc
 VIEWS_SHIFT_SDC_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/src/constraints/pdaf_shift.sdc
+VIEWS_FUNC_SDC_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/src/constraints/pdaf_func.sdc
+VIEWS_SHIFT_SDC_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/src/constraints/pdaf_shift.sdc
 VIEWS_FUNC_SDC = $(or $(VIEWS_FUNC_SDC_$*),$(FLOW_SDC))
 VIEWS_SDC = $(VIEWS_FUNC_SDC) $(or $(VIEWS_SHIFT_SDC_$*),$(abspath constraints/pdaf_shift.sdc))
 
 # revisions and their routed layouts
-VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp
+VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp pdaf_3to2
 VIEWS_SAME_PINS = pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp
 VIEWS_LAYOUT_pdaf = $(FLOW_FINAL)
 VIEWS_LAYOUT_pdaf_eco1 = $(abspath $(BUILD))/eco1/final
@@ -25,6 +27,7 @@ VIEWS_LAYOUT_pdaf_eco2 = $(abspath $(BUILD))/eco2/final
 VIEWS_LAYOUT_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final
 VIEWS_LAYOUT_pdaf_100 = $(abspath $(BUILD))/pdaf_100/flow/final
 VIEWS_LAYOUT_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/flow/final
+VIEWS_LAYOUT_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/flow/final
 
 # folders of the revision that a recipe builds
 VIEWS_DIR = $(VIEWS_ROOT)/$*
@@ -64,7 +67,7 @@ VIEWS_TOLERANCE = 0.002
 VIEWS_LOAD_TOLERANCE = 0.0001
 VIEWS_PESSIMISM = 0.100
 
-.PHONY: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-pdaf_lp views-all
+.PHONY: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-pdaf_lp views-pdaf_3to2 views-all
 
 views: route
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf.done
@@ -84,7 +87,12 @@ views-pdaf_100: views pdaf_100
 views-pdaf_lp: views pdaf_lp
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_lp.done $(VIEWS_STAMPS)/pdaf_lp.lef_equal
 
-views-all: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-pdaf_lp
+# The derivative has an outline and pins of its own, so its LEF is not held
+# to the block's.
+views-pdaf_3to2: pdaf_3to2
+	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_3to2.done
+
+views-all: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-pdaf_lp views-pdaf_3to2
 
 $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.sha): $(VIEWS_STAMPS)/%.sha: FORCE
 	$(call write_stamp,$(VIEWS_INPUTS) $(addprefix $(VIEWS_LAYOUT)/$(TOP).,def gds),$(VIEWS_SETTINGS) layout=$(VIEWS_LAYOUT))
