@@ -29,6 +29,21 @@ pdaf_100,setup_slack_ns,0.564818
 pdaf_100,synth_cells,34164
 pdaf_100,timed_endpoints,37504
 pdaf_100,wire_length_um,1.73533e+06
+pdaf_3to2,bench_iteration_cycles,190
+pdaf_3to2,cell_area_um2,480571
+pdaf_3to2,core_area_um2,2.83583e+06
+pdaf_3to2,die_area_um2,2.90903e+06
+pdaf_3to2,excepted_endpoints,3848
+pdaf_3to2,exceptions,28
+pdaf_3to2,hold_slack_ns,0.092243
+pdaf_3to2,max_delays_ns,14
+pdaf_3to2,outline_aspect,1.49993
+pdaf_3to2,period_ns,12.12
+pdaf_3to2,power_mw,84.4197
+pdaf_3to2,setup_slack_ns,0.63091
+pdaf_3to2,synth_cells,31623
+pdaf_3to2,timed_endpoints,37428
+pdaf_3to2,wire_length_um,1.68255e+06
 pdaf_eco1,bench_iteration_cycles,190
 pdaf_eco1,cell_area_um2,484807
 pdaf_eco1,core_area_um2,2.8403e+06
