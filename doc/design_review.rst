@@ -21,7 +21,10 @@ pdaf_100), given only the requirements, the specification and the plan,
 before the speed grade was built for release. Cases 75 to 77 come from a
 review of the low-power revision's job, and cases 78 to 82 from a review of
 its plan (Specification, Low-power revision pdaf_lp), given only the
-requirements, the specification and the plan, before it was built.
+requirements, the specification and the plan, before it was built. Cases 83
+and 84 come from a review of the 3:2 derivative's job, and cases 85 to 90
+from a review of its plan (Specification, Derivative pdaf_3to2), given only
+the requirements, the specification and the plan, before it was placed.
 
 .. list-table::
    :header-rows: 1
@@ -696,3 +699,71 @@ requirements, the specification and the plan, before it was built.
      - Corrected: 28.7 mW of logic, 0.68 accesses a busy cycle, 69 gates
        over 6,641 registers, about 75 cells.
      - power breakdown of ``pdaf_lp``
+   * - 83
+     - A placement gate of 5% of the period admits -0.606 ns placed. The
+       block gained 0.23 ns from placement to sign-off with the stock tree
+       and its planned tree cost 0.55 ns, so such a placement ends near
+       -0.9 ns.
+     - moderate
+     - The gate is no negative slack at placement on the paths that
+       sign-off times, with the planned skew added to the setup uncertainty
+       and the test pins bounded by their shift budget.
+     - placement runs of ``pdaf_3to2`` in ``runs/19-pdaf-3to2.rst``, each
+       with its worst path; tree and routing only after a placement that
+       meets the gate
+   * - 84
+     - The die goal admitted a die larger than the block's, and nothing held
+       the start utilization: a core of 2,040 x 1,365.4 um puts the scan
+       netlist's cells at 47.5% of the free area and the check passed it.
+     - minor
+     - The die limit is the block's 2,927,309 um2. The floorplan check works
+       the start utilization out from the outline, the halos and the scan
+       netlist and holds it to 45% within one row and one site.
+     - floorplan check of ``pdaf_3to2`` (CI and ``make signoff``), its
+       failing cases ``columns_wide_core`` and ``columns_large_die``
+   * - 85
+     - The gate reserved the 0.20 ns skew target, but every tree built on
+       this netlist missed it (0.264 to 0.297 ns), and the ``buf`` tree of
+       the low-power revision measured 0.280 ns.
+     - moderate
+     - The gate reserves 0.28 ns. The placer times clock-gate enables for
+       the tree to come.
+     - placement runs of ``pdaf_3to2``, its routed sign-off slack
+   * - 86
+     - Nothing chose between two arrangements that both pass, B had no clock
+       figures (its clock pin 270 um off the middle of the sinks) and the
+       pins differ between them.
+     - moderate
+     - A selection rule (A if it meets the gate, then overflow, demand and
+       slack), B's clock offset and south strip stated, pins fixed with the
+       arrangement taken.
+     - ``runs/19-pdaf-3to2.rst``, arrangements A and B
+   * - 87
+     - The IR estimate started from a block figure that the specification
+       did not give, and the feed and the block's share of 3% were not
+       stated.
+     - minor
+     - The source (sign-off of release 1.1) and the feed at both ends of
+       every met5 strap are stated, with the one-sided case.
+     - sign-off IR drop of ``pdaf_3to2``, integration notes
+   * - 88
+     - The spare cells were not in the plan, though they take 0.6 points of
+       utilization.
+     - minor
+     - The block's spare plan stays, placed by the same query, and the
+       density figure counts it.
+     - spare report of the placement, ``runs/19-pdaf-3to2.rst``
+   * - 89
+     - The floorplan check's row rules do not fit columns.
+     - minor
+     - The plan states the column rules, and the check holds them.
+     - floorplan check of ``pdaf_3to2`` with its failing cases
+   * - 90
+     - Some figures did not match the geometry: the corridor is 22 sites, the
+       channel ends lie 1,130 um from the trunk buffer, A's east channel
+       faces three port 0 edges, the ``clk_link`` sinks lie 1,210 to
+       1,560 um from the pin, and the SRAM read margin rests on typical
+       timing.
+     - minor
+     - Corrected in the plan.
+     - clock report of ``pdaf_3to2``

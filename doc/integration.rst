@@ -10,15 +10,16 @@ can rely on. Signal behaviour is specified in the interface document
 Revisions
 ---------
 
-Six revisions are delivered, each as a complete set of views built from
+Seven revisions are delivered, each as a complete set of views built from
 its own routed layout: ``pdaf``, the frozen block, ``pdaf_eco1``,
-``pdaf_eco2``, ``pdaf_eco1_metal``, the speed grade ``pdaf_100`` and the
-low-power revision ``pdaf_lp``. Each ECO revision was made on the routed
+``pdaf_eco2``, ``pdaf_eco1_metal``, the speed grade ``pdaf_100``, the
+low-power revision ``pdaf_lp`` and the 3:2 derivative ``pdaf_3to2``. Each ECO revision was made on the routed
 database of the one before it (``pdaf_eco1_metal`` on that of ``pdaf``),
 with macros, pins, ports, power grid and clock tree unchanged. The speed
 grade and the low-power revision are laid out anew from ``pdaf``'s
 function, in ``pdaf``'s outline and pins (Speed grade, Low-power
-revision). Each revision is signed off on its own. A chip uses one revision
+revision), and the derivative in an outline and pins of its own (3:2
+derivative). Each revision is signed off on its own. A chip uses one revision
 and the views of that revision only.
 
 .. list-table:: What a CPU sees in each revision
@@ -159,6 +160,69 @@ test pins, the port budgets and the SDC are as for ``pdaf``. The revision's
 views must be used together, and its LEF abstract gives ``pdaf``'s outline
 and pins.
 
+3:2 derivative
+--------------
+
+``pdaf_3to2`` is ``pdaf``'s function, with neither ECO, in an outline of
+about 3 to 2 for a slot that is squarer than the block's strip
+(Specification, Derivative pdaf_3to2). A CPU sees it as it sees ``pdaf`` in
+every row above, and its ports, pin order, modes, port budgets and SDC are
+``pdaf``'s. Its layout is its own, so a chip takes it with its own views
+and floorplan. It differs from ``pdaf`` in these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``pdaf``
+     - ``pdaf_3to2``
+   * - Die
+     - 3,156.06 x 927.52 um (2,927,309 um2)
+     - 2,088.86 x 1,392.64 um (2,909,030 um2)
+   * - Macros
+     - two rows, the line buffer at the west end, one line-buffer and two
+       table macros at the east end
+     - a column of three line-buffer macros against the west edge, a
+       column of two line-buffer macros and a table macro against the east
+       edge, and the second table macro beside it at the north edge
+   * - South pins (results, clocks, resets, scan), 106
+     - x = 1,443.7 to 2,168.2 um at 6.9 um
+     - x = 730.7 to 1,358.6 um at 5.98 um; ``clk_core`` at 1,041.7 um
+   * - North pins (link), 34
+     - x = 1,692.1 to 1,919.8 um at 6.9 um
+     - x = 728.4 to 1,092.7 um at 11.04 um
+   * - Feed of the met5 straps
+     - both ends of each strap, west and east edges
+     - both ends of each strap, west and east edges, 100 points a net
+       (``signoff/pdaf_3to2.sources.toml``)
+   * - Static IR drop within the block
+     - 0.36%
+     - see the README's targets table
+   * - ``clk_core`` insertion delay, slow corner (mean, min to max)
+     - 3.321 (3.188 to 3.502) ns
+     - 3.363 (3.205 to 3.475) ns, fast 1.184 (1.112 to 1.241) ns
+   * - ``clk_link`` insertion delay, slow and fast (mean)
+     - 1.313 and 0.463 ns
+     - 1.707 and 0.604 ns
+   * - Power, workload run
+     - 84.4 mW
+     - 84.4 mW
+   * - Views
+     - ``build/views/pdaf``
+     - ``build/views/pdaf_3to2``, from its own layout (``make
+       views-pdaf_3to2``)
+
+The pins keep ``pdaf``'s order along each edge, west to east, so a chip's
+bus routing needs no crossing. They lie on met2, 0.28 x 1.0 um, as in
+``pdaf``, but at other places, so the chip must route to the derivative's
+LEF and not to ``pdaf``'s. The macros stand flush with the core on every
+side but keep a corridor of about 10 um to the die edge, and the met5
+straps run from the west to the east core edge, 10.1 um inside the die,
+where the chip must join every strap of both nets. Its LEF blocks every layer over the whole
+block, as ``pdaf``'s does. The line-buffer and table contents behave as in
+``pdaf``.
+
 Spare cells and late fixes
 --------------------------
 
@@ -186,7 +250,7 @@ built like the others' and its LEF equals the block's.
 Views
 -----
 
-``make views-all`` builds the hand-off views of all six revisions, each
+``make views-all`` builds the hand-off views of all seven revisions, each
 from its own routed layout and extraction, in ``build/views/REVISION``.
 
 .. list-table::
@@ -250,10 +314,15 @@ from its own routed layout and extraction, in ``build/views/REVISION``.
    * - ``pdaf_lp``
      - ``make views-pdaf_lp``
      - ``build/views/pdaf_lp``
+   * - ``pdaf_3to2``
+     - ``make views-pdaf_3to2``
+     - ``build/views/pdaf_3to2``
 
-The six LEF abstracts are equal in outline, pins and obstructions, and the
-view targets of the ECO revisions, the speed grade and the low-power
-revision fail if they are not. The antenna metal areas of the pins follow
+The LEF abstracts of the six revisions in ``pdaf``'s outline are equal in
+outline, pins and obstructions, and the view targets of the ECO revisions,
+the speed grade and the low-power revision fail if they are not. The
+derivative's abstract is its own and is checked against its own layout, as
+every abstract is. The antenna metal areas of the pins follow
 each revision's own wiring of the pin nets, which an ECO may reroute, so a
 chip's antenna check must read the revision's own LEF.
 

@@ -1497,7 +1497,7 @@ Outline
 The outline is derived as the block's: the macros' area, the keep-out of
 their halos, and the standard-cell area of the scan netlist divided by 0.45
 give the core area, and a corridor of about 10 um between core and die edge
-(10.12 um in x, 10.88 um in y, one site and four rows) gives the die.
+(10.12 um in x, 10.88 um in y, 22 sites and four rows) gives the die.
 
 .. list-table:: Outline of pdaf_3to2, both arrangements
    :header-rows: 1
@@ -1587,8 +1587,9 @@ table MY or R180).
      - ``u_table.u_ram_1`` MY at (1,128.1, 935.3), port 0 data facing south
        into the middle region and the east channel
      - ``u_table.u_ram_1`` R180 at (1,128.1, 10.9), port 0 data facing north
-   * - channels serving two port 0 edges
-     - west 79.3 um (two 2 KB), east 49.3 um (one 2 KB, one 1 KB)
+   * - channels serving two port 0 edges or more
+     - west 79.3 um (two 2 KB), east 49.3 um (one 2 KB, the column's
+       table and the east part of the pair's data edge, about 100 wires)
      - west 79.3 um, east 49.3 um (two 2 KB)
    * - channels serving one
      - west 42 um, east 42 um
@@ -1618,8 +1619,21 @@ the south pins. The table unit's resampler stands beside the table pair. In
 A it shares the north with the link receiver and leaves the whole south
 edge to the 106 pins and the result queue. In B the tables take the south
 corner, the result pins are packed at 3.7 um, and the link pins spread over
-the whole middle region. The plan expects A to be better, but both are
-possible and both are placed.
+the whole middle region. B also cuts the strip along the south edge, where
+the minimum search, the loop controller, the result queue and both clock
+roots stand, from about 300,000 to 179,000 um2, and its ``clk_core`` pin
+lands at x = 909 um, 270 um off the middle of the sinks, which adds about
+0.2 ns to the tree. The plan expects A to be better, but both are possible
+and both are placed. A is taken if it meets the placement gate. Otherwise
+the arrangement with no global route overflow is taken, then the one with
+the lower routing demand peak and 99th percentile, then the one with more
+setup slack. The pins are fixed with the arrangement taken.
+
+The block's spare cells stay (Spare cells): the same clusters, groups, kinds
+and counts, placed by the same query beside the registers that a late change
+is most likely to touch. They add about 0.6 points of utilization, which
+brings the middle region's density to about 0.58 to 0.60 after repair, the
+density at which the block routed.
 
 The port 1 pins: the tied address, select and clock pins of the column
 macros face the die edge corridors (west column's east-edge pins are
@@ -1651,7 +1665,8 @@ slack.
      - about 1.8 ns from register to register, as the block's 1,440 um;
        these paths had 6.8 ns or more of slack in the block. The SRAM's
        read data reach their pin registers in the channel from the falling
-       edge, which the block met with 3.4 ns to spare.
+       edge, which the block met with 3.4 ns to spare, an estimate, since
+       the macros have typical timing only.
    * - lane sums to the minimum search
      - up to 600 um, against 306 um in the block (lanes over 662 x 900 um)
      - about 0.25 ns more wire than in the block, leaving about 0.6 ns of
@@ -1704,12 +1719,15 @@ The grid is the block's: met1 rails, met4 straps 1.6 um wide at a pitch of
 27.14 um over the middle region and channels (they stop at each macro),
 met5 straps 1.6 um wide at 27.2 um over the whole block, crossing the
 macros and joined to their met4 rings. The chip feeds the block at both ends
-of its met5 straps, on the west and east edges, since the sensor receiver
-and the CPU bus take the north and south edges. The straps are 2,089 um
-long against the block's 3,156 um, and the drop of a strap fed at both ends
-grows with the square of its length at the same power density, so the
-block's 0.36% gives an estimate of 0.36% x (2,089 / 3,156)^2 = 0.16%, say
-under 0.3% with the denser middle region, against 3%.
+of each of its met5 straps, about 50 a net, on the west and east edges,
+since the sensor receiver and the CPU bus take the north and south edges.
+The straps are 2,089 um long against the block's 3,156 um, and the drop of
+a strap fed at both ends grows with the square of its length at the same
+power density, so the block's 0.36% (sign-off of release 1.1) gives an
+estimate of 0.36% x (2,089 / 3,156)^2 = 0.16%, say under 0.3% with the
+denser middle region. Fed at one edge only, the drop would be four times
+that. The 3% limit is the block's own, from its feed points at the strap
+ends; the chip's grid up to those points is the chip's share.
 
 Clock plan
 ~~~~~~~~~~
@@ -1720,10 +1738,10 @@ second row above the pin and a trunk runs north to a second ``clkbuf_16`` on
 the core's centre line (y = 696 um), 685 um against the block's 447 um, from
 where the builder spreads the branches. The middle region's registers lie
 within about 350 um east and west and 690 um north and south of the trunk
-buffer, and the pin registers and SRAM clock pins within 700 um (channels
-at y = 427 to 469, 886 to 965 um in the west and 427 to 469, 886 to 935 um
-in the east). The farthest sink is about 1,720 um (Manhattan) from the root
-against about 2,000 um in the strip.
+buffer. The pin registers at the far ends of the channels (y = 427 to 469
+and 886 to 965 um in the west, 427 to 469 and 886 to 935 um in the east)
+lie about 1,130 um from it, and the farthest register about 1,810 um from
+the root, against about 2,000 um in the strip.
 
 .. list-table:: Clock tree targets of pdaf_3to2, slow corner unless stated
    :header-rows: 1
@@ -1755,10 +1773,10 @@ against about 2,000 um in the strip.
      - 0.75% of its period.
    * - ``clk_link`` latency
      - at most 2.0 ns (0.8 ns fast); estimate 1.8 ns (0.65 ns fast)
-     - The link registers stand about 1,250 um from the south pin against
-       about 740 um in the block, whose root at the pin gave 1.30 ns; about
-       0.5 ns more wire and repeaters on the way north. The port paths pay
-       5% of it, 0.1 ns.
+     - The link registers stand 1,210 to 1,560 um from the south pin
+       against about 740 um in the block, whose root at the pin gave
+       1.30 ns; about 0.5 ns more wire and repeaters on the way north. The
+       port paths pay 5% of it, 0.1 ns.
 
 ``clk_link`` keeps its root at its pin, with no trunk: in the block a trunk
 to the link receiver's centre added 0.5 ns. The tree builder builds the
@@ -1777,8 +1795,86 @@ Feature Types), global route overflow and the worst setup path at the slow
 corner with scan flops, clock gates, the derates and the uncertainty. The
 tree and routing are built only on a placement with no global route
 overflow and no negative setup slack at the slow corner on the paths that
-sign-off times, with the plan's 0.20 ns of skew added to the setup
-uncertainty and the test pins bounded by their shift budget. The block
-gained only about 0.2 ns from placement to routing, and its planned tree
-cost 0.55 ns, so a gate of a few percent of the period would let through a
-placement that cannot close.
+sign-off times, with 0.28 ns of skew added to the setup uncertainty and
+the test pins bounded by their shift budget. The skew reserved is what the
+``buf`` tree of the low-power revision measured on the block's floorplan,
+not the 0.20 ns target, which no tree built on this netlist has met. The
+placer times clock-gate enables for the tree to come, with the gate's
+leaves later than its clock pin. The block gained only about 0.2 ns from
+placement to routing, and its planned tree cost 0.55 ns, so a gate of a few
+percent of the period would let through a placement that cannot close.
+
+The floorplan check (``scripts/check_floorplan.py``) holds the derivative
+to this plan: a die aspect of 1.4 to 1.6 and a die no larger than the
+block's; the start utilization worked out from the outline, the union of
+the halos and the scan netlist's cell area, at 45% within one row and one
+site of rounding; each macro in its column, from south to north and flush
+with its core edges, or as the pair 40 um from its neighbour; each
+orientation as listed, with the west column mirrored about the vertical
+axis and the east column not; every port 0 data edge facing a channel of
+at least 42 um or the middle region; no cell in a halo; the pins on their
+edges, inside their edge's free span and in the block's order; the routing
+layers; and the scan chains.
+
+Placed arrangements
+~~~~~~~~~~~~~~~~~~~
+
+Both arrangements were placed with the outline above and the same settings
+(``runs/19-pdaf-3to2.rst``). Both met the placement gate, and both routed
+globally with no overflow at placement. A is taken, as the selection rule
+gives, and also because its clock is centred on its sinks and its south
+edge is free.
+
+.. list-table:: Placement of the two arrangements, slow corner, 0.28 ns of skew in the setup uncertainty
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - A (tables north-east)
+     - B (tables south-east)
+   * - worst setup slack
+     - +0.389 ns (lane 17 sum)
+     - +0.427 ns (``link_up`` crossing bound; +0.465 ns on ``clk_core``)
+   * - global route overflow at placement (first routes, final)
+     - 5,435 tracks, none
+     - 3,943 tracks, none
+   * - routing demand peak, 99th percentile
+     - 0.582 of the tracks at (1,025, 885) um, 0.319
+     - 0.510 at (915, 455) um, 0.344
+   * - pin density peak, 99th percentile
+     - 57 pins per 100 um2 at (1,265, 185) um, 37
+     - 57 at (805, 185) um, 37
+   * - global route wire length at placement
+     - 2.33 m
+     - 2.32 m
+
+On A the tree and global route then overflowed by one track at (1,442,
+904) um, 47 um inside the mouth of the east channel, which opens beneath
+the pair table. The channel mouths are therefore kept free for 60 um
+(``CHANNEL_MOUTH``) in place of the block's 40 um. With that change A
+placed at +0.461 ns, routed globally with no overflow after the tree, and
+routed with no violation. The pictures below are of that placement, whose
+pin density peaks at 56 pins per 100 um2 at (1,225, 95) um with a 99th
+percentile of 38.
+
+.. image:: images/placed_pdaf_3to2.png
+   :alt: Placed pdaf_3to2, arrangement A
+
+.. image:: images/routing_demand_pdaf_3to2.png
+   :alt: Routing demand of the placed pdaf_3to2
+
+.. image:: images/pin_density_pdaf_3to2.png
+   :alt: Pin density of the placed pdaf_3to2
+
+The placement follows the data flow. The link receiver's registers lie
+under the north pins (mean place (981, 1,336) um), the configuration
+registers in the north-west of the middle region (891, 1,108), the table
+unit below the pair table (1,233, 797), the convolver in the middle (1,191,
+584), and the lanes, the minimum search and the result queue in the south
+(985, 269), (999, 285) and (1,020, 368). On A the demand peaks at 0.574 of
+the tracks at (1,025, 905) um, between the packet parser and the 32
+configuration window gates (mean place (1,009, 1,015) um), where the west
+two-macro channel opens on the middle region, and it is high again where the
+lane sums meet the minimum search in the south. The channels themselves stay
+under 0.35 of the tracks.
+

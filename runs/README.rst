@@ -527,3 +527,48 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - 0
      - 43,433
      - 0.490
+   * - `pdaf_3to2, arrangement A (tables north-east) <19-pdaf-3to2.rst>`_
+     - placement
+     - +0.389
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - `pdaf_3to2, arrangement B (tables south-east) <19-pdaf-3to2.rst>`_
+     - placement
+     - +0.427
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - `pdaf_3to2, A with the tree <19-pdaf-3to2.rst>`_
+     - global route
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - -
+   * - `pdaf_3to2, A with 60 um channel mouths <19-pdaf-3to2.rst>`_
+     - sign-off
+     - +0.631
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 42,231
+     - 0.481
+   * - `pdaf_3to2, A with the clkbuf tree <19-pdaf-3to2.rst>`_
+     - route, clock report
+     - +0.32 (flow)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
