@@ -240,12 +240,24 @@ Clock trees
      - +0.624 ns
      - +0.32 ns
 
+A third tree, the ``buf`` tree with the builder's skew bounded at 0.15 ns
+and no skew spent on purpose (``-max_skew 0.15 -may_skew 0``, a trial copy
+of ``flow/clock_tree.tcl`` that was not kept), was built on the same
+placement. The builder reported::
+
+   [INFO CTS-0911] The tree is balanced: 249 ps are kept back for what cells, legalizing and routing may add to a tree with skew on purpose (they mostly add less), which takes up the limit of 150 ps. A limit of about 323 ps leaves room.
+
+Its clock report gave a ``clk_core`` skew of 0.301 ns (0.105 ns fast) with
+a latency of 3.643 ns (1.291 ns fast), over the plan's 3.5 ns, and a
+``clk_link`` skew of 0.156 ns with 1.882 ns of latency; the flow's setup
+slack was +0.53 ns.
+
 The ``buf`` tree is kept. Both ``clk_core`` skews miss the plan, as every
 tree of this netlist has, with the earliest sinks free-running registers
 (3.205 ns) and the latest gated leaves (3.475 ns). The ``clk_link`` skew of
 the ``buf`` tree misses by 7 ps, and the ``clkbuf`` tree that meets it
 misses the ``clk_link`` latency instead. Both items stay open in
-``signoff/pending``; a third attempt was not made.
+``signoff/pending`` after these three attempts.
 
 Not checked here: a full ``make signoff`` of all seven revisions from a
 clean checkout is recorded in the release run, not in this record.

@@ -572,3 +572,12 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - -
      - -
      - -
+   * - `pdaf_3to2, A with a skew-bounded buf tree <19-pdaf-3to2.rst>`_
+     - route, clock report
+     - +0.53 (flow)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
