@@ -198,7 +198,7 @@ and floorplan. It differs from ``pdaf`` in these points.
        (``signoff/pdaf_3to2.sources.toml``)
    * - Static IR drop within the block
      - 0.36%
-     - see the README's targets table
+     - 0.17%
    * - ``clk_core`` insertion delay, slow corner (mean, min to max)
      - 3.321 (3.188 to 3.502) ns
      - 3.363 (3.205 to 3.475) ns, fast 1.184 (1.112 to 1.241) ns
