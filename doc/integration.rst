@@ -408,9 +408,14 @@ derates).
      - 3.244 (3.118 to 3.332) ns
      - 1.151 (1.102 to 1.182) ns
      - 1.331 and 0.464 ns
+   * - ``pdaf_3to2``
+     - 3.363 (3.205 to 3.475) ns
+     - 1.184 (1.112 to 1.241) ns
+     - 1.707 and 0.604 ns
 
-These are the figures of the recording sign-off layouts of release 1.1 and,
-for ``pdaf_100``, of release 1.2.
+These are the figures of the recording sign-off layouts of release 1.1, of
+release 1.2 for ``pdaf_100`` and of release 1.4 for ``pdaf_3to2``, whose
+clock pins stand 5.98 um apart.
 
 Port timing
 -----------
