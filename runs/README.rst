@@ -581,3 +581,12 @@ the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
      - -
      - -
      - -
+   * - `Release 1.4, pdaf_3to2 (the other six as in release 1.3) <20-release-1.4.rst>`_
+     - release sign-off
+     - +0.631
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 42,231
+     - 0.481
