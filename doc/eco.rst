@@ -189,3 +189,189 @@ unsettled, which is always the case for N = 1.
        processed.
 
 At the reset value of 4 the block behaves as before, but for the count.
+
+ECO 2 as a metal-only change
+----------------------------
+
+``pdaf_eco2_metal`` has the RTL, the testbench and the function of
+``pdaf_eco2`` and is made on the routed database of ``pdaf_eco1_metal`` by
+rewiring the spares that ECO 1 left, so that a chip built with the block's
+base layers and ECO 1 in metal takes ECO 2 as a metal respin. The stage is
+that of ECO 1 in metal, extended in three ways:
+
+* A spare register sits in a scan chain. Its scan data and scan enable pins
+  and the next scan data pin on its output no longer count as use, so it is
+  free while its data and reset or set pins sit on tie cells and its output
+  drives only the chain.
+* A new register takes a spare register of its reset kind (``sdfrtp_1``
+  for reset to 0, ``sdfstp_1`` for reset to 1). Its data pin comes from
+  the new logic through a spare multiplexer that holds its value, its reset
+  or set pin leaves the tie cell for the core reset net nearest to it, and
+  its output keeps the net to the next scan data pin and takes the new
+  loads. It keeps its place, its chain position and its clock leaf.
+* A clock gate is part of the frozen clock tree and keeps its enable. A
+  register behind a kept gate whose next state differs in the new netlist
+  is left as it is where a solver shows that it takes the same value at
+  every edge under the old enable as under the new one, asynchronous reset
+  included. This keeps ``u_global_gate`` and the 24 ``width_q`` registers
+  of both register sets (design review case 93).
+
+Spares after ECO 1
+~~~~~~~~~~~~~~~~~~
+
+The patch below is the stage's first step run alone: the patch computed
+from ECO 1's synthesis onto the spare kinds, ECO 2's synthesis onto the same
+kinds and the connectivity of the routed ``pdaf_eco1_metal``, without
+writing it back. ECO 2 takes 129 spares. Its logic amounts to 38
+multiplexers, 24 inverters, 20 NOR2, 19 NAND2, 11 A21OI, 8 O21AI and 3
+XNOR2, and its registers to four ``sdfrtp_1`` and two ``sdfstp_1``. The
+spare report of ``pdaf_eco1_metal`` gives the free spares per cluster.
+
+.. list-table:: Spares taken by ECO 2 against those left by ECO 1
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Cell (``sky130_fd_sc_hd__``)
+     - config
+     - loop
+     - result
+   * - ``mux2_2``
+     - 29 of 32
+     - 3 of 3
+     - 6 of 6
+   * - ``inv_2``
+     - 4 of 8
+     - 17 of 33
+     - 3 of 6
+   * - ``nor2_2``
+     - 3 of 8
+     - 16 of 24
+     - 1 of 7
+   * - ``nand2_2``
+     - 9 of 12
+     - 10 of 29
+     - 0 of 8
+   * - ``a21oi_2``
+     - 1 of 4
+     - 9 of 29
+     - 1 of 2
+   * - ``o21ai_2``
+     - 0 of 4
+     - 6 of 28
+     - 2 of 4
+   * - ``xnor2_2``
+     - 0 of 2
+     - 3 of 4
+     - 0 of 2
+   * - ``sdfrtp_1``
+     - 4 of 12
+     - 0 of 8
+     - 0 of 8
+   * - ``sdfstp_1``
+     - 2 of 4
+     - none
+     - none
+   * - ``buf_4``
+     - 0 of 4
+     - 0 of 5
+     - none left
+
+The search cluster and the repeater groups give no logic. The multiplexers
+are the tightest kind: the result cluster's six are all taken, and the
+three hold multiplexers of the queue's bits that do not fit there come from
+the configuration cluster, about 540 um away. Of the 41 free buffers, 4
+stand in the configuration cluster, 5 in the loop cluster and 32 in the
+repeater groups of lanes 0 and 47 and the least sum. None is left in the
+result and search clusters.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: New registers of ECO 2 on spare registers
+   :header-rows: 1
+   :widths: 34 24 8 18 16
+
+   * - Register
+     - Spare
+     - Reset
+     - Clock leaf
+     - Chain, position
+   * - ``u_config.g_set[0].limit_q[0]``
+     - ``spare_config_sdfrtp_0``
+     - 0
+     - ``clknet_leaf_99``
+     - 3, 288
+   * - ``u_config.g_set[0].limit_q[1]``
+     - ``spare_config_sdfrtp_8``
+     - 0
+     - ``clknet_leaf_97``
+     - 3, 265
+   * - ``u_config.g_set[0].limit_q[2]``
+     - ``spare_config_sdfstp_1``
+     - 1
+     - ``clknet_leaf_97``
+     - 3, 266
+   * - ``u_config.g_set[1].limit_q[0]``
+     - ``spare_config_sdfrtp_5``
+     - 0
+     - ``clknet_leaf_137``
+     - 3, 292
+   * - ``u_config.g_set[1].limit_q[1]``
+     - ``spare_config_sdfrtp_3``
+     - 0
+     - ``clknet_leaf_97``
+     - 3, 267
+   * - ``u_config.g_set[1].limit_q[2]``
+     - ``spare_config_sdfstp_3``
+     - 1
+     - ``clknet_leaf_137``
+     - 3, 291
+
+The spares run on the ungated ``clk_core`` of the configuration cluster's
+leaves, where the RTL puts ``limit_q`` behind ``u_global_gate``. Each takes
+the gate's new enable (a bank write of 0x40 to 0x43, the copy at frame
+start, or reset) on the select of its hold multiplexer, and the RTL's data
+on the other input, so that a write of 0x40 to 0x42 holds it. The
+registers keep the core reset net of their neighbours.
+
+The count in the result word needs no register. Synthesis keeps the
+constant registers ``u_result.entry[0..3][50..52]`` of the block, and their
+data pins take the count through the queue's load select. Those of entries
+0 and 3 gain an enable in the new netlist and take a hold multiplexer. The
+stop rule changes the data cones of ``u_loop.iteration[0..2]``,
+``not_settled``, ``state[1]`` and ``taps_start``.
+
+Wires, timing and antennas
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By the half-perimeter of their pins at the spares' places, 40 new or
+extended nets exceed 200 um. They fall into three groups:
+
+* The limit's bits and the stop rule between the configuration cluster (y
+  about 560 to 630 um) and the loop cluster (y about 150 to 240 um), 370 to
+  680 um, driven by ``mux2_2``, ``nor2_2`` and ``inv_2`` spares. Both
+  clusters' free buffers stand within 10 to 70 um of these drivers.
+* The queue's bits 50 to 52, from the hold multiplexers in the
+  configuration cluster to ``u_result.entry[0..3][50..52]`` (540 to 560
+  um), and the outputs of ``entry[3][50..52]`` (``sdfxtp_1``, 550 to 580
+  um) to their new loads. The configuration cluster's buffers lie 24 to
+  45 um from the multiplexers. The registers' own outputs have no free
+  buffer nearer than the loop cluster's, about 110 to 150 um away.
+* 28 existing nets of the loop and the queue that gain a load, 200 to 500
+  um, driven by cells of drive 1 to 6.
+
+ECO 1's runs bound the slews: weak outputs over 100 to 150 um passed 0.5
+ns at the slow corner, and drive-2 outputs hold about 300 um. The nets of
+the first two groups therefore need a buffer each, about 10 of the 9 free
+in the two clusters, and the registers' outputs of ``entry[3]`` can reach
+one only over 110 to 150 um, at or beyond the weak outputs' reach. The
+stage judges every such net with sign-off's extraction at the slow corner
+and buffers the nets that miss, and a net that still misses is the
+shortfall of this plan: buffers beside the result queue. The new paths have
+no setup risk at 12.12 ns, since the longest crosses about 700 um through
+some 15 gates. The shortest new paths are the hold multiplexers' loops from
+a register's output to its own data pin on one clock leaf, one
+``mux2_2`` at the fast corner, against a hold requirement below 0.05 ns.
+No hold cell can be added, so a miss there would stay. Antennas are
+bridged on upper metal by the router, and a net that still breaks the rule
+takes one of the 24 free diodes of the three clusters.
