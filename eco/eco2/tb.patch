@@ -1,3 +1,23 @@
+diff -ruN a/tb/bench.mk b/tb/bench.mk
+--- a/tb/bench.mk
++++ b/tb/bench.mk
+@@ -20,7 +20,7 @@
+ BENCH_DEFINES := FUNCTIONAL UNIT_DELAY=
+ 
+ # runs: name and seed
+-BENCH_RUNS := model workload resets backpressure frames tables extremes packets memory random
++BENCH_RUNS := model workload resets backpressure frames tables extremes packets memory random globals
+ BENCH_SEED_model := 1
+ BENCH_SEED_workload := 11
+ BENCH_SEED_resets := 12
+@@ -31,6 +31,7 @@
+ BENCH_SEED_packets := 17
+ BENCH_SEED_memory := 18
+ BENCH_SEED_random := 19
++BENCH_SEED_globals := 20
+ bench_plusargs = +test=$(1) +seed=$(BENCH_SEED_$(1))
+ 
+ # verilator build
 diff -ruN a/tb/pdaf_model_pkg.sv b/tb/pdaf_model_pkg.sv
 --- a/tb/pdaf_model_pkg.sv
 +++ b/tb/pdaf_model_pkg.sv
@@ -115,7 +135,7 @@ diff -ruN a/tb/pdaf_model_pkg.sv b/tb/pdaf_model_pkg.sv
 diff -ruN a/tb/pdaf_tb.sv b/tb/pdaf_tb.sv
 --- a/tb/pdaf_tb.sv
 +++ b/tb/pdaf_tb.sv
-@@ -380,6 +380,10 @@
+@@ -387,6 +387,10 @@
      first_lane_words = 0;
      last_lane_words = 0;
      ignored_fit_words = 0;
@@ -126,6 +146,14 @@ diff -ruN a/tb/pdaf_tb.sv b/tb/pdaf_tb.sv
      release_hold_at_reset = 1'b0;
      reset_bypass = 1'b0;
      traffic_stop = 1'b0;
+@@ -436,6 +440,7 @@
+       "packets": test_packets();
+       "memory": test_memory();
+       "random": test_random();
++      "globals": test_globals();
+       default: bench_error($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
 diff -ruN a/tb/pdaf_tb_model_checks.svh b/tb/pdaf_tb_model_checks.svh
 --- a/tb/pdaf_tb_model_checks.svh
 +++ b/tb/pdaf_tb_model_checks.svh
@@ -218,7 +246,7 @@ diff -ruN a/tb/pdaf_tb_tests.svh b/tb/pdaf_tb_tests.svh
    endfunction
  
    // assert one or both resets at the current time, for the minimum length; beats_after are
-@@ -284,6 +295,7 @@
+@@ -298,6 +309,7 @@
          plan.window(w, 1'b1, rng.range(1, 15), rng.range(1100, 1250), rng.range(1100, 1250),
                      rng.range(1, 6), -rng.range(1, 6));
        plan.globals(rng.range(300, 600), rng.range(20, 40), rng.range(300, 420));
@@ -226,7 +254,7 @@ diff -ruN a/tb/pdaf_tb_tests.svh b/tb/pdaf_tb_tests.svh
        send_frame(plan);
      end
  
-@@ -601,6 +613,87 @@
+@@ -615,6 +627,234 @@
      expect_covered("words in range at lane 1", first_lane_words);
      expect_covered("words in range at lane 46", last_lane_words);
      expect_covered("words out of range whose fit would not give delta 0", ignored_fit_words);
@@ -311,10 +339,157 @@ diff -ruN a/tb/pdaf_tb_tests.svh b/tb/pdaf_tb_tests.svh
 +      expect_covered($sformatf("words run to a limit written as %0d", limits[i]), full_words[limits[i]]);
 +    expect_covered("words run to the limit of 4", full_words[4]);
 +    expect_covered("words settled before a limit above 2", early_words);
++  endtask
++
++  // A fault of the global register decode: a write to address from also loads address into, or
++  // is lost where into is below 0. from of -1 gives the register set as specified.
++  localparam int DECODE_FAULTS = 7;
++
++  function automatic void apply_writes(ref register_file_t regs, input pdaf_frame_plan plan,
++                                       input int from, input int into);
++    int address;
++    logic [15:0] data;
++    foreach (plan.write_address[i]) begin
++      address = plan.write_address[i];
++      data = 16'(plan.write_data[i]);
++      if (address >= REGISTERS || (address == from && into < 0)) continue;
++      regs[address] = data & register_mask(address);
++      if (address == from) regs[into] = data & register_mask(into);
++    end
++  endfunction
++
++  function automatic bit same_registers(register_file_t first, register_file_t second);
++    foreach (first[a])
++      if (first[a] !== second[a]) return 1'b0;
++    return 1'b1;
++  endfunction
++
++  function automatic string fault_name(int from, int into);
++    if (into < 0) return $sformatf("a lost write to 0x%02h", from);
++    return $sformatf("a write to 0x%02h also loading 0x%02h", from, into);
++  endfunction
++
++  // Each enabled window's lines are drawn, up to 20 times, until the model gives a word that a
++  // fault not yet shown in this frame would change. A lost write of the limit must change a word
++  // of every frame that writes it.
++  task automatic send_decode_frame(pdaf_frame_plan plan, ref register_file_t regs,
++                                   const ref table_t tbl, input int from[DECODE_FAULTS],
++                                   input int into[DECODE_FAULTS], ref int shown[DECODE_FAULTS]);
++    register_file_t previous;
++    register_file_t faulty[DECODE_FAULTS];
++    register_file_t wrong;
++    bit applies[DECODE_FAULTS];
++    bit pending[DECODE_FAULTS];
++    bit changes[DECODE_FAULTS];
++    bit fresh;
++    int waiting;
++    int tries;
++    pixel_line_t line_a;
++    pixel_line_t line_b;
++    logic [63:0] word;
++
++    // Each faulty set is built in a variable of its own, because Verilator mishandles a call
++    // that passes an element of an array of sets by reference.
++    previous = regs;
++    apply_writes(regs, plan, -1, 0);
++    foreach (faulty[f]) begin
++      wrong = previous;
++      apply_writes(wrong, plan, from[f], into[f]);
++      faulty[f] = wrong;
++      applies[f] = !same_registers(wrong, regs);
++      pending[f] = applies[f];
++    end
++
++    for (int w = 0; w < WINDOWS; w++) begin
++      if (!regs[ADDR_WIN_CTRL + w][0]) continue;
++      waiting = 0;
++      foreach (pending[f]) waiting += pending[f];
++      tries = 0;
++      do begin
++        window_lines(rng.range(-20, 20), line_a, line_b);
++        word = result_word(plan.tag, w, 1'b0, 1'b0, 1'b0, process_window(regs, tbl, w, line_a, line_b));
++        fresh = 1'b0;
++        foreach (faulty[f]) begin
++          wrong = faulty[f];
++          changes[f] = applies[f]
++                       && result_word(plan.tag, w, 1'b0, 1'b0, 1'b0,
++                                      process_window(wrong, tbl, w, line_a, line_b)) != word;
++          if (changes[f] && pending[f]) fresh = 1'b1;
++        end
++        tries++;
++      end while (!fresh && tries < 20 && waiting > 0);
++      foreach (changes[f]) begin
++        if (!changes[f]) continue;
++        shown[f]++;
++        pending[f] = 1'b0;
++      end
++      plan.add_lines(w, line_a, line_b);
++    end
++
++    foreach (from[f])
++      if (from[f] == ADDR_ITERATION_LIMIT && into[f] < 0 && applies[f] && pending[f])
++        bench_error($sformatf("a limit of %0d would change no word of frame tag %0d",
++                              iteration_limit(regs), plan.tag));
++
++    // the set that the bench predicts from must be the model's
++    send_frame(plan);
++    wait_sent();
++    if (!same_registers(model.last_regs, regs))
++      bench_error($sformatf("register set of frame tag %0d differs from the model's", plan.tag));
++  endtask
++
++  // DEFOCUS_GAIN, SETTLE_LIMIT and START_WIDTH must keep their values through writes of the
++  // limit, and the limit must take effect. Each fault of the decode must change some word.
++  task automatic test_globals();
++    table_t tbl;
++    register_file_t regs;
++    pdaf_frame_plan plan;
++    int from[DECODE_FAULTS];
++    int into[DECODE_FAULTS];
++    int shown[DECODE_FAULTS];
++    int values[4];
++
++    from = '{ADDR_ITERATION_LIMIT, ADDR_ITERATION_LIMIT, ADDR_ITERATION_LIMIT, ADDR_ITERATION_LIMIT,
++             ADDR_DEFOCUS_GAIN, ADDR_SETTLE_LIMIT, ADDR_START_WIDTH};
++    into = '{ADDR_DEFOCUS_GAIN, ADDR_SETTLE_LIMIT, ADDR_START_WIDTH, -1,
++             ADDR_ITERATION_LIMIT, ADDR_ITERATION_LIMIT, ADDR_ITERATION_LIMIT};
++    foreach (shown[f]) shown[f] = 0;
++    random_table(rng, tbl);
++    send_table(tbl);
++    reset_registers(regs);
++
++    // six windows and the other fields away from their reset values, then a limit of 2 whose
++    // bits would read as a START_WIDTH of 306 and a SETTLE_LIMIT of 50
++    plan = new_plan();
++    for (int w = 0; w < WINDOWS; w++) plan.write(ADDR_WIN_CTRL + w, 0);
++    for (int w = 0; w < 6; w++)
++      plan.window(w, 1'b1, rng.below(16), rng.range(900, 1100), rng.range(900, 1100), 0, 0);
++    plan.globals(700, 2, 200);
++    plan.write(ADDR_ITERATION_LIMIT, 16'h0132);
++    send_decode_frame(plan, regs, tbl, from, into, shown);
++
++    // the limit alone, with the other fields copied from the frame before: 5 with a SETTLE_LIMIT
++    // of 29 in its bits, 0, 3 with every upper bit set, and 7
++    values = '{16'h001d, 16'h0000, 16'hfff3, 16'h0007};
++    foreach (values[i]) begin
++      plan = new_plan();
++      plan.write(ADDR_ITERATION_LIMIT, values[i]);
++      send_decode_frame(plan, regs, tbl, from, into, shown);
++    end
++
++    // writes of the other fields after a limit of 6 leave it at 6
++    plan = new_plan();
++    plan.write(ADDR_ITERATION_LIMIT, 16'h0016);
++    plan.globals(650, 9, 300);
++    send_decode_frame(plan, regs, tbl, from, into, shown);
++    wait_idle();
++
++    foreach (shown[f])
++      expect_covered($sformatf("words that %s would change", fault_name(from[f], into[f])), shown[f]);
    endtask
  
    // malformed, reserved and unknown packets, and packets outside frames
-@@ -786,7 +879,8 @@
+@@ -800,7 +1040,8 @@
      plan.add_lines(1, line_a, line_b);
      send_frame(plan);
  
@@ -324,7 +499,7 @@ diff -ruN a/tb/pdaf_tb_tests.svh b/tb/pdaf_tb_tests.svh
      plan = new_plan();
      window_lines(2, line_a, line_b);
      plan.add_lines(0, line_a, line_b);
-@@ -799,7 +893,7 @@
+@@ -813,7 +1054,7 @@
      plan.write(ADDR_WIN_CTRL + 1, 16'h002e);
      plan.write(ADDR_GAIN_A + 1, 16'hf400);
      plan.write(ADDR_SLOPE + 0, 16'h0000);
@@ -333,3 +508,16 @@ diff -ruN a/tb/pdaf_tb_tests.svh b/tb/pdaf_tb_tests.svh
      for (int a = 8'h44; a < 256; a += 27) plan.write(a, 16'hffff);
      window_lines(19, line_a, line_b);
      plan.add_lines(0, line_a, line_b);
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -67,7 +67,8 @@
+       "+test=extremes +seed=16",
+       "+test=packets +seed=17",
+       "+test=memory +seed=18",
+-      "+test=random +seed=19"
++      "+test=random +seed=19",
++      "+test=globals +seed=20"
+     ],
+     "timescale": "1ns/1ps",
+     "seconds": 40
