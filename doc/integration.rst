@@ -202,9 +202,9 @@ and floorplan. It differs from ``pdaf`` in these points.
    * - ``clk_core`` insertion delay, slow corner (mean, min to max)
      - 3.321 (3.188 to 3.502) ns
      - 3.363 (3.205 to 3.475) ns, fast 1.184 (1.112 to 1.241) ns
-   * - ``clk_link`` insertion delay, slow and fast (mean)
-     - 1.313 and 0.463 ns
-     - 1.707 and 0.604 ns
+   * - ``clk_link`` insertion delay, slow corner (mean, min to max)
+     - 1.313 (1.286 to 1.373) ns
+     - 1.707 (1.606 to 1.733) ns, fast 0.604 (0.569 to 0.612) ns
    * - Power, workload run
      - 84.4 mW
      - 84.4 mW
@@ -287,7 +287,8 @@ from its own routed layout and extraction, in ``build/views/REVISION``.
        and fast corners.
    * - SDC
      - ``pdaf_func.sdc``, ``pdaf_shift.sdc``
-     - The block's constraints in the functional and scan-shift modes.
+     - The revision's constraints in the functional and scan-shift modes,
+       as sign-off reads them.
 
 .. list-table:: Make targets and folders
    :header-rows: 1
@@ -370,6 +371,27 @@ delay without derates, since a chip's tree is balanced against it. The reset
 ports carry a 12 ns bound without clock latency in the constraints, which the
 models cannot express.
 
+The committed constraints hold two switches of the layout flow, read from
+the environment. One adds the clock plan's skew to the ``clk_core`` setup
+uncertainty until the tree is built (``CLOCK_PLAN_SKEW``, in ``pdaf_100``
+and ``pdaf_3to2``), and the other leaves ``test_mode`` and ``scan_en`` free
+and bounds their paths, so that the flow also repairs the shift paths
+(``TEST_PINS_FREE``). Sign-off reads the constraints with the tree built
+and neither switch set. The views target writes each SDC in that state: the
+planned skew and the bounds on the test pins are left out, and both test
+pins are held at 0 in functional mode. It fails on an SDC that still reads
+an environment variable, directly or in a file that it sources. The SDC of
+``pdaf_lp`` and ``pdaf_3to2`` is then the same as ``pdaf``'s.
+
+The port budgets count from the mean clock arrival at the registers through
+``at_mean_arrival``, which the SDC takes from the sign-off command's
+constraint procedures (``source /opt/signoff/sdc.tcl``). With
+``::clock_tree_built`` set to 1 it refers each budget to a register at the
+mean arrival of the built tree, at every corner, and without it to the clock
+alone. A chip's timing must therefore source the same procedures and set
+``::clock_tree_built`` to 1 before it reads the block's SDC, as sign-off
+does.
+
 Clocks
 ------
 
@@ -382,40 +404,54 @@ derates).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 21 21 21 21
 
    * - Revision
      - ``clk_core``, slow (mean, min to max)
      - ``clk_core``, fast
-     - ``clk_link``, slow and fast (mean)
+     - ``clk_link``, slow
+     - ``clk_link``, fast
    * - ``pdaf``
      - 3.321 (3.188 to 3.502) ns
      - 1.194 (1.137 to 1.256) ns
-     - 1.313 and 0.463 ns
+     - 1.313 (1.286 to 1.373) ns
+     - 0.463 (0.456 to 0.480) ns
    * - ``pdaf_eco1``
      - 3.331 (3.191 to 3.513) ns
      - 1.197 (1.138 to 1.258) ns
-     - 1.318 and 0.464 ns
+     - 1.318 (1.289 to 1.377) ns
+     - 0.464 (0.457 to 0.480) ns
    * - ``pdaf_eco2``
      - 3.334 (3.192 to 3.516) ns
      - 1.198 (1.138 to 1.259) ns
-     - 1.317 and 0.464 ns
+     - 1.317 (1.289 to 1.377) ns
+     - 0.464 (0.457 to 0.480) ns
    * - ``pdaf_eco1_metal``
      - 3.329 (3.189 to 3.502) ns
      - 1.196 (1.137 to 1.256) ns
-     - 1.315 and 0.463 ns
+     - 1.315 (1.287 to 1.374) ns
+     - 0.463 (0.456 to 0.480) ns
    * - ``pdaf_100``
      - 3.244 (3.118 to 3.332) ns
      - 1.151 (1.102 to 1.182) ns
-     - 1.331 and 0.464 ns
+     - 1.331 (1.300 to 1.349) ns
+     - 0.464 (0.457 to 0.477) ns
+   * - ``pdaf_lp``
+     - 3.259 (3.170 to 3.450) ns
+     - 1.151 (1.093 to 1.195) ns
+     - 1.300 (1.286 to 1.318) ns
+     - 0.458 (0.451 to 0.477) ns
    * - ``pdaf_3to2``
      - 3.363 (3.205 to 3.475) ns
      - 1.184 (1.112 to 1.241) ns
-     - 1.707 and 0.604 ns
+     - 1.707 (1.606 to 1.733) ns
+     - 0.604 (0.569 to 0.612) ns
 
-These are the figures of the recording sign-off layouts of release 1.1, of
-release 1.2 for ``pdaf_100`` and of release 1.4 for ``pdaf_3to2``, whose
-clock pins stand 5.98 um apart.
+These are the figures of the clock reports of the release 1.4 run. It
+rebuilt the earlier revisions' routed layouts byte for byte, and their
+figures equal those recorded at release 1.1, at release 1.2 for
+``pdaf_100`` and at release 1.3 for ``pdaf_lp``. The clock pins of
+``pdaf_3to2`` stand 5.98 um apart.
 
 Port timing
 -----------

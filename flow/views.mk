@@ -3,6 +3,7 @@ VIEWS_STAMPS = $(VIEWS_ROOT)/stamps
 VIEWS_THREADS = 4
 VIEWS_CHECK_EXE ?= openroad
 VIEWS_STA_EXE ?= sta
+VIEWS_TCL ?= tclsh
 VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 VIEWS_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
@@ -19,12 +20,13 @@ VIEWS_FUNC_SDC = $(or $(VIEWS_FUNC_SDC_$*),$(FLOW_SDC))
 VIEWS_SDC = $(VIEWS_FUNC_SDC) $(or $(VIEWS_SHIFT_SDC_$*),$(abspath constraints/pdaf_shift.sdc))
 
 # revisions and their routed layouts
-VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp pdaf_3to2
-VIEWS_SAME_PINS = pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp
+VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_eco2_metal pdaf_100 pdaf_lp pdaf_3to2
+VIEWS_SAME_PINS = pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_eco2_metal pdaf_100 pdaf_lp
 VIEWS_LAYOUT_pdaf = $(FLOW_FINAL)
 VIEWS_LAYOUT_pdaf_eco1 = $(abspath $(BUILD))/eco1/final
 VIEWS_LAYOUT_pdaf_eco2 = $(abspath $(BUILD))/eco2/final
 VIEWS_LAYOUT_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final
+VIEWS_LAYOUT_pdaf_eco2_metal = $(abspath $(BUILD))/eco2_metal/final
 VIEWS_LAYOUT_pdaf_100 = $(abspath $(BUILD))/pdaf_100/flow/final
 VIEWS_LAYOUT_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/flow/final
 VIEWS_LAYOUT_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/flow/final
@@ -42,7 +44,7 @@ VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(
 
 VIEWS_SCRIPTS = $(addprefix $(FLOW_DIR)/,views.mk views.tcl views_abstract.tcl views_check_abstract.tcl \
 	views_netlist.tcl views_check_netlist.py views_derate_model.py views_compare_timing.py \
-	views_check_timing.tcl views_check_model.tcl views_port_timing.tcl)
+	views_check_timing.tcl views_check_model.tcl views_port_timing.tcl views_sdc.tcl views_check_sdc.tcl)
 VIEWS_INPUTS = $(VIEWS_SCRIPTS) $(VIEWS_SDC) $(VIEWS_SRAM_LIBS) $(FLOW_LEFS) $(VIEWS_CELL_SPICE) \
 	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_CELL_LIB,$(corner)) $(call VIEWS_RC_RULES,$(corner)))
 VIEWS_SETTINGS = pnr=$(PNR_EXE) version=$(shell $(PNR_EXE) -version) threads=$(VIEWS_THREADS) \
@@ -67,7 +69,7 @@ VIEWS_TOLERANCE = 0.002
 VIEWS_LOAD_TOLERANCE = 0.0001
 VIEWS_PESSIMISM = 0.100
 
-.PHONY: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-pdaf_lp views-pdaf_3to2 views-all
+.PHONY: views views-eco1 views-eco2 views-eco1_metal views-eco2_metal views-pdaf_100 views-pdaf_lp views-pdaf_3to2 views-all
 
 views: route
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf.done
@@ -81,6 +83,9 @@ views-eco2: views eco2
 views-eco1_metal: views eco1_metal
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_eco1_metal.done $(VIEWS_STAMPS)/pdaf_eco1_metal.lef_equal
 
+views-eco2_metal: views eco2_metal
+	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_eco2_metal.done $(VIEWS_STAMPS)/pdaf_eco2_metal.lef_equal
+
 views-pdaf_100: views pdaf_100
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_100.done $(VIEWS_STAMPS)/pdaf_100.lef_equal
 
@@ -92,7 +97,7 @@ views-pdaf_lp: views pdaf_lp
 views-pdaf_3to2: pdaf_3to2
 	$(MAKE) --no-print-directory $(VIEWS_STAMPS)/pdaf_3to2.done
 
-views-all: views views-eco1 views-eco2 views-eco1_metal views-pdaf_100 views-pdaf_lp views-pdaf_3to2
+views-all: views views-eco1 views-eco2 views-eco1_metal views-eco2_metal views-pdaf_100 views-pdaf_lp views-pdaf_3to2
 
 $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.sha): $(VIEWS_STAMPS)/%.sha: FORCE
 	$(call write_stamp,$(VIEWS_INPUTS) $(addprefix $(VIEWS_LAYOUT)/$(TOP).,def gds),$(VIEWS_SETTINGS) layout=$(VIEWS_LAYOUT))
@@ -142,16 +147,19 @@ define views_corner
 
 endef
 
-# The GDS is a copy of the revision's final file, and the constraints of both
-# modes copies of the committed ones. Both netlists are written from the
-# routed layout and checked against its components. The timing models are
-# written in functional mode from a copy without set_driving_cell, because
-# the model would otherwise count the clock port's driver into every arc. The
-# SRAMs have a typical view only.
+# The GDS is a copy of the revision's final file. The constraints of both
+# modes are written with the layout flow's switches resolved as sign-off reads
+# them, and must then read no environment variable. Both netlists are written
+# from the routed layout and checked against its components. The timing
+# models are written in functional mode from a copy without set_driving_cell,
+# because the model would otherwise count the clock port's driver into every
+# arc. The SRAMs have a typical view only.
 $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.done): $(VIEWS_STAMPS)/%.done: $(VIEWS_STAMPS)/%.sha
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_WORK)
-	cp $(VIEWS_LAYOUT)/$(TOP).gds $(VIEWS_SDC) $(VIEWS_DIR)/
+	cp $(VIEWS_LAYOUT)/$(TOP).gds $(VIEWS_DIR)/
+	for sdc in $(VIEWS_SDC); do $(VIEWS_TCL) $(FLOW_DIR)/views_sdc.tcl $$sdc $(VIEWS_DIR)/$$(basename $$sdc) || exit 1; done 2>&1 | tee $(VIEWS_WORK)/sdc.log
+	$(VIEWS_TCL) $(FLOW_DIR)/views_check_sdc.tcl $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDC))) 2>&1 | tee $(VIEWS_WORK)/sdc_check.log
 	cd $(VIEWS_WORK) && \
 	  LEF_FILES="$(FLOW_LEFS)" \
 	  DEF_FILE=$(VIEWS_LAYOUT)/$(TOP).def \
@@ -162,7 +170,7 @@ $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.done): $(VIEWS_STAMPS)/%.done: $(VIEWS_STA
 	$(FLOW_PYTHON) $(FLOW_DIR)/views_check_netlist.py --def $(VIEWS_LAYOUT)/$(TOP).def --lef $(FLOW_LEFS) \
 	  --spice $(VIEWS_CELL_SPICE) --netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_power.v \
 	  2>&1 | tee $(VIEWS_WORK)/netlist_check.log
-	sed '/^ *set_driving_cell /d' $(VIEWS_FUNC_SDC) >$(VIEWS_WORK)/$(TOP)_model.sdc
+	sed '/^ *set_driving_cell /d' $(VIEWS_DIR)/$(notdir $(VIEWS_FUNC_SDC)) >$(VIEWS_WORK)/$(TOP)_model.sdc
 	! grep -n set_driving_cell $(VIEWS_WORK)/$(TOP)_model.sdc
 	cd $(VIEWS_WORK) && \
 	  LEF_FILES="$(FLOW_LEFS)" \

@@ -42,8 +42,8 @@ same block.lef lef: 0 failures
 antenna antenna.lef antenna: 1 pins changed
 CASES
 
-# checks of the netlists and timing models
-for cases in views_netlist views_timing; do
+# checks of the netlists, timing models and constraints
+for cases in views_netlist views_timing views_sdc; do
   "$here/../$cases/run.sh" || status=1
 done
 
