@@ -516,10 +516,11 @@ enable paths lose the delay from the gate to its leaves.
 ``make clock-report`` measures insertion delay and skew per clock and per
 group (SRAM clock pins, port registers, gated leaves, the rest) at the slow
 and fast corners on the routed layout, one corner per timing session, and
-checks its figures against timing paths. The clock pins of the tied-off
-port 1 have no timed path and are reported apart, outside the skew over all
-sinks. Slew at the clock pins, at the typical corner, is judged by the
-sign-off clock check.
+checks its figures against timing paths. A latency target holds for the
+latest sink, and the report gives the mean beside it. The clock pins of the
+tied-off port 1 have no timed path and are reported apart, outside the skew
+over all sinks. Slew at the clock pins, at the typical corner, is judged by
+the sign-off clock check.
 
 Sizes and margins
 -----------------
@@ -1772,11 +1773,13 @@ the root, against about 2,000 um in the strip.
      - 0.12 ns (0.06 ns fast)
      - 0.75% of its period.
    * - ``clk_link`` latency
-     - at most 2.0 ns (0.8 ns fast); estimate 1.8 ns (0.65 ns fast)
+     - at most 2.0 ns (0.8 ns fast) at the latest sink; estimate 1.8 ns
+       (0.65 ns fast) at the mean
      - The link registers stand 1,210 to 1,560 um from the south pin
        against about 740 um in the block, whose root at the pin gave
-       1.30 ns; about 0.5 ns more wire and repeaters on the way north. The
-       port paths pay 5% of it, 0.1 ns.
+       1.31 ns at the mean of its sinks and 1.37 ns at the latest; about
+       0.5 ns more wire and repeaters on the way north, so about 1.9 ns at
+       the latest sink. The port paths pay 5% of it, 0.1 ns.
 
 ``clk_link`` keeps its root at its pin, with no trunk: in the block a trunk
 to the link receiver's centre added 0.5 ns. The tree builder builds the

@@ -139,7 +139,10 @@ turnaround on its RTL (40 cycles), the reset order (4.98 ns of an 11.08 ns
 budget at the slow corner, against 3.11 ns in the block, since the link
 receiver now stands 1,300 um from the reset pins) and the clock report. The
 netlist was proved equal to the RTL by the equivalence run. The table sets
-it against the block's release 1.1 figures.
+it against the block's release 1.1 figures. The clock figures of both
+columns are those of the clock reports of the release 1.4 run
+(``runs/20-release-1.4.rst``), whose routed layouts were byte for byte
+the block's of release 1.1 and the derivative's of run 2.
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +172,21 @@ it against the block's release 1.1 figures.
    * - scan shift setup, slow corner
      - +7.73 ns
      - +4.20 ns
-   * - ``clk_core`` skew, slow and fast (clock report)
-     - 0.314 and 0.121 ns
+   * - ``clk_core`` skew, slow and fast
+     - 0.314 and 0.119 ns
      - 0.270 and 0.129 ns
-   * - ``clk_core`` latency, slow and fast (clock report, latest sink)
+   * - ``clk_core`` latency, slow and fast, latest sink
      - 3.502 and 1.256 ns
      - 3.475 and 1.241 ns
-   * - ``clk_link`` latency and skew, slow
-     - 1.313 ns (mean), 0.058 ns
-     - 1.733 ns (latest), 0.127 ns
+   * - ``clk_link`` skew, slow and fast
+     - 0.088 and 0.023 ns
+     - 0.127 and 0.043 ns
+   * - ``clk_link`` latency, slow, mean and latest sink
+     - 1.313 and 1.373 ns
+     - 1.707 and 1.733 ns
+   * - ``clk_link`` latency, fast, mean and latest sink
+     - 0.463 and 0.480 ns
+     - 0.604 and 0.612 ns
    * - static IR drop
      - 0.36%
      - 0.17%

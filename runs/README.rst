@@ -8,7 +8,9 @@ and uncertainty. Overflow is the global route's, DRC the count of the kit's
 deck on the GDS. Cells are the placed cells that sign-off counts, or the
 cells an ECO added, and area is the standard-cell area. A dash marks a
 figure that the run did not reach or did not record. The closure items of
-the signed-off revisions are recorded in `Closure <09-closure.rst>`_.
+the signed-off revisions are recorded in `Closure <09-closure.rst>`_, and
+each release, with its commit, what it added and its run record, in
+`Releases <releases.rst>`_.
 
 .. list-table::
    :header-rows: 1
