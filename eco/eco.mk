@@ -63,8 +63,8 @@ $(PATCHED:%=%-turnaround): %-turnaround: %-src
 	$(MAKE) --no-print-directory -C $(BUILD)/$*/src -f tests/unit/unit.mk $(if $(filter $*,$(ECOS)),unit-turnaround,unit) \
 	  UNIT_DIR=$(abspath $(BUILD))/$*/sim/unit
 
-# metal-only revision
-# The revision takes ECO 1's patched copy and maps its logic onto the kinds of
+# metal-only revisions
+# Each takes its ECO's patched copy and maps its logic onto the kinds of
 # the spare cells alone, so that every gate of the patch finds a spare of its
 # master. Registers, clock gates, ties and macros are chosen as usual.
 ECO_SPARE_KINDS := a21oi_2 o21ai_2 nand2_2 nor2_2 inv_2 xor2_2 xnor2_2 mux2_2 buf_4 conb_1
@@ -77,8 +77,10 @@ ECO_SPARE_DONT_USE = $(shell python3 -c 'import re, sys; \
   print(" ".join(sorted(name for name, text in ((re.match(r"\w+", cell).group(0), cell) for cell in cells) \
     if name not in kinds and not sequential(text))))' $(CELL_LIB) $(ECO_SPARE_KINDS))
 
-.PHONY: eco1_metal-synth
+ECO_METAL := eco1_metal eco2_metal
 
-eco1_metal-synth: eco1-src
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(BUILD)/eco1/src/design.json SYNTH_DIR=$(BUILD)/eco1_metal/synth \
+.PHONY: $(ECO_METAL:%=%-synth)
+
+$(ECO_METAL:%=%-synth): %_metal-synth: %-src
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(BUILD)/$*/src/design.json SYNTH_DIR=$(BUILD)/$*_metal/synth \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(ECO_SPARE_DONT_USE)"

@@ -1,4 +1,4 @@
-ECO_LAYOUTS := eco1 eco2 eco1_metal
+ECO_LAYOUTS := eco1 eco2 eco1_metal eco2_metal
 
 # Each revision starts from the routed database, netlist and scan chains of
 # the one before. The metal-only revision makes ECO 1 on the routed block
@@ -12,14 +12,21 @@ ECO_START_CHAINS_eco2 := $(BUILD)/eco1/layout/scan_chains.txt
 ECO_START_eco1_metal := $(FLOW_FINAL)/$(TOP).odb
 ECO_START_NETLIST_eco1_metal := $(BUILD)/synth/$(TOP).v
 ECO_START_CHAINS_eco1_metal := $(FLOW_RESULTS)/scan_chains.txt
+# ECO 2 in metal starts from ECO 1 in metal, whose function is that of ECO
+# 1's synthesis onto the spare kinds.
+ECO_START_eco2_metal := $(BUILD)/eco1_metal/final/$(TOP).odb
+ECO_START_NETLIST_eco2_metal := $(BUILD)/eco1_metal/synth/$(TOP).v
+ECO_START_CHAINS_eco2_metal := $(BUILD)/eco1_metal/layout/scan_chains.txt
 
 # patched sources and layout script of each revision
 ECO_SOURCE_eco1 := eco1
 ECO_SOURCE_eco2 := eco2
 ECO_SOURCE_eco1_metal := eco1
+ECO_SOURCE_eco2_metal := eco2
 ECO_SCRIPT_eco1 := eco.tcl
 ECO_SCRIPT_eco2 := eco.tcl
 ECO_SCRIPT_eco1_metal := eco_metal.tcl
+ECO_SCRIPT_eco2_metal := eco_metal.tcl
 
 # Spare cells are used only by the metal-only revision. The others leave
 # them as they are and take no function from their outputs.
@@ -35,13 +42,25 @@ ECO_SLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130
 # legalized, so that the patch spreads over the crowded channels.
 ECO_PADDING = 4
 
+# A new multiplexer whose spare lies farther than this from the cells that
+# it connects to is rebuilt from NAND2 gates, since a drive-2 output holds
+# the slew limit over about 300 um of wire, there and back. ECO 1 in metal
+# keeps the mapping that it was signed off with.
+ECO_MULTIPLEXER_REACH_eco2_metal := 150
+
+# The result handshake's input comes 6.0 ns into the core period, so the new
+# cells that it reaches choose their spares first.
+ECO_PRIORITY_PORTS_eco2_metal := res_ready
+
 # orders of register buses that a revision's patch holds, where it has them
 ECO_ORDERS = $(wildcard eco/$(ECO_SOURCE_$(1))/orders.txt)
 
 ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,$(ECO_SCRIPT_$(1)) eco_database.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py)
 ECO_INPUTS = $(call ECO_SCRIPTS,$(1)) eco/layout.mk $(FLOW_SDC) $(FLOW_PLATFORM_LYT) $(ECO_SRAM_LIBS) $(ECO_SLOW_RCX_RULES) \
 	$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-ECO_SETTINGS = $(FLOW_SETTINGS) padding=$(ECO_PADDING) spares=$(ECO_SPARES) stream=$(shell klayout -v)
+ECO_SETTINGS = $(FLOW_SETTINGS) padding=$(ECO_PADDING) spares=$(ECO_SPARES) stream=$(shell klayout -v) \
+	$(if $(ECO_MULTIPLEXER_REACH_$(1)),multiplexer_reach=$(ECO_MULTIPLEXER_REACH_$(1))) \
+	$(if $(ECO_PRIORITY_PORTS_$(1)),priority_ports=$(ECO_PRIORITY_PORTS_$(1)))
 
 # the frozen flow's stream, run in a folder of the revision
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -66,8 +85,11 @@ eco2: eco1 eco2-synth
 eco1_metal: eco1_metal-synth eco1-synth
 	$(MAKE) --no-print-directory $(BUILD)/eco1_metal/final/$(TOP).gds
 
+eco2_metal: eco1_metal eco2_metal-synth eco2-synth
+	$(MAKE) --no-print-directory $(BUILD)/eco2_metal/final/$(TOP).gds
+
 $(ECO_LAYOUTS:%=$(BUILD)/%/layout/inputs.sha): $(BUILD)/%/layout/inputs.sha: FORCE
-	$(call write_stamp,$(call ECO_INPUTS,$*) $(call ECO_ORDERS,$*) $(ECO_START_$*) $(ECO_START_NETLIST_$*) $(ECO_START_CHAINS_$*) $(BUILD)/$*/synth/$(TOP).v,$(ECO_SETTINGS))
+	$(call write_stamp,$(call ECO_INPUTS,$*) $(call ECO_ORDERS,$*) $(ECO_START_$*) $(ECO_START_NETLIST_$*) $(ECO_START_CHAINS_$*) $(BUILD)/$*/synth/$(TOP).v,$(call ECO_SETTINGS,$*))
 
 # The patch, placement, routes and fill are one session on the database, and
 # the stream merges the macros' GDS and maps the fill as the frozen flow does.
@@ -86,7 +108,10 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	ECO_FINAL=$(abspath $(BUILD)/$*/layout/reports/final) \
 	ECO_PADDING=$(ECO_PADDING) \
 	ECO_SPARES="$(ECO_SPARES)" \
+	ECO_MULTIPLEXER_REACH=$(ECO_MULTIPLEXER_REACH_$*) \
+	ECO_PRIORITY_PORTS="$(ECO_PRIORITY_PORTS_$*)" \
 	ECO_SPARE_BUFFER=sky130_fd_sc_hd__buf_4 \
+	ECO_SPARE_INVERTER=sky130_fd_sc_hd__inv_2 \
 	ECO_CELL_LIBS="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib" \
 	ECO_MACRO_LIBS="$(ECO_SRAM_LIBS)" \
 	CORNERS="slow fast" \
@@ -123,3 +148,14 @@ $(ECO_LAYOUTS:%=%-equivalence): %-equivalence: %
 
 clean::
 	rm -rf $(foreach eco,$(ECO_LAYOUTS),$(BUILD)/$(eco)/layout $(BUILD)/$(eco)/final)
+
+# spares used and left per kind and cluster, and the longest new wires, as
+# the metal-only stage wrote them
+ECO_SPARE_REPORTS := eco1_metal eco2_metal
+
+.PHONY: $(ECO_SPARE_REPORTS:%=spare-report-%)
+
+$(ECO_SPARE_REPORTS:%=spare-report-%): spare-report-%:
+	grep -q '^total: [0-9]* spares, [0-9]* used, [0-9]* left$$' $(BUILD)/$*/layout/reports/spares.rpt
+	grep -q '^wire ' $(BUILD)/$*/layout/reports/spares.rpt
+	cat $(BUILD)/$*/layout/reports/spares.rpt

@@ -46,6 +46,14 @@ proc patch_arguments {work} {
   if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
     lappend arguments --spares $::env(ECO_SPARES)
   }
+  if {[info exists ::env(ECO_MULTIPLEXER_REACH)] && $::env(ECO_MULTIPLEXER_REACH) ne ""} {
+    lappend arguments --multiplexer-reach $::env(ECO_MULTIPLEXER_REACH)
+  }
+  if {[info exists ::env(ECO_PRIORITY_PORTS)]} {
+    foreach port $::env(ECO_PRIORITY_PORTS) {
+      lappend arguments --priority-port $port
+    }
+  }
   return $arguments
 }
 

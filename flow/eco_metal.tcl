@@ -35,7 +35,8 @@ set start_places [cell_places]
 
 # spares
 # A spare is free while its outputs drive nothing and its inputs, the clock
-# aside, sit on tie cells.
+# aside, sit on tie cells. A spare register sits in a scan chain, so its scan
+# pins and the next scan data pin on its output do not count as use.
 proc tie_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -52,16 +53,27 @@ proc tie_net {net} {
 }
 
 proc spare_is_free {inst} {
+  set chained [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    set pin [[$iterm getMTerm] getName]
     if {[$iterm isOutputSignal]} {
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        return 0
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && !($chained && [[$load getMTerm] getName] eq "SCD")} {
+          return 0
+        }
       }
-    } elseif {[[$iterm getMTerm] getName] ne "CLK" && ![tie_net $net]} {
+      foreach port [$net getBTerms] {
+        if {!($chained && [string match scan_out* [$port getName]])} {
+          return 0
+        }
+      }
+    } elseif {$pin eq "CLK" || ($chained && $pin in {SCD SCE})} {
+      continue
+    } elseif {![tie_net $net]} {
       return 0
     }
   }
@@ -422,6 +434,88 @@ proc buffer_loads {name buffer} {
   return $rerouted
 }
 
+# A net that no spare buffer serves takes two free spare inverters in a
+# row, the first beside its driver, which then drives only a short wire,
+# and the second beside the first, which drives the new loads.
+proc place_distance {first second} {
+  lassign [place_of $first] x y
+  lassign [place_of $second] other_x other_y
+  return [expr {abs($other_x - $x) + abs($other_y - $y)}]
+}
+
+proc inverter_pair {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![info exists ::env(ECO_SPARE_INVERTER)]} {
+    return {}
+  }
+  set loads 0
+  set count 0
+  foreach load $::eco_loads($name) {
+    incr loads [place_distance $driver [$block findInst [lindex $load 0]]]
+    incr count
+  }
+  set inverters {}
+  foreach inst [spare_cells] {
+    if {[[$inst getMaster] getName] eq $::env(ECO_SPARE_INVERTER) && [spare_is_free $inst]} {
+      lappend inverters [list [place_distance $driver $inst] $inst]
+    }
+  }
+  set inverters [lsort -real -index 0 $inverters]
+  if {$count == 0 || [llength $inverters] < 2 || [lindex $inverters 0 0] * $count >= $loads} {
+    return {}
+  }
+  set first [lindex $inverters 0 1]
+  set seconds [lsort -real -index 0 [lmap item [lrange $inverters 1 end] {
+    list [place_distance $first [lindex $item 1]] [lindex $item 1]
+  }]]
+  # The pair serves only as one repeater: the second inverter stands within
+  # 40 um of the first.
+  if {[lindex $seconds 0 0] > 40 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    return {}
+  }
+  return [list $first [lindex $seconds 0 1]]
+}
+
+proc pair_loads {name first second} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set middle [odb::dbNet_create $block "[$first getName]_$name"]
+  set output [odb::dbNet_create $block "[$second getName]_$name"]
+  set rerouted [list $name [$middle getName] [$output getName]]
+  foreach {inverter input result} [list $first $net $middle $second $middle $output] {
+    foreach iterm [$inverter getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        lappend rerouted [[$iterm getNet] getName]
+        $iterm disconnect
+      }
+      $iterm connect [expr {[$iterm isOutputSignal] ? $result : $input}]
+    }
+  }
+  foreach load $::eco_loads($name) {
+    set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
+    if {[$iterm getNet] eq $net} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  set ::buffered($name) 1
+  lappend ::eco_extended_nets [$middle getName] [$output getName]
+  set ::eco_loads([$output getName]) $::eco_loads($name)
+  set ::repeated([$output getName]) 1
+  puts "timing: [$first getName] and [$second getName] drive the new loads of $name"
+  return $rerouted
+}
+
 for {set round 1} {1} {incr round} {
   extract_wires
   set misses [missing_nets]
@@ -491,9 +585,15 @@ for {set round 1} {1} {incr round} {
     lappend rerouted {*}[buffer_loads $name $buffer]
   }
   foreach name $untried {
-    if {!$::buffered($name)} {
-      puts "timing: no free spare buffer lies between the driver and the new loads of $name"
+    if {$::buffered($name)} {
+      continue
     }
+    set pair [inverter_pair $name]
+    if {$pair eq ""} {
+      puts "timing: no free spare buffer or inverter pair lies between the driver and the new loads of $name"
+      continue
+    }
+    lappend rerouted {*}[pair_loads $name {*}$pair]
   }
   if {$rerouted eq ""} {
     global_route -end_incremental

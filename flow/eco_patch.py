@@ -593,6 +593,48 @@ def same_by_solver(pairs, old, new, library, solver):
     return [answer == "unsat" for answer in answers]
 
 
+def same_gated_by_solver(items, old, new, library, solver):
+    """Proves registers behind a kept clock gate unchanged.
+
+    Each item is a register with the enable and data nets of its old and new
+    netlist. The register is unchanged where the value that it takes at
+    every clock edge, its data while enabled and else its own output, or its
+    reset value while reset, is the same in both."""
+    lines = ["(set-option :produce-models false)"]
+    declared = {}
+
+    def leaves(name):
+        if name not in declared:
+            declared[name] = f"leaf{len(declared)}"
+            lines.append(f"(declare-const {declared[name]} Bool)")
+        return declared[name]
+
+    old_defined = {}
+    new_defined = {}
+
+    def next_value(netlist, inst, enable, data, prefix, defined):
+        # An asynchronous reset or set wins over the clock.
+        pins = netlist.connections[inst]
+        term = (f"(ite {smt_cone(netlist, library, enable, prefix, lines, defined, leaves)} "
+                f"{smt_cone(netlist, library, data, prefix, lines, defined, leaves)} {leaves(f'{inst} Q')})")
+        for pin, value in (("RESET_B", "false"), ("SET_B", "true")):
+            if pins.get(pin):
+                term = f"(ite (not {smt_cone(netlist, library, pins[pin], prefix, lines, defined, leaves)}) {value} {term})"
+        return term
+
+    for inst, old_enable, old_data, new_enable, new_data in items:
+        left = next_value(old, inst, old_enable, old_data, "o", old_defined)
+        right = next_value(new, inst, new_enable, new_data, "n", new_defined)
+        lines.append(f"(push 1)(assert (not (= {left} {right})))(check-sat)(pop 1)")
+    if not items:
+        return []
+    result = subprocess.run([solver, "-in", "-smt2"], input="\n".join(lines), capture_output=True, text=True)
+    answers = [line.strip() for line in result.stdout.splitlines() if line.strip() in ("sat", "unsat", "unknown")]
+    if len(answers) != len(items):
+        sys.exit(f"eco_patch: the solver answered {len(answers)} of {len(items)} checks: {result.stdout[-500:]} {result.stderr[-500:]}")
+    return [answer == "unsat" for answer in answers]
+
+
 def weak(key):
     """Nearly constant nets are not matched by signature."""
     ones = bin(key[0]).count("1")
@@ -908,7 +950,52 @@ class Patch:
         self.added.remove(cell)
         database.locations.pop(cell, None)
         for pin, net in pins.items():
-            self.connect(spare, pin, net)
+            current = database.connections[spare].get(pin)
+            if current is not None and current != net and pin_direction(self.library, master, pin) == "output":
+                self.merge_net(net, current)
+            else:
+                self.connect(spare, pin, net)
+
+    def merge_net(self, net, into):
+        """Moves the loads of a new net onto a spare's output net.
+
+        A spare register keeps the net on its output, which feeds the next
+        scan data pin, so that its chain keeps its length and order."""
+        database = self.database
+        for inst, pin in database.loads.pop(net, []):
+            database.connections[inst][pin] = into
+            database.loads[into].append((inst, pin))
+        for port in database.port_loads.pop(net, []):
+            database.port_nets[port] = into
+            database.port_loads[into].append(port)
+        database.net_names.pop(net, None)
+        self.touched.discard(net)
+        self.touched.add(into)
+        operations = []
+        for operation in self.operations:
+            if operation[0] == "net" and operation[1] == net:
+                continue
+            if operation[0] == "connect" and operation[3] == net:
+                operation = operation[:3] + (into,)
+            if operation[0] == "port" and operation[2] == net:
+                operation = (operation[0], operation[1], into)
+            operations.append(operation)
+        self.operations = operations
+
+    def drop_cell(self, inst):
+        """Takes back a new cell that the patch has not placed yet."""
+        database = self.database
+        master = database.masters.pop(inst)
+        for pin, net in database.connections.pop(inst).items():
+            if pin_direction(self.library, master, pin) == "output":
+                database.driver.pop(net, None)
+            else:
+                database.loads[net].remove((inst, pin))
+        self.operations = [operation for operation in self.operations
+                           if not (operation[0] in ("cell", "connect") and operation[1] == inst)]
+        self.connected = {(cell, pin) for cell, pin in self.connected if cell != inst}
+        self.added.remove(inst)
+        database.locations.pop(inst, None)
 
     def remove_net(self, net):
         self.database.driver.pop(net, None)
@@ -991,13 +1078,21 @@ def tie_source(database, library, net):
 
 
 def spare_is_free(database, library, inst):
-    """Outputs that drive nothing, and inputs on ties, clocks aside."""
+    """Outputs that drive nothing, and inputs on ties, clocks aside.
+
+    A spare register sits in a scan chain, so its scan pins and the next scan
+    data pin on its output do not count as use."""
     master = database.masters[inst]
+    chained = "SCD" in library[master].pins
     for pin, net in database.connections[inst].items():
         if pin_direction(library, master, pin) == "output":
-            if database.loads.get(net) or database.port_loads.get(net):
+            loads = [load for load in database.loads.get(net, []) if not (chained and load[1] == "SCD")]
+            ports = [port for port in database.port_loads.get(net, []) if not (chained and port.startswith("scan_out"))]
+            if loads or ports:
                 return False
-        elif pin != "CLK" and not tie_source(database, library, net):
+        elif pin == "CLK" or (chained and pin in ("SCD", "SCE")):
+            continue
+        elif not tie_source(database, library, net):
             return False
     return True
 
@@ -1030,6 +1125,8 @@ class Spares:
     def flop_master(self, new_master, inst):
         """The spare register that serves a new register of this master."""
         kind = base_master(new_master).replace("sky130_fd_sc_hd__", "")
+        if kind == "dfstp":
+            return self.master("sdfstp")
         if kind not in ("dfxtp", "dfrtp", "edfxtp"):
             sys.exit(f"eco_patch: no spare register serves {inst} ({new_master})")
         return self.master("sdfrtp")
@@ -1069,11 +1166,129 @@ def constant_net(patch, spares, value, x, y):
     return net
 
 
-def assign_spares(patch, spares, clocks, rounds=12):
-    """Maps each new cell of the patch onto a free spare; returns the map."""
+def connection_centre(patch, inst):
+    """Mean place of the cells on a cell's nets, clock, ties and wide nets aside."""
+    database = patch.database
+    points = []
+    for pin, net in database.connections[inst].items():
+        if pin == "CLK" or tie_source(database, patch.library, net):
+            continue
+        members = list(database.loads.get(net, []))
+        if net in database.driver:
+            members.append(database.driver[net])
+        if len(members) > 32:
+            continue
+        for other, _pin in members:
+            if other and other != inst and other in database.locations:
+                points.append(place_of(database, other))
+    if not points:
+        return place_of(database, inst)
+    return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+
+
+def split_multiplexers(patch, spares, far, reach):
+    """Rebuilds multiplexers from NAND gates and an inverter, as
+    NAND(NAND(A1, S), NAND(A0, not S)).
+
+    An A21OI with its B1 pin low and an O21AI with its A2 pin low are NAND
+    gates too. Each gate takes the kind of which most free spares lie within
+    reach of the multiplexer's place, less those that earlier gates took, so
+    that the plain NAND2 spares stay for the gates that synthesis chose."""
+    database = patch.database
+    kinds = {spares.master("nand2"): ("A", "B", None),
+             spares.master("a21oi"): ("A1", "A2", "B1"),
+             spares.master("o21ai"): ("A1", "B1", "A2")}
+    taken = defaultdict(int)
+    inverted = {}
+
+    def nand_gate(name, first, second, output, place):
+        counts = {}
+        for master in kinds:
+            near = sum(1 for spare in spares.free.get(master, [])
+                       if abs(place_of(database, spare)[0] - place[0]) + abs(place_of(database, spare)[1] - place[1]) <= reach)
+            counts[master] = near - taken[master]
+        master = max(kinds, key=lambda kind: (counts[kind], kind == spares.master("nand2")))
+        taken[master] += 1
+        pin_a, pin_b, low = kinds[master]
+        gate = patch.new_cell(name, master)
+        patch.connect(gate, pin_a, first)
+        patch.connect(gate, pin_b, second)
+        if low is not None:
+            patch.connect(gate, low, patch.constant(0, place[0], place[1]))
+        patch.connect(gate, "Y", output)
+        database.locations[gate] = place
+
+    for inst in sorted(far):
+        pins = dict(database.connections[inst])
+        place = connection_centre(patch, inst) + ("PLACED",)
+        patch.drop_cell(inst)
+        select = pins["S"]
+        if select not in inverted:
+            inverter = patch.new_cell(f"{inst}_select", patch.inverter)
+            inverted[select] = patch.new_net(f"{inst}_select_Y")
+            patch.connect(inverter, "A", select)
+            patch.connect(inverter, "Y", inverted[select])
+            database.locations[inverter] = place
+        gates = []
+        for name, first, second in (("one", pins["A1"], select), ("zero", pins["A0"], inverted[select])):
+            output = patch.new_net(f"{inst}_{name}_Y")
+            nand_gate(f"{inst}_{name}", first, second, output, place)
+            gates.append(output)
+        nand_gate(f"{inst}_out", gates[0], gates[1], pins["X"], place)
+
+
+def port_cone(patch, ports):
+    """New cells that an input port in the list reaches through gates alone."""
     database = patch.database
     library = patch.library
-    cells = list(patch.added)
+    reached = {}
+
+    def reaches(net):
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in reached:
+                if reached[current]:
+                    return True
+                continue
+            driver = database.driver.get(current)
+            if driver is None:
+                continue
+            if driver[0] == "":
+                if driver[1] in ports:
+                    return True
+                continue
+            cell = library[database.masters[driver[0]]]
+            if cell.sequential:
+                continue
+            stack.extend(net for pin, net in database.connections[driver[0]].items()
+                         if cell.pins.get(re.sub(r"\[.*", "", pin)) == "input")
+        return False
+
+    cone = set()
+    for inst in patch.added:
+        cell = library[database.masters[inst]]
+        for pin, net in database.connections[inst].items():
+            if cell.pins.get(re.sub(r"\[.*", "", pin)) != "input":
+                continue
+            if net not in reached:
+                reached[net] = reaches(net)
+            if reached[net]:
+                cone.add(inst)
+    return cone
+
+
+def assign_spares(patch, spares, clocks, first=(), rounds=12):
+    """Maps each new cell of the patch onto a free spare; returns the map.
+
+    The cells in first choose their spares before the others."""
+    database = patch.database
+    library = patch.library
+    cells = sorted(patch.added, key=lambda inst: inst not in first)
     wanted = defaultdict(list)
     for inst in cells:
         wanted[database.masters[inst]].append(inst)
@@ -1089,23 +1304,6 @@ def assign_spares(patch, spares, clocks, rounds=12):
         sys.exit("eco_patch: the spare cells are too few for the metal-only patch: " + "; ".join(missing)
                  + ". The patch needs " + ", ".join(needs))
 
-    def target(inst):
-        points = []
-        for pin, net in database.connections[inst].items():
-            if pin == "CLK" or tie_source(database, library, net):
-                continue
-            members = list(database.loads.get(net, []))
-            if net in database.driver:
-                members.append(database.driver[net])
-            if len(members) > 32:
-                continue
-            for other, _pin in members:
-                if other and other != inst and other in database.locations:
-                    points.append(place_of(database, other))
-        if not points:
-            return place_of(database, inst)
-        return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
-
     assigned = {}
     for _round in range(rounds):
         moved = 0
@@ -1114,7 +1312,7 @@ def assign_spares(patch, spares, clocks, rounds=12):
             previous = assigned.pop(inst, None)
             if previous is not None:
                 spares.free[master].append(previous)
-            x, y = target(inst)
+            x, y = connection_centre(patch, inst)
             pool = [(spare, place_of(database, spare)) for spare in spares.free[master]
                     if inst not in clocks or spares.clock_key.get(spare) == clocks[inst]]
             spare, place = nearest(pool, x, y)
@@ -1147,6 +1345,10 @@ def main():
     parser.add_argument("--orders", help="orders of register buses that the patch holds")
     parser.add_argument("--spares", help="pattern of the spare cells' names, which only a metal-only patch uses")
     parser.add_argument("--metal-only", action="store_true", help="take spares for new cells and remove none")
+    parser.add_argument("--priority-port", action="append", default=[],
+                        help="input port whose new cells choose their spares first")
+    parser.add_argument("--multiplexer-reach", type=float,
+                        help="um from a new multiplexer's place beyond which NAND2 gates rebuild it")
     args = parser.parse_args()
     if args.metal_only and not args.spares:
         sys.exit("eco_patch: --metal-only needs --spares")
@@ -1224,6 +1426,43 @@ def main():
         else:
             changed.append(inst)
     changed.sort()
+
+    # Clock gates belong to the frozen clock tree, so a metal-only patch keeps
+    # their enables. A register behind a kept gate stays as it is where the
+    # solver shows that it takes the same value at every edge under the old
+    # enable as under the new one: a wider enable that only adds cycles in
+    # which the register holds its value changes nothing. A register that
+    # the new enable would load where the old one does not is left to the
+    # patch, and a new register behind the gate takes its enable on a spare
+    # multiplexer as usual.
+    kept_gates = []
+    gated_same = []
+    if args.metal_only:
+        def gate_of(netlist, inst):
+            driver = netlist.driver.get(netlist.connections[inst].get("CLK"))
+            if driver and driver[0] and driver[1] == "GCLK":
+                return driver[0]
+            return None
+
+        kept_gates = [inst for inst in changed if "GCLK" in library[new.masters[inst]].pins]
+        items = []
+        for inst in changed:
+            if inst in kept_gates or not library[new.masters[inst]].sequential:
+                continue
+            new_gate = gate_of(new, inst)
+            old_gate = gate_of(old, inst)
+            if new_gate is None or new_gate not in kept_gates or old_gate != new_gate:
+                continue
+            old_pins = old.connections[inst]
+            new_pins = new.connections[inst]
+            if "D" not in old_pins or "D" not in new_pins:
+                continue
+            items.append((inst, old.connections[old_gate]["GATE"], old_pins["D"],
+                          new.connections[new_gate]["GATE"], new_pins["D"]))
+        for item, same in zip(items, same_gated_by_solver(items, old, new, library, args.solver)):
+            if same:
+                gated_same.append(item[0])
+        changed = [inst for inst in changed if inst not in kept_gates and inst not in gated_same]
     added = sorted(new_endpoints - old_endpoints)
     gone = sorted(old_endpoints - new_endpoints)
     held = [re.compile(re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in args.hold]
@@ -1498,10 +1737,36 @@ def main():
     for inst in patch.added:
         database.locations.setdefault(inst, (centre[0], centre[1], "PLACED"))
 
-    assigned = assign_spares(patch, patch.pool, clocks) if patch.metal else {}
+    # The paths from an input port with a large input delay have the least
+    # time, so the new cells on them choose their spares first.
+    critical = port_cone(patch, set(args.priority_port)) if patch.metal and args.priority_port else set()
+    assigned = assign_spares(patch, patch.pool, clocks, critical) if patch.metal else {}
 
+    # Spare multiplexers are few outside the configuration cluster, and one
+    # taken from afar puts two long wires on a path that ran inside a
+    # cluster. A multiplexer whose spare lies beyond reach of the cells that
+    # it connects to is rebuilt from NAND gates, and the spares are chosen
+    # again.
+    split = []
+    if patch.metal and args.multiplexer_reach is not None:
+        multiplexer = patch.pool.master("mux2")
+        for inst, spare in sorted(assigned.items()):
+            x, y = connection_centre(patch, inst)
+            spare_x, spare_y = place_of(database, spare)
+            if database.masters[inst] == multiplexer and \
+                    abs(spare_x - x) + abs(spare_y - y) > args.multiplexer_reach * 1000:
+                split.append(inst)
+    if split:
+        for inst, spare in assigned.items():
+            patch.pool.free[database.masters[inst]].append(spare)
+        split_multiplexers(patch, patch.pool, split, args.multiplexer_reach * 1000)
+        critical = port_cone(patch, set(args.priority_port)) if args.priority_port else set()
+        assigned = assign_spares(patch, patch.pool, clocks, critical)
+
+    # A spare register already sits in a chain, on its own clock leaf, and
+    # keeps both.
     new_flops = [inst for inst in patch.added if library[database.masters[inst]].sequential
-                 and "SCD" in library[database.masters[inst]].pins]
+                 and "SCD" in library[database.masters[inst]].pins and not patch.metal]
     joined = []
     for inst in new_flops:
         source = next(name for name, copy in copies.items() if copy == inst)
@@ -1649,6 +1914,9 @@ def main():
         report.write(f"outputs changed {len(outputs)}\n")
         report.write(f"registers unchanged on nearly constant inputs {len(unsure)}\n")
         report.write(f"registers proved unchanged by the solver {len(proved)}\n")
+        if patch.metal:
+            report.write(f"clock gates kept {len(kept_gates)}\n")
+            report.write(f"registers behind kept gates proved unchanged {len(gated_same)}\n")
         report.write(f"cells added {len(patch.added)}\n")
         report.write(f"cells removed {len(patch.removed)}\n")
         report.write(f"nets touched {len(touched)}\n")
@@ -1667,10 +1935,18 @@ def main():
         for inst in changed:
             note = " (new master)" if inst in swapped else " (held by a multiplexer)" if inst in held else ""
             report.write(f"changed {inst}{note}\n")
+        for inst in kept_gates:
+            report.write(f"kept gate {inst}\n")
+        for inst in gated_same:
+            report.write(f"unchanged behind kept gate {inst}\n")
         for inst in added:
             report.write(f"added {inst}\n")
         for inst in gone:
             report.write(f"{'left in place' if patch.metal else 'removed'} {inst}\n")
+        for inst in split:
+            report.write(f"multiplexer {inst} rebuilt from NAND gates\n")
+        for inst in sorted(critical):
+            report.write(f"first choice {inst}\n")
         for cell, spare in sorted(assigned.items()):
             report.write(f"spare {spare} {database.masters[spare]} for {cell}\n")
         for port in outputs:
@@ -1679,6 +1955,11 @@ def main():
             report.write(f"unsure {inst}\n")
         for inst, chain, neighbour, clock in joined:
             report.write(f"scan {inst} chain {chain} before {neighbour} clock {clock}\n")
+        for cell, spare in sorted(assigned.items()):
+            if spare in chain_of:
+                chain = chain_of[spare]
+                report.write(f"scan {spare} chain {chain} position {chains[chain].index(spare)} "
+                             f"clock {database.connections[spare]['CLK']} kept\n")
 
 
 if __name__ == "__main__":
