@@ -130,6 +130,7 @@ ci-eco-function: eco1-src eco2-src
 	signoff run signoff/pdaf_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1-function
 	signoff run signoff/pdaf_eco2.toml --only lock,design,bench --out $(CI_OUT)/eco2-function
 	signoff run signoff/pdaf_eco1_metal.toml --only lock,design,bench --out $(CI_OUT)/eco1_metal-function
+	signoff run signoff/pdaf_eco2_metal.toml --only lock,design,bench --out $(CI_OUT)/eco2_metal-function
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
@@ -139,6 +140,7 @@ ci-turnaround:
 ci-four-state:
 	$(MAKE) four-state-check
 	$(MAKE) pdaf_100-four-state pdaf_lp-four-state
+	$(MAKE) -f tests/four_state/four_state.mk eco2-four-state BUILD=$(BUILD)
 
 ci-synth: synth
 
@@ -201,6 +203,7 @@ check-cases: frozen-layout-cases clock-report-check
 	tests/cases/min_search_valid/run.sh $(BUILD)/pdaf_lp/src/rtl
 	tests/cases/sram_clock/run.sh $(BUILD)/pdaf_lp/src/rtl
 	tests/cases/power_breakdown/run.sh
+	tests/cases/limit_decode/run.sh $(BUILD)/cases/limit_decode
 
 # floorplan check of the routed block and revisions
 floorplan-routed:
@@ -215,10 +218,11 @@ WORST_PATHS_SIGNOFF_pdaf := $(BUILD)/signoff/pdaf
 WORST_PATHS_SIGNOFF_pdaf_eco1 := $(BUILD)/eco1/signoff
 WORST_PATHS_SIGNOFF_pdaf_eco2 := $(BUILD)/eco2/signoff
 WORST_PATHS_SIGNOFF_pdaf_eco1_metal := $(BUILD)/eco1_metal/signoff
+WORST_PATHS_SIGNOFF_pdaf_eco2_metal := $(BUILD)/eco2_metal/signoff
 WORST_PATHS_SIGNOFF_pdaf_100 := $(BUILD)/pdaf_100/signoff
 WORST_PATHS_SIGNOFF_pdaf_lp := $(BUILD)/pdaf_lp/signoff
 WORST_PATHS_SIGNOFF_pdaf_3to2 := $(BUILD)/pdaf_3to2/signoff
-WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp pdaf_3to2
+WORST_PATHS_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_eco2_metal pdaf_100 pdaf_lp pdaf_3to2
 
 .PHONY: worst-paths
 worst-paths:
@@ -276,13 +280,18 @@ signoff:
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD))
 	@$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,turnaround-$(revision),$(MAKE) --no-print-directory $(revision)-turnaround);)
-	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
-	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,signoff-$(revision),signoff run signoff/pdaf_$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
-	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,frozen-layout-$(revision),$(MAKE) --no-print-directory frozen-layout-$(revision));)
-	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,floorplan-routed-$(revision),$(MAKE) --no-print-directory floorplan-routed-$(revision));)
-	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
-	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
-	@$(foreach revision,eco1 eco2 eco1_metal,$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)
+	@$(call signoff_step,four-state-eco2,$(MAKE) --no-print-directory -f tests/four_state/four_state.mk eco2-four-state BUILD=$(BUILD))
+	@$(foreach revision,eco1 eco2 eco1_metal eco2_metal,$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
+	@$(foreach revision,eco1 eco2 eco1_metal eco2_metal,$(call signoff_step,signoff-$(revision),signoff run signoff/pdaf_$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
+	@$(foreach revision,eco1 eco2 eco1_metal eco2_metal,$(call signoff_step,frozen-layout-$(revision),$(MAKE) --no-print-directory frozen-layout-$(revision));)
+	@$(foreach revision,eco1 eco2 eco1_metal eco2_metal,$(call signoff_step,floorplan-routed-$(revision),$(MAKE) --no-print-directory floorplan-routed-$(revision));)
+	@$(foreach revision,eco1 eco2 eco1_metal eco2_metal,$(call signoff_step,scan-shift-$(revision),$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$(revision)/scan SCAN_NETLIST=$(BUILD)/$(revision)/final/$(TOP).v SCAN_CHAINS=$(BUILD)/$(revision)/layout/scan_chains.txt);)
+	@$(foreach revision,eco1 eco2 eco1_metal eco2_metal,$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
+	@$(foreach revision,eco1 eco2 eco1_metal eco2_metal,$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)
+	@$(foreach revision,eco2 eco2_metal,$(call signoff_step,four-state-netlist-$(revision),$(MAKE) --no-print-directory -f tests/four_state/four_state.mk $(revision)-four-state-netlist BUILD=$(BUILD));)
+	@$(call signoff_step,four-state-limit-eco2,BUILD=$(BUILD) tests/cases/four_state_limit/run.sh $(BUILD)/eco2/final/$(TOP).v)
+	@$(call signoff_step,four-state-limit-eco2_metal,BUILD=$(BUILD) tests/cases/four_state_limit/run.sh $(BUILD)/eco2_metal/final/$(TOP).v "$$(awk '/^spare .* for u_config.g_set.1..limit_q.2./ {print $$2}' $(BUILD)/eco2_metal/layout/reports/patch.rpt)")
+	@$(foreach revision,eco1_metal eco2_metal,$(call signoff_step,spare-report-$(revision),$(MAKE) --no-print-directory spare-report-$(revision));)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,power-sources-$(revision),$(MAKE) --no-print-directory $(revision)-power-sources);)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,signoff-$(revision),signoff run signoff/$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)

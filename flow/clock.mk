@@ -22,10 +22,11 @@ CLOCK_REPORT_DEF_pdaf = $(FLOW_FINAL)/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco1 = $(abspath $(BUILD))/eco1/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco2 = $(abspath $(BUILD))/eco2/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final/$(TOP).def
+CLOCK_REPORT_DEF_pdaf_eco2_metal = $(abspath $(BUILD))/eco2_metal/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_100 = $(abspath $(BUILD))/pdaf_100/flow/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/flow/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/flow/final/$(TOP).def
-CLOCK_REPORT_LAYOUTS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_100 pdaf_lp pdaf_3to2
+CLOCK_REPORT_LAYOUTS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_eco2_metal pdaf_100 pdaf_lp pdaf_3to2
 
 # clocks of the speed grade, the low-power revision and the derivative from
 # their patched constraints
@@ -40,13 +41,14 @@ CLOCK_REPORT_INPUTS = $(FLOW_LEFS) $(CLOCK_REPORT_SRAM_LIBS) \
 CLOCK_REPORT_SETTINGS = pnr=$(PNR_EXE) version=$(shell $(PNR_EXE) -version) threads=$(CLOCK_REPORT_THREADS) \
 	groups=$(CLOCK_REPORT_GROUPS) other_ports=$(CLOCK_REPORT_OTHER_PORTS)
 
-.PHONY: clock-report clock-report-eco1 clock-report-eco2 clock-report-eco1_metal clock-report-pdaf_100 clock-report-pdaf_lp clock-report-pdaf_3to2 \
+.PHONY: clock-report clock-report-eco1 clock-report-eco2 clock-report-eco1_metal clock-report-eco2_metal clock-report-pdaf_100 clock-report-pdaf_lp clock-report-pdaf_3to2 \
 	clock-report-check
 
 clock-report: $(CLOCK_REPORT_DIR)/pdaf/report.rst
 clock-report-eco1: $(CLOCK_REPORT_DIR)/pdaf_eco1/report.rst
 clock-report-eco2: $(CLOCK_REPORT_DIR)/pdaf_eco2/report.rst
 clock-report-eco1_metal: $(CLOCK_REPORT_DIR)/pdaf_eco1_metal/report.rst
+clock-report-eco2_metal: $(CLOCK_REPORT_DIR)/pdaf_eco2_metal/report.rst
 clock-report-pdaf_100: $(CLOCK_REPORT_DIR)/pdaf_100/report.rst
 clock-report-pdaf_lp: $(CLOCK_REPORT_DIR)/pdaf_lp/report.rst
 clock-report-pdaf_3to2: $(CLOCK_REPORT_DIR)/pdaf_3to2/report.rst

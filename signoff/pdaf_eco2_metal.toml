@@ -1,0 +1,126 @@
+include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
+design = "build/eco2/src/design.json"
+
+[vars]
+macro_views = "build/flow/views"
+
+# The final netlist is ECO 1 in metal with ECO 2 patched on, both copied from
+# syntheses onto the spare kinds alone, and is proved against ECO 2's plain
+# synthesis of the same RTL, as for ECO 1 in metal.
+[files]
+synth = "build/eco2/synth/pdaf_top.v"
+def = "build/eco2_metal/final/pdaf_top.def"
+gds = "build/eco2_metal/final/pdaf_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdaf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdaf_shift.sdc"]
+
+# SRAMs, with run-time LEF copies that give every input pin a gate area for antenna repair
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$macro_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "$macro_views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = [
+  "u_line_buffer.u_ram_*.u_macro/addr0*",
+  "u_line_buffer.u_ram_*.u_macro/wmask0*",
+  "u_table.u_ram_*.u_macro/addr0*",
+  "u_table.u_ram_*.u_macro/wmask0*",
+]
+reason = "The SRAMs' address and mask pins carry a 0.04 ns slew limit that no cell of the kit meets; they are driven from flops beside the pins and held to the constraints' 0.5 ns, the limit of the SRAMs' other inputs."
+
+[[timing.macro_pin]]
+name = [
+  "u_line_buffer.u_ram_*.u_macro/addr1*",
+  "u_table.u_ram_*.u_macro/addr1*",
+]
+reason = "Port 1 is unused and its address pins are tied to constants in the wrappers. They carry the same 0.04 ns slew limit, which no tie cell meets, and are reached only through the corridor at the die edge; a constant has no timing, so they are held to the constraints' 0.5 ns."
+
+# link FIFO crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.write_gray"]
+to = ["u_link_rx.u_write_gray_sync.stage*"]
+stages = 3
+reason = "Gray-coded FIFO write pointer from clk_link into clk_core; one bit changes per write."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.read_gray"]
+to = ["u_link_rx.u_read_gray_sync.stage*"]
+reason = "Gray-coded FIFO read pointer from clk_core into clk_link; one bit changes per read."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.link_side_up"]
+to = ["u_link_rx.u_link_up_sync.stage*"]
+reason = "Link side out of reset, a level that changes only at a reset, into clk_core."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.core_up"]
+to = ["u_link_rx.u_core_up_sync.stage*"]
+reason = "Core side out of reset, a level that changes only at a reset, into clk_link."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_rx.g_entry*.word"]
+reason = "FIFO words written in clk_link are read in clk_core only once the synchronized write pointer shows them written, and are held until read."
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "Asynchronous reset pins: assertion acts at once, release passes through a synchronizer in each domain."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["shift"]
+reason = "In shift mode test_mode bypasses the reset synchronizers, so the tester drives every flop's reset from the pins and holds them released while it shifts."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops and their chains are added in the layout flow, after synthesis; scan_out is tied low in the RTL until then."
+
+[power]
+workload = "test=workload,seed=11"
+
+# ECO 2 made on ECO 1 in metal with the spare cells that ECO 1 left, in
+# metal and vias alone. Every cell of the block, fill and taps too, keeps its
+# master and place. Pins, their order, the ports, the outline and the clock
+# tree stay as they are. Macros and the power grid are held by the project's
+# own check of the final DEF.
+[frozen]
+start = "build/flow/final/pdaf_top.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+
+# an ECO adds or moves at most 1.5% of the start's 42,453 placed cells (fill
+# and tap cells and macros aside), as one count
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_moved"
+max = 636
+
+# outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 3156.0
+max = 3156.2
+
+[[goal]]
+figure = "die_height_um"
+min = 927.4
+max = 927.6
