@@ -25,6 +25,10 @@ requirements, the specification and the plan, before it was built. Cases 83
 and 84 come from a review of the 3:2 derivative's job, and cases 85 to 90
 from a review of its plan (Specification, Derivative pdaf_3to2), given only
 the requirements, the specification and the plan, before it was placed.
+Cases 91 to 95 come from a review of the job of making ECO 2 in metal alone,
+and cases 96 to 99 from a review of its plan (ECO document, ECO 2 as a
+metal-only change), given only the requirements, the specification and the
+ECO document, before the first mapping on the database.
 
 .. list-table::
    :header-rows: 1
@@ -407,9 +411,12 @@ the requirements, the specification and the plan, before it was placed.
        and multiplexers than the result cluster holds, and nothing gives a
        chip that took ``pdaf_eco1_metal`` a way to ECO 2.
      - serious
-     - Open. The specification states that a change of ECO 2's size exceeds
-       the spares and adds cells; such a chip would need new base masks.
-     - not covered
+     - Open for buffers only. ``pdaf_eco2_metal`` makes ECO 2 on
+       ``pdaf_eco1_metal`` with every gate and register on a spare and
+       passes every sign-off check but the electrical one: 126 pins miss
+       the 0.5 ns slew limit (worst 1.29 ns) on weak drivers with no free
+       buffer within reach. The spare plan for a later base adds them.
+     - ``pdaf_eco2_metal`` sign-off, ``runs/21-eco2-metal.rst``
    * - 50
      - The buffer counts were fitted to ECO 1 by trial. Other far registers
        with weak outputs, such as the sums of lanes 1 and 46, have only the
@@ -417,9 +424,10 @@ the requirements, the specification and the plan, before it was placed.
        of one build.
      - moderate
      - The specification states that the sizes follow from ECO 1 alone and
-       names the limit. No trial of a change chosen without the spares in
-       view was run.
-     - ``pdaf_eco1_metal`` electrical check for ECO 1 only
+       names the limit. ECO 2, chosen without the spares in view, was mapped
+       onto them and lacks buffers beside the configuration decode, the
+       limit registers and the loop and queue registers that it reads.
+     - electrical checks of ``pdaf_eco1_metal`` and ``pdaf_eco2_metal``
    * - 51
      - The repeater groups were not fully stated: the split between a
        lane's two groups, their centres and the 60 um rule, and what happens
@@ -452,9 +460,10 @@ the requirements, the specification and the plan, before it was placed.
        gated clocks only through a spare multiplexer, and the order of
        spares and stitching.
      - minor
-     - The specification states that ``clk_link`` has no spare register and
-       that the stage does not yet take a spare register. Spares are placed
-       before the chains are stitched.
+     - The specification states that ``clk_link`` has no spare register.
+       Spares are placed before the chains are stitched. The stage takes
+       spare registers since ``pdaf_eco2_metal``, which uses six and keeps
+       their chains.
      - scan shift check, ``tests/cases/floorplan_check``
    * - 55
      - Equivalence and the reset state of a revision made on the spares
@@ -462,17 +471,18 @@ the requirements, the specification and the plan, before it was placed.
      - minor
      - Sign-off's equivalence check passes on each revision's layout
        netlist, spares included, against its synthesis, which has none. The
-       four-state check runs on the RTL only, not on the metal-only
-       netlist.
+       four-state check runs on the routed netlists of ``pdaf_eco2`` and
+       ``pdaf_eco2_metal`` too, with a window that stops by the limit.
      - sign-off equivalence of ``pdaf`` and ``pdaf_eco1_metal``
    * - 56
      - The room claimed for a second change was not shown: no used and left
        figures, and one 8-bit field fills the configuration cluster.
      - minor
      - The runs record gives the used and left spares of
-       ``pdaf_eco1_metal`` per kind and cluster. No trial mapping of a
-       configuration field was run.
-     - ``pdaf_eco1_metal`` spare report
+       ``pdaf_eco1_metal`` per kind and cluster. ECO 2's 3-bit field in
+       both register sets took 20 of the configuration cluster's 32
+       multiplexers and 6 of its 15 free registers.
+     - spare reports of ``pdaf_eco1_metal`` and ``pdaf_eco2_metal``
    * - 57
      - The fixed outline leaves room for about 1,400 scan flops and nothing
        else: 36,850 um2 between the routed block's 53.9% and the floorplan
@@ -767,3 +777,88 @@ the requirements, the specification and the plan, before it was placed.
      - minor
      - Corrected in the plan.
      - clock report of ``pdaf_3to2``
+   * - 91
+     - The job's first count asked for 12 registers that the block already
+       has: synthesis keeps ``u_result.entry[0..3][50..52]`` as constant
+       registers, and spares in their place would pair wrongly in
+       equivalence.
+     - serious
+     - The count enters the data cones of the existing queue registers. ECO
+       2 takes six spare registers, four ``sdfrtp_1`` and two ``sdfstp_1``
+       of the configuration cluster.
+     - register table of the ECO document, sign-off equivalence of
+       ``pdaf_eco2_metal``, its spare report
+   * - 92
+     - The count's wires at the result queue have no free buffer within
+       reach, and weak outputs over 100 to 150 um broke the slew limit in
+       ECO 1's trials.
+     - serious
+     - The plan lists the long nets with driver and buffer. Rebuilt
+       multiplexers and the ``res_ready`` cone's first choice keep the
+       queue's logic in the result and loop clusters. The queue registers'
+       own outputs still miss, and the later base's plan adds buffers there.
+     - electrical check of ``pdaf_eco2_metal``, ``runs/21-eco2-metal.rst``
+   * - 93
+     - A literal mapping of the wider global write rewires
+       ``u_global_gate``, a clock-tree cell, and lets a write of the limit's
+       address load START_WIDTH.
+     - moderate
+     - The stage keeps clock gates and proves the registers behind them
+       unchanged under the old enable, here the 24 ``width_q``. The spare
+       limit registers take their own enable on a hold multiplexer.
+     - bench run ``globals`` of ``pdaf_eco2`` on RTL and netlists,
+       ``tests/cases/limit_decode``, sign-off equivalence
+   * - 94
+     - The four-state check cannot fail on a limit register left unset: its
+       frame never reaches the fit, where the limit is read.
+     - serious
+     - A four-state case loads a table and both lines of a window that never
+       settles, so that it stops by the limit, and requires bits 52 to 50
+       of the result word known. It runs on ECO 2's RTL and on the routed
+       netlists of ``pdaf_eco2`` and ``pdaf_eco2_metal``. Only bank 1's
+       registers can be caught: bank 0's reset value is overwritten by the
+       copy at the first frame.
+     - four-state check with ``tests/cases/four_state_limit``
+   * - 95
+     - The budget of spares left after ECO 1 could not be checked from the
+       record, which gave no use per cluster.
+     - serious
+     - The spare report of ``pdaf_eco1_metal`` per kind and cluster was run
+       before the mapping and the budget restated from it.
+     - spare reports of ``pdaf_eco1_metal`` and ``pdaf_eco2_metal``,
+       ``runs/21-eco2-metal.rst``
+   * - 96
+     - The plan's buffer budget does not close: the queue's hold
+       multiplexers from the configuration cluster and the limit's wires
+       between the clusters need more than the nine free buffers, and a
+       mux2_2 over 370 um reaches 0.62 ns of slew.
+     - serious
+     - Far multiplexers are rebuilt from NAND gates near their connections,
+       the ``res_ready`` cone chooses first and spare inverter pairs repeat
+       weak nets. 126 pins still miss, and the shortfall stays listed.
+     - electrical check of ``pdaf_eco2_metal``, ``signoff/pending``
+   * - 97
+     - Sign-off equivalence of the kept clock gate and the limit registers
+       on the ungated clock was not shown, and the solver's argument lies
+       outside sign-off.
+     - moderate
+     - Sign-off proves clock gates as enables and passed equivalence of
+       ``pdaf_eco2_metal`` against ECO 2's synthesis, ``u_global_gate``
+       and ``width_q`` included. The ECO patches stay as they are.
+     - sign-off equivalence and RTL check of ``pdaf_eco2_metal``
+   * - 98
+     - The choice of the core reset net for the spare registers was not
+       stated, and a choice by place could take ``rst_link_n``'s clear.
+     - minor
+     - The net is chosen by function, as the output of
+       ``u_core_reset_sync``, from the nearest net of its buffer tree.
+     - sign-off equivalence (resets), four-state check of the routed netlist
+   * - 99
+     - The spare table lacked diodes, ties and XOR2 and the search
+       cluster, the specification still said that ECO 2 adds cells, the
+       queue's depth was derived for at least two iterations, and the
+       register gates' opening in reset was not stated.
+     - minor
+     - The table and the specification were completed, and the ECO
+       document gives the queue's margin at a limit of 1.
+     - ECO document, Specification (Spare cells)

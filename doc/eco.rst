@@ -206,7 +206,9 @@ that of ECO 1 in metal, extended in three ways:
 * A new register takes a spare register of its reset kind (``sdfrtp_1``
   for reset to 0, ``sdfstp_1`` for reset to 1). Its data pin comes from
   the new logic through a spare multiplexer that holds its value, its reset
-  or set pin leaves the tie cell for the core reset net nearest to it, and
+  or set pin leaves the tie cell for the core reset, found by its function
+  as the output of ``u_core_reset_sync`` and taken from the nearest net of
+  that buffer tree, and
   its output keeps the net to the next scan data pin and takes the new
   loads. It keeps its place, its chain position and its clock leaf.
 * A clock gate is part of the frozen clock tree and keeps its enable. A
@@ -271,12 +273,26 @@ spare report of ``pdaf_eco1_metal`` gives the free spares per cluster.
      - 2 of 4
      - none
      - none
+   * - ``xor2_2``
+     - 0 of 2
+     - 0 of 4
+     - 0 of 2
+   * - ``conb_1``
+     - 0 of 2
+     - 0 of 2
+     - 0 of 2
+   * - ``diode_2``
+     - 0 of 4
+     - 0 of 16
+     - 0 of 4
    * - ``buf_4``
      - 0 of 4
      - 0 of 5
      - none left
 
-The search cluster and the repeater groups give no logic. The multiplexers
+The search cluster keeps 9 A21OI, 5 O21AI, 9 NAND2, 8 NOR2, 23 inverters, 6
+multiplexers and 4 each of XOR2 and XNOR2, but lies 300 to 500 um from the
+loop and the queue. The repeater groups give no logic. The multiplexers
 are the tightest kind: the result cluster's six are all taken, and the
 three hold multiplexers of the queue's bits that do not fit there come from
 the configuration cluster, about 540 um away. Of the 41 free buffers, 4
@@ -330,7 +346,8 @@ Registers
 The spares run on the ungated ``clk_core`` of the configuration cluster's
 leaves, where the RTL puts ``limit_q`` behind ``u_global_gate``. Each takes
 the gate's new enable (a bank write of 0x40 to 0x43, the copy at frame
-start, or reset) on the select of its hold multiplexer, and the RTL's data
+start, or reset, since the register groups' gates also open in reset) on
+the select of its hold multiplexer, and the RTL's data
 on the other input, so that a write of 0x40 to 0x42 holds it. The
 registers keep the core reset net of their neighbours.
 
@@ -375,3 +392,39 @@ a register's output to its own data pin on one clock leaf, one
 No hold cell can be added, so a miss there would stay. Antennas are
 bridged on upper metal by the router, and a net that still breaks the rule
 takes one of the 24 free diodes of the three clusters.
+
+As built
+~~~~~~~~
+
+The review broke the plan's buffer budget (design review case 96): the
+queue's hold multiplexers from the configuration cluster and the limit's
+wires between the clusters needed more buffers than the nine left. Six
+mappings were routed (``runs/21-eco2-metal.rst``), and the stage gained
+three rules from them:
+
+* A new multiplexer whose spare lies more than 150 um from the cells that
+  it connects to is rebuilt from NAND gates and an inverter, and the spares
+  are chosen again. NAND2, A21OI with B1 low and O21AI with A2 low serve as
+  NAND gates, the kind with most free spares within reach first.
+* The new cells that ``res_ready`` reaches choose their spares first, since
+  that port enters 6.0 ns into the period.
+* A weak net that no spare buffer serves is repeated by two free spare
+  inverters, the first beside its driver and the second within 40 um of the
+  first.
+
+The sixth mapping takes 176 spares, 11 multiplexers rebuilt from NAND gates
+among them, and meets setup with +0.11 ns in the stage and hold. Sign-off
+passes it in every check but the electrical one: 126 pins miss the 0.5 ns
+slew limit at the slow corner (worst 1.29 ns) and 22 at the typical corner.
+Each has a weak driver whose new loads lie 50 to 250 um away with no free
+buffer nearer: a decode gate of the configuration registers at about (1,735,
+494) um, the six spare limit registers, ``u_loop.iteration`` and the queue's
+``entry[2..3][50..52]``. ECO 2 therefore does not fit the block's spares in
+full. The shortfall is buffers, not logic: the patch's gates and registers
+all found spares within their clusters. The revision is built, signed off
+with that miss listed and handed off as the best routed database, and the
+spare plan for a later base adds the buffers (Specification, Spare cells).
+
+With an iteration limit of 1 a processed window takes about 190 cycles, so
+the four-word result queue gives the CPU about 760 cycles before processing
+stops, against more than 1,300 at the reset value.

@@ -10,11 +10,13 @@ can rely on. Signal behaviour is specified in the interface document
 Revisions
 ---------
 
-Seven revisions are delivered, each as a complete set of views built from
+Eight revisions are delivered, each as a complete set of views built from
 its own routed layout: ``pdaf``, the frozen block, ``pdaf_eco1``,
-``pdaf_eco2``, ``pdaf_eco1_metal``, the speed grade ``pdaf_100``, the
-low-power revision ``pdaf_lp`` and the 3:2 derivative ``pdaf_3to2``. Each ECO revision was made on the routed
-database of the one before it (``pdaf_eco1_metal`` on that of ``pdaf``),
+``pdaf_eco2``, ``pdaf_eco1_metal``, ``pdaf_eco2_metal``, the speed grade
+``pdaf_100``, the low-power revision ``pdaf_lp`` and the 3:2 derivative
+``pdaf_3to2``. Each ECO revision was made on the routed database of the one
+before it (``pdaf_eco1_metal`` on that of ``pdaf``, ``pdaf_eco2_metal`` on
+that of ``pdaf_eco1_metal``),
 with macros, pins, ports, power grid and clock tree unchanged. The speed
 grade and the low-power revision are laid out anew from ``pdaf``'s
 function, in ``pdaf``'s outline and pins (Speed grade, Low-power
@@ -56,7 +58,8 @@ and the views of that revision only.
      - min(2, N) to N, with N the limit
 
 The ECO specification (Functional ECOs) gives the exact rules.
-``pdaf_eco1_metal`` behaves as ``pdaf_eco1`` in every row. With
+``pdaf_eco1_metal`` behaves as ``pdaf_eco1`` in every row, and
+``pdaf_eco2_metal`` as ``pdaf_eco2``. With
 ``ITERATION_LIMIT`` at its reset value of 4, ``pdaf_eco2`` gives the same
 words as ``pdaf_eco1`` but for the iteration count.
 
@@ -247,10 +250,32 @@ block's metal and via layers change. ``pdaf_eco1_metal`` has the function of
 before base-layer tapeout and ``pdaf_eco1_metal`` after it. Its views are
 built like the others' and its LEF equals the block's.
 
+``pdaf_eco2_metal`` takes ECO 2 to a chip that has ``pdaf_eco1_metal``: it is
+made on that revision's routed database with the spares that ECO 1 left, and
+keeps every cell and fill cell of ``pdaf`` in place. Between the two, eight
+masks change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``,
+``via3`` and ``met4``. The front-end layers, ``li1``, ``via4`` and ``met5``
+are the same, by an XOR of the two GDS files per layer.
+It is not signed off. Sign-off passes it in every check but the electrical
+one, in which 126 pins exceed the 0.5 ns slew limit at the slow corner
+(worst 1.29 ns) and 22 at the typical corner, because some weak drivers
+have no free spare buffer within reach (ECO document, ECO 2 as a metal-only
+change). Setup and hold are met at both corners with those slews. A chip
+that takes it accepts those slews or waits for a base with the spare plan
+for both changes (Specification, Spare cells).
+
+Firmware selects the iteration limit by writing ``ITERATION_LIMIT``
+(register 0x43, bits 2:0) in a configuration packet, like any register of
+the set being filled. The set is copied at frame start, so the limit holds
+for every window of the next frame and stays until it is written again. It
+resets to 4, which gives the block's iteration rule, and 0 acts as 1. The
+iteration count of each window is returned in bits 52:50 of its result
+word in ``pdaf_eco2`` and ``pdaf_eco2_metal`` alike.
+
 Views
 -----
 
-``make views-all`` builds the hand-off views of all seven revisions, each
+``make views-all`` builds the hand-off views of all eight revisions, each
 from its own routed layout and extraction, in ``build/views/REVISION``.
 
 .. list-table::
@@ -309,6 +334,9 @@ from its own routed layout and extraction, in ``build/views/REVISION``.
    * - ``pdaf_eco1_metal``
      - ``make views-eco1_metal``
      - ``build/views/pdaf_eco1_metal``
+   * - ``pdaf_eco2_metal``
+     - ``make views-eco2_metal``
+     - ``build/views/pdaf_eco2_metal``
    * - ``pdaf_100``
      - ``make views-pdaf_100``
      - ``build/views/pdaf_100``
@@ -431,6 +459,11 @@ derates).
      - 1.196 (1.137 to 1.256) ns
      - 1.315 (1.287 to 1.374) ns
      - 0.463 (0.456 to 0.480) ns
+   * - ``pdaf_eco2_metal``
+     - 3.333 (3.190 to 3.514) ns
+     - 1.197 (1.138 to 1.257) ns
+     - 1.315 (1.287 to 1.374) ns
+     - 0.463 (0.456 to 0.480) ns
    * - ``pdaf_100``
      - 3.244 (3.118 to 3.332) ns
      - 1.151 (1.102 to 1.182) ns
@@ -447,7 +480,8 @@ derates).
      - 1.707 (1.606 to 1.733) ns
      - 0.604 (0.569 to 0.612) ns
 
-These are the figures of the clock reports of the release 1.4 run. It
+These are the figures of the clock reports of the release 1.4 run, and for
+``pdaf_eco2_metal`` of its mapping 6 (``runs/21-eco2-metal.rst``). It
 rebuilt the earlier revisions' routed layouts byte for byte, and their
 figures equal those recorded at release 1.1, at release 1.2 for
 ``pdaf_100`` and at release 1.3 for ``pdaf_lp``. The clock pins of

@@ -246,8 +246,8 @@ per-window packet-dropped flag captured when the window's second line is
 done, and in-flight and ended flags. At ``frame_start`` the new bank's set is
 loaded from the other bank's set, and the bound store and its validity are
 taken from the table unit's ``table_current`` and ``table_current_valid``.
-The register groups of each set sit behind clock gates opened by writes and
-by the copy.
+The register groups of each set sit behind clock gates opened by writes, by
+the copy and in reset.
 
 Toward the loop controller the unit gives ``bank_in_flight``,
 ``bank_ended``, ``oldest_bank`` and, for the oldest bank, its present flags,
@@ -817,9 +817,11 @@ A change of ECO 1's size takes the spares nearest to its connections, which
 for ECO 1 are mostly those of the search cluster, and leaves the loop
 cluster nearly free for a second change. The configuration cluster holds one
 8-bit field in both register sets, and the result cluster a status bit
-across the four words of the result queue with room to spare. A change of
-ECO 2's size, with a 3-bit field and a 3-bit count in every result word,
-exceeds the spares and adds cells. The buffers repeat new outbound wires of
+across the four words of the result queue with room to spare. ECO 2, made
+on top of ECO 1 in metal (ECO document, ECO 2 as a metal-only change),
+finds a spare for every gate and register, since its count enters the
+queue's existing constant registers, but not enough buffers: 126 pins miss
+the slew limit. The buffers repeat new outbound wires of
 several hundred micrometres. New inbound wires, such as the sums of lanes 0
 and 47 and the least sum of the search's last stage, start at registers with
 weak outputs, 100 to 400 um from the loop controller. The plan as first
@@ -838,6 +840,41 @@ of lanes 1 and 46, has only the clusters' buffers. A new wire into a small
 gate can break the antenna rule, and a new diode would change the base
 layers, so each cluster keeps diodes that a fix can connect, the search and
 loop clusters one for every few of their gates.
+
+A later base that is to take both changes in metal alone needs more
+buffers where ECO 2 missed, and a quarter more of what the two changes
+took. ECO 1 took 184 spares (113 gates, 71 buffers) and ECO 2 on top of it
+176: 47 in the configuration cluster, 6 spare registers and 4 buffers among
+them, 115 in the loop cluster and 14 in the result cluster, with 9 buffers
+and 5 pairs of inverters as repeaters. Its 29 missing nets have weak drivers at three places with no
+free buffer within 250 um. The table gives the changes against the plan
+above. The released bases keep their spares.
+
+.. list-table:: Spares for a base that takes ECO 1 and ECO 2 in metal
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Cluster or group
+     - Change
+     - Reason
+   * - loop, ``inv_2``
+     - 34 to 44
+     - ECO 1 and ECO 2 took 32 as gates and repeaters
+   * - loop, ``buf_4``
+     - 12 to 20
+     - both changes took 12, and ``u_loop.iteration`` missed
+   * - result, ``mux2_2``
+     - 8 to 12
+     - the queue's selects and hold multiplexers of bits 50 to 52
+   * - result, ``buf_4``
+     - 4 to 12
+     - ECO 1 took all 4, and ``entry[2..3][50..52]`` missed
+   * - configuration, ``buf_4``
+     - 4 to 12
+     - ECO 2 took all 4, and the six limit registers missed
+   * - new group of 8 ``buf_4`` and 2 diodes
+     - beside the configuration decode at about (1,735, 494) um
+     - the decode gates that feed the limit registers' enables missed
 
 The clusters are placed after the first global placement, when the places of
 the logic and its routing demand are known. The centre of each cluster is

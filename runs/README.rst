@@ -592,3 +592,57 @@ each release, with its commit, what it added and its run record, in
      - 0
      - 42,231
      - 0.481
+   * - `pdaf_eco2_metal, mapping 1, literal <21-eco2-metal.rst>`_
+     - metal-only ECO, stage timing
+     - -2.25 (stage)
+     - -
+     - -
+     - 0
+     - -
+     - 0 added
+     - -
+   * - `pdaf_eco2_metal, mapping 2, far multiplexers from NAND2 <21-eco2-metal.rst>`_
+     - metal-only ECO, stage timing
+     - -3.35 (stage)
+     - -
+     - -
+     - 0
+     - -
+     - 0 added
+     - -
+   * - `pdaf_eco2_metal, mapping 3, ``res_ready`` cone first <21-eco2-metal.rst>`_
+     - metal-only ECO, stage timing
+     - -1.16 (stage)
+     - -
+     - -
+     - 0
+     - -
+     - 0 added
+     - -
+   * - `pdaf_eco2_metal, mapping 4, NAND gates from A21OI and O21AI <21-eco2-metal.rst>`_
+     - metal-only ECO, stage timing
+     - +0.11 (stage)
+     - 0
+     - -
+     - 0
+     - -
+     - 0 added
+     - -
+   * - `pdaf_eco2_metal, mapping 5, inverter pairs <21-eco2-metal.rst>`_
+     - sign-off without bench, fails slew
+     - +0.300
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
+   * - `pdaf_eco2_metal, mapping 6, pairs held together <21-eco2-metal.rst>`_
+     - recording sign-off, fails slew
+     - +0.300
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484

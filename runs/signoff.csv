@@ -92,6 +92,22 @@ pdaf_eco2,setup_slack_ns,0.40679
 pdaf_eco2,synth_cells,31954
 pdaf_eco2,timed_endpoints,37481
 pdaf_eco2,wire_length_um,1.75942e+06
+pdaf_eco2_metal,bench_iteration_cycles,190
+pdaf_eco2_metal,cell_area_um2,484307
+pdaf_eco2_metal,core_area_um2,2.8403e+06
+pdaf_eco2_metal,die_area_um2,2.92731e+06
+pdaf_eco2_metal,eco_changed_cells,0
+pdaf_eco2_metal,excepted_endpoints,3874
+pdaf_eco2_metal,exceptions,28
+pdaf_eco2_metal,hold_slack_ns,0.074144
+pdaf_eco2_metal,max_delays_ns,14
+pdaf_eco2_metal,outline_aspect,3.40269
+pdaf_eco2_metal,period_ns,12.12
+pdaf_eco2_metal,power_mw,84.5074
+pdaf_eco2_metal,setup_slack_ns,0.300174
+pdaf_eco2_metal,synth_cells,31954
+pdaf_eco2_metal,timed_endpoints,37453
+pdaf_eco2_metal,wire_length_um,1.75958e+06
 pdaf_lp,bench_iteration_cycles,190
 pdaf_lp,cell_area_um2,489855
 pdaf_lp,core_area_um2,2.8403e+06

@@ -1,0 +1,225 @@
+ECO 2 in metal alone
+====================
+
+``pdaf_eco2_metal`` makes ECO 2 on the routed database of
+``pdaf_eco1_metal`` with the spares that ECO 1 left (ECO document, ECO 2 as
+a metal-only change). The plan was written from the patch computed on the
+netlists and reviewed before the first mapping on the database (design
+review cases 91 to 99). Six mappings were routed. Each kept every cell of
+the block in place, and none changed ``pdaf_eco1_metal``: its DEF built with
+the extended stage equals release 1.4's byte for byte. The stage took about
+90 s from the start database to GDS at eight threads.
+
+Spares after ECO 1
+------------------
+
+The spare report of ``pdaf_eco1_metal``, rebuilt with the extended stage,
+lists 651 of the 652 spares free at the start of ECO 1 and 467 after it.
+The spare registers are counted now, 31 ``sdfrtp_1`` and 4 ``sdfstp_1``. One
+configuration ``sdfrtp_1`` drives its chain through a hold buffer and does
+not count as free. The budget that the plan restates from it is in the ECO
+document.
+
+.. code-block:: text
+
+   config     sky130_fd_sc_hd__mux2_2          32      0     32
+   config     sky130_fd_sc_hd__sdfrtp_1        11      0     11
+   config     sky130_fd_sc_hd__sdfstp_1         4      0      4
+   loop       sky130_fd_sc_hd__mux2_2           6      3      3
+   result     sky130_fd_sc_hd__buf_4            4      4      0
+   result     sky130_fd_sc_hd__mux2_2           8      2      6
+   search     sky130_fd_sc_hd__buf_4           12     12      0
+   total: 651 spares, 184 used, 467 left
+
+The patch
+---------
+
+Every mapping found the same change. Of the 7,969 registers, 18 change
+their data cones (``u_loop.iteration[0..2]``, ``not_settled``,
+``state[1]``, ``taps_start`` and ``u_result.entry[0..3][50..52]``), 6 are
+new (``limit_q`` of both register sets) and none go. Both ``u_global_gate``
+cells keep their enables, and the solver shows the 24 ``width_q`` registers
+behind them unchanged, so no cell of the clock tree is touched (design
+review case 93).
+
+.. code-block:: text
+
+   registers changed 18
+   registers added 6
+   clock gates kept 2
+   registers behind kept gates proved unchanged 24
+   cells added 0
+   cells removed 0
+
+Mappings
+--------
+
+The first mapping took each new gate onto the free spare of its kind
+nearest to its connections, in the order of the patch. The queue's hold
+multiplexers found the result cluster's six ``mux2_2`` taken and came from
+the configuration cluster, 540 um away, on the path from ``res_ready``,
+which enters 6.0 ns into the period. The loop's multiplexers came from there
+too, and their nets crossed 400 to 700 um between the clusters.
+
+.. code-block:: text
+
+   Startpoint: res_ready (input port clocked by clk_core)
+   Endpoint: u_result.entry[3][51]$_DFFE_PP_
+     13.792 ^ spare_minimum_buf_4/X (sky130_fd_sc_hd__buf_4)
+     15.151 v spare_config_mux2_21/X (sky130_fd_sc_hd__mux2_2)
+     16.678 v u_result.entry[3][51]$_DFFE_PP_/D (sky130_fd_sc_hd__sdfxtp_1)
+     -2.208   slack (VIOLATED)
+
+The second mapping rebuilt every multiplexer whose spare lay more than
+150 um from the cells that it connects to from three NAND2 spares and an
+inverter, which a drive-2 output holds over about 300 um of wire there and
+back. The rebuilt hold multiplexers of ``entry[3]`` then found the result
+and loop clusters' NAND2 spares taken by gates earlier in the patch's order
+and came from the search cluster, 500 um away. The third mapping let the 42
+new cells that ``res_ready`` reaches choose their spares first, which met
+the queue's paths but left the loop's NAND2 spares to them, so the loop's
+own gates came from the configuration cluster. The fourth built the NAND
+gates from A21OI spares with B1 low and O21AI spares with A2 low as well,
+choosing for each gate the kind with most free spares within reach. That
+met setup and halved the misses. The fifth repeated a weak net with two
+spare inverters where no spare buffer served, and the sixth held the second
+inverter within 40 um of the first, after the fifth had paired inverters
+470 um apart.
+
+.. list-table:: Mappings of ECO 2 on ``pdaf_eco1_metal``
+   :header-rows: 1
+   :widths: 30 12 12 12 12 22
+
+   * - Mapping
+     - Spares
+     - Setup (ns)
+     - Worst slew (ns)
+     - Nets missing
+     - Longest new wire
+   * - 1, literal
+     - 153
+     - -2.247
+     - 2.44
+     - 66
+     - 928 um
+   * - 2, multiplexers beyond 150 um from NAND2
+     - 183
+     - -3.347
+     - 2.37
+     - 65
+     - 909 um
+   * - 3, ``res_ready`` cone first
+     - 175
+     - -1.159
+     - 2.19
+     - 51
+     - 810 um
+   * - 4, NAND gates from A21OI and O21AI too
+     - 166
+     - +0.110
+     - 1.43
+     - 33
+     - 572 um
+   * - 5, inverter pairs
+     - 185
+     - +0.110
+     - 1.43
+     - 28
+     - 572 um
+   * - 6, pairs held together
+     - 176
+     - +0.110
+     - 1.43
+     - 29
+     - 572 um
+
+Setup, slew and the longest wire are the stage's, from its extraction with
+the kit's rules for the slow corner. Nets missing are the new or extended
+nets that still miss a limit or lie on a failing path after the stage's
+buffers.
+
+Sign-off
+--------
+
+Mappings 5 and 6 were signed off. Both fail only the electrical check.
+Mapping 6's recording run passed the other 29 checks, bench, mutants,
+coverage and gate simulation among them, and wrote its figures to
+``runs/signoff.csv``.
+Mapping 5's whole run, without the bench group, passed equivalence against
+ECO 2's synthesis, the RTL check, the frozen check with the base layers
+held, slack in both modes at every corner, antennas, routing, DRC, LVS,
+power and IR drop.
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+     fail slew/func/ss_100C_1v60: 126 pins over; worst spare_config_nand2_7/B 1.291 ns (at most 0.5)
+     fail slew/func/tt_025C_1v80: 22 pins over; worst spare_config_nand2_7/B 0.6777 ns (at most 0.5)
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        45 of 45 items passed
+
+.. list-table:: ``pdaf_eco2_metal`` against ``pdaf_eco1_metal``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``pdaf_eco1_metal``
+     - ``pdaf_eco2_metal``, mapping 5
+   * - Setup, hold
+     - +0.284, +0.074 ns
+     - +0.300, +0.074 ns
+   * - Slew pins over 0.5 ns, slow corner
+     - 0
+     - 122 (126 in mapping 6)
+   * - Power on the workload
+     - 84.5 mW
+     - 84.51 mW
+   * - IR drop
+     - -
+     - 0.36%
+   * - Wire length
+     - 1.743 m
+     - 1.761 m
+   * - Cells added, moved, resized
+     - 0
+     - 0
+   * - Spares used by the ECO
+     - 184
+     - 185 (176 in mapping 6)
+   * - ``clk_core`` skew and latency, slow corner
+     - 0.314, 3.502 ns
+     - 0.324, 3.514 ns (mapping 6)
+
+The first column comes from the recording run of ``pdaf_eco1_metal``
+(``runs/signoff.csv``) and its clock report, the second from mapping 5's
+sign-off run and mapping 6's clock report.
+
+The missing nets all have weak drivers whose new loads lie 50 to 250 um away
+with no free spare buffer nearer than the loads. The worst is a NAND2 of
+drive 1 in the configuration decode at (1,735, 494) um that now also feeds
+the limit registers' enables in the configuration cluster, 250 um away. The
+six spare limit registers (drive 1) each drive five loads, and
+``u_loop.iteration`` and ``u_result.entry[2..3][50..52]`` (drive 1) drive
+new loads in the loop cluster 100 to 180 um away. The configuration and
+loop clusters' nine buffers are taken, and the nearest others stand in the
+minimum search's group, 280 um and more from these drivers. The shortfall
+is listed in ``signoff/pending``, and the spare plan for a later base adds
+buffers beside these drivers (Specification, Spare cells).
+
+Own checks on mapping 6
+-----------------------
+
+The scan shift check passed through all 17 chains (7,969 flops), so every
+spare register kept its chain. The four-state check passed on the routed
+netlist, with the window that stops by the limit, and failed as it must
+with the set pin of ``spare_config_sdfstp_3``, the spare of
+``g_set[1].limit_q[2]``, tied: ``res_data[52:50] is unknown``. The
+frozen-layout check held 20 items with none changed, the routed floorplan
+check passed at 53.9% utilization, and the spare report gave 176 spares
+used and 291 left.
+
+An XOR of the GDS of ``pdaf_eco1_metal`` and of mapping 6 per layer finds
+differences on ``mcon`` (795 polygons), ``met1``, ``via``, ``met2``,
+``via2``, ``met3``, ``via3`` and ``met4`` (189 polygons), and none on
+``diff``, ``poly``, ``li1``, ``via4`` and ``met5``.
