@@ -223,3 +223,25 @@ An XOR of the GDS of ``pdaf_eco1_metal`` and of mapping 6 per layer finds
 differences on ``mcon`` (795 polygons), ``met1``, ``via``, ``met2``,
 ``via2``, ``met3``, ``via3`` and ``met4`` (189 polygons), and none on
 ``diff``, ``poly``, ``li1``, ``via4`` and ``met5``.
+
+Equivalence with the RTL
+------------------------
+
+Sign-off proves the routed netlist equal to ECO 2's plain synthesis and
+matches it to the RTL. The project's own proof of the routed netlist
+against ECO 2's RTL, which every other revision passes in ``make
+signoff``, ends undecided here. The prover pairs no register with the
+golden bits of ``width_q`` and ``limit_q`` and reports 37 differing points
+at the data pins of ``width_q``, whose clock gate keeps its old enable
+where the RTL widens it. Three jobs were run on mapping 6:
+
+.. code-block:: text
+
+   job as for the other revisions        INCONCLUSIVE after 9 min, no relation between the registers found
+   spares renamed, gates read as enables INCONCLUSIVE after 9 min, the same 37 points
+   and the resets named                  INCONCLUSIVE, budget used up at 2,335 s
+
+The step stays a listed miss in ``signoff/pending``. The bench of
+``pdaf_eco2`` passes on this netlist in sign-off's gate simulation, the
+``globals`` run among them, which writes the limit and checks the other
+global fields.
