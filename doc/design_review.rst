@@ -844,8 +844,11 @@ ECO document, before the first mapping on the database.
      - moderate
      - Sign-off proves clock gates as enables and passed equivalence of
        ``pdaf_eco2_metal`` against ECO 2's synthesis, ``u_global_gate``
-       and ``width_q`` included. The ECO patches stay as they are.
-     - sign-off equivalence and RTL check of ``pdaf_eco2_metal``
+       and ``width_q`` included. The ECO patches stay as they are. The
+       project's own proof against ECO 2's RTL stays undecided at
+       ``width_q`` and is listed open.
+     - sign-off equivalence and RTL check of ``pdaf_eco2_metal``,
+       ``signoff/pending``
    * - 98
      - The choice of the core reset net for the spare registers was not
        stated, and a choice by place could take ``rst_link_n``'s clear.
