@@ -646,3 +646,12 @@ each release, with its commit, what it added and its run record, in
      - 0
      - 0 added
      - 0.484
+   * - `Clean checkout with pdaf_eco2_metal <22-clean-run-eco2-metal.rst>`_
+     - sign-off of eight revisions, 83 of 84 steps
+     - +0.300
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484

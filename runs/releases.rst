@@ -16,6 +16,12 @@ closed and open items and its figures are in the README.
      - Added
      - Run record
      - Steps, time
+   * - not cut
+     - ``7b317cb``
+     - ``pdaf_eco2_metal``, ECO 2 in metal on ``pdaf_eco1_metal``, not
+       signed off.
+     - `22-clean-run-eco2-metal.rst <22-clean-run-eco2-metal.rst>`_
+     - 83 passed, 1 failed, 186 min 45 s
    * - 1.4
      - ``dd5aa49``
      - The 3:2 derivative ``pdaf_3to2``.
