@@ -125,12 +125,14 @@ ci:
 ci-function:
 	signoff run signoff/pdaf.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
-# the patched sources and benches of both ECO revisions
+# the patched sources and benches of the ECO revisions, and the proof of the
+# configuration of ECO 2 in metal
 ci-eco-function: eco1-src eco2-src
 	signoff run signoff/pdaf_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1-function
 	signoff run signoff/pdaf_eco2.toml --only lock,design,bench --out $(CI_OUT)/eco2-function
 	signoff run signoff/pdaf_eco1_metal.toml --only lock,design,bench --out $(CI_OUT)/eco1_metal-function
 	signoff run signoff/pdaf_eco2_metal.toml --only lock,design,bench --out $(CI_OUT)/eco2_metal-function
+	$(MAKE) --no-print-directory eco2_metal-config-proof
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
@@ -204,6 +206,7 @@ check-cases: frozen-layout-cases clock-report-check
 	tests/cases/sram_clock/run.sh $(BUILD)/pdaf_lp/src/rtl
 	tests/cases/power_breakdown/run.sh
 	tests/cases/limit_decode/run.sh $(BUILD)/cases/limit_decode
+	tests/cases/config_proof/run.sh $(BUILD)/cases/config_proof
 
 # floorplan check of the routed block and revisions
 floorplan-routed:

@@ -6,9 +6,13 @@ ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) $(sort $(wildcard eco/eco2/*.patch))
 
 ECO_FROZEN := $(sort $(wildcard rtl/* tb/* tests/unit/* tests/four_state/* constraints/*)) design.json
 
+# The RTL form of pdaf_eco2_metal's configuration is ECO 2 with one patch
+# more, against which its routed netlist is proved (eco/metal_proof.mk).
+ECO_PATCHES_eco2_metal_rtl := $(ECO_PATCHES_eco2) $(sort $(wildcard eco/eco2_metal/*.patch))
+
 # The speed grade and the low-power revision take the same copies, with their
 # own patches.
-PATCHED := $(ECOS) $(REVISIONS)
+PATCHED := $(ECOS) eco2_metal_rtl $(REVISIONS)
 
 .PHONY: $(PATCHED:%=%-src) $(PATCHED:%=%-sim) $(ECOS:%=%-synth) $(PATCHED:%=%-turnaround)
 

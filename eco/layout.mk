@@ -138,12 +138,16 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	cp $(BUILD)/$*/layout/reports/final/$(TOP).{odb,def,v,gds} $(BUILD)/$*/final/
 
 # equivalence of the patched netlist with the revision's RTL, with the hints
-# of the synthesis of its own sources
+# of the synthesis of its own sources. A revision may be proved against
+# another copy of the sources and a copy of its netlist (eco/metal_proof.mk).
+ECO_PROOF_SOURCE = $(or $(ECO_PROOF_SOURCE_$(1)),$(ECO_SOURCE_$(1)))
+ECO_PROOF_NETLIST = $(or $(ECO_PROOF_NETLIST_$(1)),$(BUILD)/$(1)/final/$(TOP).v)
+
 $(ECO_LAYOUTS:%=%-equivalence): %-equivalence: %
 	$(MAKE) --no-print-directory equivalence \
-	  DESIGN_JSON=$(BUILD)/$(ECO_SOURCE_$*)/src/design.json \
+	  DESIGN_JSON=$(BUILD)/$(call ECO_PROOF_SOURCE,$*)/src/design.json \
 	  SYNTH_DIR=$(BUILD)/$(ECO_SOURCE_$*)/synth \
-	  NETLIST=$(BUILD)/$*/final/$(TOP).v \
+	  NETLIST=$(call ECO_PROOF_NETLIST,$*) \
 	  EQUIV_DIR=$(BUILD)/$*/equivalence
 
 clean::
