@@ -845,10 +845,13 @@ ECO document, before the first mapping on the database.
      - Sign-off proves clock gates as enables and passed equivalence of
        ``pdaf_eco2_metal`` against ECO 2's synthesis, ``u_global_gate``
        and ``width_q`` included. The ECO patches stay as they are. The
-       project's own proof against ECO 2's RTL stays undecided at
-       ``width_q`` and is listed open.
-     - sign-off equivalence and RTL check of ``pdaf_eco2_metal``,
-       ``signoff/pending``
+       project's own proof against ECO 2's RTL, undecided at ``width_q``
+       when run directly, now runs in two steps: the routed netlist against
+       the RTL form of the change (``eco/eco2_metal/config.patch``), and
+       that configuration against ECO 2's on the configuration alone, both
+       passing.
+     - sign-off equivalence and RTL check of ``pdaf_eco2_metal``, ``make
+       eco2_metal-equivalence``, ``tests/cases/config_proof``
    * - 98
      - The choice of the core reset net for the spare registers was not
        stated, and a choice by place could take ``rst_link_n``'s clear.

@@ -230,7 +230,7 @@ Equivalence with the RTL
 Sign-off proves the routed netlist equal to ECO 2's plain synthesis and
 matches it to the RTL. The project's own proof of the routed netlist
 against ECO 2's RTL, which every other revision passes in ``make
-signoff``, ends undecided here. The prover pairs no register with the
+signoff``, ended undecided here. The prover pairs no register with the
 golden bits of ``width_q`` and ``limit_q`` and reports 37 differing points
 at the data pins of ``width_q``, whose clock gate keeps its old enable
 where the RTL widens it. Three jobs were run on mapping 6:
@@ -241,7 +241,39 @@ where the RTL widens it. Three jobs were run on mapping 6:
    spares renamed, gates read as enables INCONCLUSIVE after 9 min, the same 37 points
    and the resets named                  INCONCLUSIVE, budget used up at 2,335 s
 
-The step stays a listed miss in ``signoff/pending``. The bench of
-``pdaf_eco2`` passes on this netlist in sign-off's gate simulation, the
-``globals`` run among them, which writes the limit and checks the other
-global fields.
+Later jobs on the same netlist (working build of ``7b317cb``) looked for
+the cause. Against ECO 2's synthesized netlist the prover pairs the gate
+cells by name and compares their enables as points (37 points again, with
+or without gates read as enables). With the candidate's gate cells renamed
+so that they do not pair, 24 points remain, all at the data pins of
+``width_q``, each compared without the gate's enable. The prover does not
+relate a gate's enable to a register's, so the proof was split where the
+change lies:
+
+.. code-block:: text
+
+   against ECO 2's synthesized netlist                INCONCLUSIVE, 37 points (gate enables, limit_q clock and data, width_q data)
+   the same, gates read as enables                    INCONCLUSIVE, the same 37 points
+   the same, gate cells renamed, with or without      INCONCLUSIVE, 24 points at width_q's data pins
+     the golden's renamed too
+   the same, resets named                             INCONCLUSIVE, budget of its search used up at 514 s
+   against the RTL form of the change, first draft    INCONCLUSIVE, 5 points at limit_q's data pins with the reset on
+   against the RTL form with the reset term           EQUIVALENT in under a minute
+   RTL form's configuration against ECO 2's (Yosys)   4,017 of 4,017 pairs proved, in a minute
+
+The RTL form (``eco/eco2_metal/config.patch``) is ECO 2's configuration as
+the stage built it: the gate keeps ``pdaf_eco1_metal``'s enable, and the
+limit runs on the free clock and loads where ECO 2's gate would open, reset
+term included, as the spare multiplexer's select does. The first draft left
+the reset term out, and the prover compared the limit's data pins while the
+reset was on. The second proof takes the configuration alone, with its
+clock turning at every step and scan enable held low as in the first; it
+fails with 12 unproven pairs when the form loads the limit on the width's
+address (``tests/cases/config_proof``). Together the two prove the routed
+netlist equal to ECO 2's RTL with scan enable low, and ``make
+eco2_metal-equivalence`` runs both. The ``pdaf_eco2_metal_equivalence``
+row left ``signoff/pending``.
+
+The bench of ``pdaf_eco2`` passes on this netlist in sign-off's gate
+simulation, the ``globals`` run among them, which writes the limit and
+checks the other global fields.
