@@ -132,11 +132,42 @@ inverter within 40 um of the first, after the fifth had paired inverters
      - 1.43
      - 29
      - 572 um
+   * - 7, logic spares as repeaters (not kept)
+     - 211
+     - +0.116
+     - 1.90
+     - 26
+     - 572 um
 
 Setup, slew and the longest wire are the stage's, from its extraction with
 the kit's rules for the slow corner. Nets missing are the new or extended
 nets that still miss a limit or lie on a failing path after the stage's
 buffers.
+
+Mapping 7 was run on the working build of ``4f36326`` from a copy of the
+stage in which the free ``mux2_2`` (input A0) and ``xor2_2`` (input A)
+spares served as buffers and the free ``nor2_2`` and ``xnor2_2`` (input A)
+as inverters, their other inputs staying on their tie-low nets, beside the
+``buf_4`` and ``inv_2`` spares. ``pdaf_eco1_metal`` built with that copy
+gave the same DEF as before. Sign-off's electrical and slack checks on its
+database (``--only electrical,slack``) passed slack (setup +0.302 ns, hold
++0.074 ns) and failed electrical with 99 pins over the slew limit at the
+slow corner, 21 at the typical and 3 at the fast, and one over the
+capacitance limit:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 99 pins over; worst spare_loop_xnor2_0/B 1.974 ns (at most 0.5)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst spare_config_xor2_1/X 109.7 fF (at most 80.58)
+
+Fewer pins missed, but the logic spares drive 2 with a lower capacitance
+limit than ``buf_4``, and the stage took them for repeats of 440 to 490 um,
+while the configuration decode's NAND2 of drive 1 still reached 1.295 ns
+with no spare near it. The copy was not kept, and mapping 6 stays. What is
+left needs the weak drivers copied beside their loads rather than repeated:
+the decode gates from their address registers on spare NAND and NOR gates in
+the configuration cluster, and the iteration and limit registers on the
+free spare registers of the loop and configuration clusters.
 
 Sign-off
 --------
