@@ -144,7 +144,7 @@ the kit's rules for the slow corner. Nets missing are the new or extended
 nets that still miss a limit or lie on a failing path after the stage's
 buffers.
 
-Mapping 7 was run on the working build of ``4f36326`` from a copy of the
+Mapping 7 was run on the databases of the clean build of ``7b317cb``, from a copy of the
 stage in which the free ``mux2_2`` (input A0) and ``xor2_2`` (input A)
 spares served as buffers and the free ``nor2_2`` and ``xnor2_2`` (input A)
 as inverters, their other inputs staying on their tie-low nets, beside the
