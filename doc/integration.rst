@@ -484,7 +484,9 @@ These are the figures of the clock reports of the release 1.4 run, and for
 ``pdaf_eco2_metal`` of its mapping 6 (``runs/21-eco2-metal.rst``). It
 rebuilt the earlier revisions' routed layouts byte for byte, and their
 figures equal those recorded at release 1.1, at release 1.2 for
-``pdaf_100`` and at release 1.3 for ``pdaf_lp``. The clock pins of
+``pdaf_100`` and at release 1.3 for ``pdaf_lp``. The release 1.5 run
+rebuilt all eight routed layouts byte for byte, ``pdaf_eco2_metal``'s
+included (``runs/23-release-1.5.rst``). The clock pins of
 ``pdaf_3to2`` stand 5.98 um apart.
 
 Port timing

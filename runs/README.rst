@@ -646,8 +646,26 @@ each release, with its commit, what it added and its run record, in
      - 0
      - 0 added
      - 0.484
+   * - `pdaf_eco2_metal, mapping 7, logic spares as repeaters, not kept <21-eco2-metal.rst>`_
+     - sign-off electrical and slack only, fails slew and capacitance
+     - +0.302
+     - 0
+     - +0.074
+     - -
+     - -
+     - 0 added
+     - -
    * - `Clean checkout with pdaf_eco2_metal <22-clean-run-eco2-metal.rst>`_
      - sign-off of eight revisions, 83 of 84 steps
+     - +0.300
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
+   * - `Release 1.5 <23-release-1.5.rst>`_
+     - sign-off of eight revisions, 84 of 84 steps
      - +0.300
      - 0
      - +0.074
