@@ -415,7 +415,9 @@ ECO document, before the first mapping on the database.
        ``pdaf_eco1_metal`` with every gate and register on a spare and
        passes every sign-off check but the electrical one: 126 pins miss
        the 0.5 ns slew limit (worst 1.29 ns) on weak drivers with no free
-       buffer within reach. The spare plan for a later base adds them.
+       buffer within reach. Logic spares as repeaters (mapping 7, not kept)
+       left 99 pins but a worse 1.97 ns. The spare plan for a later base
+       adds the buffers.
      - ``pdaf_eco2_metal`` sign-off, ``runs/21-eco2-metal.rst``
    * - 50
      - The buffer counts were fitted to ECO 1 by trial. Other far registers
