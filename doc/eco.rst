@@ -421,9 +421,14 @@ buffer nearer: a decode gate of the configuration registers at about (1,735,
 494) um, the six spare limit registers, ``u_loop.iteration`` and the queue's
 ``entry[2..3][50..52]``. ECO 2 therefore does not fit the block's spares in
 full. The shortfall is buffers, not logic: the patch's gates and registers
-all found spares within their clusters. The revision is built, signed off
-with that miss listed and handed off as the best routed database, and the
-spare plan for a later base adds the buffers (Specification, Spare cells).
+all found spares within their clusters. A seventh mapping, which also took
+free multiplexer, XOR, NOR and XNOR spares as repeaters, missed on 99 pins
+but with a worse 1.97 ns and one capacitance miss, and was not kept; the
+decode's own inputs come from drive-1 registers beside it, so a copy of the
+decode beside the loads would move the long wires to them. The revision is
+built, signed off with that miss listed and handed off as the best routed
+database, and the spare plan for a later base adds the buffers
+(Specification, Spare cells).
 
 With an iteration limit of 1 a processed window takes about 190 cycles, so
 the four-word result queue gives the CPU about 760 cycles before processing

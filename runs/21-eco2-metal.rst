@@ -5,9 +5,10 @@ ECO 2 in metal alone
 ``pdaf_eco1_metal`` with the spares that ECO 1 left (ECO document, ECO 2 as
 a metal-only change). The plan was written from the patch computed on the
 netlists and reviewed before the first mapping on the database (design
-review cases 91 to 99). Six mappings were routed. Each kept every cell of
-the block in place, and none changed ``pdaf_eco1_metal``: its DEF built with
-the extended stage equals release 1.4's byte for byte. The stage took about
+review cases 91 to 99). Six mappings were routed, and a seventh, which was
+not kept. Each kept every cell of the block in place, and none changed
+``pdaf_eco1_metal``: its DEF built with the extended stage equals release
+1.4's byte for byte. The stage took about
 90 s from the start database to GDS at eight threads.
 
 Spares after ECO 1
@@ -167,7 +168,13 @@ with no spare near it. The copy was not kept, and mapping 6 stays. What is
 left needs the weak drivers copied beside their loads rather than repeated:
 the decode gates from their address registers on spare NAND and NOR gates in
 the configuration cluster, and the iteration and limit registers on the
-free spare registers of the loop and configuration clusters.
+free spare registers of the loop and configuration clusters. The decode's
+inputs, however, come from drive-1 registers and buffers beside it
+(``write_address[0]``, ``write_bank`` and ``write_pending`` are
+``sedfxtp_1`` and ``sdfrtp_1``), so a copy of a decode gate beside the
+loads would move the 150 to 250 um wires onto those nets; a copied register
+would also have to power up as its original for the proof. Neither was
+tried.
 
 Sign-off
 --------
