@@ -14,7 +14,10 @@ does not relate the two, so this proof takes the configuration alone:
 * nets of the same name are paired, except those that the change renames on
   purpose (unmatched.txt), and each pair is proved equal from the pairs five
   steps back;
-* the limit and width registers of both sets must be among the pairs.
+* the limit and width registers of both sets must be among the pairs;
+* every other file of the two RTL folders must be the same, since the proof
+  of the whole netlist against the form stands for one against ECO 2 only
+  where the configuration is all that differs.
 
 The proof passes only where Yosys ends without error and every pair is
 proved; its log and script stay in the output folder.
@@ -110,6 +113,14 @@ def main():
                 sys.exit(f"config_proof: missing {Path(folder) / name}")
     if ports(Path(args.golden) / "pdaf_config.sv") != ports(Path(args.form) / "pdaf_config.sv"):
         sys.exit("config_proof: the two configurations have different ports")
+    # The proof of the whole netlist against the form stands for one against
+    # ECO 2 only where the configuration is all that differs.
+    names = {path.name for folder in (args.golden, args.form) for path in Path(folder).iterdir() if path.is_file()}
+    differing = sorted(name for name in names - {"pdaf_config.sv"}
+                       if not (Path(args.golden) / name).is_file() or not (Path(args.form) / name).is_file()
+                       or (Path(args.golden) / name).read_bytes() != (Path(args.form) / name).read_bytes())
+    if differing:
+        sys.exit(f"config_proof: the form differs from ECO 2 outside the configuration: {', '.join(differing)}")
     (out / "wrapper.v").write_text(wrapper(Path(args.golden) / "pdaf_config.sv"))
     (out / "proof.ys").write_text(script(Path(args.golden).resolve(), Path(args.form).resolve(), out))
     log = out / "proof.log"
