@@ -67,3 +67,9 @@ count moves between runs on the same netlist.
 CI passed 23 of 23 steps in 12 min 38 s on the same commit, in a second
 fresh clone, from an empty build folder with an empty home folder, while
 this run was going.
+
+After the release, the proof of the configuration was made to fail where
+the RTL form differs from ECO 2 outside the configuration (commit
+``1df2eb4``). It passed on this run's sources, and CI passed 23 of 23
+steps on that commit in 13 min 1 s, again from an empty build folder with
+an empty home folder.
