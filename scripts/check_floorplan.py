@@ -10,7 +10,8 @@ START_UTILIZATION = 0.45
 
 # The placed design carries the placer's repair buffers, tie cells and the
 # scan enable tree on top of the scan netlist that sized the outline, which
-# adds seven to ten points; it never stands below the start.
+# adds seven to ten points. The window opens three points below the start,
+# so that it fails a placement that stands far below it.
 PLACED_UTILIZATION = (0.42, 0.58)
 
 LINE_BUFFER_MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"

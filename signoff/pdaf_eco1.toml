@@ -33,7 +33,7 @@ name = [
   "u_table.u_ram_*.u_macro/addr0*",
   "u_table.u_ram_*.u_macro/wmask0*",
 ]
-reason = "The SRAMs' address and mask pins carry a 0.04 ns slew limit that no cell of the kit meets; they are driven from flops beside the pins and held to the constraints' 0.5 ns, the limit of the SRAMs' other inputs."
+reason = "The SRAMs' address and mask pins carry a 0.04 ns slew limit that no cell of the kit meets; the address pins are driven from flops beside the pins and the mask pins are tied to constants in the wrappers, and both are held to the constraints' 0.5 ns, the limit of the SRAMs' other inputs."
 
 [[timing.macro_pin]]
 name = [
