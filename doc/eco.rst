@@ -430,6 +430,7 @@ built, signed off with that miss listed and handed off as the best routed
 database, and the spare plan for a later base adds the buffers
 (Specification, Spare cells).
 
-With an iteration limit of 1 a processed window takes about 190 cycles, so
-the four-word result queue gives the CPU about 760 cycles before processing
-stops, against more than 1,300 at the reset value.
+With an iteration limit of 1 a processed window takes 226 cycles, counted
+as in the interface document (Throughput), so the four-word result queue
+gives the CPU about 900 cycles before processing stops, against more than
+1,500 at the reset value.

@@ -266,8 +266,8 @@ for both changes (Specification, Spare cells).
 
 Firmware selects the iteration limit by writing ``ITERATION_LIMIT``
 (register 0x43, bits 2:0) in a configuration packet, like any register of
-the set being filled. The set is copied at frame start, so the limit holds
-for every window of the next frame and stays until it is written again. It
+the set being filled. A write applies to every window of the frame that
+carries it and stays for the later frames until it is written again. It
 resets to 4, which gives the block's iteration rule, and 0 acts as 1. The
 iteration count of each window is returned in bits 52:50 of its result
 word in ``pdaf_eco2`` and ``pdaf_eco2_metal`` alike.
@@ -425,7 +425,8 @@ Clocks
 
 ``clk_core`` and ``clk_link`` are asynchronous. Both enter on the south
 edge, 7 um apart, and have their own trees inside the block (Specification,
-Clock trees). In scan shift both are driven at 25 MHz. The chip's tree must
+Clock trees). Both clocks must run continuously while the block is in use.
+In scan shift both are driven at 25 MHz. The chip's tree must
 be balanced against the block's insertion delay at its clock pins, measured
 by ``make clock-report`` on each routed revision (rising edge, without
 derates).

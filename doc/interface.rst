@@ -96,9 +96,10 @@ A beat is transferred at each rising edge of ``clk_link`` at which both
 ``link_valid`` and ``link_ready`` are high. A result word is transferred at
 each rising edge of ``clk_core`` at which both ``res_valid`` and
 ``res_ready`` are high. Once ``res_valid`` is high, it stays high and
-``res_data`` stays unchanged until the word is transferred. Except as given
-under Acceptance rate, ``link_ready`` can fall at any edge, and the sender
-must not rely on it staying high.
+``res_data`` stays unchanged until the word is transferred. The sender may
+lower ``link_valid`` or change ``link_data`` at any edge at which no beat is
+transferred. Except as given under Acceptance rate, ``link_ready`` can fall
+at any edge, and the sender must not rely on it staying high.
 
 In operation ``test_mode`` and ``scan_en`` are tied to 0. Scan shift holds
 both at 1 and clocks ``clk_core`` and ``clk_link`` at 25 MHz.
@@ -238,8 +239,8 @@ loads may come anywhere between packets.
 
 The block holds two frames in its line buffer, one in each of two banks.
 Frames take the banks in turn, starting with bank 0 after a core reset, and
-a frame keeps its bank from its frame-start packet until its last window has
-finished.
+a frame keeps its bank from its frame-start packet until it leaves the
+block (below).
 
 Frame start
    If a frame is open, it is first ended as by a frame-end packet. The
@@ -277,9 +278,11 @@ the oldest frame in the block. At its turn:
 - Otherwise the window is processed as described in Result computation.
 
 Both status bits are set when both conditions hold. A window that is not
-processed gives zero in its shift, defocus and minimum-SAD fields. The bank
-is freed when the frame has ended and all its enabled windows have finished,
-or at once when a frame with no enabled window ends.
+processed gives zero in its shift, defocus and minimum-SAD fields.
+
+Frames leave the block in the order of their frame-start packets. A frame
+leaves, and frees its bank and its table store, once it has ended, all its
+enabled windows have finished and every older frame has left.
 
 Tables
 ------
@@ -287,12 +290,15 @@ Tables
 The block has two table stores. Each holds one complete table and is either
 valid or not. One of them is the current table. After a core reset neither
 is valid and store 0 is current. A store is bound while a frame in the block
-is bound to it, whether the store is valid or not.
+is bound to it, whether the store is valid or not. A window has finished
+once its result word is in the result queue, so a load sent before the CPU
+has taken the last word of an ended frame may find that frame's store bound
+or free.
 
 A table load writes the store that is not current, if that store is not
 bound. Otherwise it writes the current store, if that one is not bound.
 While both stores are bound, the load waits, and holds every packet behind
-it. The store that a load writes is not valid from the load's header on.
+it. A link reset drops a waiting load, and no store changes. The store that a load writes is not valid from the load's header on.
 A complete load makes its store valid and current. A load that is cut off,
 by a header, a reserved beat or a reset, leaves its store not valid.
 
@@ -511,10 +517,15 @@ the fourth iteration ends unsettled.
 Throughput
 ----------
 
-One iteration of one window takes at most 230 core cycles. A repeat
-iteration takes about 150 cycles and the first iteration of a window about
-190. The rate at which the link takes beats is given under Acceptance
-rate.
+Processing time is counted at the result port, with ``res_ready`` held
+high: from the result word of one window to that of the next enabled window
+of the same frame, when both lines of the next window are present before the
+first word leaves. A window of two iterations takes 379 core cycles by that
+count, and each further iteration adds 153: 532 cycles for three and 685
+for four. Divided by its iterations, a window therefore takes at most 190
+cycles an iteration (379 / 2, rounded up), within the limit of 230 for one
+iteration of one window. The rate at which the link takes beats is given
+under Acceptance rate.
 
 Back-pressure
 -------------
@@ -572,5 +583,10 @@ offered when it rises is taken.
      - Kept.
      - Discarded. ``res_valid`` is low while ``rst_core_n`` is low.
 
-A result word or beat can be transferred in the first cycle after a reset
-ends.
+``link_ready`` rises at most 7 ``clk_link`` cycles after the later reset pin
+rises: the core side's reset synchronizer and its up flag take three
+``clk_core`` cycles, less than three ``clk_link`` cycles, the flag's
+two-stage synchronizer and the ``link_ready`` register three more, and one
+cycle is allowed for a synchronizer stage that resolves late. After a link
+reset alone it rises after 5. Result words kept over a link reset can be
+transferred throughout it.

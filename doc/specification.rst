@@ -121,7 +121,10 @@ between windows, and the multiply-add stages open before the taps load.
 A repeat iteration takes 112 + 39 = 151 cycles. The first iteration of a
 window adds the zone copy (64 reads) and the first resample, about 190 cycles
 in all. Both are within the limit of 230. The last iteration of a window ends
-with its result word instead of a resample.
+with its result word instead of a resample. These figures count the schedule
+inside the block; the interface document (Throughput) gives the counts
+between result words at the port, 379 cycles for a window of two iterations
+and 153 for each further one.
 
 The number of lanes is the parameter ``LANES``. Below 48 lanes the stream
 would have to run twice, once for each part of the shift range, and an
@@ -561,7 +564,9 @@ Sizes and margins
      - 52 allowed, see Processing schedule.
    * - iteration
      - 190 cycles
-     - 230 allowed, first iteration of a window.
+     - 230 allowed. The bench's longest interval between the result words
+       of two windows of one frame, divided by the later window's
+       iterations and rounded up (Interface, Throughput).
 
 Floorplan
 ---------
@@ -1362,10 +1367,10 @@ pins and read registers (1.52 mW).
 
 The line buffer makes 80 reads an iteration (two slots of three over 40
 words) and 80 line writes a window, so a window of n iterations makes
-80n + 80 accesses in 190 + 151(n - 1) cycles, 0.68 accesses a busy cycle
-at the workload's n = 2.40. The 80 windows keep the engine busy for 32,100
-of the 36,868 cycles, so the workload averages 0.59 accesses a cycle,
-shared by five macros. A macro clocked only
+80n + 80 accesses in 190 + 151(n - 1) cycles of the processing schedule,
+0.68 accesses a busy cycle at the workload's n = 2.40. The 80 windows keep
+the engine busy for 32,100 of the 36,868 cycles, so the workload averages
+0.59 accesses a cycle, shared by five macros. A macro clocked only
 when selected therefore sees 0.096 to 0.145 of the edges, and a table macro
 0.083 to 0.139.
 
