@@ -56,8 +56,17 @@ module pdaf_config (
   assign open_present = present[open_bank];
   assign next_bank_free = ~bank_in_flight[next_bank];
 
+  // A bank that the loop releases in this cycle no longer binds its store, so
+  // that a table load right behind the frame end that releases it sees the
+  // frame gone, as every packet behind a frame end sees the frame ended.
+  logic [1:0] bank_binds;
+
+  for (genvar b = 0; b < 2; b++) begin : g_binds
+    assign bank_binds[b] = bank_in_flight[b] && !(bank_release && oldest_bank == b);
+  end
+
   for (genvar s = 0; s < 2; s++) begin : g_store
-    assign store_bound[s] = (bank_in_flight[0] && store[0] == s) || (bank_in_flight[1] && store[1] == s);
+    assign store_bound[s] = (bank_binds[0] && store[0] == s) || (bank_binds[1] && store[1] == s);
   end
 
   logic dropped_now;

@@ -120,6 +120,41 @@ unit-sram-clock-netlist: unit-sram-synth $(UNIT_SRAM_BENCH)
 
 unit-sram-clock: unit-sram-clock-rtl unit-sram-clock-netlist
 
+# table load that follows a frame end, on the whole block
+# UNIT_LOAD_RTL names a copy of rtl/ to run the test on a patched revision.
+# The list of sources is kept in a file, so that a change of copy rebuilds.
+UNIT_LOAD_RTL ?= rtl
+UNIT_LOAD_DIR ?= $(UNIT_DIR)/load_after_end
+UNIT_LOAD := $(UNIT_LOAD_DIR)/Vpdaf_load_after_end_tb
+UNIT_LOAD_FILES := pdaf_pkg pdaf_sync pdaf_reset_sync pdaf_clock_gate pdaf_lb_ram pdaf_tb_ram \
+  pdaf_link_rx pdaf_packet pdaf_config pdaf_line_buffer pdaf_table pdaf_vignette pdaf_convolver \
+  pdaf_sad_lane pdaf_correlator pdaf_min_search pdaf_loop pdaf_result pdaf_top
+UNIT_LOAD_SOURCES := $(UNIT_LOAD_FILES:%=$(UNIT_LOAD_RTL)/%.sv)
+UNIT_LOAD_MODELS := \
+  $(UNIT_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(UNIT_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+  $(UNIT_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+  $(UNIT_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+$(UNIT_LOAD_DIR)/sources.f: FORCE
+	mkdir -p $(UNIT_LOAD_DIR)
+	printf '%s\n' $(abspath $(UNIT_LOAD_SOURCES)) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(UNIT_LOAD): tests/unit/pdaf_load_after_end_tb.sv $(UNIT_LOAD_DIR)/sources.f $(UNIT_LOAD_SOURCES)
+	verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module pdaf_load_after_end_tb -Mdir $(UNIT_LOAD_DIR) \
+	  -f $(UNIT_LOAD_DIR)/sources.f $(UNIT_LOAD_MODELS) tests/unit/pdaf_load_after_end_tb.sv
+
+# Each case prints one PASS or FAIL line, and the simulator exits with an
+# error when any case fails.
+.PHONY: unit-load-after-end FORCE
+FORCE:
+
+unit-load-after-end: $(UNIT_LOAD)
+	set -o pipefail; $(UNIT_LOAD) | grep -v ' Reading \| Writing ' | tee $(UNIT_LOAD_DIR)/load_after_end.log
+	grep -q '^load after end passed' $(UNIT_LOAD_DIR)/load_after_end.log
+
 # The revisions' copies run this file without tools/, and only the tests
 # above need the simulator.
 -include tools/tools.mk
