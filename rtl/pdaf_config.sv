@@ -56,17 +56,14 @@ module pdaf_config (
   assign open_present = present[open_bank];
   assign next_bank_free = ~bank_in_flight[next_bank];
 
-  // A bank that the loop releases in this cycle no longer binds its store, so
-  // that a table load right behind the frame end that releases it sees the
-  // frame gone, as every packet behind a frame end sees the frame ended.
-  logic [1:0] bank_binds;
-
-  for (genvar b = 0; b < 2; b++) begin : g_binds
-    assign bank_binds[b] = bank_in_flight[b] && !(bank_release && oldest_bank == b);
-  end
+  // The loop releases a frame that its end lets leave in the cycle after the
+  // end, and the release takes effect at the edge after that. Both stores
+  // count as bound in the cycle after a frame end, so that a table load right
+  // behind it waits one cycle and sees the frame gone.
+  logic end_before;
 
   for (genvar s = 0; s < 2; s++) begin : g_store
-    assign store_bound[s] = (bank_binds[0] && store[0] == s) || (bank_binds[1] && store[1] == s);
+    assign store_bound[s] = end_before || (bank_in_flight[0] && store[0] == s) || (bank_in_flight[1] && store[1] == s);
   end
 
   logic dropped_now;
@@ -77,9 +74,11 @@ module pdaf_config (
     if (!rst_n) begin
       next_bank <= 1'b0;
       oldest_bank <= 1'b0;
+      end_before <= 1'b0;
     end else begin
       next_bank <= next_bank ^ frame_start;
       oldest_bank <= oldest_bank ^ bank_release;
+      end_before <= frame_end;
     end
   end
 
