@@ -46,6 +46,9 @@ proc patch_arguments {work} {
   if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
     lappend arguments --spares $::env(ECO_SPARES)
   }
+  if {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""} {
+    lappend arguments --edit $::env(ECO_EDIT)
+  }
   if {[info exists ::env(ECO_MULTIPLEXER_REACH)] && $::env(ECO_MULTIPLEXER_REACH) ne ""} {
     lappend arguments --multiplexer-reach $::env(ECO_MULTIPLEXER_REACH)
   }

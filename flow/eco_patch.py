@@ -1326,6 +1326,151 @@ def assign_spares(patch, spares, clocks, first=(), rounds=12):
     return assigned
 
 
+def members(netlist):
+    result = defaultdict(set)
+    for inst, pins in netlist.connections.items():
+        for pin, net in pins.items():
+            result[net].add((inst, pin))
+    for port, net in netlist.port_nets.items():
+        result[net].add(("", port))
+    return result
+
+
+def write_script(path, patch, centre, start_members, assigned, swapped=()):
+    """The patch as edits of the database, and the lists that the layout
+    session reads: nets touched and extended, new cells, spares taken."""
+    database = patch.database
+
+    def quoted_inst(name):
+        return "{" + database.inst_names.get(name, database_name(name)) + "}"
+
+    def quoted(name):
+        return "{" + database.net_names.get(name, database_name(name)) + "}"
+
+    with open(path, "w") as script:
+        for operation in patch.operations:
+            kind = operation[0]
+            if kind == "net":
+                script.write(f"eco_net {quoted(operation[1])}\n")
+            elif kind == "cell":
+                name = operation[1]
+                x, y = database.locations.get(name, (centre[0], centre[1], ""))[:2]
+                script.write(f"eco_cell {quoted_inst(name)} {operation[2]} {x} {y}\n")
+            elif kind == "connect":
+                script.write(f"eco_connect {quoted_inst(operation[1])} {operation[2]} {quoted(operation[3])}\n")
+            elif kind == "remove":
+                script.write(f"eco_remove {quoted_inst(operation[1])}\n")
+            elif kind == "remove_net":
+                script.write(f"eco_remove_net {quoted(operation[1])}\n")
+            elif kind == "port":
+                script.write(f"eco_port {operation[1]} {quoted(operation[2])}\n")
+        end_members = members(database)
+        touched = sorted(net for net in end_members if end_members[net] != start_members.get(net))
+        extended = [net for net in touched if end_members[net] - start_members.get(net, set())]
+        for name, items, quote in (("eco_touched_nets", touched, quoted), ("eco_extended_nets", extended, quoted),
+                                   ("eco_new_cells", patch.added + list(swapped), quoted_inst),
+                                   ("eco_spare_cells", sorted(assigned.values()), quoted_inst)):
+            script.write(f"set {name} [list \\\n")
+            for item in items:
+                script.write(f"  {quote(item)} \\\n")
+            script.write("]\n")
+    return touched
+
+
+# edits
+# A change that synthesis spreads over the cones of many registers, such as
+# a new term deep in control logic, is given as an edit of the routed
+# netlist instead: new cells on free spares of named kinds, and pins of base
+# cells handed to the nets that they make; a pin given 0 or 1 takes the
+# nearest tie of that value. An edit names the pins and nets
+# that it expects and stops where one differs. Random signatures seldom
+# reach a term that rare, so the equivalence proof of the routed netlist
+# against the changed RTL is the edit's check.
+
+def read_edit(path):
+    lines = []
+    with open(path) as edit:
+        for number, line in enumerate(edit, 1):
+            words = line.split("#")[0].split()
+            if words:
+                lines.append((f"{path}:{number}", words))
+    return lines
+
+
+def apply_edit(path, patch):
+    """Applies the edit to the database; returns the new cells."""
+    database = patch.database
+    library = patch.library
+    made_nets = {}
+    made_cells = {}
+    constants = []
+    for where, words in read_edit(path):
+        operation, operands = words[0], words[1:]
+
+        def net_of(name):
+            if name in made_nets:
+                return made_nets[name]
+            if name in database.driver or name in database.loads:
+                return name
+            sys.exit(f"eco_patch: {where}: no net {name} in the database")
+
+        if operation == "expect" and len(operands) == 3:
+            inst, pin, net = operands
+            if inst not in database.connections:
+                sys.exit(f"eco_patch: {where}: no cell {inst} in the database")
+            if database.connections[inst].get(pin) != net:
+                sys.exit(f"eco_patch: {where}: {inst}/{pin} is on {database.connections[inst].get(pin)}, not {net}")
+        elif operation == "net" and len(operands) == 1:
+            made_nets[operands[0]] = patch.new_net(f"{patch.prefix}_{operands[0]}")
+        elif operation == "cell" and len(operands) == 2:
+            made_cells[operands[0]] = patch.new_cell(f"{patch.prefix}_{operands[0]}", patch.pool.master(operands[1]))
+        elif operation == "connect" and len(operands) == 3 and operands[0] in made_cells and operands[2] in ("0", "1"):
+            constants.append((made_cells[operands[0]], operands[1], int(operands[2])))
+        elif operation == "connect" and len(operands) == 3 and operands[0] in made_cells:
+            patch.connect(made_cells[operands[0]], operands[1], net_of(operands[2]))
+        elif operation == "move" and len(operands) == 3 and operands[0] in database.connections:
+            inst, pin, net = operands
+            if pin not in database.connections[inst] or pin_direction(library, database.masters[inst], pin) != "input":
+                sys.exit(f"eco_patch: {where}: {inst} has no connected input {pin}")
+            patch.connect(inst, pin, net_of(net))
+        else:
+            sys.exit(f"eco_patch: {where}: cannot read '{' '.join(words)}'")
+    # a constant comes from the tie nearest the cell's other connections
+    for inst, pin, value in constants:
+        x, y = connection_centre(patch, inst)
+        patch.connect(inst, pin, patch.constant(value, x, y))
+    # A spare register keeps its clock leaf and its place in its chain.
+    for name, inst in made_cells.items():
+        kept = ("CLK", "SCD", "SCE") if library[database.masters[inst]].sequential else ()
+        unconnected = sorted(set(library[database.masters[inst]].pins) - set(database.connections[inst]) - set(kept))
+        if unconnected:
+            sys.exit(f"eco_patch: {path}: cell {name} leaves {', '.join(unconnected)} unconnected")
+    return list(made_cells.values())
+
+
+def edit_main(args, database, patch, start_members):
+    cells = apply_edit(args.edit, patch)
+    assigned = assign_spares(patch, patch.pool, {})
+    for cell, spare in assigned.items():
+        patch.take_spare(cell, spare)
+    write_script(args.patch, patch, (0, 0), start_members, assigned)
+    with open(args.chains) as source, open(args.chains_out, "w") as target:
+        target.write(source.read())
+    used = defaultdict(list)
+    for spare in assigned.values():
+        used[database.masters[spare]].append(spare)
+    for inst in patch.constants:
+        used[database.masters[inst]].append(inst)
+    with open(args.report, "w") as report:
+        report.write(f"edit {args.edit}\n")
+        report.write(f"cells added {len(cells)}\n")
+        report.write(f"spares taken {sum(len(names) for names in used.values())}\n")
+        for master in sorted(set(patch.pool.start) | set(used)):
+            report.write(f"spares {master} taken {len(used[master])} of {len(patch.pool.start.get(master, []))}\n")
+        for cell, spare in sorted(assigned.items()):
+            report.write(f"spare {spare} {database.masters[spare]} for {cell}\n")
+
+
 def main():
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser(description="functional patch of a routed database")
@@ -1347,6 +1492,7 @@ def main():
     parser.add_argument("--metal-only", action="store_true", help="take spares for new cells and remove none")
     parser.add_argument("--priority-port", action="append", default=[],
                         help="input port whose new cells choose their spares first")
+    parser.add_argument("--edit", help="an edit of the routed netlist in place of the copied cones")
     parser.add_argument("--multiplexer-reach", type=float,
                         help="um from a new multiplexer's place beyond which NAND2 gates rebuild it")
     args = parser.parse_args()
@@ -1366,15 +1512,6 @@ def main():
     new.build(library)
     database.build(library, directions)
 
-    def members(netlist):
-        result = defaultdict(set)
-        for inst, pins in netlist.connections.items():
-            for pin, net in pins.items():
-                result[net].add((inst, pin))
-        for port, net in netlist.port_nets.items():
-            result[net].add(("", port))
-        return result
-
     start_members = members(database)
     spare_pattern = re.compile(fnmatch.translate(args.spares)) if args.spares else None
     spare_cells = {inst for inst in database.masters if spare_pattern and spare_pattern.match(inst)}
@@ -1386,6 +1523,11 @@ def main():
         patch.inverter = patch.pool.master("inv")
 
     keys = Keys(library)
+    if args.edit:
+        if not args.metal_only:
+            sys.exit("eco_patch: an edit takes spares, so it needs --metal-only")
+        edit_main(args, database, patch, start_members)
+        return
     old_keys = keys.of(old)
     new_keys = keys.of(new)
     orders = hold_orders(args.orders, patch, keys) if args.orders else []
@@ -1867,39 +2009,7 @@ def main():
     joined = [(assigned.get(inst, inst), chain, neighbour, clock) for inst, chain, neighbour, clock in joined]
 
     # patch script
-    def quoted_inst(name):
-        return "{" + database.inst_names.get(name, database_name(name)) + "}"
-
-    def quoted(name):
-        return "{" + database.net_names.get(name, database_name(name)) + "}"
-
-    with open(args.patch, "w") as script:
-        for operation in patch.operations:
-            kind = operation[0]
-            if kind == "net":
-                script.write(f"eco_net {quoted(operation[1])}\n")
-            elif kind == "cell":
-                name = operation[1]
-                x, y = database.locations.get(name, (centre[0], centre[1], ""))[:2]
-                script.write(f"eco_cell {quoted_inst(name)} {operation[2]} {x} {y}\n")
-            elif kind == "connect":
-                script.write(f"eco_connect {quoted_inst(operation[1])} {operation[2]} {quoted(operation[3])}\n")
-            elif kind == "remove":
-                script.write(f"eco_remove {quoted_inst(operation[1])}\n")
-            elif kind == "remove_net":
-                script.write(f"eco_remove_net {quoted(operation[1])}\n")
-            elif kind == "port":
-                script.write(f"eco_port {operation[1]} {quoted(operation[2])}\n")
-        end_members = members(database)
-        touched = sorted(net for net in end_members if end_members[net] != start_members.get(net))
-        extended = [net for net in touched if end_members[net] - start_members.get(net, set())]
-        for name, items, quote in (("eco_touched_nets", touched, quoted), ("eco_extended_nets", extended, quoted),
-                                   ("eco_new_cells", patch.added + swapped, quoted_inst),
-                                   ("eco_spare_cells", sorted(assigned.values()), quoted_inst)):
-            script.write(f"set {name} [list \\\n")
-            for item in items:
-                script.write(f"  {quote(item)} \\\n")
-            script.write("]\n")
+    touched = write_script(args.patch, patch, centre, start_members, assigned, swapped)
 
     with open(args.chains_out, "w") as chain_file:
         chain_file.write(header)
