@@ -136,8 +136,19 @@ ci-eco-function: eco1-src eco2-src
 
 ci-turnaround:
 	$(MAKE) -f tests/unit/unit.mk unit BUILD=$(BUILD)
+	$(MAKE) load-after-end
 	$(MAKE) eco1-turnaround eco2-turnaround pdaf_100-turnaround pdaf_lp-turnaround pdaf_3to2-turnaround
 	$(MAKE) pdaf_lp-sram-clock
+
+# a table load right behind a frame end, on the block's RTL and on the copy
+# of each revision whose RTL differs from it
+LOAD_AFTER_END_COPIES := eco1 eco2 pdaf_100 pdaf_lp
+
+.PHONY: load-after-end
+load-after-end: $(LOAD_AFTER_END_COPIES:%=%-src)
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit-load-after-end BUILD=$(BUILD)
+	$(foreach copy,$(LOAD_AFTER_END_COPIES),$(MAKE) --no-print-directory -f tests/unit/unit.mk unit-load-after-end \
+	  BUILD=$(BUILD) UNIT_LOAD_RTL=$(BUILD)/$(copy)/src/rtl UNIT_LOAD_DIR=$(BUILD)/$(copy)/sim/unit/load_after_end;)
 
 ci-four-state:
 	$(MAKE) four-state-check
@@ -207,6 +218,8 @@ check-cases: frozen-layout-cases clock-report-check
 	tests/cases/power_breakdown/run.sh
 	tests/cases/limit_decode/run.sh $(BUILD)/cases/limit_decode
 	tests/cases/config_proof/run.sh $(BUILD)/cases/config_proof
+	$(MAKE) --no-print-directory base-src
+	tests/cases/load_after_end/run.sh $(BUILD)/base/src/rtl
 
 # floorplan check of the routed block and revisions
 floorplan-routed:
@@ -271,7 +284,9 @@ SIGNOFF_LOG := $(BUILD)/signoff-run.log
 # after three attempts. Its run takes no release bars, and its step passes on
 # an open verdict, which still fails on any miss not listed there.
 SIGNOFF_OPEN_REVISIONS := eco2_metal
-signoff_args = $(if $(filter $(1),$(SIGNOFF_OPEN_REVISIONS)),,$(SIGNOFF_ARGS))
+# A recording run adds --record to every revision's run, the open one's too.
+SIGNOFF_RECORD ?=
+signoff_args = $(if $(filter $(1),$(SIGNOFF_OPEN_REVISIONS)),,$(SIGNOFF_ARGS)) $(SIGNOFF_RECORD)
 signoff_verdicts = $(if $(filter $(1),$(SIGNOFF_OPEN_REVISIONS)),PASS|OPEN,PASS)
 signoff_step = echo "== $(1)"; if $(2); then echo "$(1): passed" >>$(SIGNOFF_STEP_LIST); else echo "$(1): FAILED" | tee -a $(SIGNOFF_STEP_LIST); fi
 
@@ -280,10 +295,11 @@ signoff:
 	@$(call signoff_step,route,$(MAKE) --no-print-directory route)
 	@$(call signoff_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	@$(call signoff_step,power-sources,$(MAKE) --no-print-directory power-sources)
-	@$(call signoff_step,signoff,signoff run signoff/pdaf.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); grep -qE '^SIGNOFF PASS( |$$)' $(SIGNOFF_LOG))
+	@$(call signoff_step,signoff,signoff run signoff/pdaf.toml $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOG); grep -qE '^SIGNOFF PASS( |$$)' $(SIGNOFF_LOG))
 	@$(call signoff_step,reset-order,$(MAKE) --no-print-directory reset-order)
 	@$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state-check)
 	@$(call signoff_step,turnaround,$(MAKE) --no-print-directory -f tests/unit/unit.mk unit BUILD=$(BUILD))
+	@$(call signoff_step,load-after-end,$(MAKE) --no-print-directory load-after-end)
 	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory ci-floorplan)
 	@$(call signoff_step,floorplan-routed,$(MAKE) --no-print-directory floorplan-routed)
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD))
@@ -299,11 +315,11 @@ signoff:
 	@$(foreach revision,eco1 eco2 eco1_metal eco2_metal,$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)
 	@$(foreach revision,eco2 eco2_metal,$(call signoff_step,four-state-netlist-$(revision),$(MAKE) --no-print-directory -f tests/four_state/four_state.mk $(revision)-four-state-netlist BUILD=$(BUILD));)
 	@$(call signoff_step,four-state-limit-eco2,BUILD=$(BUILD) tests/cases/four_state_limit/run.sh $(BUILD)/eco2/final/$(TOP).v)
-	@$(call signoff_step,four-state-limit-eco2_metal,BUILD=$(BUILD) tests/cases/four_state_limit/run.sh $(BUILD)/eco2_metal/final/$(TOP).v "$$(awk '/^spare .* for u_config.g_set.1..limit_q.2./ {print $$2}' $(BUILD)/eco2_metal/layout/reports/patch.rpt)")
+	@$(call signoff_step,four-state-limit-eco2_metal,BUILD=$(BUILD) tests/cases/four_state_limit/run.sh $(BUILD)/eco2_metal/final/$(TOP).v "$$(awk '/^spare .* for u_config.g_set.1..limit_q.2./ {print $$2}' $(BUILD)/eco2_metal_base/layout/reports/patch.rpt)")
 	@$(foreach revision,eco1_metal eco2_metal,$(call signoff_step,spare-report-$(revision),$(MAKE) --no-print-directory spare-report-$(revision));)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,power-sources-$(revision),$(MAKE) --no-print-directory $(revision)-power-sources);)
-	@$(foreach revision,$(REVISIONS),$(call signoff_step,signoff-$(revision),signoff run signoff/$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
+	@$(foreach revision,$(REVISIONS),$(call signoff_step,signoff-$(revision),signoff run signoff/$(revision).toml $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
 	@$(foreach revision,$(REVISIONS),$(foreach check,turnaround four-state floorplan floorplan-routed scan-shift,$(call signoff_step,$(check)-$(revision),$(MAKE) --no-print-directory $(revision)-$(check));))
 	@$(call signoff_step,sram-clock-pdaf_lp,$(MAKE) --no-print-directory pdaf_lp-sram-clock)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)

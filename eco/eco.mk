@@ -10,9 +10,17 @@ ECO_FROZEN := $(sort $(wildcard rtl/* tb/* tests/unit/* tests/four_state/* const
 # more, against which its routed netlist is proved (eco/metal_proof.mk).
 ECO_PATCHES_eco2_metal_rtl := $(ECO_PATCHES_eco2) $(sort $(wildcard eco/eco2_metal/*.patch))
 
+# The metal-only revisions keep the base layers of release 1.5, which were
+# drawn from the RTL before the store-release fix. eco/base/rtl.patch takes
+# the frozen sources back to that RTL, for the block and for each ECO.
+ECO_PATCHES_base := $(sort $(wildcard eco/base/*.patch))
+ECO_PATCHES_eco1_base := $(ECO_PATCHES_base) $(ECO_PATCHES_eco1)
+ECO_PATCHES_eco2_base := $(ECO_PATCHES_base) $(ECO_PATCHES_eco2)
+BASES := base eco1_base eco2_base
+
 # The speed grade and the low-power revision take the same copies, with their
 # own patches.
-PATCHED := $(ECOS) eco2_metal_rtl $(REVISIONS)
+PATCHED := $(ECOS) eco2_metal_rtl $(BASES) $(REVISIONS)
 
 .PHONY: $(PATCHED:%=%-src) $(PATCHED:%=%-sim) $(ECOS:%=%-synth) $(PATCHED:%=%-turnaround)
 
@@ -81,10 +89,19 @@ ECO_SPARE_DONT_USE = $(shell python3 -c 'import re, sys; \
   print(" ".join(sorted(name for name, text in ((re.match(r"\w+", cell).group(0), cell) for cell in cells) \
     if name not in kinds and not sequential(text))))' $(CELL_LIB) $(ECO_SPARE_KINDS))
 
+# Each metal-only revision is its change of release 1.5 on that release's
+# base layers, with the store-release fix made in metal on top, so each ECO
+# is mapped twice: before the fix and with it.
 ECO_METAL := eco1_metal eco2_metal
+ECO_METAL_SOURCE_eco1_metal := eco1
+ECO_METAL_SOURCE_eco2_metal := eco2
+ECO_METAL_SOURCE_eco1_metal_base := eco1_base
+ECO_METAL_SOURCE_eco2_metal_base := eco2_base
+ECO_METAL_SYNTHS := $(ECO_METAL) $(ECO_METAL:%=%_base)
 
-.PHONY: $(ECO_METAL:%=%-synth)
+.PHONY: $(ECO_METAL_SYNTHS:%=%-synth)
 
-$(ECO_METAL:%=%-synth): %_metal-synth: %-src
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(BUILD)/$*/src/design.json SYNTH_DIR=$(BUILD)/$*_metal/synth \
+$(ECO_METAL_SYNTHS:%=%-synth): %-synth:
+	$(MAKE) --no-print-directory $(ECO_METAL_SOURCE_$*)-src
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(BUILD)/$(ECO_METAL_SOURCE_$*)/src/design.json SYNTH_DIR=$(BUILD)/$*/synth \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(ECO_SPARE_DONT_USE)"

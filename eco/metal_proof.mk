@@ -36,8 +36,9 @@ $(ECO_CONFIG_PROOF_DIR)/passed: $(ECO_CONFIG_PROOF_DIR)/inputs.sha
 	  --golden $(ECO_CONFIG_GOLDEN) --form $(ECO_CONFIG_FORM) --out $(ECO_CONFIG_PROOF_DIR)
 	touch $@
 
-# The spare registers take the names of the registers that they stand for, in
-# a copy that is written only where its content changes.
+# The spare registers take the names of the registers that they stand for, as
+# ECO 2's metal patch gave them, in a copy that is written only where its
+# content changes.
 eco2_metal-proof-netlist: eco2_metal
-	python3 eco/eco2_metal/rename_spares.py $(BUILD)/eco2_metal/layout/reports/patch.rpt \
+	python3 eco/eco2_metal/rename_spares.py $(BUILD)/eco2_metal_base/layout/reports/patch.rpt \
 	  $(BUILD)/eco2_metal/final/$(TOP).v $(ECO_PROOF_NETLIST_eco2_metal)

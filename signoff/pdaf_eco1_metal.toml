@@ -4,7 +4,7 @@ design = "build/eco1/src/design.json"
 [vars]
 macro_views = "build/flow/views"
 
-# The patch is copied from a synthesis of ECO 1's RTL onto the spare kinds
+# The patches are copied from syntheses of ECO 1's RTL onto the spare kinds
 # alone, which rebuilds the multipliers from other gates, and the proof
 # leaves those registers undecided against the routed block's own
 # multipliers. The final netlist is therefore proved against ECO 1's plain
@@ -100,13 +100,13 @@ reason = "Scan flops and their chains are added in the layout flow, after synthe
 [power]
 workload = "test=workload,seed=11"
 
-# ECO 1 made on the routed block with its spare cells, in metal and vias
-# alone. Every cell of the start, fill and taps too, keeps its master and
-# place. Pins, their order, the ports, the outline and the clock tree stay as
+# ECO 1, then the store-release fix, made on release 1.5's routed block with
+# its spare cells, in metal and vias alone. Every cell of the start, fill and
+# taps too, keeps its master and place. Pins, their order, the ports, the outline and the clock tree stay as
 # they are. Macros and the power grid are held by the project's own check of
 # the final DEF.
 [frozen]
-start = "build/flow/final/pdaf_top.def"
+start = "build/base/flow/final/pdaf_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 
 # an ECO adds or moves at most 1.5% of the start's 42,453 placed cells (fill

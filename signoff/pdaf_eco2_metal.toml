@@ -4,9 +4,10 @@ design = "build/eco2/src/design.json"
 [vars]
 macro_views = "build/flow/views"
 
-# The final netlist is ECO 1 in metal with ECO 2 patched on, both copied from
-# syntheses onto the spare kinds alone, and is proved against ECO 2's plain
-# synthesis of the same RTL, as for ECO 1 in metal.
+# The final netlist is ECO 1 in metal with ECO 2 and the store-release fix
+# patched on, all copied from syntheses onto the spare kinds alone, and is
+# proved against ECO 2's plain synthesis of the same RTL, as for ECO 1 in
+# metal.
 [files]
 synth = "build/eco2/synth/pdaf_top.v"
 def = "build/eco2_metal/final/pdaf_top.def"
@@ -98,13 +99,13 @@ reason = "Scan flops and their chains are added in the layout flow, after synthe
 [power]
 workload = "test=workload,seed=11"
 
-# ECO 2 made on ECO 1 in metal with the spare cells that ECO 1 left, in
-# metal and vias alone. Every cell of the block, fill and taps too, keeps its
+# ECO 2 made on ECO 1 in metal with the spare cells that ECO 1 left, then
+# the store-release fix, in metal and vias alone on release 1.5's block. Every cell of the block, fill and taps too, keeps its
 # master and place. Pins, their order, the ports, the outline and the clock
 # tree stay as they are. Macros and the power grid are held by the project's
 # own check of the final DEF.
 [frozen]
-start = "build/flow/final/pdaf_top.def"
+start = "build/base/flow/final/pdaf_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 
 # an ECO adds or moves at most 1.5% of the start's 42,453 placed cells (fill
