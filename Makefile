@@ -284,9 +284,7 @@ SIGNOFF_LOG := $(BUILD)/signoff-run.log
 # after three attempts. Its run takes no release bars, and its step passes on
 # an open verdict, which still fails on any miss not listed there.
 SIGNOFF_OPEN_REVISIONS := eco2_metal
-# A recording run adds --record to every revision's run, the open one's too.
-SIGNOFF_RECORD ?=
-signoff_args = $(if $(filter $(1),$(SIGNOFF_OPEN_REVISIONS)),,$(SIGNOFF_ARGS)) $(SIGNOFF_RECORD)
+signoff_args = $(if $(filter $(1),$(SIGNOFF_OPEN_REVISIONS)),,$(SIGNOFF_ARGS))
 signoff_verdicts = $(if $(filter $(1),$(SIGNOFF_OPEN_REVISIONS)),PASS|OPEN,PASS)
 signoff_step = echo "== $(1)"; if $(2); then echo "$(1): passed" >>$(SIGNOFF_STEP_LIST); else echo "$(1): FAILED" | tee -a $(SIGNOFF_STEP_LIST); fi
 
@@ -295,7 +293,7 @@ signoff:
 	@$(call signoff_step,route,$(MAKE) --no-print-directory route)
 	@$(call signoff_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	@$(call signoff_step,power-sources,$(MAKE) --no-print-directory power-sources)
-	@$(call signoff_step,signoff,signoff run signoff/pdaf.toml $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOG); grep -qE '^SIGNOFF PASS( |$$)' $(SIGNOFF_LOG))
+	@$(call signoff_step,signoff,signoff run signoff/pdaf.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); grep -qE '^SIGNOFF PASS( |$$)' $(SIGNOFF_LOG))
 	@$(call signoff_step,reset-order,$(MAKE) --no-print-directory reset-order)
 	@$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state-check)
 	@$(call signoff_step,turnaround,$(MAKE) --no-print-directory -f tests/unit/unit.mk unit BUILD=$(BUILD))
@@ -319,7 +317,7 @@ signoff:
 	@$(foreach revision,eco1_metal eco2_metal,$(call signoff_step,spare-report-$(revision),$(MAKE) --no-print-directory spare-report-$(revision));)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,power-sources-$(revision),$(MAKE) --no-print-directory $(revision)-power-sources);)
-	@$(foreach revision,$(REVISIONS),$(call signoff_step,signoff-$(revision),signoff run signoff/$(revision).toml $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
+	@$(foreach revision,$(REVISIONS),$(call signoff_step,signoff-$(revision),signoff run signoff/$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
 	@$(foreach revision,$(REVISIONS),$(foreach check,turnaround four-state floorplan floorplan-routed scan-shift,$(call signoff_step,$(check)-$(revision),$(MAKE) --no-print-directory $(revision)-$(check));))
 	@$(call signoff_step,sram-clock-pdaf_lp,$(MAKE) --no-print-directory pdaf_lp-sram-clock)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
@@ -332,6 +330,17 @@ signoff:
 	failed=$$(grep -c ': FAILED$$' $(SIGNOFF_STEP_LIST) || true); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off records figures only in a run of its own, not at the release
+# bars, so after a change that moves them each revision is recorded in turn,
+# into the folder that make signoff uses, before make signoff runs.
+SIGNOFF_REVISIONS := pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_eco2_metal $(REVISIONS)
+signoff_out = $(if $(filter pdaf,$(1)),$(BUILD)/signoff/pdaf,$(BUILD)/$(patsubst pdaf_eco%,eco%,$(1))/signoff)
+
+.PHONY: signoff-record
+signoff-record:
+	@$(foreach revision,$(SIGNOFF_REVISIONS),signoff run signoff/$(revision).toml --record --out $(call signoff_out,$(revision)) \
+	  2>&1 | tee $(BUILD)/record-$(revision).log; grep -qE '^SIGNOFF (PASS|OPEN) ' $(BUILD)/record-$(revision).log;)
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/equivalence-*
