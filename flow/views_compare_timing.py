@@ -101,10 +101,12 @@ def main():
         low, high = ranges.get(label, ((float("inf"), ""), (float("-inf"), "")))
         ranges[label] = (min(low, (pessimism, name)), max(high, (pessimism, name)))
         message = f"{name} {label}, flat {time:.4f}, model {other:.4f}, model minus flat {difference:+.4f} ns"
-        if pessimism < -arguments.tolerance:
+        # Both files give times to 0.1 ps, so a difference is judged at that
+        # resolution: one exactly at a limit passes.
+        if round(pessimism, 4) < -arguments.tolerance:
             print(f"FAIL timing model: {message}, optimistic")
             failures += 1
-        elif pessimism > arguments.pessimism:
+        elif round(pessimism, 4) > arguments.pessimism:
             print(f"FAIL timing model: {message}, pessimistic beyond {arguments.pessimism:.3f} ns")
             failures += 1
 

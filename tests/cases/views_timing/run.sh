@@ -21,6 +21,7 @@ done <<'CASES'
 underated underated.txt timing model: res_data[0] output max, flat 4.9336, model 4.6993, model minus flat -0.2343 ns, optimistic
 underated_min underated.txt timing model: res_data[0] output min, flat 4.2714, model 4.4959, model minus flat +0.2245 ns, optimistic
 setup setup_optimistic.txt timing model: link_valid setup
+over_limit over_limit.txt timing model: link_valid setup, flat 11.8796, model 11.8817, model minus flat +0.0021 ns, optimistic
 hold hold_optimistic.txt timing model: res_ready hold
 output_min output_min_optimistic.txt timing model: scan_out[4] output min
 pessimistic pessimistic.txt timing model: res_valid output max, flat 5.0965, model 5.2500, model minus flat +0.1535 ns, pessimistic beyond 0.100 ns
@@ -41,6 +42,17 @@ if [ $code -eq 0 ] && grep -qF "0 failures" <<<"$output"; then
 else
   echo "$output"
   echo "WRONG derated: exit $code"
+  status=1
+fi
+
+# a model optimistic by exactly the limit, at the files' resolution of 0.1 ps
+output=$($compare "$here/at_limit.txt")
+code=$?
+if [ $code -eq 0 ] && grep -qF "0 failures" <<<"$output"; then
+  echo "ok    at_limit: $(grep -F "setup pessimism" <<<"$output")"
+else
+  echo "$output"
+  echo "WRONG at_limit: exit $code"
   status=1
 fi
 
