@@ -102,12 +102,12 @@ workload = "test=workload,seed=11"
 start = "build/flow/final/pdaf_top.def"
 keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
 
-# an ECO adds or moves at most 1.5% of the start's 42,453 placed cells (fill
+# an ECO adds or moves at most 1.5% of the start's 42,168 placed cells (fill
 # and tap cells and macros aside), as one count
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_moved"
-max = 636
+max = 632
 
 # outline frozen with the RTL
 [[goal]]

@@ -106,12 +106,12 @@ keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
 except = ["u_config.g_set*.limit_q*"]
 reason = "New flops of the iteration-limit register join existing clock leaves."
 
-# an ECO adds or moves at most 1.5% of the start's 42,492 placed cells (fill
+# an ECO adds or moves at most 1.5% of the start's 42,215 placed cells (fill
 # and tap cells and macros aside), as one count
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_moved"
-max = 637
+max = 633
 
 # outline frozen with the RTL
 [[goal]]
