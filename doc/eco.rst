@@ -16,7 +16,7 @@ scan chains. Both revisions ship.
      - Change
    * - ``pdaf``
      - RTL freeze
-     - The frozen block.
+     - The frozen block, with the store-release fix.
    * - ``pdaf_eco1``
      - ``pdaf``
      - Minima at the two outermost shifts are flagged out of range.
@@ -25,13 +25,21 @@ scan chains. Both revisions ship.
      - An iteration limit set by register, and the iteration count in the
        result word.
    * - ``pdaf_eco1_metal``
-     - ``pdaf``
-     - The change of ``pdaf_eco1`` in metal and vias alone, on the spare
-       cells, for use once the base layers are fixed.
+     - ``pdaf`` of release 1.5
+     - The change of ``pdaf_eco1`` and the store-release fix in metal and
+       vias alone, on the spare cells, for chips with release 1.5's base
+       layers.
 
-The frozen RTL and scripts stay as they are, so that make rebuilds the
-frozen database. The RTL and testbench changes of each ECO are patches in
-``eco/``, which make applies to a copy of the sources.
+The RTL and testbench changes of each ECO are patches in ``eco/``, which
+make applies to a copy of the sources.
+
+After release 1.5 the block's RTL took one fix, the store-release fix
+(below), which every revision carries. The block, both ECO revisions, the
+speed grade, the low-power revision and the derivative are laid out again
+from the fixed RTL by their own flows. The metal-only revisions serve chips
+whose base layers are those of release 1.5: they start from release 1.5's
+routed databases, which make rebuilds from the RTL before the fix
+(``eco/base/rtl.patch``), and take the fix in metal as well.
 
 ECO 1: out-of-range minima
 --------------------------
@@ -414,8 +422,9 @@ three rules from them:
 
 The sixth mapping takes 176 spares, 11 multiplexers rebuilt from NAND gates
 among them, and meets setup with +0.11 ns in the stage and hold. Sign-off
-passes it in every check but the electrical one: 126 pins miss the 0.5 ns
-slew limit at the slow corner (worst 1.29 ns) and 22 at the typical corner.
+passed it in every check but the electrical one: 126 pins missed the 0.5 ns
+slew limit at the slow corner (worst 1.29 ns) and 22 at the typical corner,
+and with the store-release fix on top 141 and 22 (worst 1.30 ns).
 Each has a weak driver whose new loads lie 50 to 250 um away with no free
 buffer nearer: a decode gate of the configuration registers at about (1,735,
 494) um, the six spare limit registers, ``u_loop.iteration`` and the queue's
@@ -434,3 +443,68 @@ With an iteration limit of 1 a processed window takes 226 cycles, counted
 as in the interface document (Throughput), so the four-word result queue
 gives the CPU about 900 cycles before processing stops, against more than
 1,500 at the reset value.
+
+Store-release fix
+-----------------
+
+A frame that has ended and whose enabled windows have all finished leaves
+the block, and frees its bank and its table store, once every older frame
+has left (Interface, Frames). The loop releases the bank in the cycle after
+the frame end and the release takes effect at the edge after that, so a
+table-load header that reached the parser in the cycle right after the frame
+end found the frame's store still bound. With the other store current, the
+load then wrote the current store in place, and a load cut off there left
+every later frame with table errors.
+
+A register (``end_before``) holds ``frame_end`` for one cycle, and in that
+cycle both stores count as bound. A table load right behind a frame end
+therefore waits one cycle, and then sees the frame gone if its end let it
+leave. The loop and its release are unchanged, and so is every other packet.
+The directed test ``tests/unit/pdaf_load_after_end_tb.sv`` drives the case
+at the ports: a frame with no enabled window, a frame whose one word was
+taken long before its end, and a frame whose last word the CPU takes while
+its frame-end beat waits in the full receive FIFO, each followed by a load
+that the next frame start cuts off, and a control with a register write
+between the frame end and the load header. It fails the first three cases
+on the RTL before the fix and passes all four on every revision's RTL.
+
+A first form left the bank being released out of ``store_bound`` in the
+same cycle. It put the loop's release, which settles about 8.5 ns into the
+cycle, in front of ``load_allowed`` and the long paths of the parser and the
+receive FIFO. Made in metal on the spares, which stand 175 um or more from
+that logic, it missed setup by 0.87 ns at best, so the registered form
+replaced it (``runs/24-store-release.rst``).
+
+In metal
+~~~~~~~~
+
+Synthesis spreads the fix over the cones of the 56 registers behind
+``load_allowed``, and a patch copied from it takes 142 spares on ECO 1 in
+metal. The metal-only revisions take it instead as an edit of the routed
+netlist (``eco/store_release/metal_edit.txt``), which the stage applies with
+its usual spare choice, routing and buffers, and which names every pin and
+net that it expects:
+
+* a NAND2 of the two inverted frame-end terms of the banks, which an
+  inverter and a drive-6 inverter of the block drive, into a spare register
+  on ``clk_core``, reset from the configuration registers' tree;
+* a spare multiplexer that holds ``load_allowed`` low in the cycle after a
+  frame end, for the parser and the receive FIFO;
+* a spare multiplexer that holds the table's no-load term, the OR4 that is
+  high unless a load header is taken, high at the two gates of the table's
+  choice of store, so that no valid bit clears in that cycle.
+
+Every net that leaves the block's logic for the spares has a drive of two or
+more. Holding ``store_bound`` itself would have sent the weak outputs that
+build it over the slew limit, and the first edit, which held
+``load_allowed`` alone, left a load header able to clear a valid bit, which
+the equivalence proof found. The four spares come from the configuration
+cluster. On ECO 1 in metal the stage's own timing keeps setup +0.077 ns with
+no slew miss, and eqcheck finds the routed netlist equivalent to ECO 1's
+RTL; its sign-off run at the release bars passes. On ECO 2 in metal the
+nearer multiplexers are taken, and the two multiplexers' outputs,
+``load_allowed``'s NAND and one frame-end inverter's net miss the slew
+limit beside ECO 2's own misses: sign-off counts 141 pins over at the slow
+corner against 126 before the fix, with setup +0.300 ns and hold +0.074 ns.
+The project's proof finds it equivalent to ECO 2's RTL form.
+

@@ -220,7 +220,8 @@ that reaches the parser in the cycle after a line data beat, or after the
 last data beat of a table load, takes one cycle more, unless it is the next
 data beat of the same line. While a line write waits (see Back-pressure),
 the beat after it waits as well. A frame-start or table-load header waits as
-given under Frames and Tables.
+given under Frames and Tables; a table-load header waits at least one cycle
+when it reaches the parser in the cycle after a frame ends.
 
 The receive FIFO holds 8 beats, which covers the round trip of its pointers
 between the two clocks. When the parser has taken every beat sent before,
@@ -298,7 +299,10 @@ or free.
 A table load writes the store that is not current, if that store is not
 bound. Otherwise it writes the current store, if that one is not bound.
 While both stores are bound, the load waits, and holds every packet behind
-it. A link reset drops a waiting load, and no store changes. The store that a load writes is not valid from the load's header on.
+it. A link reset drops a waiting load, and no store changes. In the cycle
+after a frame ends, by a frame-end or frame-start packet or a link reset,
+both stores count as bound, so a load right behind the end waits one cycle
+and then finds the frame's store free if the frame has left. The store that a load writes is not valid from the load's header on.
 A complete load makes its store valid and current. A load that is cut off,
 by a header, a reserved beat or a reset, leaves its store not valid.
 

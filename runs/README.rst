@@ -673,3 +673,30 @@ each release, with its commit, what it added and its run record, in
      - 0
      - 0 added
      - 0.484
+   * - `Store-release fix, first form in metal, best edit <24-store-release.rst>`_
+     - metal-only ECO, stage timing
+     - -0.87 (stage)
+     - -
+     - -
+     - 0
+     - -
+     - 0 added
+     - -
+   * - `Store-release fix in metal on pdaf_eco1_metal <24-store-release.rst>`_
+     - sign-off at the release bars
+     - +0.284
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - -
+   * - `Store-release fix, pdaf laid out again <24-store-release.rst>`_
+     - sign-off at the release bars
+     - +0.379
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 42,168
+     - 0.481
