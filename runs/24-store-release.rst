@@ -320,3 +320,10 @@ revisions' views with no failure.
 
 The README's picture of the block and of the derivative are those of these
 layouts.
+
+CI
+--
+
+``.ci/run`` passed 23 of 23 steps on commit ``fd6b7dc`` in 18 min 13 s, in
+a fresh clone with an empty build folder and an empty home folder, and 23
+of 23 on commit ``58ca6cb`` in 16 min 56 s beside the sign-off runs.
