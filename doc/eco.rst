@@ -500,8 +500,8 @@ build it over the slew limit, and the first edit, which held
 ``load_allowed`` alone, left a load header able to clear a valid bit, which
 the equivalence proof found. The four spares come from the configuration
 cluster. On ECO 1 in metal the stage's own timing keeps setup +0.077 ns with
-no slew miss, and eqcheck finds the routed netlist equivalent to ECO 1's
-RTL; its sign-off run at the release bars passes. On ECO 2 in metal the
+no slew miss, the equivalence checker finds the routed netlist equivalent
+to ECO 1's RTL, and its sign-off run at the release bars passes. On ECO 2 in metal the
 nearer multiplexers are taken, and the two multiplexers' outputs,
 ``load_allowed``'s NAND and one frame-end inverter's net miss the slew
 limit beside ECO 2's own misses: sign-off counts 141 pins over at the slow

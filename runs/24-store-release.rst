@@ -106,7 +106,7 @@ and more than ECO 2 in metal has left, so every attempt is an edit.
        ``load_allowed`` held low
      - +0.077
      - none new
-     - eqcheck undecided: the table's valid bits
+     - equivalence undecided: the table's valid bits
    * - 6
      - as 5, ``store_bound`` itself held by two multiplexers
      - +0.078
@@ -120,9 +120,9 @@ and more than ECO 2 in metal has left, so every attempt is an edit.
 
 Run 5 held ``load_allowed`` alone. The table's choice of store gates
 ``store_bound`` with ``_00831_``, high unless a load header is taken, so in
-the waiting cycle a load header could still clear a valid bit. eqcheck
-named the table's gates as suspects and stayed INCONCLUSIVE, which is a
-failure of the step. Run 7 (``eco/store_release/metal_edit.txt``) takes
+the waiting cycle a load header could still clear a valid bit. The
+equivalence checker named the table's gates as suspects and stayed
+inconclusive, which fails the step. Run 7 (``eco/store_release/metal_edit.txt``) takes
 four spares of the configuration cluster: the NAND2, the register, and two
 multiplexers, and every net that leaves the block's logic for them has a
 drive of two or more. On ECO 2 in metal the same edit takes four spares of
