@@ -221,9 +221,13 @@ check-cases: frozen-layout-cases clock-report-check
 	$(MAKE) --no-print-directory base-src
 	tests/cases/load_after_end/run.sh $(BUILD)/base/src/rtl
 
-# floorplan check of the routed block and revisions
+# floorplan check of release 1.5's placement, which the layout keeps, and of
+# the routed block and revisions
+floorplan-base:
+	python3 scripts/check_floorplan.py $(BASE_RESULTS)/3_place.def --config flow/config.mk --chains $(BASE_RESULTS)/scan_chains.txt
+
 floorplan-routed:
-	python3 scripts/check_floorplan.py $(FLOW_FINAL)/$(TOP).def --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt
+	python3 scripts/check_floorplan.py $(BLOCK_FINAL)/$(TOP).def --config flow/config.mk --chains $(BLOCK_CHAINS)
 
 floorplan-routed-%:
 	python3 scripts/check_floorplan.py $(BUILD)/$*/final/$(TOP).def --config flow/config.mk --chains $(BUILD)/$*/layout/scan_chains.txt
@@ -248,7 +252,7 @@ worst-paths:
 # order of link_up and the cleared write pointer after a link reset, timed
 # with the clear arcs on, from each revision's layout and sign-off parasitics
 RESET_ORDER_CORNERS := ss_100C_1v60 ff_n40C_1v95
-RESET_ORDER_LEFS = $(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_VIEWS)/*.lef)
+RESET_ORDER_LEFS = $(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(LAYOUT_VIEWS)/*.lef)
 reset_order = for corner in $(RESET_ORDER_CORNERS); do \
 	  ORDER_LIBERTY="$(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(MACRO_LIBS)" \
 	  ORDER_LEF="$(RESET_ORDER_LEFS)" ORDER_DEF=$(1)/$(TOP).def ORDER_SDC=$(or $(3),$(FUNC_SDC)) \
@@ -258,17 +262,17 @@ reset_order = for corner in $(RESET_ORDER_CORNERS); do \
 
 .PHONY: reset-order
 reset-order:
-	@$(call reset_order,$(FLOW_FINAL),$(BUILD)/signoff/pdaf)
+	@$(call reset_order,$(BLOCK_FINAL),$(BUILD)/signoff/pdaf)
 
 reset-order-%:
 	@$(call reset_order,$(BUILD)/$*/final,$(BUILD)/$*/signoff)
 
 $(REVISIONS:%=reset-order-%): reset-order-%:
-	@$(call reset_order,$(BUILD)/$*/flow/final,$(BUILD)/$*/signoff,$(BUILD)/$*/src/constraints/pdaf_func.sdc)
+	@$(call reset_order,$(call REVISION_FINAL,$*),$(BUILD)/$*/signoff,$(BUILD)/$*/src/constraints/pdaf_func.sdc)
 
 # supply feed points, from the routed straps
 power-sources:
-	python3 scripts/power_sources.py $(FLOW_FINAL)/$(TOP).def > signoff/pdaf.sources.toml
+	python3 scripts/power_sources.py $(BLOCK_FINAL)/$(TOP).def > signoff/pdaf.sources.toml
 
 # sign-off
 # The layout is rebuilt through make's dependencies, then sign-off and the
@@ -290,17 +294,19 @@ signoff_step = echo "== $(1)"; if $(2); then echo "$(1): passed" >>$(SIGNOFF_STE
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_STEP_LIST)
-	@$(call signoff_step,route,$(MAKE) --no-print-directory route)
+	@$(call signoff_step,layout,$(MAKE) --no-print-directory pdaf_fix)
 	@$(call signoff_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	@$(call signoff_step,equivalence-routed,$(MAKE) --no-print-directory pdaf_fix-equivalence)
 	@$(call signoff_step,power-sources,$(MAKE) --no-print-directory power-sources)
 	@$(call signoff_step,signoff,signoff run signoff/pdaf.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); grep -qE '^SIGNOFF PASS( |$$)' $(SIGNOFF_LOG))
 	@$(call signoff_step,reset-order,$(MAKE) --no-print-directory reset-order)
 	@$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state-check)
 	@$(call signoff_step,turnaround,$(MAKE) --no-print-directory -f tests/unit/unit.mk unit BUILD=$(BUILD))
 	@$(call signoff_step,load-after-end,$(MAKE) --no-print-directory load-after-end)
-	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory ci-floorplan)
+	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory floorplan-base)
 	@$(call signoff_step,floorplan-routed,$(MAKE) --no-print-directory floorplan-routed)
-	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD))
+	@$(call signoff_step,frozen-layout,$(MAKE) --no-print-directory frozen-layout-pdaf_fix)
+	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_NETLIST=$(BLOCK_FINAL)/$(TOP).v SCAN_CHAINS=$(BLOCK_CHAINS))
 	@$(call signoff_step,clock-report,$(MAKE) --no-print-directory clock-report)
 	@$(foreach revision,eco1 eco2,$(call signoff_step,turnaround-$(revision),$(MAKE) --no-print-directory $(revision)-turnaround);)
 	@$(call signoff_step,four-state-eco2,$(MAKE) --no-print-directory -f tests/four_state/four_state.mk eco2-four-state BUILD=$(BUILD))
@@ -318,7 +324,8 @@ signoff:
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,power-sources-$(revision),$(MAKE) --no-print-directory $(revision)-power-sources);)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,signoff-$(revision),signoff run signoff/$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
-	@$(foreach revision,$(REVISIONS),$(foreach check,turnaround four-state floorplan floorplan-routed scan-shift,$(call signoff_step,$(check)-$(revision),$(MAKE) --no-print-directory $(revision)-$(check));))
+	@$(foreach revision,$(REVISIONS),$(foreach check,turnaround four-state floorplan-base floorplan-routed scan-shift,$(call signoff_step,$(check)-$(revision),$(MAKE) --no-print-directory $(revision)-$(check));))
+	@$(foreach revision,$(REVISIONS),$(call signoff_step,frozen-layout-$(revision),$(MAKE) --no-print-directory frozen-layout-$(revision)_fix);)
 	@$(call signoff_step,sram-clock-pdaf_lp,$(MAKE) --no-print-directory pdaf_lp-sram-clock)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,reset-order-$(revision),$(MAKE) --no-print-directory reset-order-$(revision));)

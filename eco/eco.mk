@@ -16,13 +16,19 @@ ECO_PATCHES_eco2_metal_rtl := $(ECO_PATCHES_eco2) $(sort $(wildcard eco/eco2_met
 ECO_PATCHES_base := $(sort $(wildcard eco/base/*.patch))
 ECO_PATCHES_eco1_base := $(ECO_PATCHES_base) $(ECO_PATCHES_eco1)
 ECO_PATCHES_eco2_base := $(ECO_PATCHES_base) $(ECO_PATCHES_eco2)
-BASES := base eco1_base eco2_base
+
+# The speed grade, the low-power revision and the derivative take the fix
+# back after their own patches, in the speed grade's own context where its
+# patch of the configuration meets the fix.
+$(foreach revision,$(REVISIONS),$(eval ECO_PATCHES_$(revision)_base := $(ECO_PATCHES_$(revision)) \
+  $(or $(sort $(wildcard eco/base/$(revision)/*.patch)),$(ECO_PATCHES_base))))
+BASES := base eco1_base eco2_base $(REVISION_BASES)
 
 # The speed grade and the low-power revision take the same copies, with their
 # own patches.
 PATCHED := $(ECOS) eco2_metal_rtl $(BASES) $(REVISIONS)
 
-.PHONY: $(PATCHED:%=%-src) $(PATCHED:%=%-sim) $(ECOS:%=%-synth) $(PATCHED:%=%-turnaround)
+.PHONY: $(PATCHED:%=%-src) $(PATCHED:%=%-sim) $(ECOS:%=%-synth) eco1_base-synth eco2_base-synth $(PATCHED:%=%-turnaround)
 
 # patched copies
 $(PATCHED:%=$(BUILD)/%/src.sha): $(BUILD)/%/src.sha: FORCE
@@ -65,7 +71,7 @@ $(PATCHED:%=%-sim): %-sim: %-src
 	  BUILD=$(abspath $(BUILD)) BENCH_DIR=$(abspath $(BUILD)/$*/sim) RTL_FILES="$(call eco_files,$*)" \
 	  BENCH_PERIOD_NS=$(call eco_period,$*) sim
 
-$(ECOS:%=%-synth): %-synth: %-src
+$(ECOS:%=%-synth) eco1_base-synth eco2_base-synth: %-synth: %-src
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(BUILD)/$*/src/design.json SYNTH_DIR=$(BUILD)/$*/synth
 
 # the turnaround unit test on the revision's own RTL and bench

@@ -1,17 +1,48 @@
-ECO_LAYOUTS := eco1 eco2 eco1_metal_base eco2_metal_base eco1_metal eco2_metal
+# Every revision is its layout of release 1.5 with the store-release fix made
+# on it as an ECO, so that macros, pins, grid and clock tree stay those of
+# release 1.5. Release 1.5's block and revisions are laid out by their own
+# flows from their sources before the fix (eco/base.mk), and its ECO 1 and
+# ECO 2 are made on the block as they were then.
+REVISION_FIXES := $(REVISIONS:%=%_fix)
+BLOCK_FINAL = $(abspath $(BUILD))/pdaf_fix/final
+BLOCK_CHAINS = $(BUILD)/pdaf_fix/layout/scan_chains.txt
+ECO_LAYOUTS := eco1_base eco2_base pdaf_fix eco1 eco2 $(REVISION_FIXES) \
+	eco1_metal_base eco2_metal_base eco1_metal eco2_metal
 
-# Each revision starts from the routed database, netlist and scan chains of
-# the one before. ECO 1 and ECO 2 are made on the routed block. The
-# metal-only revisions start from release 1.5's base layers, the block laid
-# out from the RTL before the store-release fix (eco/base.mk): ECO 1 in metal
-# on them, ECO 2 in metal on that, and each of the two with the fix made in
-# metal on top. Metal-only stages change only metal and vias.
-ECO_START_eco1 := $(FLOW_FINAL)/$(TOP).odb
-ECO_START_NETLIST_eco1 := $(BUILD)/synth/$(TOP).v
-ECO_START_CHAINS_eco1 := $(FLOW_RESULTS)/scan_chains.txt
-ECO_START_eco2 := $(BUILD)/eco1/final/$(TOP).odb
-ECO_START_NETLIST_eco2 := $(BUILD)/eco1/synth/$(TOP).v
-ECO_START_CHAINS_eco2 := $(BUILD)/eco1/layout/scan_chains.txt
+# release 1.5's ECO 1 and ECO 2, each on the routed database, netlist and
+# scan chains of the one before
+ECO_START_eco1_base := $(BASE_FINAL)/$(TOP).odb
+ECO_START_NETLIST_eco1_base := $(BUILD)/base/synth/$(TOP).v
+ECO_START_CHAINS_eco1_base := $(BASE_RESULTS)/scan_chains.txt
+ECO_START_eco2_base := $(BUILD)/eco1_base/final/$(TOP).odb
+ECO_START_NETLIST_eco2_base := $(BUILD)/eco1_base/synth/$(TOP).v
+ECO_START_CHAINS_eco2_base := $(BUILD)/eco1_base/layout/scan_chains.txt
+
+# the fix on the block, on ECO 1 and on ECO 2
+ECO_START_pdaf_fix := $(BASE_FINAL)/$(TOP).odb
+ECO_START_NETLIST_pdaf_fix := $(BUILD)/base/synth/$(TOP).v
+ECO_START_CHAINS_pdaf_fix := $(BASE_RESULTS)/scan_chains.txt
+ECO_NEW_NETLIST_pdaf_fix := $(BUILD)/synth/$(TOP).v
+ECO_START_eco1 := $(BUILD)/eco1_base/final/$(TOP).odb
+ECO_START_NETLIST_eco1 := $(BUILD)/eco1_base/synth/$(TOP).v
+ECO_START_CHAINS_eco1 := $(BUILD)/eco1_base/layout/scan_chains.txt
+ECO_START_eco2 := $(BUILD)/eco2_base/final/$(TOP).odb
+ECO_START_NETLIST_eco2 := $(BUILD)/eco2_base/synth/$(TOP).v
+ECO_START_CHAINS_eco2 := $(BUILD)/eco2_base/layout/scan_chains.txt
+
+# the fix on the speed grade, the low-power revision and the derivative, with
+# their own constraints and settings
+$(foreach revision,$(REVISIONS),$(eval ECO_START_$(revision)_fix := $(BUILD)/$(revision)_base/flow/final/$(TOP).odb))
+$(foreach revision,$(REVISIONS),$(eval ECO_START_NETLIST_$(revision)_fix := $(BUILD)/$(revision)_base/synth/$(TOP).v))
+$(foreach revision,$(REVISIONS),$(eval ECO_START_CHAINS_$(revision)_fix := $(BUILD)/$(revision)_base/flow/results/sky130hd/pdaf/base/scan_chains.txt))
+$(foreach revision,$(REVISIONS),$(eval ECO_NEW_NETLIST_$(revision)_fix := $(BUILD)/$(revision)/synth/$(TOP).v))
+$(foreach revision,$(REVISIONS),$(eval ECO_SDC_$(revision)_fix := $(abspath $(BUILD))/$(revision)/src/constraints/pdaf_func.sdc))
+$(foreach revision,$(REVISIONS),$(eval ECO_VIEWS_$(revision)_fix := $(abspath $(BUILD))/$(revision)_base/flow/views))
+$(foreach revision,$(REVISIONS),$(eval ECO_CONFIG_$(revision)_fix := $(CURDIR)/revisions/$(revision)/config.mk))
+
+# The metal-only revisions start from release 1.5's base layers too: ECO 1
+# in metal on them, ECO 2 in metal on that, and each of the two with the fix
+# made in metal on top. Metal-only stages change only metal and vias.
 ECO_START_eco1_metal_base := $(BASE_FINAL)/$(TOP).odb
 ECO_START_NETLIST_eco1_metal_base := $(BUILD)/base/synth/$(TOP).v
 ECO_START_CHAINS_eco1_metal_base := $(BASE_RESULTS)/scan_chains.txt
@@ -20,7 +51,6 @@ ECO_START_CHAINS_eco1_metal_base := $(BASE_RESULTS)/scan_chains.txt
 ECO_START_eco2_metal_base := $(BUILD)/eco1_metal_base/final/$(TOP).odb
 ECO_START_NETLIST_eco2_metal_base := $(BUILD)/eco1_metal_base/synth/$(TOP).v
 ECO_START_CHAINS_eco2_metal_base := $(BUILD)/eco1_metal_base/layout/scan_chains.txt
-# the store-release fix in metal on each
 ECO_START_eco1_metal := $(BUILD)/eco1_metal_base/final/$(TOP).odb
 ECO_START_NETLIST_eco1_metal := $(BUILD)/eco1_metal_base/synth/$(TOP).v
 ECO_START_CHAINS_eco1_metal := $(BUILD)/eco1_metal_base/layout/scan_chains.txt
@@ -28,27 +58,33 @@ ECO_START_eco2_metal := $(BUILD)/eco2_metal_base/final/$(TOP).odb
 ECO_START_NETLIST_eco2_metal := $(BUILD)/eco2_metal_base/synth/$(TOP).v
 ECO_START_CHAINS_eco2_metal := $(BUILD)/eco2_metal_base/layout/scan_chains.txt
 
+ECO_NEW_NETLIST = $(or $(ECO_NEW_NETLIST_$(1)),$(BUILD)/$(1)/synth/$(TOP).v)
+ECO_SDC = $(or $(ECO_SDC_$(1)),$(FLOW_SDC))
+ECO_VIEWS = $(or $(ECO_VIEWS_$(1)),$(BASE_BUILD)/views)
+ECO_CONFIG = $(or $(ECO_CONFIG_$(1)),$(FLOW_DIR)/config.mk)
+
 # patched sources and layout script of each revision
+ECO_SOURCE_eco1_base := eco1_base
+ECO_SOURCE_eco2_base := eco2_base
 ECO_SOURCE_eco1 := eco1
 ECO_SOURCE_eco2 := eco2
 ECO_SOURCE_eco1_metal := eco1
 ECO_SOURCE_eco2_metal := eco2
 ECO_SOURCE_eco1_metal_base := eco1_base
 ECO_SOURCE_eco2_metal_base := eco2_base
-ECO_SCRIPT_eco1 := eco.tcl
-ECO_SCRIPT_eco2 := eco.tcl
 ECO_SCRIPT_eco1_metal := eco_metal.tcl
 ECO_SCRIPT_eco2_metal := eco_metal.tcl
 ECO_SCRIPT_eco1_metal_base := eco_metal.tcl
 ECO_SCRIPT_eco2_metal_base := eco_metal.tcl
+ECO_SCRIPT = $(or $(ECO_SCRIPT_$(1)),eco.tcl)
 
-# Names of new cells and nets start with the stage's prefix. The stages
-# before the fix keep the names of release 1.5's revisions.
+# Names of new cells and nets start with the stage's prefix. The stages of
+# release 1.5 keep that release's names.
+ECO_PREFIX_eco1_base := eco1
+ECO_PREFIX_eco2_base := eco2
 ECO_PREFIX_eco1_metal_base := eco1_metal
 ECO_PREFIX_eco2_metal_base := eco2_metal
-ECO_PREFIX_eco1_metal := store_release
-ECO_PREFIX_eco2_metal := store_release
-ECO_PREFIX = $(or $(ECO_PREFIX_$(1)),$(1))
+ECO_PREFIX = $(or $(ECO_PREFIX_$(1)),store_release)
 
 # Synthesis spreads the store-release fix over the cones of the 56 registers
 # behind load_allowed, and a patch copied from it takes 142 spares on ECO 1
@@ -63,10 +99,14 @@ ECO_EDIT_eco2_metal := eco/store_release/metal_edit.txt
 ECO_SPARES = spare_*
 
 ECO_CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-ECO_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+ECO_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(call ECO_VIEWS,$(1))/$(macro)_TT_1p8V_25C.lib)
 ECO_PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 # extraction rules of the slow corner, as sign-off reads it
 ECO_SLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# The fix's stages route new wires off the tracks beside the clock wires.
+# Release 1.5's ECO 1 and ECO 2 are made as they were then.
+ECO_CLOCK_KEEPOUT = $(if $(filter eco1_base eco2_base,$(1)),0,1)
 
 # New cells are padded by this many sites on each side while they are
 # legalized, so that the patch spreads over the crowded channels.
@@ -84,36 +124,49 @@ ECO_PRIORITY_PORTS_eco2_metal_base := res_ready
 
 # orders of register buses that ECO 1's patches hold; the patches of ECO 2
 # and of the store-release fix hold none
-ECO_ORDERS_eco1 := eco/eco1/orders.txt
+ECO_ORDERS_eco1_base := eco/eco1/orders.txt
 ECO_ORDERS_eco1_metal_base := eco/eco1/orders.txt
 ECO_ORDERS = $(ECO_ORDERS_$(1))
 
-ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,$(ECO_SCRIPT_$(1)) eco_database.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py)
-ECO_INPUTS = $(call ECO_SCRIPTS,$(1)) eco/layout.mk $(FLOW_SDC) $(FLOW_PLATFORM_LYT) $(ECO_SRAM_LIBS) $(ECO_SLOW_RCX_RULES) \
+ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,$(call ECO_SCRIPT,$(1)) eco_database.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py \
+	$(if $(filter eco.tcl,$(call ECO_SCRIPT,$(1))),clock_neighbours.py))
+ECO_INPUTS = $(call ECO_SCRIPTS,$(1)) eco/layout.mk $(call ECO_SDC,$(1)) $(FLOW_PLATFORM_LYT) $(call ECO_SRAM_LIBS,$(1)) $(ECO_SLOW_RCX_RULES) \
 	$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-ECO_SETTINGS = $(FLOW_SETTINGS) padding=$(ECO_PADDING) spares=$(ECO_SPARES) stream=$(shell klayout -v) \
+ECO_SETTINGS = $(FLOW_SETTINGS) padding=$(ECO_PADDING) keepout=$(call ECO_CLOCK_KEEPOUT,$(1)) spares=$(ECO_SPARES) stream=$(shell klayout -v) \
 	prefix=$(call ECO_PREFIX,$(1)) $(if $(ECO_EDIT_$(1)),edit=$(ECO_EDIT_$(1))) \
 	$(if $(ECO_MULTIPLEXER_REACH_$(1)),multiplexer_reach=$(ECO_MULTIPLEXER_REACH_$(1))) \
 	$(if $(ECO_PRIORITY_PORTS_$(1)),priority_ports=$(ECO_PRIORITY_PORTS_$(1)))
 
 # the frozen flow's stream, run in a folder of the revision
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	DESIGN_CONFIG=$(call ECO_CONFIG,$(1)) \
 	WORK_HOME=$(abspath $(BUILD))/$(1)/layout/orfs \
 	FLOW_VARIANT=$(1) \
 	NUM_CORES=$(FLOW_THREADS) \
 	FLOW_DIR=$(FLOW_DIR) \
-	FLOW_NETLIST=$(abspath $(BUILD))/$(1)/synth/$(TOP).v \
-	FLOW_SDC=$(FLOW_SDC) \
-	FLOW_VIEWS=$(FLOW_VIEWS)
+	FLOW_NETLIST=$(abspath $(call ECO_NEW_NETLIST,$(1))) \
+	FLOW_SDC=$(call ECO_SDC,$(1)) \
+	FLOW_VIEWS=$(call ECO_VIEWS,$(1))
 
-.PHONY: $(ECO_LAYOUTS) $(ECO_LAYOUTS:%=%-equivalence)
+.PHONY: $(ECO_LAYOUTS) $(filter-out $(REVISION_FIXES:%=%-equivalence),$(ECO_LAYOUTS:%=%-equivalence))
 
-eco1: eco1-synth
+eco1_base: base eco1_base-synth
+	$(MAKE) --no-print-directory $(BUILD)/eco1_base/final/$(TOP).gds
+
+eco2_base: eco1_base eco2_base-synth
+	$(MAKE) --no-print-directory $(BUILD)/eco2_base/final/$(TOP).gds
+
+pdaf_fix: base synth
+	$(MAKE) --no-print-directory $(BUILD)/pdaf_fix/final/$(TOP).gds
+
+eco1: eco1_base eco1-synth
 	$(MAKE) --no-print-directory $(BUILD)/eco1/final/$(TOP).gds
 
-eco2: eco1 eco2-synth
+eco2: eco2_base eco2-synth
 	$(MAKE) --no-print-directory $(BUILD)/eco2/final/$(TOP).gds
+
+$(REVISION_FIXES): %_fix: %_base %-synth
+	$(MAKE) --no-print-directory $(BUILD)/$*_fix/final/$(TOP).gds
 
 eco1_metal_base: base eco1_metal_base-synth
 	$(MAKE) --no-print-directory $(BUILD)/eco1_metal_base/final/$(TOP).gds
@@ -129,7 +182,7 @@ eco2_metal: eco2_metal_base eco2_metal-synth eco2-synth
 	$(MAKE) --no-print-directory $(BUILD)/eco2_metal/final/$(TOP).gds
 
 $(ECO_LAYOUTS:%=$(BUILD)/%/layout/inputs.sha): $(BUILD)/%/layout/inputs.sha: FORCE
-	$(call write_stamp,$(call ECO_INPUTS,$*) $(call ECO_ORDERS,$*) $(ECO_EDIT_$*) $(ECO_START_$*) $(ECO_START_NETLIST_$*) $(ECO_START_CHAINS_$*) $(BUILD)/$*/synth/$(TOP).v,$(call ECO_SETTINGS,$*))
+	$(call write_stamp,$(call ECO_INPUTS,$*) $(call ECO_ORDERS,$*) $(ECO_EDIT_$*) $(ECO_START_$*) $(ECO_START_NETLIST_$*) $(ECO_START_CHAINS_$*) $(call ECO_NEW_NETLIST,$*),$(call ECO_SETTINGS,$*))
 
 # The patch, placement, routes and fill are one session on the database, and
 # the stream merges the macros' GDS and maps the fill as the frozen flow does.
@@ -139,7 +192,7 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	mkdir -p $(BUILD)/$*/layout/reports $(BUILD)/$*/final
 	ECO_START_DB=$(abspath $(ECO_START_$*)) \
 	ECO_OLD_NETLIST=$(abspath $(ECO_START_NETLIST_$*)) \
-	ECO_NEW_NETLIST=$(abspath $(BUILD)/$*/synth/$(TOP).v) \
+	ECO_NEW_NETLIST=$(abspath $(call ECO_NEW_NETLIST,$*)) \
 	ECO_CHAINS=$(abspath $(ECO_START_CHAINS_$*)) \
 	ECO_ORDERS="$(abspath $(call ECO_ORDERS,$*))" \
 	ECO_PREFIX=$(call ECO_PREFIX,$*) \
@@ -148,17 +201,18 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	ECO_WORK=$(abspath $(BUILD)/$*/layout/reports) \
 	ECO_FINAL=$(abspath $(BUILD)/$*/layout/reports/final) \
 	ECO_PADDING=$(ECO_PADDING) \
+	ECO_CLOCK_KEEPOUT=$(call ECO_CLOCK_KEEPOUT,$*) \
 	ECO_SPARES="$(ECO_SPARES)" \
 	ECO_MULTIPLEXER_REACH=$(ECO_MULTIPLEXER_REACH_$*) \
 	ECO_PRIORITY_PORTS="$(ECO_PRIORITY_PORTS_$*)" \
 	ECO_SPARE_BUFFER=sky130_fd_sc_hd__buf_4 \
 	ECO_SPARE_INVERTER=sky130_fd_sc_hd__inv_2 \
 	ECO_CELL_LIBS="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib" \
-	ECO_MACRO_LIBS="$(ECO_SRAM_LIBS)" \
+	ECO_MACRO_LIBS="$(call ECO_SRAM_LIBS,$*)" \
 	CORNERS="slow fast" \
-	SLOW_LIB_FILES="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIBS)" \
-	FAST_LIB_FILES="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIBS)" \
-	FUNCTIONAL_SDC=$(FLOW_SDC) \
+	SLOW_LIB_FILES="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(call ECO_SRAM_LIBS,$*)" \
+	FAST_LIB_FILES="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call ECO_SRAM_LIBS,$*)" \
+	FUNCTIONAL_SDC=$(call ECO_SDC,$*) \
 	TEST_PINS_FREE=1 \
 	PLATFORM_DIR=$(ECO_PLATFORM_DIR) \
 	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 \
@@ -168,7 +222,7 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	RCX_RULES=$(ECO_PLATFORM_DIR)/rcx_patterns.rules \
 	SLOW_RCX_RULES=$(ECO_SLOW_RCX_RULES) \
 	FLOW_PYTHON=$(FLOW_PYTHON) \
-	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/$(ECO_SCRIPT_$*) 2>&1 | tee $(BUILD)/$*/layout/reports/eco.log
+	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/$(call ECO_SCRIPT,$*) 2>&1 | tee $(BUILD)/$*/layout/reports/eco.log
 	cp $(BUILD)/$*/layout/reports/scan_chains.txt $(BUILD)/$*/layout/scan_chains.txt
 	mkdir -p $(BUILD)/$*/layout/orfs/results/sky130hd/pdaf/$* $(BUILD)/$*/layout/orfs/logs/sky130hd/pdaf/$*
 	cp $(BUILD)/$*/layout/reports/final/$(TOP).def $(BUILD)/$*/layout/orfs/results/sky130hd/pdaf/$*/6_final.def
@@ -184,12 +238,16 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 ECO_PROOF_SOURCE = $(or $(ECO_PROOF_SOURCE_$(1)),$(ECO_SOURCE_$(1)))
 ECO_PROOF_NETLIST = $(or $(ECO_PROOF_NETLIST_$(1)),$(BUILD)/$(1)/final/$(TOP).v)
 
-$(ECO_LAYOUTS:%=%-equivalence): %-equivalence: %
+$(filter-out pdaf_fix-equivalence $(REVISION_FIXES:%=%-equivalence),$(ECO_LAYOUTS:%=%-equivalence)): %-equivalence: %
 	$(MAKE) --no-print-directory equivalence \
 	  DESIGN_JSON=$(BUILD)/$(call ECO_PROOF_SOURCE,$*)/src/design.json \
 	  SYNTH_DIR=$(BUILD)/$(ECO_SOURCE_$*)/synth \
 	  NETLIST=$(call ECO_PROOF_NETLIST,$*) \
 	  EQUIV_DIR=$(BUILD)/$*/equivalence
+
+# the block with the fix against the block's own RTL and synthesis
+pdaf_fix-equivalence: pdaf_fix
+	$(MAKE) --no-print-directory equivalence NETLIST=$(BUILD)/pdaf_fix/final/$(TOP).v EQUIV_DIR=$(BUILD)/pdaf_fix/equivalence
 
 clean::
 	rm -rf $(foreach eco,$(ECO_LAYOUTS),$(BUILD)/$(eco)/layout $(BUILD)/$(eco)/final)

@@ -9,7 +9,7 @@ CLOCK_REPORT_LIB_fast = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 CLOCK_REPORT_RC_slow = max
 CLOCK_REPORT_RC_fast = min
 CLOCK_REPORT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(CLOCK_REPORT_RC_$(1)).calibre
-CLOCK_REPORT_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(FLOW_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+CLOCK_REPORT_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(LAYOUT_VIEWS)/$(macro)_TT_1p8V_25C.lib)
 
 # sink groups of each clock, and the ports left out of the interface
 CLOCK_REPORT_GROUPS = clk_core:sram,unused,port,gated,other clk_link:port,gated,other
@@ -18,14 +18,14 @@ CLOCK_REPORT_OTHER_PORTS = $(CLOCK_PORTS) $(RESET_PORTS) $(SCAN_ENABLE) test_mod
 # layouts
 # The routed DEF is read as it stands. Nothing here rebuilds it, so a missing
 # layout stops the report.
-CLOCK_REPORT_DEF_pdaf = $(FLOW_FINAL)/$(TOP).def
+CLOCK_REPORT_DEF_pdaf = $(BLOCK_FINAL)/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco1 = $(abspath $(BUILD))/eco1/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco2 = $(abspath $(BUILD))/eco2/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final/$(TOP).def
 CLOCK_REPORT_DEF_pdaf_eco2_metal = $(abspath $(BUILD))/eco2_metal/final/$(TOP).def
-CLOCK_REPORT_DEF_pdaf_100 = $(abspath $(BUILD))/pdaf_100/flow/final/$(TOP).def
-CLOCK_REPORT_DEF_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/flow/final/$(TOP).def
-CLOCK_REPORT_DEF_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/flow/final/$(TOP).def
+CLOCK_REPORT_DEF_pdaf_100 = $(abspath $(BUILD))/pdaf_100_fix/final/$(TOP).def
+CLOCK_REPORT_DEF_pdaf_lp = $(abspath $(BUILD))/pdaf_lp_fix/final/$(TOP).def
+CLOCK_REPORT_DEF_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2_fix/final/$(TOP).def
 CLOCK_REPORT_LAYOUTS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_eco2_metal pdaf_100 pdaf_lp pdaf_3to2
 
 # clocks of the speed grade, the low-power revision and the derivative from
@@ -35,7 +35,7 @@ CLOCK_REPORT_SDC_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/src/constraints/pdaf_func
 CLOCK_REPORT_SDC_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/src/constraints/pdaf_func.sdc
 CLOCK_REPORT_SDC = $(or $(CLOCK_REPORT_SDC_$(1)),$(FLOW_SDC))
 
-CLOCK_REPORT_INPUTS = $(FLOW_LEFS) $(CLOCK_REPORT_SRAM_LIBS) \
+CLOCK_REPORT_INPUTS = $(LAYOUT_LEFS) $(CLOCK_REPORT_SRAM_LIBS) \
 	$(FLOW_DIR)/clock.mk $(FLOW_DIR)/clock_report.tcl scripts/clock_report.py \
 	$(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_LIB_$(corner)) $(call CLOCK_REPORT_RULES,$(corner)))
 CLOCK_REPORT_SETTINGS = pnr=$(PNR_EXE) version=$(shell $(PNR_EXE) -version) threads=$(CLOCK_REPORT_THREADS) \
@@ -58,7 +58,7 @@ $(CLOCK_REPORT_LAYOUTS:%=$(CLOCK_REPORT_DIR)/%/inputs.sha): $(CLOCK_REPORT_DIR)/
 
 define clock_report_corner
 	cd $(CLOCK_REPORT_DIR)/$(1) && \
-	  LEF_FILES="$(FLOW_LEFS)" \
+	  LEF_FILES="$(LAYOUT_LEFS)" \
 	  LIB_FILES="$(CLOCK_REPORT_LIB_$(2)) $(CLOCK_REPORT_SRAM_LIBS)" \
 	  DEF_FILE=$(CLOCK_REPORT_DEF_$(1)) \
 	  RC_CORNER=$(CLOCK_REPORT_RC_$(2)) \

@@ -287,8 +287,21 @@ if {$setup_miss || $hold_miss} {
 # Rerouted long nets can break the antenna rules again, so the check and
 # repair run until the route is clean, three times at most.
 proc route_in_detail {} {
+  if {$::env(ECO_CLOCK_KEEPOUT)} {
+    fix_clock_wires FIXED
+  }
   repair_antennas -ratio_margin 30
-  detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+
+  # A pin that the fixed clock wires leave without access is reached with
+  # them free.
+  if {[catch {detailed_route -output_drc $::work/route_drc.rpt -verbose 1} message]} {
+    if {!$::env(ECO_CLOCK_KEEPOUT) || ![string match *DRT-0073* $message]} {
+      error $message
+    }
+    puts "detailed route: $message"
+    fix_clock_wires ROUTED
+    detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+  }
   for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $::work/antennas.rpt]
     if {$violations == 0} {
@@ -296,6 +309,90 @@ proc route_in_detail {} {
     }
     repair_antennas
     detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+  }
+  if {$::env(ECO_CLOCK_KEEPOUT)} {
+    route_off_clock
+
+    # A pin that a fixed clock wire walls in is reached with that clock net
+    # alone set free.
+    set walls [clock_nets_in_violations $::work/route_drc.rpt]
+    if {[llength $walls]} {
+      foreach name $walls {
+        [[ord::get_db_block] findNet $name] setWireType ROUTED
+      }
+      puts "clock wires: [llength $walls] nets set free: [join $walls]"
+      detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+    }
+    fix_clock_wires ROUTED
+  }
+}
+
+proc clock_nets_in_violations {report_file} {
+  set names {}
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend names $name
+      }
+    }
+    close $report
+  }
+  return [lsort -unique $names]
+}
+
+# The routed wires of the trunk and branches are held fixed while the patch
+# is routed, so that the router moves the new wires and not the frozen
+# tree's. The leaves reach the sinks among the cells and stay free.
+proc fix_clock_wires {type} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![string match clknet_leaf_* [$net getName]]} {
+      $net setWireType $type
+      incr count
+    }
+  }
+  puts "clock wires: $count nets $type"
+  return $count
+}
+
+# signal wires off the clock tree
+# A new wire beside the trunk or a branch of the frozen tree loads it, and
+# every sink behind it arrives later. Nets with new wires beside a clock wire
+# above the leaves are routed again with those wires' places blocked, three
+# times at most. The leaves reach the sinks among the cells and are left out.
+proc route_off_clock {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set start_def "[file rootname $::env(ECO_START_DB)].def"
+  set obstructions {}
+  for {set round 1} {$round <= 3} {incr round} {
+    write_def $::work/neighbours.def
+    exec $::env(FLOW_PYTHON) $::flow_dir/clock_neighbours.py $start_def $::work/neighbours.def \
+      $::work/neighbours_$round.txt --leaves clknet_leaf_* >@ stdout
+    file delete $::work/neighbours.def
+    set nets {}
+    set list [open $::work/neighbours_$round.txt]
+    while {[gets $list line] >= 0} {
+      if {[lindex $line 0] eq "net"} {
+        lappend nets [lindex $line 1]
+      } else {
+        lassign $line - layer x1 y1 x2 y2
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+      }
+    }
+    close $list
+    if {![llength $nets]} {
+      break
+    }
+    global_route -start_incremental
+    destroy_wires $nets
+    global_route -end_incremental
+    detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
   }
 }
 

@@ -22,14 +22,14 @@ VIEWS_SDC = $(VIEWS_FUNC_SDC) $(or $(VIEWS_SHIFT_SDC_$*),$(abspath constraints/p
 # revisions and their routed layouts
 VIEWS_REVISIONS = pdaf pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_eco2_metal pdaf_100 pdaf_lp pdaf_3to2
 VIEWS_SAME_PINS = pdaf_eco1 pdaf_eco2 pdaf_eco1_metal pdaf_eco2_metal pdaf_100 pdaf_lp
-VIEWS_LAYOUT_pdaf = $(FLOW_FINAL)
+VIEWS_LAYOUT_pdaf = $(BLOCK_FINAL)
 VIEWS_LAYOUT_pdaf_eco1 = $(abspath $(BUILD))/eco1/final
 VIEWS_LAYOUT_pdaf_eco2 = $(abspath $(BUILD))/eco2/final
 VIEWS_LAYOUT_pdaf_eco1_metal = $(abspath $(BUILD))/eco1_metal/final
 VIEWS_LAYOUT_pdaf_eco2_metal = $(abspath $(BUILD))/eco2_metal/final
-VIEWS_LAYOUT_pdaf_100 = $(abspath $(BUILD))/pdaf_100/flow/final
-VIEWS_LAYOUT_pdaf_lp = $(abspath $(BUILD))/pdaf_lp/flow/final
-VIEWS_LAYOUT_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2/flow/final
+VIEWS_LAYOUT_pdaf_100 = $(abspath $(BUILD))/pdaf_100_fix/final
+VIEWS_LAYOUT_pdaf_lp = $(abspath $(BUILD))/pdaf_lp_fix/final
+VIEWS_LAYOUT_pdaf_3to2 = $(abspath $(BUILD))/pdaf_3to2_fix/final
 
 # folders of the revision that a recipe builds
 VIEWS_DIR = $(VIEWS_ROOT)/$*
@@ -45,7 +45,7 @@ VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(
 VIEWS_SCRIPTS = $(addprefix $(FLOW_DIR)/,views.mk views.tcl views_abstract.tcl views_check_abstract.tcl \
 	views_netlist.tcl views_check_netlist.py views_derate_model.py views_compare_timing.py \
 	views_check_timing.tcl views_check_model.tcl views_port_timing.tcl views_sdc.tcl views_check_sdc.tcl)
-VIEWS_INPUTS = $(VIEWS_SCRIPTS) $(VIEWS_SDC) $(VIEWS_SRAM_LIBS) $(FLOW_LEFS) $(VIEWS_CELL_SPICE) \
+VIEWS_INPUTS = $(VIEWS_SCRIPTS) $(VIEWS_SDC) $(VIEWS_SRAM_LIBS) $(LAYOUT_LEFS) $(VIEWS_CELL_SPICE) \
 	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_CELL_LIB,$(corner)) $(call VIEWS_RC_RULES,$(corner)))
 VIEWS_SETTINGS = pnr=$(PNR_EXE) version=$(shell $(PNR_EXE) -version) threads=$(VIEWS_THREADS) \
 	check=$(shell $(VIEWS_CHECK_EXE) -version) sta=$(shell $(VIEWS_STA_EXE) -version) \
@@ -109,7 +109,7 @@ $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.sha): $(VIEWS_STAMPS)/%.sha: FORCE
 # separate sessions as well, because both name the same cell.
 define views_corner
 	cd $(VIEWS_WORK) && \
-	  LEF_FILES="$(FLOW_LEFS)" \
+	  LEF_FILES="$(LAYOUT_LEFS)" \
 	  LIB_FILES="$(call VIEWS_CELL_LIB,$(1)) $(VIEWS_SRAM_LIBS)" \
 	  DEF_FILE=$(VIEWS_LAYOUT)/$(TOP).def \
 	  RC_CORNER=$(VIEWS_RC_$(1)) \
@@ -161,24 +161,24 @@ $(VIEWS_REVISIONS:%=$(VIEWS_STAMPS)/%.done): $(VIEWS_STAMPS)/%.done: $(VIEWS_STA
 	for sdc in $(VIEWS_SDC); do $(VIEWS_TCL) $(FLOW_DIR)/views_sdc.tcl $$sdc $(VIEWS_DIR)/$$(basename $$sdc) || exit 1; done 2>&1 | tee $(VIEWS_WORK)/sdc.log
 	$(VIEWS_TCL) $(FLOW_DIR)/views_check_sdc.tcl $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDC))) 2>&1 | tee $(VIEWS_WORK)/sdc_check.log
 	cd $(VIEWS_WORK) && \
-	  LEF_FILES="$(FLOW_LEFS)" \
+	  LEF_FILES="$(LAYOUT_LEFS)" \
 	  DEF_FILE=$(VIEWS_LAYOUT)/$(TOP).def \
 	  CELL_SPICE=$(VIEWS_CELL_SPICE) \
 	  NETLIST=$(VIEWS_DIR)/$(TOP).v \
 	  POWER_NETLIST=$(VIEWS_DIR)/$(TOP)_power.v \
 	  $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views_netlist.tcl 2>&1 | tee $(VIEWS_WORK)/netlist.log
-	$(FLOW_PYTHON) $(FLOW_DIR)/views_check_netlist.py --def $(VIEWS_LAYOUT)/$(TOP).def --lef $(FLOW_LEFS) \
+	$(FLOW_PYTHON) $(FLOW_DIR)/views_check_netlist.py --def $(VIEWS_LAYOUT)/$(TOP).def --lef $(LAYOUT_LEFS) \
 	  --spice $(VIEWS_CELL_SPICE) --netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_power.v \
 	  2>&1 | tee $(VIEWS_WORK)/netlist_check.log
 	sed '/^ *set_driving_cell /d' $(VIEWS_DIR)/$(notdir $(VIEWS_FUNC_SDC)) >$(VIEWS_WORK)/$(TOP)_model.sdc
 	! grep -n set_driving_cell $(VIEWS_WORK)/$(TOP)_model.sdc
 	cd $(VIEWS_WORK) && \
-	  LEF_FILES="$(FLOW_LEFS)" \
+	  LEF_FILES="$(LAYOUT_LEFS)" \
 	  DEF_FILE=$(VIEWS_LAYOUT)/$(TOP).def \
 	  ABSTRACT_FILE=$(VIEWS_DIR)/$(TOP).lef \
 	  $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(FLOW_DIR)/views_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
 	cd $(VIEWS_WORK) && \
-	  LEF_FILES="$(FLOW_LEFS)" \
+	  LEF_FILES="$(LAYOUT_LEFS)" \
 	  DEF_FILE=$(VIEWS_LAYOUT)/$(TOP).def \
 	  ABSTRACT_FILE=$(VIEWS_DIR)/$(TOP).lef \
 	  TOP=$(TOP) \

@@ -23,11 +23,12 @@ $(REVISIONS:%=%-synth): %-synth: %-src
 $(REVISIONS:%=%-place): %-place: %-src
 	$(call revision_make,$*) place
 
-$(REVISIONS): %: %-src
-	$(call revision_make,$*) route
+# Each revision's layout is its layout of release 1.5 with the store-release
+# fix made on it (eco/layout.mk).
+$(REVISIONS): %: %_fix
 
 $(REVISIONS:%=%-equivalence): %-equivalence: %
-	$(call revision_make,$*) equivalence NETLIST=$(abspath $(BUILD))/$*/flow/final/$(TOP).v
+	$(call revision_make,$*) equivalence NETLIST=$(abspath $(BUILD))/$*_fix/final/$(TOP).v
 
 $(REVISIONS:%=%-equivalence-place): %-equivalence-place: %-place
 	$(call revision_make,$*) equivalence NETLIST=$(abspath $(BUILD))/$*/flow/results/sky130hd/pdaf/base/3_place.v \
@@ -35,16 +36,18 @@ $(REVISIONS:%=%-equivalence-place): %-equivalence-place: %-place
 
 # the project's own checks of each revision
 REVISION_RESULTS = $(BUILD)/$(1)/flow/results/sky130hd/pdaf/base
+REVISION_FINAL = $(BUILD)/$(1)_fix/final
+REVISION_CHAINS = $(BUILD)/$(1)_fix/layout/scan_chains.txt
 
 # The low-power revision clocks its SRAMs only when they are used, so its
 # four-state cases and scan simulation check the SRAM clocks too.
 REVISION_FOUR_STATE_CASES_pdaf_lp := tests/four_state/cases_pdaf_lp.txt
 REVISION_SCAN_ARGS_pdaf_lp := SCAN_SRAM_CLOCKS=1
 
-.PHONY: $(foreach check,power-sources four-state floorplan floorplan-routed scan-shift early,$(REVISIONS:%=%-$(check)))
+.PHONY: $(foreach check,power-sources four-state floorplan floorplan-base floorplan-routed scan-shift early,$(REVISIONS:%=%-$(check)))
 
 $(REVISIONS:%=%-power-sources): %-power-sources:
-	python3 scripts/power_sources.py $(BUILD)/$*/flow/final/$(TOP).def > signoff/$*.sources.toml
+	python3 scripts/power_sources.py $(call REVISION_FINAL,$*)/$(TOP).def > signoff/$*.sources.toml
 
 $(REVISIONS:%=%-four-state): %-four-state: %-src
 	$(MAKE) --no-print-directory four-state-check DESIGN_JSON=$(BUILD)/$*/src/design.json \
@@ -54,24 +57,32 @@ $(REVISIONS:%=%-four-state): %-four-state: %-src
 # The speed grade's and the low-power revision's settings add only clock
 # settings to the block's, so their floorplan targets are read from the
 # block's settings. The derivative's floorplan is its own, and its start
-# utilization is worked out from its scan netlist.
+# utilization is worked out from the scan netlist of the flow's results.
 REVISION_FLOORPLAN_ARGS = --config flow/config.mk
 REVISION_FLOORPLAN_ARGS_pdaf_3to2 = --config flow/config.mk --config revisions/pdaf_3to2/config.mk \
-	--netlist $(call REVISION_RESULTS,pdaf_3to2)/2_scan_netlist.v
+	--netlist $(1)/2_scan_netlist.v
+revision_floorplan_args = $(or $(call REVISION_FLOORPLAN_ARGS_$(1),$(2)),$(REVISION_FLOORPLAN_ARGS))
 
+# placement of the flow on the revision's sources
 $(REVISIONS:%=%-floorplan): %-floorplan:
 	python3 scripts/check_floorplan.py $(call REVISION_RESULTS,$*)/3_place.def \
-	  $(or $(REVISION_FLOORPLAN_ARGS_$*),$(REVISION_FLOORPLAN_ARGS)) \
+	  $(call revision_floorplan_args,$*,$(call REVISION_RESULTS,$*)) \
 	  --chains $(call REVISION_RESULTS,$*)/scan_chains.txt
 
+# placement of release 1.5, which the layout keeps
+$(REVISIONS:%=%-floorplan-base): %-floorplan-base:
+	python3 scripts/check_floorplan.py $(call REVISION_RESULTS,$*_base)/3_place.def \
+	  $(call revision_floorplan_args,$*,$(call REVISION_RESULTS,$*_base)) \
+	  --chains $(call REVISION_RESULTS,$*_base)/scan_chains.txt
+
 $(REVISIONS:%=%-floorplan-routed): %-floorplan-routed:
-	python3 scripts/check_floorplan.py $(BUILD)/$*/flow/final/$(TOP).def \
-	  $(or $(REVISION_FLOORPLAN_ARGS_$*),$(REVISION_FLOORPLAN_ARGS)) \
-	  --chains $(call REVISION_RESULTS,$*)/scan_chains.txt
+	python3 scripts/check_floorplan.py $(call REVISION_FINAL,$*)/$(TOP).def \
+	  $(call revision_floorplan_args,$*,$(call REVISION_RESULTS,$*_base)) \
+	  --chains $(call REVISION_CHAINS,$*)
 
 $(REVISIONS:%=%-scan-shift): %-scan-shift:
 	$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_DIR=$(BUILD)/$*/scan \
-	  SCAN_NETLIST=$(BUILD)/$*/flow/final/$(TOP).v SCAN_CHAINS=$(call REVISION_RESULTS,$*)/scan_chains.txt \
+	  SCAN_NETLIST=$(call REVISION_FINAL,$*)/$(TOP).v SCAN_CHAINS=$(call REVISION_CHAINS,$*) \
 	  $(REVISION_SCAN_ARGS_$*)
 
 $(REVISIONS:%=%-early): %-early:
@@ -85,9 +96,9 @@ pdaf_lp-sram-clock: pdaf_lp-src
 
 # power by class, unit and clock gate from a sign-off run
 POWER_SIGNOFF_pdaf := $(BUILD)/signoff/pdaf
-POWER_NETLIST_pdaf := $(BUILD)/flow/final/$(TOP).v
+POWER_NETLIST_pdaf := $(BLOCK_FINAL)/$(TOP).v
 POWER_SIGNOFF_pdaf_lp := $(BUILD)/pdaf_lp/signoff
-POWER_NETLIST_pdaf_lp := $(BUILD)/pdaf_lp/flow/final/$(TOP).v
+POWER_NETLIST_pdaf_lp := $(call REVISION_FINAL,pdaf_lp)/$(TOP).v
 
 .PHONY: power-breakdown-pdaf power-breakdown-pdaf_lp
 power-breakdown-pdaf power-breakdown-pdaf_lp: power-breakdown-%:

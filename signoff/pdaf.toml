@@ -2,12 +2,12 @@ include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
 design = "design.json"
 
 [vars]
-macro_views = "build/flow/views"
+macro_views = "build/base/flow/views"
 
 [files]
 synth = "build/synth/pdaf_top.v"
-def = "build/flow/final/pdaf_top.def"
-gds = "build/flow/final/pdaf_top.gds"
+def = "build/pdaf_fix/final/pdaf_top.def"
+gds = "build/pdaf_fix/final/pdaf_top.gds"
 
 [[mode]]
 name = "func"
@@ -94,6 +94,22 @@ reason = "Scan flops and their chains are added in the layout flow, after synthe
 
 [power]
 workload = "test=workload,seed=11"
+
+# The store-release fix is an ECO on release 1.5's routed block. Pins, their
+# order, the ports, the outline and the clock tree stay as they are. Macros
+# and the power grid are held by the project's own check of the final DEF.
+[frozen]
+start = "build/base/flow/final/pdaf_top.def"
+keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["u_config.end_before*"]
+reason = "The fix's flop joins an existing clock leaf."
+
+# an ECO adds or moves at most 1.5% of the start's 42,453 placed cells (fill
+# and tap cells and macros aside), as one count
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_moved"
+max = 636
 
 # outline frozen with the RTL
 [[goal]]

@@ -2,12 +2,12 @@ include = ["signoff/pdaf_100.limits.toml", "signoff/pdaf_100.sources.toml"]
 design = "build/pdaf_100/src/design.json"
 
 [vars]
-macro_views = "build/pdaf_100/flow/views"
+macro_views = "build/pdaf_100_base/flow/views"
 
 [files]
 synth = "build/pdaf_100/synth/pdaf_top.v"
-def = "build/pdaf_100/flow/final/pdaf_top.def"
-gds = "build/pdaf_100/flow/final/pdaf_top.gds"
+def = "build/pdaf_100_fix/final/pdaf_top.def"
+gds = "build/pdaf_100_fix/final/pdaf_top.gds"
 
 [[mode]]
 name = "func"
@@ -95,10 +95,21 @@ reason = "Scan flops and their chains are added in the layout flow, after synthe
 [power]
 workload = "test=workload,seed=11"
 
-# The speed grade takes the block's place on the chip, so its pins, their
-# order, the ports and the outline are those of the block's routed layout.
+# The store-release fix is an ECO on release 1.5's routed speed grade, which
+# takes the block's place on the chip with the block's outline and pins.
+# Pins, their order, the ports, the outline and the clock tree stay as they
+# are. Macros and the power grid are held by the project's own check of the
+# final DEF.
 [frozen]
-start = "build/flow/final/pdaf_top.def"
-keep = ["pins", "pin_order", "outline", "ports"]
-reason = "The speed grade drops into the place of pdaf on the chip, with the same outline and pins."
+start = "build/pdaf_100_base/flow/final/pdaf_top.def"
+keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["u_config.end_before*"]
+reason = "The fix's flop joins an existing clock leaf."
+
+# an ECO adds or moves at most 1.5% of the start's 46,527 placed cells (fill
+# and tap cells and macros aside), as one count
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_moved"
+max = 697
 

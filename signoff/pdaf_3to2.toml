@@ -2,12 +2,12 @@ include = ["signoff/pdaf_3to2.limits.toml", "signoff/pdaf_3to2.sources.toml"]
 design = "build/pdaf_3to2/src/design.json"
 
 [vars]
-macro_views = "build/pdaf_3to2/flow/views"
+macro_views = "build/pdaf_3to2_base/flow/views"
 
 [files]
 synth = "build/pdaf_3to2/synth/pdaf_top.v"
-def = "build/pdaf_3to2/flow/final/pdaf_top.def"
-gds = "build/pdaf_3to2/flow/final/pdaf_top.gds"
+def = "build/pdaf_3to2_fix/final/pdaf_top.def"
+gds = "build/pdaf_3to2_fix/final/pdaf_top.gds"
 
 [[mode]]
 name = "func"
@@ -94,3 +94,20 @@ reason = "Scan flops and their chains are added in the layout flow, after synthe
 
 [power]
 workload = "test=workload,seed=11"
+
+# The store-release fix is an ECO on release 1.5's routed derivative. Pins,
+# their order, the ports, the outline and the clock tree stay as they are.
+# Macros and the power grid are held by the project's own check of the final
+# DEF.
+[frozen]
+start = "build/pdaf_3to2_base/flow/final/pdaf_top.def"
+keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["u_config.end_before*"]
+reason = "The fix's flop joins an existing clock leaf."
+
+# an ECO adds or moves at most 1.5% of the start's 42,231 placed cells (fill
+# and tap cells and macros aside), as one count
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_moved"
+max = 633

@@ -2,7 +2,7 @@ include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
 design = "build/eco1/src/design.json"
 
 [vars]
-macro_views = "build/flow/views"
+macro_views = "build/base/flow/views"
 
 [files]
 synth = "build/eco1/synth/pdaf_top.v"
@@ -95,19 +95,22 @@ reason = "Scan flops and their chains are added in the layout flow, after synthe
 [power]
 workload = "test=workload,seed=11"
 
-# The patch starts from the routed database of the frozen block. Pins, their
-# order, the ports, the outline and the clock tree stay as they are. Macros
-# and the power grid are held by the project's own check of the final DEF.
+# ECO 1 starts from release 1.5's routed block, and the store-release fix is
+# made on release 1.5's ECO 1. Pins, their order, the ports, the outline and
+# the clock tree stay as they are. Macros and the power grid are held by the
+# project's own check of the final DEF.
 [frozen]
-start = "build/flow/final/pdaf_top.def"
+start = "build/base/flow/final/pdaf_top.def"
 keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["u_config.end_before*"]
+reason = "The fix's flop joins an existing clock leaf."
 
-# an ECO adds or moves at most 1.5% of the start's 42,168 placed cells (fill
-# and tap cells and macros aside), as one count
+# an ECO adds or moves at most 1.5% of the start's 42,453 placed cells (fill
+# and tap cells and macros aside), as one count of ECO 1 and the fix
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_moved"
-max = 632
+max = 636
 
 # outline frozen with the RTL
 [[goal]]

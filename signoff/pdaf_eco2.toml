@@ -2,7 +2,7 @@ include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
 design = "build/eco2/src/design.json"
 
 [vars]
-macro_views = "build/flow/views"
+macro_views = "build/base/flow/views"
 
 [files]
 synth = "build/eco2/synth/pdaf_top.v"
@@ -95,23 +95,25 @@ reason = "Scan flops and their chains are added in the layout flow, after synthe
 [power]
 workload = "test=workload,seed=11"
 
-# The patch starts from the routed database of the first ECO. Pins, their
-# order, the ports, the outline and the clock tree stay as they are. Macros
-# and the power grid are held by the project's own check of the final DEF.
+# ECO 2 starts from release 1.5's ECO 1, and the store-release fix is made on
+# release 1.5's ECO 2. Pins, their order, the ports, the outline and the clock
+# tree stay as they are. Macros and the power grid are held by the project's
+# own check of the final DEF.
 [frozen]
-start = "build/eco1/final/pdaf_top.def"
+start = "build/eco1_base/final/pdaf_top.def"
 keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
 # The six iteration-limit flops are new sinks on the existing leaves of their
-# register set's clock gate, as the ECO specification allows.
-except = ["u_config.g_set*.limit_q*"]
-reason = "New flops of the iteration-limit register join existing clock leaves."
+# register set's clock gate, as the ECO specification allows, and so is the
+# fix's flop.
+except = ["u_config.g_set*.limit_q*", "u_config.end_before*"]
+reason = "New flops of the iteration-limit register and of the fix join existing clock leaves."
 
-# an ECO adds or moves at most 1.5% of the start's 42,215 placed cells (fill
-# and tap cells and macros aside), as one count
+# an ECO adds or moves at most 1.5% of the start's 42,492 placed cells (fill
+# and tap cells and macros aside), as one count of ECO 2 and the fix
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_moved"
-max = 633
+max = 637
 
 # outline frozen with the RTL
 [[goal]]

@@ -2,7 +2,7 @@ include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
 design = "build/eco2/src/design.json"
 
 [vars]
-macro_views = "build/flow/views"
+macro_views = "build/base/flow/views"
 
 # The final netlist is ECO 1 in metal with ECO 2 and the store-release fix
 # patched on, all copied from syntheses onto the spare kinds alone, and is

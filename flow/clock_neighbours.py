@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""New signal wires beside the clock tree's trunk and branches after an ECO route.
+
+Compares the routed DEF with the DEF that the ECO started from, and lists
+every signal wire segment that is not in the start, lies on the same layer
+as a clock wire above the leaves, runs beside it within two track pitches and
+overlaps it.
+Each line of the output is "net NAME" or "rect LAYER x1 y1 x2 y2" (database
+units), the rectangle being the new segment's own footprint. The ECO routes
+these nets again with their old footprints kept free.
+"""
+import argparse
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+
+WIDTHS = {"met1": 140, "met2": 140, "met3": 300, "met4": 300, "met5": 1600}
+NEIGHBOUR_PITCHES = 2
+POINT = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
+SPLIT = re.compile(r"\+ ROUTED |\+ FIXED |\+ COVER |\bNEW ")
+
+
+def read_nets(path):
+    pitches = {}
+    nets = {}
+    uses = {}
+    inside = False
+    name = None
+    text = []
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "TRACKS" and words[1] == "Y":
+                pitches[words[words.index("LAYER") + 1]] = int(words[6])
+            elif words[0] == "NETS":
+                inside = True
+            elif words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                if name:
+                    nets[name] = " ".join(text)
+                break
+            elif inside:
+                if words[0] == "-":
+                    if name:
+                        nets[name] = " ".join(text)
+                    name = words[1]
+                    text = [line.strip()]
+                else:
+                    text.append(line.strip())
+    for name, statement in nets.items():
+        use = re.search(r"\+ USE (\w+)", statement)
+        uses[name] = use.group(1) if use else "SIGNAL"
+    return pitches, nets, uses
+
+
+def segments(statement):
+    """Straight wire segments as (layer, x1, y1, x2, y2)."""
+    found = []
+    for part in SPLIT.split(statement)[1:]:
+        words = part.split()
+        if not words or words[0] not in WIDTHS:
+            continue
+        part = part.split(" RECT ")[0]
+        points = []
+        for x, y in POINT.findall(part):
+            px = points[-1][0] if x == "*" else int(x)
+            py = points[-1][1] if y == "*" else int(y)
+            points.append((px, py))
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            if (x1, y1) != (x2, y2):
+                found.append((words[0], min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("start_def")
+    parser.add_argument("routed_def")
+    parser.add_argument("output")
+    parser.add_argument("--leaves", action="append", default=[],
+                        help="clock nets left out, as a pattern: the leaves, which reach the sinks among the cells")
+    args = parser.parse_args()
+
+    _, start_nets, _ = read_nets(args.start_def)
+    pitches, nets, uses = read_nets(args.routed_def)
+    old = {(name, segment) for name, statement in start_nets.items() for segment in segments(statement)}
+
+    # clock wires by layer and direction
+    clock = defaultdict(list)
+    for name, statement in nets.items():
+        if uses[name] == "CLOCK" and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.leaves):
+            for layer, x1, y1, x2, y2 in segments(statement):
+                horizontal = y1 == y2
+                clock[(layer, horizontal)].append((y1 if horizontal else x1, x1 if horizontal else y1,
+                                                   x2 if horizontal else y2, name))
+
+    found = defaultdict(list)
+    for name, statement in nets.items():
+        if uses[name] != "SIGNAL":
+            continue
+        for segment in segments(statement):
+            if (name, segment) in old:
+                continue
+            layer, x1, y1, x2, y2 = segment
+            horizontal = y1 == y2
+            centre, low, high = (y1, x1, x2) if horizontal else (x1, y1, y2)
+            reach = NEIGHBOUR_PITCHES * pitches.get(layer, 0)
+            for clock_centre, clock_low, clock_high, clock_name in clock[(layer, horizontal)]:
+                if 0 < abs(clock_centre - centre) <= reach and min(high, clock_high) > max(low, clock_low):
+                    found[name].append((segment, clock_name))
+                    break
+
+    half = {layer: width // 2 for layer, width in WIDTHS.items()}
+    with open(args.output, "w") as output:
+        for name in sorted(found):
+            output.write(f"net {name}\n")
+            for (layer, x1, y1, x2, y2), _ in found[name]:
+                h = half[layer]
+                output.write(f"rect {layer} {x1 - h} {y1 - h} {x2 + h} {y2 + h}\n")
+    clocks = sorted({clock_name for group in found.values() for _, clock_name in group})
+    print(f"clock neighbours: {sum(len(group) for group in found.values())} new segments of {len(found)} nets "
+          f"beside {len(clocks)} clock nets")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
