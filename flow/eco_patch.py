@@ -870,6 +870,7 @@ class Patch:
         self.metal = metal
         self.inverter = "sky130_fd_sc_hd__inv_1"
         self.constants = {}
+        self.route_layers = []
 
     def name_for(self, wanted, taken):
         name = wanted
@@ -1282,13 +1283,17 @@ def port_cone(patch, ports):
     return cone
 
 
-def assign_spares(patch, spares, clocks, first=(), rounds=12):
+def assign_spares(patch, spares, clocks, first=(), rounds=12, named=None):
     """Maps each new cell of the patch onto a free spare; returns the map.
 
-    The cells in first choose their spares before the others."""
+    The cells in first choose their spares before the others, and a cell in
+    named takes the spare that it names."""
     database = patch.database
     library = patch.library
-    cells = sorted(patch.added, key=lambda inst: inst not in first)
+    named = named or {}
+    for inst, spare in named.items():
+        database.locations[inst] = database.locations[spare]
+    cells = sorted((inst for inst in patch.added if inst not in named), key=lambda inst: inst not in first)
     wanted = defaultdict(list)
     for inst in cells:
         wanted[database.masters[inst]].append(inst)
@@ -1304,7 +1309,7 @@ def assign_spares(patch, spares, clocks, first=(), rounds=12):
         sys.exit("eco_patch: the spare cells are too few for the metal-only patch: " + "; ".join(missing)
                  + ". The patch needs " + ", ".join(needs))
 
-    assigned = {}
+    assigned = dict(named)
     for _round in range(rounds):
         moved = 0
         for inst in cells:
@@ -1364,6 +1369,8 @@ def write_script(path, patch, centre, start_members, assigned, swapped=()):
                 script.write(f"eco_remove_net {quoted(operation[1])}\n")
             elif kind == "port":
                 script.write(f"eco_port {operation[1]} {quoted(operation[2])}\n")
+        for layers, nets in patch.route_layers:
+            script.write(f"lappend eco_route_layers {layers} [list {' '.join(quoted(net) for net in nets)}]\n")
         end_members = members(database)
         touched = sorted(net for net in end_members if end_members[net] != start_members.get(net))
         extended = [net for net in touched if end_members[net] - start_members.get(net, set())]
@@ -1380,12 +1387,13 @@ def write_script(path, patch, centre, start_members, assigned, swapped=()):
 # edits
 # A change that synthesis spreads over the cones of many registers, such as
 # a new term deep in control logic, is given as an edit of the routed
-# netlist instead: new cells on free spares of named kinds, and pins of base
-# cells handed to the nets that they make; a pin given 0 or 1 takes the
-# nearest tie of that value. An edit names the pins and nets
-# that it expects and stops where one differs. Random signatures seldom
-# reach a term that rare, so the equivalence proof of the routed netlist
-# against the changed RTL is the edit's check.
+# netlist instead: new cells on free spares of named kinds, or on a named
+# spare, and pins of base cells handed to the nets that they make; a pin
+# given 0 or 1 takes the nearest tie of that value. An edit may keep nets to
+# a range of layers. It names the pins and nets that it expects and stops
+# where one differs. Random signatures seldom reach a term that rare, so the
+# equivalence proof of the routed netlist against the changed RTL is the
+# edit's check.
 
 def read_edit(path):
     lines = []
@@ -1403,6 +1411,7 @@ def apply_edit(path, patch):
     library = patch.library
     made_nets = {}
     made_cells = {}
+    named = {}
     constants = []
     for where, words in read_edit(path):
         operation, operands = words[0], words[1:]
@@ -1422,12 +1431,21 @@ def apply_edit(path, patch):
                 sys.exit(f"eco_patch: {where}: {inst}/{pin} is on {database.connections[inst].get(pin)}, not {net}")
         elif operation == "net" and len(operands) == 1:
             made_nets[operands[0]] = patch.new_net(f"{patch.prefix}_{operands[0]}")
-        elif operation == "cell" and len(operands) == 2:
-            made_cells[operands[0]] = patch.new_cell(f"{patch.prefix}_{operands[0]}", patch.pool.master(operands[1]))
+        elif operation == "cell" and len(operands) in (2, 3):
+            master = patch.pool.master(operands[1])
+            made_cells[operands[0]] = patch.new_cell(f"{patch.prefix}_{operands[0]}", master)
+            if len(operands) == 3:
+                spare = operands[2]
+                if spare not in patch.pool.free.get(master, []):
+                    sys.exit(f"eco_patch: {where}: {spare} is no free spare {operands[1]}")
+                patch.pool.free[master].remove(spare)
+                named[made_cells[operands[0]]] = spare
         elif operation == "connect" and len(operands) == 3 and operands[0] in made_cells and operands[2] in ("0", "1"):
             constants.append((made_cells[operands[0]], operands[1], int(operands[2])))
         elif operation == "connect" and len(operands) == 3 and operands[0] in made_cells:
             patch.connect(made_cells[operands[0]], operands[1], net_of(operands[2]))
+        elif operation == "layers" and len(operands) > 1 and re.fullmatch(r"\w+-\w+", operands[0]):
+            patch.route_layers.append((operands[0], [net_of(name) for name in operands[1:]]))
         elif operation == "move" and len(operands) == 3 and operands[0] in database.connections:
             inst, pin, net = operands
             if pin not in database.connections[inst] or pin_direction(library, database.masters[inst], pin) != "input":
@@ -1435,9 +1453,10 @@ def apply_edit(path, patch):
             patch.connect(inst, pin, net_of(net))
         else:
             sys.exit(f"eco_patch: {where}: cannot read '{' '.join(words)}'")
-    # a constant comes from the tie nearest the cell's other connections
+    # a constant comes from the tie nearest the named spare, or else nearest
+    # the cell's other connections
     for inst, pin, value in constants:
-        x, y = connection_centre(patch, inst)
+        x, y = place_of(database, named[inst]) if inst in named else connection_centre(patch, inst)
         patch.connect(inst, pin, patch.constant(value, x, y))
     # A spare register keeps its clock leaf and its place in its chain.
     for name, inst in made_cells.items():
@@ -1445,12 +1464,12 @@ def apply_edit(path, patch):
         unconnected = sorted(set(library[database.masters[inst]].pins) - set(database.connections[inst]) - set(kept))
         if unconnected:
             sys.exit(f"eco_patch: {path}: cell {name} leaves {', '.join(unconnected)} unconnected")
-    return list(made_cells.values())
+    return list(made_cells.values()), named
 
 
 def edit_main(args, database, patch, start_members):
-    cells = apply_edit(args.edit, patch)
-    assigned = assign_spares(patch, patch.pool, {})
+    cells, named = apply_edit(args.edit, patch)
+    assigned = assign_spares(patch, patch.pool, {}, named=named)
     for cell, spare in assigned.items():
         patch.take_spare(cell, spare)
     write_script(args.patch, patch, (0, 0), start_members, assigned)
