@@ -158,6 +158,17 @@ foreach inst [spare_cells] {
 source $work/patch.tcl
 puts "patch: [llength $eco_spare_cells] spares taken, wires of [destroy_wires $eco_touched_nets] nets removed"
 
+# An edit may keep its long nets to the lower layers, where they cross the
+# clock tree's upper-layer wires with little coupling.
+if {[info exists eco_route_layers]} {
+  foreach {layers names} $eco_route_layers {
+    foreach name $names {
+      set_net_routing -layers $layers $name
+    }
+    puts "patch: [llength $names] nets kept to $layers"
+  }
+}
+
 # routes
 # Cells cannot move, so a global route that overflows stops the revision.
 proc route_changes {name} {
