@@ -53,10 +53,10 @@ ECO_PREFIX = $(or $(ECO_PREFIX_$(1)),$(1))
 # Synthesis spreads the store-release fix over the cones of the 56 registers
 # behind load_allowed, and a patch copied from it takes 142 spares on ECO 1
 # in metal, so the metal-only revisions take the fix as an edit of the routed
-# netlist on three spares, which the equivalence proofs check against ECO 1's
-# and ECO 2's RTL.
-ECO_EDIT_eco1_metal := eco/store_release/metal_edit.txt
-ECO_EDIT_eco2_metal := eco/store_release/metal_edit.txt
+# netlist, which the equivalence proofs check against ECO 1's and ECO 2's
+# RTL. Each revision has its own edit, since ECO 2 leaves other spares.
+ECO_EDIT_eco1_metal := eco/store_release/metal_edit_eco1.txt
+ECO_EDIT_eco2_metal := eco/store_release/metal_edit_eco2.txt
 
 # Spare cells are used only by the metal-only stages. The others leave them
 # as they are and take no function from their outputs.
