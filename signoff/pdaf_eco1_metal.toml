@@ -4,11 +4,12 @@ design = "build/eco1/src/design.json"
 [vars]
 macro_views = "build/flow/views"
 
-# The patches are copied from syntheses of ECO 1's RTL onto the spare kinds
+# ECO 1's patches are copied from syntheses of its RTL onto the spare kinds
 # alone, which rebuilds the multipliers from other gates, and the proof
 # leaves those registers undecided against the routed block's own
-# multipliers. The final netlist is therefore proved against ECO 1's plain
-# synthesis of the same RTL.
+# multipliers. The store-release fix on top is an edit of the routed
+# netlist on spares. The final netlist is therefore proved against ECO 1's
+# plain synthesis of the same RTL.
 [files]
 synth = "build/eco1/synth/pdaf_top.v"
 def = "build/eco1_metal/final/pdaf_top.def"

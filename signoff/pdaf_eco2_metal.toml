@@ -4,10 +4,10 @@ design = "build/eco2/src/design.json"
 [vars]
 macro_views = "build/flow/views"
 
-# The final netlist is ECO 1 in metal with ECO 2 and the store-release fix
-# patched on, all copied from syntheses onto the spare kinds alone, and is
-# proved against ECO 2's plain synthesis of the same RTL, as for ECO 1 in
-# metal.
+# The final netlist is ECO 1 in metal with ECO 2 patched on, copied from a
+# synthesis onto the spare kinds alone, and the store-release fix made as an
+# edit of the routed netlist on spares. It is proved against ECO 2's plain
+# synthesis of the same RTL, as for ECO 1 in metal.
 [files]
 synth = "build/eco2/synth/pdaf_top.v"
 def = "build/eco2_metal/final/pdaf_top.def"
