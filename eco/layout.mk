@@ -104,9 +104,10 @@ ECO_PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 # extraction rules of the slow corner, as sign-off reads it
 ECO_SLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-# The fix's stages route new wires off the tracks beside the clock wires.
-# Release 1.5's ECO 1 and ECO 2 are made as they were then.
-ECO_CLOCK_KEEPOUT = $(if $(filter eco1_base eco2_base,$(1)),0,1)
+# The fix's stages that add cells hold the clock tree's trunk and branch
+# wires fixed while they route, and route new wires off the tracks beside
+# them. Release 1.5's ECO 1 and ECO 2 are made as they were then.
+ECO_CLOCK_KEEPOUT = $(if $(filter pdaf_fix eco1 eco2 $(REVISION_FIXES),$(1)),1,0)
 
 # New cells are padded by this many sites on each side while they are
 # legalized, so that the patch spreads over the crowded channels.

@@ -327,36 +327,6 @@ proc route_in_detail {} {
   }
 }
 
-proc clock_nets_in_violations {report_file} {
-  set names {}
-  if {[file exists $report_file]} {
-    set report [open $report_file]
-    foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        lappend names $name
-      }
-    }
-    close $report
-  }
-  return [lsort -unique $names]
-}
-
-# The routed wires of the trunk and branches are held fixed while the patch
-# is routed, so that the router moves the new wires and not the frozen
-# tree's. The leaves reach the sinks among the cells and stay free.
-proc fix_clock_wires {type} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![string match clknet_leaf_* [$net getName]]} {
-      $net setWireType $type
-      incr count
-    }
-  }
-  puts "clock wires: $count nets $type"
-  return $count
-}
-
 # signal wires off the clock tree
 # A new wire beside the trunk or a branch of the frozen tree loads it, and
 # every sink behind it arrives later. Nets with new wires beside a clock wire
