@@ -275,7 +275,8 @@ power-sources:
 	python3 scripts/power_sources.py $(BLOCK_FINAL)/$(TOP).def > signoff/pdaf.sources.toml
 
 # sign-off
-# The layout is rebuilt through make's dependencies, then sign-off and the
+# The flow on the current sources runs through placement, as in CI, and the
+# layouts are rebuilt through make's dependencies, then sign-off and the
 # project's own checks run. Each step runs even when an earlier one failed and
 # adds a line to the step list, and the last line counts them. Sign-off also
 # exits with 0 on an open or partial verdict, so its step passes only on a
@@ -294,6 +295,7 @@ signoff_step = echo "== $(1)"; if $(2); then echo "$(1): passed" >>$(SIGNOFF_STE
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_STEP_LIST)
+	@$(call signoff_step,place,$(MAKE) --no-print-directory place $(REVISIONS:%=%-place))
 	@$(call signoff_step,layout,$(MAKE) --no-print-directory pdaf_fix)
 	@$(call signoff_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	@$(call signoff_step,equivalence-routed,$(MAKE) --no-print-directory pdaf_fix-equivalence)
@@ -303,7 +305,8 @@ signoff:
 	@$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state-check)
 	@$(call signoff_step,turnaround,$(MAKE) --no-print-directory -f tests/unit/unit.mk unit BUILD=$(BUILD))
 	@$(call signoff_step,load-after-end,$(MAKE) --no-print-directory load-after-end)
-	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory floorplan-base)
+	@$(call signoff_step,floorplan,$(MAKE) --no-print-directory ci-floorplan)
+	@$(call signoff_step,floorplan-base,$(MAKE) --no-print-directory floorplan-base)
 	@$(call signoff_step,floorplan-routed,$(MAKE) --no-print-directory floorplan-routed)
 	@$(call signoff_step,frozen-layout,$(MAKE) --no-print-directory frozen-layout-pdaf_fix)
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tests/scan/scan.mk scan-check BUILD=$(BUILD) SCAN_NETLIST=$(BLOCK_FINAL)/$(TOP).v SCAN_CHAINS=$(BLOCK_CHAINS))
@@ -324,7 +327,7 @@ signoff:
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,$(revision),$(MAKE) --no-print-directory $(revision) $(revision)-equivalence);)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,power-sources-$(revision),$(MAKE) --no-print-directory $(revision)-power-sources);)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,signoff-$(revision),signoff run signoff/$(revision).toml $(SIGNOFF_ARGS) --out $(BUILD)/$(revision)/signoff 2>&1 | tee $(BUILD)/$(revision)/signoff-run.log; grep -q '^SIGNOFF PASS ' $(BUILD)/$(revision)/signoff-run.log);)
-	@$(foreach revision,$(REVISIONS),$(foreach check,turnaround four-state floorplan-base floorplan-routed scan-shift,$(call signoff_step,$(check)-$(revision),$(MAKE) --no-print-directory $(revision)-$(check));))
+	@$(foreach revision,$(REVISIONS),$(foreach check,turnaround four-state floorplan floorplan-base floorplan-routed scan-shift,$(call signoff_step,$(check)-$(revision),$(MAKE) --no-print-directory $(revision)-$(check));))
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,frozen-layout-$(revision),$(MAKE) --no-print-directory frozen-layout-$(revision)_fix);)
 	@$(call signoff_step,sram-clock-pdaf_lp,$(MAKE) --no-print-directory pdaf_lp-sram-clock)
 	@$(foreach revision,$(REVISIONS),$(call signoff_step,clock-report-$(revision),$(MAKE) --no-print-directory clock-report-$(revision));)

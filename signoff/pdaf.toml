@@ -2,7 +2,7 @@ include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
 design = "design.json"
 
 [vars]
-macro_views = "build/base/flow/views"
+macro_views = "build/flow/views"
 
 [files]
 synth = "build/synth/pdaf_top.v"

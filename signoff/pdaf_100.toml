@@ -2,7 +2,7 @@ include = ["signoff/pdaf_100.limits.toml", "signoff/pdaf_100.sources.toml"]
 design = "build/pdaf_100/src/design.json"
 
 [vars]
-macro_views = "build/pdaf_100_base/flow/views"
+macro_views = "build/pdaf_100/flow/views"
 
 [files]
 synth = "build/pdaf_100/synth/pdaf_top.v"

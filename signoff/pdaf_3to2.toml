@@ -2,7 +2,7 @@ include = ["signoff/pdaf_3to2.limits.toml", "signoff/pdaf_3to2.sources.toml"]
 design = "build/pdaf_3to2/src/design.json"
 
 [vars]
-macro_views = "build/pdaf_3to2_base/flow/views"
+macro_views = "build/pdaf_3to2/flow/views"
 
 [files]
 synth = "build/pdaf_3to2/synth/pdaf_top.v"

@@ -2,7 +2,7 @@ include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
 design = "build/eco1/src/design.json"
 
 [vars]
-macro_views = "build/base/flow/views"
+macro_views = "build/flow/views"
 
 # ECO 1's patches are copied from syntheses of its RTL onto the spare kinds
 # alone, which rebuilds the multipliers from other gates, and the proof

@@ -2,7 +2,7 @@ include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
 design = "build/eco2/src/design.json"
 
 [vars]
-macro_views = "build/base/flow/views"
+macro_views = "build/flow/views"
 
 [files]
 synth = "build/eco2/synth/pdaf_top.v"

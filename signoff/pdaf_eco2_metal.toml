@@ -2,7 +2,7 @@ include = ["signoff/pdaf.limits.toml", "signoff/pdaf.sources.toml"]
 design = "build/eco2/src/design.json"
 
 [vars]
-macro_views = "build/base/flow/views"
+macro_views = "build/flow/views"
 
 # The final netlist is ECO 1 in metal with ECO 2 patched on, copied from a
 # synthesis onto the spare kinds alone, and the store-release fix made as an

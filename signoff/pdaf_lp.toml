@@ -2,7 +2,7 @@ include = ["signoff/pdaf_lp.limits.toml", "signoff/pdaf_lp.sources.toml"]
 design = "build/pdaf_lp/src/design.json"
 
 [vars]
-macro_views = "build/pdaf_lp_base/flow/views"
+macro_views = "build/pdaf_lp/flow/views"
 
 [files]
 synth = "build/pdaf_lp/synth/pdaf_top.v"
