@@ -1,4 +1,4 @@
-FROZEN_REVISIONS := pdaf_fix eco1 eco2 $(REVISION_FIXES) eco1_metal eco2_metal
+FROZEN_REVISIONS := pdaf_fix eco1 eco2 $(REVISIONS:%=%_fix) eco1_metal eco2_metal
 
 # Each revision's final DEF is held to the DEF of release 1.5 that its change
 # started from.

@@ -96,7 +96,7 @@ pdaf_lp-sram-clock: pdaf_lp-src
 
 # power by class, unit and clock gate from a sign-off run
 POWER_SIGNOFF_pdaf := $(BUILD)/signoff/pdaf
-POWER_NETLIST_pdaf := $(BLOCK_FINAL)/$(TOP).v
+POWER_NETLIST_pdaf = $(BLOCK_FINAL)/$(TOP).v
 POWER_SIGNOFF_pdaf_lp := $(BUILD)/pdaf_lp/signoff
 POWER_NETLIST_pdaf_lp := $(call REVISION_FINAL,pdaf_lp)/$(TOP).v
 
