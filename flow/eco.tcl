@@ -283,17 +283,10 @@ if {$setup_miss || $hold_miss} {
   place_and_route_repair $before_repair repair_timing
 }
 
-# antennas and detailed route
-# Rerouted long nets can break the antenna rules again, so the check and
-# repair run until the route is clean, three times at most.
-proc route_in_detail {} {
-  if {$::env(ECO_CLOCK_KEEPOUT)} {
-    fix_clock_wires FIXED
-  }
-  repair_antennas -ratio_margin 30
-
-  # A pin that the fixed clock wires leave without access is reached with
-  # them free.
+# detailed route
+# A pin that the fixed clock wires leave without access is reached with them
+# free.
+proc detailed_route_held {} {
   if {[catch {detailed_route -output_drc $::work/route_drc.rpt -verbose 1} message]} {
     if {!$::env(ECO_CLOCK_KEEPOUT) || ![string match *DRT-0073* $message]} {
       error $message
@@ -302,16 +295,30 @@ proc route_in_detail {} {
     fix_clock_wires ROUTED
     detailed_route -output_drc $::work/route_drc.rpt -verbose 1
   }
+}
+
+# antennas and detailed route
+# Rerouted long nets can break the antenna rules again, so the check and
+# repair run until the route is clean, three times at most, after the nets
+# beside the clock wires are routed again.
+proc route_in_detail {} {
+  if {$::env(ECO_CLOCK_KEEPOUT)} {
+    fix_clock_wires FIXED
+  }
+  repair_antennas -ratio_margin 30
+  detailed_route_held
+  if {$::env(ECO_CLOCK_KEEPOUT)} {
+    route_off_clock
+  }
   for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $::work/antennas.rpt]
     if {$violations == 0} {
       break
     }
     repair_antennas
-    detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+    detailed_route_held
   }
   if {$::env(ECO_CLOCK_KEEPOUT)} {
-    route_off_clock
 
     # A pin that a fixed clock wire walls in is reached with that clock net
     # alone set free.
@@ -321,7 +328,7 @@ proc route_in_detail {} {
         [[ord::get_db_block] findNet $name] setWireType ROUTED
       }
       puts "clock wires: [llength $walls] nets set free: [join $walls]"
-      detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+      detailed_route_held
     }
     fix_clock_wires ROUTED
   }
@@ -359,7 +366,7 @@ proc route_off_clock {} {
     global_route -start_incremental
     destroy_wires $nets
     global_route -end_incremental
-    detailed_route -output_drc $::work/route_drc.rpt -verbose 1
+    detailed_route_held
   }
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
