@@ -413,9 +413,10 @@ ECO document, before the first mapping on the database.
      - serious
      - Open for buffers only. ``pdaf_eco2_metal`` makes ECO 2 on
        ``pdaf_eco1_metal`` with every gate and register on a spare and
-       passes every sign-off check but the electrical one: 141 pins miss
-       the 0.5 ns slew limit (worst 1.30 ns), 126 before the store-release
-       fix, on weak drivers with no free buffer within reach. Logic spares
+       passes every sign-off check but the electrical one: 126 pins miss
+       the 0.5 ns slew limit (worst 1.30 ns), none of them on the
+       store-release fix's nets, on weak drivers with no free buffer within
+       reach. Logic spares
        as repeaters (mapping 7, not kept)
        left 99 pins but a worse 1.97 ns. The spare plan for a later base
        adds the buffers.
@@ -838,8 +839,8 @@ ECO document, before the first mapping on the database.
      - serious
      - Far multiplexers are rebuilt from NAND gates near their connections,
        the ``res_ready`` cone chooses first and spare inverter pairs repeat
-       weak nets. 126 pins still miss, 141 with the store-release fix, and
-       the shortfall stays listed.
+       weak nets. 126 pins still miss, with the store-release fix as
+       without it, and the shortfall stays listed.
      - electrical check of ``pdaf_eco2_metal``, ``signoff/pending``
    * - 97
      - Sign-off equivalence of the kept clock gate and the limit registers

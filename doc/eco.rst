@@ -16,7 +16,8 @@ scan chains. Both revisions ship.
      - Change
    * - ``pdaf``
      - RTL freeze
-     - The frozen block, with the store-release fix.
+     - The frozen block, with the store-release fix made on release 1.5's
+       layout.
    * - ``pdaf_eco1``
      - ``pdaf``
      - Minima at the two outermost shifts are flagged out of range.
@@ -34,12 +35,10 @@ The RTL and testbench changes of each ECO are patches in ``eco/``, which
 make applies to a copy of the sources.
 
 After release 1.5 the block's RTL took one fix, the store-release fix
-(below), which every revision carries. The block, both ECO revisions, the
-speed grade, the low-power revision and the derivative are laid out again
-from the fixed RTL by their own flows. The metal-only revisions serve chips
-whose base layers are those of release 1.5: they start from release 1.5's
-routed databases, which make rebuilds from the RTL before the fix
-(``eco/base/rtl.patch``), and take the fix in metal as well.
+(below), which every revision carries as an ECO on its layout of release
+1.5. make rebuilds those layouts from the sources before the fix
+(``eco/base/``). The metal-only revisions serve chips whose base layers are
+those of release 1.5's block and take the fix in metal as well.
 
 ECO 1: out-of-range minima
 --------------------------
@@ -421,11 +420,11 @@ three rules from them:
   first.
 
 The sixth mapping takes 176 spares, 11 multiplexers rebuilt from NAND gates
-among them, and meets setup with +0.11 ns in the stage and hold. Sign-off
-passed it in every check but the electrical one: 126 pins missed the 0.5 ns
-slew limit at the slow corner (worst 1.29 ns) and 22 at the typical corner,
-and with the store-release fix on top 141 and 22 (worst 1.30 ns).
-Each has a weak driver whose new loads lie 50 to 250 um away with no free
+among them, and meets setup with +0.11 ns in the stage and hold. With the
+store-release fix on top, sign-off passes it in every check but the
+electrical one: 126 pins miss the 0.5 ns slew limit at the slow corner
+(worst 1.30 ns) and 22 at the typical corner (worst 0.68 ns), none of them
+on the fix's nets. Each has a weak driver whose new loads lie 50 to 250 um away with no free
 buffer nearer: a decode gate of the configuration registers at about (1,735,
 494) um, the six spare limit registers, ``u_loop.iteration`` and the queue's
 ``entry[2..3][50..52]``. ECO 2 therefore does not fit the block's spares in
@@ -449,62 +448,128 @@ Store-release fix
 
 A frame that has ended and whose enabled windows have all finished leaves
 the block, and frees its bank and its table store, once every older frame
-has left (Interface, Frames). The loop releases the bank in the cycle after
-the frame end and the release takes effect at the edge after that, so a
-table-load header that reached the parser in the cycle right after the frame
-end found the frame's store still bound. With the other store current, the
-load then wrote the current store in place, and a load cut off there left
-every later frame with table errors.
+has left (Interface, Frames). A register (``end_before``) holds
+``frame_end`` for one cycle, and in that cycle both table stores count as
+bound. A table-load header right behind a frame end therefore waits one
+cycle and then finds the ended frame's store free, if its end let it leave
+(Interface, Tables). The end is registered because the loop's release
+settles late in the cycle, in front of the long paths behind
+``load_allowed``. The loop, its release and every other packet are as
+before.
 
-A register (``end_before``) holds ``frame_end`` for one cycle, and in that
-cycle both stores count as bound. A table load right behind a frame end
-therefore waits one cycle, and then sees the frame gone if its end let it
-leave. The loop and its release are unchanged, and so is every other packet.
 The directed test ``tests/unit/pdaf_load_after_end_tb.sv`` drives the case
 at the ports: a frame with no enabled window, a frame whose one word was
 taken long before its end, and a frame whose last word the CPU takes while
 its frame-end beat waits in the full receive FIFO, each followed by a load
-that the next frame start cuts off, and a control with a register write
-between the frame end and the load header. It fails the first three cases
-on the RTL before the fix and passes all four on every revision's RTL.
+that the next frame start cuts off, and as a control a register write
+between the frame end and the load header. It runs on the RTL of every
+revision.
 
-A first form left the bank being released out of ``store_bound`` in the
-same cycle. It put the loop's release, which settles about 8.5 ns into the
-cycle, in front of ``load_allowed`` and the long paths of the parser and the
-receive FIFO. Made in metal on the spares, which stand 175 um or more from
-that logic, it missed setup by 0.87 ns at best, so the registered form
-replaced it (``runs/24-store-release.rst``).
+Every revision carries the fix as an ECO on its own layout of release 1.5
+(commit ``91fbbed``), so its macros, pins, power grid and clock tree are
+that release's. make rebuilds those layouts byte for byte from the sources
+with the fix taken back (``eco/base/``, ``eco/base.mk``, stages
+``eco1_base`` and ``eco2_base``).
+
+With new cells
+~~~~~~~~~~~~~~
+
+``pdaf``, ``pdaf_eco1``, ``pdaf_eco2``, ``pdaf_100``, ``pdaf_lp`` and
+``pdaf_3to2`` take the fix as ECO 1 and ECO 2 are made: the patch between
+the syntheses before and after the fix is placed among the existing cells
+and routed (stages ``pdaf_fix``, ``eco1``, ``eco2`` and
+``REVISION_fix`` in ``eco/layout.mk``). Synthesis spreads the fix over the
+cones of the 56 registers behind ``load_allowed``, so the patch adds
+87 to 105 cells and removes 78 to 97 (92 and 82 on the block). The new register joins the clock leaf and the scan chain of its
+nearest neighbour.
+
+The trunk of the block's tree stands among the configuration registers,
+where the patch lies, and a new wire beside it moves every sink later. While
+the patch is routed, the wires of the tree's trunk and branches are
+therefore held fixed, and a net whose new wires run beside one of them is
+routed again with those places blocked, up to three times. The leaves are
+left free, since they reach the sinks among the cells. The remaining
+crossings of the tree's nets, and the nets that the patch reroutes away
+from it, still move the arrivals by a few picoseconds
+(``runs/25-store-release-eco.rst``):
+
+.. list-table:: ``clk_core`` at the slow corner, release 1.5 and with the fix
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Revision
+     - Latency (ns)
+     - With the fix
+     - Skew (ns)
+     - With the fix
+   * - ``pdaf``
+     - 3.5025
+     - 3.5028
+     - 0.3143
+     - 0.3155
+   * - ``pdaf_eco1``
+     - 3.5130
+     - 3.5170
+     - 0.3218
+     - 0.3233
+   * - ``pdaf_eco2``
+     - 3.5160
+     - 3.5175
+     - 0.3240
+     - 0.3247
+   * - ``pdaf_100``
+     - 3.3316
+     - 3.3304
+     - 0.2137
+     - 0.2154
+   * - ``pdaf_lp``
+     - 3.4496
+     - 3.4490
+     - 0.2800
+     - 0.2892
+   * - ``pdaf_3to2``
+     - 3.4752
+     - 3.4781
+     - 0.2701
+     - 0.2736
+   * - ``pdaf_eco1_metal``
+     - 3.5023
+     - 3.5025
+     - 0.3135
+     - 0.3136
+   * - ``pdaf_eco2_metal``
+     - 3.5139
+     - 3.5147
+     - 0.3235
+     - 0.3239
 
 In metal
 ~~~~~~~~
 
-Synthesis spreads the fix over the cones of the 56 registers behind
-``load_allowed``, and a patch copied from it takes 142 spares on ECO 1 in
-metal. The metal-only revisions take it instead as an edit of the routed
-netlist (``eco/store_release/metal_edit.txt``), which the stage applies with
-its usual spare choice, routing and buffers, and which names every pin and
-net that it expects:
+``pdaf_eco1_metal`` and ``pdaf_eco2_metal`` take the fix in metal on
+spares, by an edit of their routed netlists that the metal-only stage
+applies with its usual routing and buffers
+(``eco/store_release/metal_edit_eco1.txt``, ``metal_edit_eco2.txt``),
+since a patch copied from synthesis would take 142 spares. Each edit names
+the spare of every new cell and the pins and nets that it expects:
 
-* a NAND2 of the two inverted frame-end terms of the banks, which an
-  inverter and a drive-6 inverter of the block drive, into a spare register
-  on ``clk_core``, reset from the configuration registers' tree;
-* a spare multiplexer that holds ``load_allowed`` low in the cycle after a
-  frame end, for the parser and the receive FIFO;
-* a spare multiplexer that holds the table's no-load term, the OR4 that is
-  high unless a load header is taken, high at the two gates of the table's
-  choice of store, so that no valid bit clears in that cycle.
+* a gate of the two banks' inverted frame-end terms into a spare register
+  on ``clk_core``, reset from the configuration registers' tree, which
+  keeps its clock leaf and its place in its scan chain;
+* ``load_allowed`` and not ``end_before``, at the parser's and the receive
+  FIFO's gates;
+* the table's no-load term, high unless a load header is taken, or
+  ``end_before``, at the two gates of the table's choice of store.
 
-Every net that leaves the block's logic for the spares has a drive of two or
-more. Holding ``store_bound`` itself would have sent the weak outputs that
-build it over the slew limit, and the first edit, which held
-``load_allowed`` alone, left a load header able to clear a valid bit, which
-the equivalence proof found. The four spares come from the configuration
-cluster. On ECO 1 in metal the stage's own timing keeps setup +0.077 ns with
-no slew miss, the equivalence checker finds the routed netlist equivalent
-to ECO 1's RTL, and its sign-off run at the release bars passes. On ECO 2 in metal the
-nearer multiplexers are taken, and the two multiplexers' outputs,
-``load_allowed``'s NAND and one frame-end inverter's net miss the slew
-limit beside ECO 2's own misses: sign-off counts 141 pins over at the slow
-corner against 126 before the fix, with setup +0.300 ns and hold +0.074 ns.
-The project's proof finds it equivalent to ECO 2's RTL form.
-
+Every spare of the configuration cluster lies across the clock trunk or a
+branch that reaches the latest sinks, so the edits keep their long nets to
+met1 and met2, where a crossing of the tree's met3 and met4 wires couples
+least. On ``pdaf_eco1_metal`` the edit takes five spares (a NAND2, the
+register, an inverter and two multiplexers). On ``pdaf_eco2_metal``, whose
+ECO took most of the cluster's multiplexers and NAND gates, it takes six:
+two O21AI gates with both A inputs on one net as NAND gates, the register, a
+NOR2 as an inverter, an inverter of drive 2 that drives ``load_allowed``
+back over 250 um, and a multiplexer. None of the fix's nets misses the slew
+limit on either revision. The equivalence checker proves ``pdaf_eco1_metal``
+equivalent to ECO 1's RTL and ``pdaf_eco2_metal`` to ECO 2's RTL form
+(ECO 2 as a metal-only change).

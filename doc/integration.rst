@@ -14,17 +14,18 @@ Eight revisions are delivered, each as a complete set of views built from
 its own routed layout: ``pdaf``, the frozen block, ``pdaf_eco1``,
 ``pdaf_eco2``, ``pdaf_eco1_metal``, ``pdaf_eco2_metal``, the speed grade
 ``pdaf_100``, the low-power revision ``pdaf_lp`` and the 3:2 derivative
-``pdaf_3to2``. Every revision carries the store-release fix (ECO document,
-Store-release fix). ``pdaf_eco1`` is made on the routed database of
-``pdaf`` and ``pdaf_eco2`` on that of ``pdaf_eco1``, with macros, pins,
-ports, power grid and clock tree unchanged. The metal-only revisions keep
-the base layers of release 1.5: ``pdaf_eco1_metal`` is ECO 1 in metal on
-release 1.5's ``pdaf``, ``pdaf_eco2_metal`` ECO 2 in metal on that, and each
-takes the fix in metal on top. The speed grade and the low-power revision
-are laid out anew from ``pdaf``'s function, in ``pdaf``'s outline and pins
-(Speed grade, Low-power revision), and the derivative in an outline and pins
-of its own (3:2 derivative). Each revision is signed off on its own. A chip
-uses one revision and the views of that revision only.
+``pdaf_3to2``. Each is its layout of release 1.5 with the store-release
+fix made on it as an ECO, so its macros, pins, ports, power grid and clock
+tree are that release's (ECO document, Store-release fix). In release 1.5
+``pdaf_eco1`` was made on the routed database of ``pdaf`` and
+``pdaf_eco2`` on that of ``pdaf_eco1``. The metal-only revisions keep the
+base layers of release 1.5's ``pdaf``: ``pdaf_eco1_metal`` is ECO 1 in
+metal on them, ``pdaf_eco2_metal`` ECO 2 in metal on that, and each takes
+the fix in metal too. The speed grade and the low-power revision have
+``pdaf``'s function in ``pdaf``'s outline and pins (Speed grade, Low-power
+revision), and the derivative in an outline and pins of its own (3:2
+derivative). Each revision is signed off on its own. A chip uses one
+revision and the views of that revision only.
 
 .. list-table:: What a CPU sees in each revision
    :header-rows: 1
@@ -88,16 +89,16 @@ chip that takes it differs from one that takes ``pdaf`` in these points.
      - 6.12 ns of the period
      - 4.0 ns of the period, with 6.0 ns outside as before
    * - ``clk_core`` insertion delay, slow corner (mean, min to max)
-     - 3.405 (3.292 to 3.536) ns
-     - 3.029 (2.899 to 3.204) ns
+     - 3.322 (3.187 to 3.503) ns
+     - 3.244 (3.115 to 3.330) ns
    * - Reset ports and crossings, bound without clock latency
      - 12 ns
      - 10 ns
    * - Power, workload run at the slow corner
-     - 84.0 mW
-     - 103.8 mW, with each SRAM at 3.64 mW
+     - 84.4 mW
+     - 103.0 mW, with each SRAM at 3.64 mW
    * - Static IR drop within the block
-     - 0.35%
+     - 0.36%
      - 0.44%
    * - Views
      - ``build/views/pdaf``
@@ -126,20 +127,20 @@ it differs from one that takes ``pdaf`` in these points.
      - ``pdaf``
      - ``pdaf_lp``
    * - Power, workload run at the typical corner
-     - 84.0 mW
+     - 84.4 mW
      - 51.6 mW
    * - of which SRAMs, on ``vccd1`` and ``vssd1`` of the macros
      - 50.1 mW (21 mW modeled, 29.1 mW clock pins)
      - 23.4 mW (21 mW modeled, 2.4 mW clock pins)
    * - of which cells, on ``VPWR`` and ``VGND``
-     - 33.9 mW
+     - 34.3 mW
      - 28.2 mW
    * - Static IR drop within the block
-     - 0.35%
-     - 0.24%
+     - 0.36%
+     - 0.25%
    * - ``clk_core`` insertion delay, slow corner (mean, min to max)
-     - 3.405 (3.292 to 3.536) ns
-     - 3.271 (3.126 to 3.479) ns
+     - 3.322 (3.187 to 3.503) ns
+     - 3.260 (3.160 to 3.449) ns
    * - SRAM port 1
      - clocked in every cycle, select held off
      - clocked only during the core reset and at the first edge after it
@@ -184,7 +185,7 @@ and floorplan. It differs from ``pdaf`` in these points.
      - ``pdaf_3to2``
    * - Die
      - 3,156.06 x 927.52 um (2,927,309 um2)
-     - 2,085.64 x 1,392.64 um (2,904,546 um2)
+     - 2,088.86 x 1,392.64 um (2,909,030 um2)
    * - Macros
      - two rows, the line buffer at the west end, one line-buffer and two
        table macros at the east end
@@ -193,26 +194,26 @@ and floorplan. It differs from ``pdaf`` in these points.
        edge, and the second table macro beside it at the north edge
    * - South pins (results, clocks, resets, scan), 106
      - x = 1,443.7 to 2,168.2 um at 6.9 um
-     - x = 728.9 to 1,356.8 um at 5.98 um; ``clk_core`` at 1,039.8 um
+     - x = 730.7 to 1,358.6 um at 5.98 um; ``clk_core`` at 1,041.7 um
    * - North pins (link), 34
      - x = 1,692.1 to 1,919.8 um at 6.9 um
-     - x = 727.0 to 1,091.4 um at 11.04 um
+     - x = 728.4 to 1,092.7 um at 11.04 um
    * - Feed of the met5 straps
      - both ends of each strap, west and east edges
      - both ends of each strap, west and east edges, 100 points a net
        (``signoff/pdaf_3to2.sources.toml``)
    * - Static IR drop within the block
-     - 0.35%
-     - 0.18%
+     - 0.36%
+     - 0.17%
    * - ``clk_core`` insertion delay, slow corner (mean, min to max)
-     - 3.405 (3.292 to 3.536) ns
-     - 3.214 (2.989 to 3.410) ns, fast 1.142 (1.045 to 1.219) ns
+     - 3.322 (3.187 to 3.503) ns
+     - 3.363 (3.204 to 3.478) ns, fast 1.184 (1.112 to 1.241) ns
    * - ``clk_link`` insertion delay, slow corner (mean, min to max)
-     - 1.291 (1.269 to 1.312) ns
-     - 1.763 (1.730 to 1.777) ns, fast 0.619 (0.603 to 0.624) ns
+     - 1.313 (1.285 to 1.373) ns
+     - 1.707 (1.606 to 1.733) ns, fast 0.604 (0.569 to 0.612) ns
    * - Power, workload run
-     - 84.0 mW
-     - 84.2 mW
+     - 84.4 mW
+     - 84.4 mW
    * - Views
      - ``build/views/pdaf``
      - ``build/views/pdaf_3to2``, from its own layout (``make
@@ -251,7 +252,7 @@ taped out with release 1.5 stay valid and only the block's metal and via
 layers change. ``pdaf_eco1_metal`` has the function of ``pdaf_eco1``, the
 store-release fix included, and a chip uses one of the two, not both:
 ``pdaf_eco1`` for base layers not yet taped out, ``pdaf_eco1_metal`` on
-release 1.5's. The block's own base layers changed with the fix, so a chip
+release 1.5's. The fix adds cells to the block's base layers, so a chip
 that tapes out its base layers now takes ``pdaf_eco1`` or a metal change made
 on the new base. Its views are built like the others' and its LEF equals the
 block's.
@@ -264,7 +265,7 @@ masks change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``,
 ``via3`` and ``met4``. The front-end layers, ``li1``, ``via4`` and ``met5``
 are the same, by an XOR of the two GDS files per layer.
 It is not signed off. Sign-off passes it in every check but the electrical
-one, in which 141 pins exceed the 0.5 ns slew limit at the slow corner
+one, in which 126 pins exceed the 0.5 ns slew limit at the slow corner
 (worst 1.30 ns) and 22 at the typical corner, because some weak drivers
 have no free spare buffer within reach (ECO document, ECO 2 as a metal-only
 change). Setup and hold are met at both corners with those slews. A chip
@@ -448,24 +449,24 @@ derates).
      - ``clk_link``, slow
      - ``clk_link``, fast
    * - ``pdaf``
-     - 3.405 (3.292 to 3.536) ns
-     - 1.204 (1.148 to 1.248) ns
-     - 1.291 (1.269 to 1.312) ns
-     - 0.456 (0.445 to 0.474) ns
+     - 3.322 (3.187 to 3.503) ns
+     - 1.195 (1.137 to 1.256) ns
+     - 1.313 (1.285 to 1.373) ns
+     - 0.463 (0.456 to 0.480) ns
    * - ``pdaf_eco1``
-     - 3.414 (3.296 to 3.538) ns
-     - 1.206 (1.149 to 1.249) ns
-     - 1.293 (1.271 to 1.316) ns
-     - 0.456 (0.445 to 0.474) ns
+     - 3.334 (3.194 to 3.517) ns
+     - 1.198 (1.138 to 1.259) ns
+     - 1.318 (1.289 to 1.377) ns
+     - 0.464 (0.457 to 0.480) ns
    * - ``pdaf_eco2``
-     - 3.417 (3.296 to 3.539) ns
-     - 1.207 (1.149 to 1.249) ns
-     - 1.294 (1.272 to 1.318) ns
-     - 0.456 (0.445 to 0.474) ns
+     - 3.335 (3.193 to 3.518) ns
+     - 1.198 (1.138 to 1.259) ns
+     - 1.318 (1.289 to 1.377) ns
+     - 0.464 (0.457 to 0.480) ns
    * - ``pdaf_eco1_metal``
-     - 3.330 (3.190 to 3.505) ns
-     - 1.197 (1.138 to 1.256) ns
-     - 1.315 (1.288 to 1.374) ns
+     - 3.329 (3.189 to 3.502) ns
+     - 1.196 (1.138 to 1.256) ns
+     - 1.315 (1.287 to 1.374) ns
      - 0.463 (0.456 to 0.480) ns
    * - ``pdaf_eco2_metal``
      - 3.333 (3.191 to 3.515) ns
@@ -473,26 +474,24 @@ derates).
      - 1.315 (1.287 to 1.374) ns
      - 0.463 (0.456 to 0.480) ns
    * - ``pdaf_100``
-     - 3.029 (2.899 to 3.204) ns
-     - 1.078 (1.028 to 1.125) ns
-     - 1.781 (1.749 to 1.859) ns
-     - 0.626 (0.608 to 0.644) ns
+     - 3.244 (3.115 to 3.330) ns
+     - 1.151 (1.102 to 1.181) ns
+     - 1.331 (1.302 to 1.349) ns
+     - 0.464 (0.457 to 0.477) ns
    * - ``pdaf_lp``
-     - 3.271 (3.126 to 3.479) ns
-     - 1.157 (1.107 to 1.205) ns
-     - 1.438 (1.407 to 1.495) ns
-     - 0.505 (0.489 to 0.524) ns
+     - 3.260 (3.160 to 3.449) ns
+     - 1.151 (1.092 to 1.196) ns
+     - 1.300 (1.286 to 1.319) ns
+     - 0.458 (0.451 to 0.478) ns
    * - ``pdaf_3to2``
-     - 3.214 (2.989 to 3.410) ns
-     - 1.142 (1.045 to 1.219) ns
-     - 1.763 (1.730 to 1.777) ns
-     - 0.619 (0.603 to 0.624) ns
+     - 3.363 (3.204 to 3.478) ns
+     - 1.184 (1.112 to 1.241) ns
+     - 1.707 (1.606 to 1.733) ns
+     - 0.604 (0.569 to 0.612) ns
 
-These are the figures of the clock reports of the layouts of the
-store-release fix (``runs/24-store-release.rst``). The metal-only revisions
-keep release 1.5's clock tree, which make rebuilds byte for byte, and the
-others have the trees of their new layouts. The clock pins of
-``pdaf_3to2`` stand 5.98 um apart.
+These are the figures of the clock reports of the layouts with the
+store-release fix (``runs/25-store-release-eco.rst``), whose clock trees are
+release 1.5's. The clock pins of ``pdaf_3to2`` stand 5.98 um apart.
 
 Port timing
 -----------

@@ -572,8 +572,8 @@ Floorplan
 ---------
 
 The RTL was frozen at commit ``a167df5`` with the outline below, and took
-one fix after release 1.5, the store-release fix of commit ``41aa596`` (ECO
-document, Store-release fix), which kept the outline. The die is
+one fix after release 1.5, the store-release fix of commit ``41aa596``,
+made as an ECO on release 1.5's layout (ECO document, Store-release fix). The die is
 3,156.1 x 927.5 um (2.927 mm2) and the core 3,135.8 x 905.8 um.
 
 The outline is a rectangle of about 3.5 to 1. Its area is the macros and
@@ -828,8 +828,8 @@ across the four words of the result queue with room to spare. ECO 2, made
 on top of ECO 1 in metal (ECO document, ECO 2 as a metal-only change),
 finds a spare for every gate and register, since its count enters the
 queue's existing constant registers, but not enough buffers: 126 pins miss
-the slew limit, and 141 with the store-release fix in metal on top. The buffers repeat new outbound wires of
-several hundred micrometres. New inbound wires, such as the sums of lanes 0
+the slew limit. The buffers repeat new outbound wires of several hundred
+micrometres. New inbound wires, such as the sums of lanes 0
 and 47 and the least sum of the search's last stage, start at registers with
 weak outputs, 100 to 400 um from the loop controller. The plan as first
 built had no buffer near them, and ECO 1 made in metal alone broke the slew
@@ -1245,11 +1245,10 @@ Low-power revision pdaf_lp
 --------------------------
 
 ``pdaf_lp`` is the frozen block's function at 82.5 MHz (``clk_core``
-12.12 ns) with its workload power cut from the block's (84.4 mW in release
-1.5, 84.0 mW at the store-release fix) to 60 mW or less. It has
-neither ECO, so a CPU sees it as it sees ``pdaf``, and it takes the block's
-outline, pins, pin order, macros, macro sides and power grid, so that it
-drops into the block's place on the chip. Every other target is the
+12.12 ns) with its workload power cut from the block's (84.4 mW) to 60 mW
+or less. It has neither ECO, so a CPU sees it as it sees ``pdaf``, and it
+takes the block's outline, pins, pin order, macros, macro sides and power
+grid, so that it drops into the block's place on the chip. Every other target is the
 block's: ``clk_link`` at 62.5 MHz, scan shift at 25 MHz, the uncertainties,
 derates and corners, 230 cycles an iteration and 52 cycles of turnaround.
 The logic and its clock tree (``logic_power_mw``, the workload power less
@@ -1552,21 +1551,20 @@ give the core area, and a corridor of about 10 um between core and die edge
    * - Quantity
      - Value
    * - standard cells of the scan netlist
-     - 404,171 um2, divided by 0.45: 898,159 um2 (406,077 um2 before the
-       store-release fix)
+     - 406,077 um2, divided by 0.45: 902,393 um2
    * - macros (five 2 KB, two 1 KB)
      - 1,829,239 um2
    * - keep-out (union of the halos inside the core, less the macros)
      - 103,795 um2
    * - core area target
-     - 2,831,193 um2
+     - 2,835,427 um2
    * - core at a die aspect of 1.5, rounded up to the row and site grid
-     - 2,065.40 x 1,370.88 um
+     - 2,068.62 x 1,370.88 um
    * - die
-     - 2,085.64 x 1,392.64 um = 2,904,546 um2, aspect 1.498 (block
-       2,927,309 um2; 2,088.86 um wide before the store-release fix)
+     - 2,088.86 x 1,392.64 um = 2,909,030 um2, aspect 1.500 (block
+       2,927,309 um2)
    * - start utilization after rounding
-     - 44.99%
+     - 44.98%
 
 The keep-out is worked out as the union of each macro's halo box (20 um in
 x, 6 um in y, the block's ``MACRO_HALO``) clipped to the core, less the

@@ -700,3 +700,75 @@ each release, with its commit, what it added and its run record, in
      - 0
      - 42,168
      - 0.481
+   * - `Store-release fix as an ECO on release 1.5, pdaf <25-store-release-eco.rst>`_
+     - sign-off, recording run
+     - +0.394
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 143 added
+     - 0.485
+   * - `Store-release fix as an ECO on release 1.5, pdaf_eco1 <25-store-release-eco.rst>`_
+     - sign-off, recording run
+     - +0.389
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 318 added
+     - 0.485
+   * - `Store-release fix as an ECO on release 1.5, pdaf_eco2 <25-store-release-eco.rst>`_
+     - sign-off, recording run
+     - +0.391
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 336 added
+     - 0.486
+   * - `Store-release fix as an ECO on release 1.5, pdaf_eco1_metal <25-store-release-eco.rst>`_
+     - sign-off, recording run
+     - +0.284
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
+   * - `Store-release fix as an ECO on release 1.5, pdaf_eco2_metal <25-store-release-eco.rst>`_
+     - sign-off, recording run
+     - +0.300
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
+   * - `Store-release fix as an ECO on release 1.5, pdaf_100 <25-store-release-eco.rst>`_
+     - sign-off, recording run
+     - +0.533
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 132 added
+     - 0.499
+   * - `Store-release fix as an ECO on release 1.5, pdaf_lp <25-store-release-eco.rst>`_
+     - sign-off, recording run
+     - +0.545
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 132 added
+     - 0.490
+   * - `Store-release fix as an ECO on release 1.5, pdaf_3to2 <25-store-release-eco.rst>`_
+     - sign-off, recording run
+     - +0.631
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 130 added
+     - 0.481
