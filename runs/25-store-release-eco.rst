@@ -264,7 +264,10 @@ commit ``9a067ac``, three side by side, in worktrees of their own so that
 each wrote its rows of ``runs/signoff.csv`` alone. The table gives these
 runs. Each revision but ``pdaf_eco2_metal`` then ran at the release bars on
 the same layouts and the merged figures, and ended SIGNOFF PASS with 31
-checks passed, the record check among them.
+checks passed, the record check among them. The first such run of
+``pdaf_100`` ended SIGNOFF FAIL on an error of the routing check: with three
+runs side by side, the system killed one of its router checks for memory
+(8.5 GB). It ran again beside one other run.
 
 .. list-table::
    :header-rows: 1
