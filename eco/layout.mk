@@ -101,13 +101,28 @@ ECO_SPARES = spare_*
 ECO_CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 ECO_SRAM_LIBS = $(foreach macro,$(FLOW_SRAM_MACROS),$(call ECO_VIEWS,$(1))/$(macro)_TT_1p8V_25C.lib)
 ECO_PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-# extraction rules of the slow corner, as sign-off reads it
+# extraction rules of the slow corner, as sign-off reads it, and of the fast
 ECO_SLOW_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ECO_FAST_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # The fix's stages that add cells hold the clock tree's trunk and branch
 # wires fixed while they route, and route new wires off the tracks beside
 # them. Release 1.5's ECO 1 and ECO 2 are made as they were then.
 ECO_CLOCK_KEEPOUT = $(if $(filter pdaf_fix eco1 eco2 $(REVISION_FIXES),$(1)),1,0)
+
+# The fix's stages, the metal-only ones too, hold the sinks of both clocks
+# at both corners to the start's spread, and clk_core's to its latest
+# arrival, and route
+# signal wires away from the clock nets of the sinks that end later
+# (lower_latest_sinks in eco_database.tcl), with the clock report's measure.
+ECO_LATEST_SINKS = $(if $(filter pdaf_fix eco1 eco2 $(REVISION_FIXES) eco1_metal eco2_metal,$(1)),1,0)
+# The latencies that the pending list gives as missed are clk_core's, so
+# only clk_core's latest arrival is held as well as the spread.
+ECO_ARRIVAL_CLOCKS = clk_core clk_link
+ECO_ARRIVAL_LATEST_CLOCKS = clk_core
+ECO_ARRIVAL_LEFS = $(filter-out $(FLOW_VIEWS)/%,$(FLOW_LEFS)) $(foreach macro,$(FLOW_SRAM_MACROS),$(call ECO_VIEWS,$(1))/$(macro).lef)
+ECO_ARRIVAL_THREADS = 4
 
 # New cells are padded by this many sites on each side while they are
 # legalized, so that the patch spreads over the crowded channels.
@@ -130,10 +145,12 @@ ECO_ORDERS_eco1_metal_base := eco/eco1/orders.txt
 ECO_ORDERS = $(ECO_ORDERS_$(1))
 
 ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,$(call ECO_SCRIPT,$(1)) eco_database.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py \
-	$(if $(filter eco.tcl,$(call ECO_SCRIPT,$(1))),clock_neighbours.py))
+	clock_neighbours.py clock_arrivals.tcl)
 ECO_INPUTS = $(call ECO_SCRIPTS,$(1)) eco/layout.mk $(call ECO_SDC,$(1)) $(FLOW_PLATFORM_LYT) $(call ECO_SRAM_LIBS,$(1)) $(ECO_SLOW_RCX_RULES) \
+	$(if $(filter 1,$(call ECO_LATEST_SINKS,$(1))),$(call ECO_ARRIVAL_LEFS,$(1)) $(ECO_FAST_RCX_RULES) $(ECO_PLATFORM_DIR)/fill.json) \
 	$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 ECO_SETTINGS = $(FLOW_SETTINGS) padding=$(ECO_PADDING) keepout=$(call ECO_CLOCK_KEEPOUT,$(1)) spares=$(ECO_SPARES) stream=$(shell klayout -v) \
+	latest=$(call ECO_LATEST_SINKS,$(1)) arrival_threads=$(ECO_ARRIVAL_THREADS) arrival_clocks=$(ECO_ARRIVAL_CLOCKS) arrival_latest=$(ECO_ARRIVAL_LATEST_CLOCKS) \
 	prefix=$(call ECO_PREFIX,$(1)) $(if $(ECO_EDIT_$(1)),edit=$(ECO_EDIT_$(1))) \
 	$(if $(ECO_MULTIPLEXER_REACH_$(1)),multiplexer_reach=$(ECO_MULTIPLEXER_REACH_$(1))) \
 	$(if $(ECO_PRIORITY_PORTS_$(1)),priority_ports=$(ECO_PRIORITY_PORTS_$(1)))
@@ -203,6 +220,19 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	ECO_FINAL=$(abspath $(BUILD)/$*/layout/reports/final) \
 	ECO_PADDING=$(ECO_PADDING) \
 	ECO_CLOCK_KEEPOUT=$(call ECO_CLOCK_KEEPOUT,$*) \
+	ECO_LATEST_SINKS=$(call ECO_LATEST_SINKS,$*) \
+	ECO_PNR=$(PNR_EXE) \
+	ARRIVAL_THREADS=$(ECO_ARRIVAL_THREADS) \
+	ARRIVAL_LEFS="$(call ECO_ARRIVAL_LEFS,$*)" \
+	ARRIVAL_LIBS_slow="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(call ECO_SRAM_LIBS,$*)" \
+	ARRIVAL_LIBS_fast="$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call ECO_SRAM_LIBS,$*)" \
+	ARRIVAL_RCX_RULES_slow=$(ECO_SLOW_RCX_RULES) \
+	ARRIVAL_RCX_RULES_fast=$(ECO_FAST_RCX_RULES) \
+	ARRIVAL_SDC=$(call ECO_SDC,$*) \
+	ARRIVAL_CLOCKS="$(ECO_ARRIVAL_CLOCKS)" \
+	ARRIVAL_LATEST_CLOCKS="$(ECO_ARRIVAL_LATEST_CLOCKS)" \
+	ARRIVAL_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	ARRIVAL_FILL_CONFIG=$(if $(filter eco.tcl,$(call ECO_SCRIPT,$*)),$(ECO_PLATFORM_DIR)/fill.json) \
 	ECO_SPARES="$(ECO_SPARES)" \
 	ECO_MULTIPLEXER_REACH=$(ECO_MULTIPLEXER_REACH_$*) \
 	ECO_PRIORITY_PORTS="$(ECO_PRIORITY_PORTS_$*)" \
@@ -218,7 +248,7 @@ $(ECO_LAYOUTS:%=$(BUILD)/%/final/$(TOP).gds): $(BUILD)/%/final/$(TOP).gds: $(BUI
 	PLATFORM_DIR=$(ECO_PLATFORM_DIR) \
 	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 \
 	HOLD_SLACK_MARGIN=0.1 \
-	FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	FILL_CELLS="$(ECO_FILL_CELLS)" \
 	FILL_CONFIG=$(ECO_PLATFORM_DIR)/fill.json \
 	RCX_RULES=$(ECO_PLATFORM_DIR)/rcx_patterns.rules \
 	SLOW_RCX_RULES=$(ECO_SLOW_RCX_RULES) \

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""New signal wires beside the clock tree's trunk and branches after an ECO route.
+"""Signal wires beside clock wires after an ECO route.
 
-Compares the routed DEF with the DEF that the ECO started from, and lists
-every signal wire segment that is not in the start, lies on the same layer
-as a clock wire above the leaves, runs beside it within two track pitches and
-overlaps it.
+Lists every signal wire segment of the routed DEF that lies on the same layer
+as a wire of the given nets, runs beside it within two track pitches and
+overlaps it. The given nets are the clock nets above the leaves, or those
+named in a file. With the DEF that the ECO started from, only segments that
+are not in the start count.
 Each line of the output is "net NAME" or "rect LAYER x1 y1 x2 y2" (database
-units), the rectangle being the new segment's own footprint. The ECO routes
+units), the rectangle being the segment's own footprint. The ECO routes
 these nets again with their old footprints kept free.
 """
 import argparse
@@ -45,7 +46,8 @@ def read_nets(path):
                 if words[0] == "-":
                     if name:
                         nets[name] = " ".join(text)
-                    name = words[1]
+                    # DEF escapes the brackets of bus names; the database does not
+                    name = words[1].replace("\\", "")
                     text = [line.strip()]
                 else:
                     text.append(line.strip())
@@ -76,41 +78,80 @@ def segments(statement):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("start_def")
     parser.add_argument("routed_def")
     parser.add_argument("output")
+    parser.add_argument("--start", help="DEF that the ECO started from; only segments not in it count")
     parser.add_argument("--leaves", action="append", default=[],
                         help="clock nets left out, as a pattern: the leaves, which reach the sinks among the cells")
+    parser.add_argument("--nets", help="file of the clock nets to keep clear, one name a line, in place of all")
+    parser.add_argument("--keep", help="file of clock nets whose neighbours stay where they are, one name a line")
     args = parser.parse_args()
 
-    _, start_nets, _ = read_nets(args.start_def)
     pitches, nets, uses = read_nets(args.routed_def)
-    old = {(name, segment) for name, statement in start_nets.items() for segment in segments(statement)}
+    old = set()
+    if args.start:
+        _, start_nets, _ = read_nets(args.start)
+        old = {(name, segment) for name, statement in start_nets.items() for segment in segments(statement)}
+    def listed_nets(path):
+        with open(path) as listed:
+            names = {line.strip() for line in listed if line.strip()}
+        missing = sorted(names - set(nets))
+        if missing:
+            sys.exit(f"clock_neighbours: no net {missing[0]} in {args.routed_def}")
+        return names
+
+    kept = listed_nets(args.keep) if args.keep else set()
+    if args.nets:
+        targets = listed_nets(args.nets) - kept
+    else:
+        targets = {name for name in nets if uses[name] == "CLOCK"
+                   and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.leaves)}
 
     # clock wires by layer and direction
-    clock = defaultdict(list)
-    for name, statement in nets.items():
-        if uses[name] == "CLOCK" and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.leaves):
-            for layer, x1, y1, x2, y2 in segments(statement):
+    # Named nets keep their met1 stubs out: those reach pins among the cells.
+    def wires(names):
+        by_layer = defaultdict(list)
+        for name in names:
+            for layer, x1, y1, x2, y2 in segments(nets[name]):
+                if args.nets and layer == "met1":
+                    continue
                 horizontal = y1 == y2
-                clock[(layer, horizontal)].append((y1 if horizontal else x1, x1 if horizontal else y1,
-                                                   x2 if horizontal else y2, name))
+                by_layer[(layer, horizontal)].append((y1 if horizontal else x1, x1 if horizontal else y1,
+                                                      x2 if horizontal else y2, name))
+        return by_layer
 
+    def beside(segment, by_layer):
+        layer, x1, y1, x2, y2 = segment
+        horizontal = y1 == y2
+        centre, low, high = (y1, x1, x2) if horizontal else (x1, y1, y2)
+        reach = NEIGHBOUR_PITCHES * pitches.get(layer, 0)
+        for clock_centre, clock_low, clock_high, clock_name in by_layer[(layer, horizontal)]:
+            if 0 < abs(clock_centre - centre) <= reach and min(high, clock_high) > max(low, clock_low):
+                return clock_name
+        return None
+
+    clock = wires(targets)
+    keep = wires(kept)
     found = defaultdict(list)
+    held = 0
     for name, statement in nets.items():
-        if uses[name] != "SIGNAL":
+        if uses[name] != "SIGNAL" or name in targets or name in kept:
             continue
-        for segment in segments(statement):
+        net_segments = segments(statement)
+        hits = []
+        for segment in net_segments:
             if (name, segment) in old:
                 continue
-            layer, x1, y1, x2, y2 = segment
-            horizontal = y1 == y2
-            centre, low, high = (y1, x1, x2) if horizontal else (x1, y1, y2)
-            reach = NEIGHBOUR_PITCHES * pitches.get(layer, 0)
-            for clock_centre, clock_low, clock_high, clock_name in clock[(layer, horizontal)]:
-                if 0 < abs(clock_centre - centre) <= reach and min(high, clock_high) > max(low, clock_low):
-                    found[name].append((segment, clock_name))
-                    break
+            clock_name = beside(segment, clock)
+            if clock_name:
+                hits.append((segment, clock_name))
+        # A net beside a kept clock net stays, since routing it away would
+        # make that net's sinks earlier.
+        if hits and kept and any(beside(segment, keep) for segment in net_segments):
+            held += 1
+            continue
+        if hits:
+            found[name] = hits
 
     half = {layer: width // 2 for layer, width in WIDTHS.items()}
     with open(args.output, "w") as output:
@@ -120,8 +161,8 @@ def main():
                 h = half[layer]
                 output.write(f"rect {layer} {x1 - h} {y1 - h} {x2 + h} {y2 + h}\n")
     clocks = sorted({clock_name for group in found.values() for _, clock_name in group})
-    print(f"clock neighbours: {sum(len(group) for group in found.values())} new segments of {len(found)} nets "
-          f"beside {len(clocks)} clock nets")
+    print(f"clock neighbours: {sum(len(group) for group in found.values())} {'new ' if args.start else ''}segments of {len(found)} nets "
+          f"beside {len(clocks)} clock nets" + (f", {held} nets held beside kept ones" if kept else ""))
 
 
 if __name__ == "__main__":

@@ -40,6 +40,13 @@ foreach layer {met1 met2 met3 met4 met5} {
 global_route -start_incremental
 
 source $flow_dir/eco_database.tcl
+
+# The sinks' arrivals of the start are measured here, before the patch, with
+# the metal fill taken away above and put back as the end puts it, as the
+# patch's are.
+if {$::env(ECO_LATEST_SINKS)} {
+  set start_arrivals [arrival_bounds [clock_arrivals_now start]]
+}
 write_connectivity $work/database.txt
 exec $::env(FLOW_PYTHON) $flow_dir/eco_patch.py {*}[patch_arguments $work]
 print_patch_report $work
@@ -297,6 +304,11 @@ proc detailed_route_held {} {
   }
 }
 
+proc reroute_held {} {
+  global_route -end_incremental
+  detailed_route_held
+}
+
 # antennas and detailed route
 # Rerouted long nets can break the antenna rules again, so the check and
 # repair run until the route is clean, three times at most, after the nets
@@ -309,6 +321,9 @@ proc route_in_detail {} {
   detailed_route_held
   if {$::env(ECO_CLOCK_KEEPOUT)} {
     route_off_clock
+  }
+  if {$::env(ECO_LATEST_SINKS)} {
+    lower_latest_sinks reroute_held
   }
   for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $::work/antennas.rpt]
@@ -346,8 +361,8 @@ proc route_off_clock {} {
   set obstructions {}
   for {set round 1} {$round <= 3} {incr round} {
     write_def $::work/neighbours.def
-    exec $::env(FLOW_PYTHON) $::flow_dir/clock_neighbours.py $start_def $::work/neighbours.def \
-      $::work/neighbours_$round.txt --leaves clknet_leaf_* >@ stdout
+    exec $::env(FLOW_PYTHON) $::flow_dir/clock_neighbours.py $::work/neighbours.def \
+      $::work/neighbours_$round.txt --start $start_def --leaves clknet_leaf_* >@ stdout
     file delete $::work/neighbours.def
     set nets {}
     set list [open $::work/neighbours_$round.txt]

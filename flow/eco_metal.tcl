@@ -171,7 +171,9 @@ if {[info exists eco_route_layers]} {
 
 # routes
 # Cells cannot move, so a global route that overflows stops the revision.
-proc route_changes {name} {
+# A route of nets moved off the wires of given nets (below) may overflow
+# beside them; the detailed route judges it.
+proc route_changes {name {blocked 0}} {
   set report_file $::work/congestion_$name.rpt
   file delete $report_file
   global_route -end_incremental -congestion_report_file $report_file
@@ -179,7 +181,9 @@ proc route_changes {name} {
     set report [open $report_file]
     set overflow [regexp -all {usage:\d+ congestion:[1-9]} [read $report]]
     close $report
-    if {$overflow > 0} {
+    if {$overflow > 0 && $blocked} {
+      puts "global route of $name overflows on $overflow gcell edges beside the blocks"
+    } elseif {$overflow > 0} {
       utl::error FLW 964 "global route of $name overflows on $overflow gcell edges, listed in [file tail $report_file]"
     }
   }
@@ -613,6 +617,46 @@ for {set round 1} {1} {incr round} {
   }
   destroy_wires [lsort -unique $rerouted]
   route_changes buffers_$round
+  mend_antennas
+}
+
+# routes again of signal nets beside given nets (eco_database.tcl)
+proc reroute_metal {} {
+  route_changes beside_[incr ::beside_round] 1
+}
+
+# nets over the slew limit
+# New wires beside a net that already misses the slew limit load it more.
+# The patch's nets with new wires beside such a net are routed again with
+# those places blocked, before the sinks are measured.
+proc slew_victims {} {
+  extract_wires
+  with_output_to_variable text {
+    report_check_types -max_slew -violators -digits 3
+  }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line - pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]]
+      if {$net eq ""} {
+        error "slew: no net on $pin_name"
+      }
+      lappend nets [get_full_name $net]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# The latest sinks are held as in the ECO that adds cells (eco.tcl).
+if {$::env(ECO_LATEST_SINKS)} {
+  set beside_round 0
+  set victims [slew_victims]
+  puts "slew: [llength $victims] nets miss the limit"
+  if {[llength $victims]} {
+    route_off_nets $victims slew reroute_metal "[file rootname $::env(ECO_START_DB)].def"
+    free_blocks reroute_metal
+  }
+  lower_latest_sinks reroute_metal
   mend_antennas
 }
 
