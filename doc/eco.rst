@@ -423,7 +423,7 @@ The sixth mapping takes 176 spares, 11 multiplexers rebuilt from NAND gates
 among them, and meets setup with +0.11 ns in the stage and hold. With the
 store-release fix on top, sign-off passes it in every check but the
 electrical one: 126 pins miss the 0.5 ns slew limit at the slow corner
-(worst 1.30 ns) and 22 at the typical corner (worst 0.68 ns), none of them
+(worst 1.305 ns) and 22 at the typical corner (worst 0.683 ns), none of them
 on the fix's nets. Each has a weak driver whose new loads lie 50 to 250 um away with no free
 buffer nearer: a decode gate of the configuration registers at about (1,735,
 494) um, the six spare limit registers, ``u_loop.iteration`` and the queue's
@@ -484,64 +484,102 @@ cones of the 56 registers behind ``load_allowed``, so the patch adds
 nearest neighbour.
 
 The trunk of the block's tree stands among the configuration registers,
-where the patch lies, and a new wire beside it moves every sink later. While
-the patch is routed, the wires of the tree's trunk and branches are
-therefore held fixed, and a net whose new wires run beside one of them is
-routed again with those places blocked, up to three times. The leaves are
-left free, since they reach the sinks among the cells. The remaining
-crossings of the tree's nets, and the nets that the patch reroutes away
-from it, still move the arrivals by a few picoseconds
-(``runs/25-store-release-eco.rst``):
+where the patch lies, and a new wire beside a clock net loads it and moves
+the sinks behind it later. While the patch is routed, the wires of the
+tree's trunk and branches are therefore held fixed, and a net whose new
+wires run beside one of them is routed again with those places blocked, up
+to three times. The leaves are left free, since they reach the sinks among
+the cells.
 
-.. list-table:: ``clk_core`` at the slow corner, release 1.5 and with the fix
+The crossings that remain, and the nets that the patch reroutes away from
+the tree, still move the arrivals by a few picoseconds either way. The
+stage therefore measures every sink of ``clk_core`` and ``clk_link`` at
+both corners, as the clock report does (``flow/clock_arrivals.tcl``: the
+DEF with the metal fill that the end adds, the kit's extraction rules and
+no derates), once before the patch and again after each route. Where the
+sinks of a clock spread wider than the start's, or a sink of ``clk_core``
+ends later than the start's latest, each with 0.5 ps in hand, the signal
+wires beside the clock nets on the way to the late sinks are routed
+elsewhere with their places blocked. Only the nets that the earliest sinks
+do not share are cleared, and the wires beside the earliest sinks' nets
+stay, so that those sinks are not made earlier. Each time the stage routes,
+this runs three rounds at most (``lower_latest_sinks`` in
+``flow/eco_database.tcl``). The metal-only
+stages do the same (below). Every figure below is release 1.5's or better
+(``runs/26-clock-sinks-held.rst``):
+
+.. list-table:: ``clk_core``, release 1.5 and with the fix
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 13 13 13 13 13 13
 
    * - Revision
-     - Latency (ns)
+     - Latency, slow (ns)
      - With the fix
-     - Skew (ns)
+     - Skew, slow (ns)
+     - With the fix
+     - Skew, fast (ns)
      - With the fix
    * - ``pdaf``
      - 3.5025
-     - 3.5028
+     - 3.4870
      - 0.3143
-     - 0.3155
+     - 0.2991
+     - 0.1186
+     - 0.1163
    * - ``pdaf_eco1``
      - 3.5130
-     - 3.5170
+     - 3.5112
      - 0.3218
-     - 0.3233
+     - 0.3155
+     - 0.1206
+     - 0.1184
    * - ``pdaf_eco2``
      - 3.5160
-     - 3.5175
+     - 3.4913
      - 0.3240
-     - 0.3247
+     - 0.2981
+     - 0.1212
+     - 0.1173
    * - ``pdaf_100``
      - 3.3316
-     - 3.3304
+     - 3.3215
      - 0.2137
-     - 0.2154
+     - 0.2036
+     - 0.0792
+     - 0.0747
    * - ``pdaf_lp``
      - 3.4496
-     - 3.4490
+     - 3.4312
      - 0.2800
-     - 0.2892
+     - 0.2678
+     - 0.1029
+     - 0.1001
    * - ``pdaf_3to2``
      - 3.4752
-     - 3.4781
+     - 3.4737
      - 0.2701
-     - 0.2736
+     - 0.2692
+     - 0.1287
+     - 0.1273
    * - ``pdaf_eco1_metal``
      - 3.5023
-     - 3.5025
+     - 3.4697
      - 0.3135
-     - 0.3136
+     - 0.2807
+     - 0.1183
+     - 0.1145
    * - ``pdaf_eco2_metal``
      - 3.5139
-     - 3.5147
+     - 3.4795
      - 0.3235
-     - 0.3239
+     - 0.2887
+     - 0.1192
+     - 0.1154
+
+Latency misses the clock plan's 3.5 ns in ``pdaf_eco1`` alone now. The
+``clk_link`` skew of ``pdaf_3to2`` is 0.1257 ns against release 1.5's
+0.1268 ns, and its latency 1.748 ns against 1.733 ns, within the plan's
+2.0 ns: nets moved off ``clk_core``'s wires land beside ``clk_link``'s.
 
 In metal
 ~~~~~~~~
@@ -570,6 +608,12 @@ ECO took most of the cluster's multiplexers and NAND gates, it takes six:
 two O21AI gates with both A inputs on one net as NAND gates, the register, a
 NOR2 as an inverter, an inverter of drive 2 that drives ``load_allowed``
 back over 250 um, and a multiplexer. None of the fix's nets misses the slew
-limit on either revision. The equivalence checker proves ``pdaf_eco1_metal``
+limit on either revision. After the edit is routed, the stage routes the
+fix's new wires off the nets that miss the slew limit in its own extraction
+(33 on ``pdaf_eco2_metal``, none on ``pdaf_eco1_metal``), with those places
+blocked, and then holds the clock sinks to the start's figures as the stages
+that add cells do (above). Nets that the clock step moves land beside ECO
+2's net ``_00439_`` again, so its worst pin ends at 1.305 ns against release
+1.5's 1.291 ns (``runs/26-clock-sinks-held.rst``). The equivalence checker proves ``pdaf_eco1_metal``
 equivalent to ECO 1's RTL and ``pdaf_eco2_metal`` to ECO 2's RTL form
 (ECO 2 as a metal-only change).

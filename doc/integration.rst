@@ -89,8 +89,8 @@ chip that takes it differs from one that takes ``pdaf`` in these points.
      - 6.12 ns of the period
      - 4.0 ns of the period, with 6.0 ns outside as before
    * - ``clk_core`` insertion delay, slow corner (mean, min to max)
-     - 3.322 (3.187 to 3.503) ns
-     - 3.244 (3.115 to 3.330) ns
+     - 3.323 (3.188 to 3.487) ns
+     - 3.240 (3.118 to 3.321) ns
    * - Reset ports and crossings, bound without clock latency
      - 12 ns
      - 10 ns
@@ -139,8 +139,8 @@ it differs from one that takes ``pdaf`` in these points.
      - 0.36%
      - 0.25%
    * - ``clk_core`` insertion delay, slow corner (mean, min to max)
-     - 3.322 (3.187 to 3.503) ns
-     - 3.260 (3.160 to 3.449) ns
+     - 3.323 (3.188 to 3.487) ns
+     - 3.263 (3.163 to 3.431) ns
    * - SRAM port 1
      - clocked in every cycle, select held off
      - clocked only during the core reset and at the first edge after it
@@ -206,11 +206,11 @@ and floorplan. It differs from ``pdaf`` in these points.
      - 0.36%
      - 0.17%
    * - ``clk_core`` insertion delay, slow corner (mean, min to max)
-     - 3.322 (3.187 to 3.503) ns
-     - 3.363 (3.204 to 3.478) ns, fast 1.184 (1.112 to 1.241) ns
+     - 3.323 (3.188 to 3.487) ns
+     - 3.361 (3.204 to 3.474) ns, fast 1.183 (1.112 to 1.239) ns
    * - ``clk_link`` insertion delay, slow corner (mean, min to max)
-     - 1.313 (1.285 to 1.373) ns
-     - 1.707 (1.606 to 1.733) ns, fast 0.604 (0.569 to 0.612) ns
+     - 1.313 (1.286 to 1.369) ns
+     - 1.723 (1.622 to 1.748) ns, fast 0.609 (0.575 to 0.616) ns
    * - Power, workload run
      - 84.4 mW
      - 84.4 mW
@@ -449,45 +449,45 @@ derates).
      - ``clk_link``, slow
      - ``clk_link``, fast
    * - ``pdaf``
-     - 3.322 (3.187 to 3.503) ns
-     - 1.195 (1.137 to 1.256) ns
-     - 1.313 (1.285 to 1.373) ns
-     - 0.463 (0.456 to 0.480) ns
+     - 3.323 (3.188 to 3.487) ns
+     - 1.195 (1.137 to 1.254) ns
+     - 1.313 (1.286 to 1.369) ns
+     - 0.463 (0.456 to 0.478) ns
    * - ``pdaf_eco1``
-     - 3.334 (3.194 to 3.517) ns
-     - 1.198 (1.138 to 1.259) ns
-     - 1.318 (1.289 to 1.377) ns
-     - 0.464 (0.457 to 0.480) ns
+     - 3.336 (3.196 to 3.511) ns
+     - 1.199 (1.139 to 1.258) ns
+     - 1.318 (1.289 to 1.373) ns
+     - 0.464 (0.458 to 0.479) ns
    * - ``pdaf_eco2``
-     - 3.335 (3.193 to 3.518) ns
-     - 1.198 (1.138 to 1.259) ns
-     - 1.318 (1.289 to 1.377) ns
-     - 0.464 (0.457 to 0.480) ns
+     - 3.336 (3.193 to 3.491) ns
+     - 1.198 (1.138 to 1.255) ns
+     - 1.319 (1.290 to 1.374) ns
+     - 0.464 (0.458 to 0.479) ns
    * - ``pdaf_eco1_metal``
-     - 3.329 (3.189 to 3.502) ns
-     - 1.196 (1.138 to 1.256) ns
-     - 1.315 (1.287 to 1.374) ns
-     - 0.463 (0.456 to 0.480) ns
+     - 3.329 (3.189 to 3.470) ns
+     - 1.196 (1.138 to 1.252) ns
+     - 1.315 (1.288 to 1.370) ns
+     - 0.463 (0.457 to 0.478) ns
    * - ``pdaf_eco2_metal``
-     - 3.333 (3.191 to 3.515) ns
-     - 1.198 (1.138 to 1.257) ns
-     - 1.315 (1.287 to 1.374) ns
-     - 0.463 (0.456 to 0.480) ns
+     - 3.332 (3.191 to 3.479) ns
+     - 1.197 (1.138 to 1.253) ns
+     - 1.315 (1.288 to 1.371) ns
+     - 0.463 (0.457 to 0.479) ns
    * - ``pdaf_100``
-     - 3.244 (3.115 to 3.330) ns
-     - 1.151 (1.102 to 1.181) ns
-     - 1.331 (1.302 to 1.349) ns
-     - 0.464 (0.457 to 0.477) ns
+     - 3.240 (3.118 to 3.321) ns
+     - 1.151 (1.103 to 1.177) ns
+     - 1.337 (1.309 to 1.356) ns
+     - 0.466 (0.459 to 0.479) ns
    * - ``pdaf_lp``
-     - 3.260 (3.160 to 3.449) ns
-     - 1.151 (1.092 to 1.196) ns
-     - 1.300 (1.286 to 1.319) ns
-     - 0.458 (0.451 to 0.478) ns
+     - 3.263 (3.163 to 3.431) ns
+     - 1.151 (1.094 to 1.194) ns
+     - 1.304 (1.290 to 1.322) ns
+     - 0.459 (0.452 to 0.478) ns
    * - ``pdaf_3to2``
-     - 3.363 (3.204 to 3.478) ns
-     - 1.184 (1.112 to 1.241) ns
-     - 1.707 (1.606 to 1.733) ns
-     - 0.604 (0.569 to 0.612) ns
+     - 3.361 (3.204 to 3.474) ns
+     - 1.183 (1.112 to 1.239) ns
+     - 1.723 (1.622 to 1.748) ns
+     - 0.609 (0.575 to 0.616) ns
 
 These are the figures of the clock reports of the layouts with the
 store-release fix (``runs/25-store-release-eco.rst``), whose clock trees are
