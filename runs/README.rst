@@ -772,3 +772,75 @@ each release, with its commit, what it added and its run record, in
      - 0
      - 130 added
      - 0.481
+   * - `Clock sinks held to release 1.5's figures, pdaf <26-clock-sinks-held.rst>`_
+     - sign-off, recording run
+     - +0.388
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 143 added
+     - 0.485
+   * - `Clock sinks held to release 1.5's figures, pdaf_eco1 <26-clock-sinks-held.rst>`_
+     - sign-off, recording run
+     - +0.385
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 322 added
+     - 0.485
+   * - `Clock sinks held to release 1.5's figures, pdaf_eco2 <26-clock-sinks-held.rst>`_
+     - sign-off, recording run
+     - +0.387
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 336 added
+     - 0.486
+   * - `Clock sinks held to release 1.5's figures, pdaf_eco1_metal <26-clock-sinks-held.rst>`_
+     - sign-off, recording run
+     - +0.285
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
+   * - `Clock sinks held to release 1.5's figures, pdaf_eco2_metal <26-clock-sinks-held.rst>`_
+     - sign-off, recording run
+     - +0.302
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
+   * - `Clock sinks held to release 1.5's figures, pdaf_100 <26-clock-sinks-held.rst>`_
+     - sign-off, recording run
+     - +0.533
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 132 added
+     - 0.499
+   * - `Clock sinks held to release 1.5's figures, pdaf_lp <26-clock-sinks-held.rst>`_
+     - sign-off, recording run
+     - +0.544
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 132 added
+     - 0.490
+   * - `Clock sinks held to release 1.5's figures, pdaf_3to2 <26-clock-sinks-held.rst>`_
+     - sign-off, recording run
+     - +0.631
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 130 added
+     - 0.481
