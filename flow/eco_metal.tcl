@@ -626,9 +626,9 @@ proc reroute_metal {} {
 }
 
 # nets over the slew limit
-# New wires beside a net that already misses the slew limit load it more.
-# The patch's nets with new wires beside such a net are routed again with
-# those places blocked, before the sinks are measured.
+# New wires beside a net that already misses the slew limit load it more
+# (below). The result is a dict of each net to its worst slew over its
+# limit, as a ratio.
 proc slew_victims {} {
   extract_wires
   with_output_to_variable text {
@@ -636,27 +636,89 @@ proc slew_victims {} {
   }
   set nets {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line - pin_name]} {
+    if {[regexp {^(\S+/\S+)\s+(\S+)\s+(\S+)\s+-\S+\s+\(VIOLATED\)} $line - pin_name limit slew]} {
       set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]]
       if {$net eq ""} {
         error "slew: no net on $pin_name"
       }
-      lappend nets [get_full_name $net]
+      set name [get_full_name $net]
+      set ratio [expr {$slew / $limit}]
+      if {![dict exists $nets $name] || [dict get $nets $name] < $ratio} {
+        dict set nets $name $ratio
+      }
     }
   }
-  return [lsort -unique $nets]
+  return $nets
 }
 
-# The latest sinks are held as in the ECO that adds cells (eco.tcl).
+# places beside the given nets' wires that no wire takes, blocked while
+# other nets are routed again (free_beside.py); the blocks stay in
+# ::guard_blocks until free_guards takes them away and routes once more
+set guard_blocks {}
+proc guard_nets {names label} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set listed [open $::work/guarded_$label.txt w]
+  puts $listed [join $names "\n"]
+  close $listed
+  write_def $::work/guard.def
+  exec $::env(FLOW_PYTHON) $::flow_dir/free_beside.py $::work/guard.def $::work/guard_$label.txt \
+    --nets $::work/guarded_$label.txt >@ stdout
+  file delete $::work/guard.def
+  set list [open $::work/guard_$label.txt]
+  while {[gets $list line] >= 0} {
+    lassign $line - layer x1 y1 x2 y2
+    lappend ::guard_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+  }
+  close $list
+}
+
+proc free_guards {route} {
+  foreach obstruction $::guard_blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::guard_blocks {}
+  global_route -start_incremental
+  {*}$route
+}
+
+# The latest sinks are held as in the ECO that adds cells (eco.tcl). Where
+# nets miss the slew limit, their wires and the clock tree's trunk and
+# branches are held fixed, and the free places beside them on met2 to met5
+# are blocked, so that no net that is routed again lands there. The signal
+# wires beside the nets that miss the limit by twice or more, and the
+# patch's new wires beside any of them, are routed elsewhere with their
+# places blocked. The blocks stay while the clock step routes nets again and
+# go at the end.
 if {$::env(ECO_LATEST_SINKS)} {
   set beside_round 0
-  set victims [slew_victims]
-  puts "slew: [llength $victims] nets miss the limit"
+  set misses [slew_victims]
+  set victims [lsort [dict keys $misses]]
+  set worst [lsort [dict keys [dict filter $misses script {name ratio} {expr {$ratio >= 2}}]]]
+  puts "slew: [llength $victims] nets miss the limit, [llength $worst] by twice it or more: $worst"
   if {[llength $victims]} {
+    foreach name $victims {
+      [$block findNet $name] setWireType FIXED
+    }
+    set held_nets $victims
+    fix_clock_wires FIXED
+    guard_nets $victims slew_1
+    if {[llength $worst]} {
+      route_off_nets $worst worst reroute_metal
+    }
     route_off_nets $victims slew reroute_metal "[file rootname $::env(ECO_START_DB)].def"
+    guard_nets $victims slew_2
     free_blocks reroute_metal
   }
   lower_latest_sinks reroute_metal
+  if {[llength $victims]} {
+    set held_nets {}
+    foreach name $victims {
+      [$block findNet $name] setWireType ROUTED
+    }
+    fix_clock_wires ROUTED
+    free_guards reroute_metal
+  }
   mend_antennas
 }
 
