@@ -271,6 +271,7 @@ proc lower_latest_sinks {route} {
       utl::warn FLW 973 "latest sinks: $arrivals; the sinks are left as they are"
       break
     }
+    set ::last_arrivals $arrivals
     set late {}
     set shared {}
     dict for {corner clocks} $arrivals {
@@ -297,6 +298,7 @@ proc lower_latest_sinks {route} {
           $round $corner $clock $earliest $latest $start_min $start_max $count $limit]
       }
     }
+    set ::earliest_nets [dict keys $shared]
     if {![dict size $late] || $round > 3} {
       break
     }

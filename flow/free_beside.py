@@ -1,26 +1,126 @@
 #!/usr/bin/env python3
 """Free places beside given nets' wires in a routed DEF.
 
-For each wire segment of the named nets on met2 to met5, the tracks one and
+For each wire segment of the named nets on met2 to met5, and each met1
+segment of 5 um or more, the tracks one and
 two pitches to either side are walked along the segment's length. Whatever
 part of such a track no wire or via of any net comes near is listed as a
 rectangle of the layer's wire width, kept one pitch clear of the wires and
 vias that are there. An ECO lays these as obstructions while it routes other
 nets again, so that no new wire lands beside the named nets and their load
-can only fall.
+can only fall. The nets are named in a file, or are all clock nets, and
+their wires may be limited to those near the wires of other named nets.
 Each line of the output is "rect LAYER x1 y1 x2 y2" (database units).
 """
 import argparse
+import re
 import sys
 from collections import defaultdict
 
 from clock_neighbours import NEIGHBOUR_PITCHES, SPLIT, WIDTHS, read_nets, segments
 
 LAYERS = ["met1", "met2", "met3", "met4", "met5"]
+MET1_LENGTH = 5.0
+# the kit's least spacing of each layer, and what a via's pad adds to the
+# wire's half width, in database units
+SPACINGS = {"met1": 140, "met2": 140, "met3": 300, "met4": 300, "met5": 1600}
+VIA_PAD = 100
+# how far from a track metal is looked for, and half the widest supply via
+REACH = 8000
+SUPPLY_VIA = 900
 
 
-def via_points(statement):
-    """Points of the vias in a net's routing, as (x, y)."""
+def via_layers(path):
+    """Metal layers of the vias that a DEF defines, by name."""
+    layers = {}
+    inside = False
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "VIAS":
+                inside = True
+            elif words[:2] == ["END", "VIAS"]:
+                break
+            elif inside and words[0] == "-" and "LAYERS" in words:
+                index = words.index("LAYERS")
+                layers[words[1]] = {words[index + 1], words[index + 3]}
+            elif words[0] in ("COMPONENTS", "NETS"):
+                break
+    return layers
+
+
+def default_rules(path):
+    """Width and spacing of each layer of the DEF's non-default rules."""
+    rules = {}
+    inside = False
+    name = None
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "NONDEFAULTRULES":
+                inside = True
+            elif words[:2] == ["END", "NONDEFAULTRULES"]:
+                break
+            elif inside and words[0] == "-":
+                name = words[1]
+                rules[name] = {}
+            elif inside and words[:2] == ["+", "LAYER"] and words[2] in WIDTHS:
+                width = int(words[words.index("WIDTH") + 1]) if "WIDTH" in words else WIDTHS[words[2]]
+                spacing = int(words[words.index("SPACING") + 1]) if "SPACING" in words else SPACINGS[words[2]]
+                rules[name][words[2]] = (width, max(spacing, SPACINGS[words[2]]))
+            elif words[0] in ("COMPONENTS", "NETS"):
+                break
+    return rules
+
+
+def supply_metal(path, defined):
+    """Boxes of the supply nets' wires and vias, by layer: rails, stripes
+    and the vias between them, each via taken as wide as the widest."""
+    found = []
+    inside = False
+    start = re.compile(r"(?:ROUTED|FIXED|COVER|NEW) (met\d) (\d+)(.*)")
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["SPECIALNETS"]:
+                inside = True
+                continue
+            if words[:2] == ["END", "SPECIALNETS"]:
+                break
+            match = start.search(line) if inside else None
+            if not match or match.group(1) not in WIDTHS:
+                continue
+            layer, half, rest = match.group(1), int(match.group(2)) // 2, match.group(3)
+            points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)(?: -?\d+)? \)", rest)]
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                found.append((layer, (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)))
+            tail = rest.replace(";", " ").split()
+            if points and tail and tail[-1] != ")":
+                x, y = points[-1]
+                for via_layer in layers_of_via(tail[-1], defined) & set(LAYERS):
+                    found.append((via_layer, (x - SUPPLY_VIA, y - SUPPLY_VIA, x + SUPPLY_VIA, y + SUPPLY_VIA)))
+    return found
+
+
+def layers_of_via(name, defined):
+    """Metal layers that a via touches: from the DEF, from the kit's names
+    (M1M2_PR and the like), or every layer where neither tells."""
+    if name in defined:
+        return defined[name]
+    match = re.match(r"M(\d)M(\d)_PR", name)
+    if match:
+        return {f"met{match.group(1)}", f"met{match.group(2)}"}
+    if name.startswith("L1M1_PR"):
+        return {"met1"}
+    return set(LAYERS)
+
+
+def via_points(statement, defined):
+    """Vias in a net's routing, as (x, y, layers)."""
     found = []
     for part in SPLIT.split(statement)[1:]:
         words = part.replace(";", " ").split()
@@ -43,7 +143,7 @@ def via_points(statement):
                 index += 2
                 continue
             if word not in ("RECT", "VIRTUAL", "TAPER") and points:
-                found.append(points[-1])
+                found.append((*points[-1], layers_of_via(word, defined)))
             index += 1
     return found
 
@@ -57,7 +157,7 @@ class Bins:
         self.squares = defaultdict(list)
 
     def add(self, box):
-        x1, y1, x2, y2 = box
+        x1, y1, x2, y2 = box[:4]
         for i in range(x1 // self.SIZE, x2 // self.SIZE + 1):
             for j in range(y1 // self.SIZE, y2 // self.SIZE + 1):
                 self.squares[(i, j)].append(box)
@@ -68,6 +168,18 @@ class Bins:
             for j in range(y1 // self.SIZE, y2 // self.SIZE + 1):
                 found.update(self.squares.get((i, j), ()))
         return found
+
+
+def units(path):
+    """Database units per micron of a DEF."""
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                return int(words[3])
+            if words and words[0] in ("COMPONENTS", "NETS"):
+                break
+    sys.exit(f"free_beside: no UNITS DISTANCE MICRONS in {path}")
 
 
 def subtract(low, high, taken):
@@ -89,33 +201,68 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed_def")
     parser.add_argument("output")
-    parser.add_argument("--nets", required=True, help="file of the nets to keep clear, one name a line")
+    parser.add_argument("--nets", help="file of the nets to keep clear, one name a line")
+    parser.add_argument("--clock", action="store_true", help="keep every clock net clear")
+    parser.add_argument("--near", help="file of nets: only wires within --reach of their wires' bounding box count")
+    parser.add_argument("--reach", type=float, default=100.0, help="reach around the --near nets, in um")
     args = parser.parse_args()
 
-    pitches, nets, _ = read_nets(args.routed_def)
-    with open(args.nets) as listed:
-        names = {line.strip() for line in listed if line.strip()}
-    missing = sorted(names - set(nets))
-    if missing:
-        sys.exit(f"free_beside: no net {missing[0]} in {args.routed_def}")
+    pitches, nets, uses = read_nets(args.routed_def)
+    dbu = units(args.routed_def)
+
+    def listed_nets(path):
+        with open(path) as listed:
+            names = {line.strip() for line in listed if line.strip()}
+        missing = sorted(names - set(nets))
+        if missing:
+            sys.exit(f"free_beside: no net {missing[0]} in {args.routed_def}")
+        return names
+
+    names = listed_nets(args.nets) if args.nets else set()
+    if args.clock:
+        names |= {name for name in nets if uses[name] == "CLOCK"}
+    if not names:
+        sys.exit("free_beside: no nets to keep clear")
+    window = None
+    if args.near:
+        boxes = [segment[1:] for name in listed_nets(args.near) for segment in segments(nets[name])]
+        if not boxes:
+            sys.exit(f"free_beside: the nets of {args.near} have no wires")
+        reach = int(args.reach * dbu)
+        window = (min(box[0] for box in boxes) - reach, min(box[1] for box in boxes) - reach,
+                  max(box[2] for box in boxes) + reach, max(box[3] for box in boxes) + reach)
     for layer in LAYERS[1:]:
         if layer not in pitches:
             sys.exit(f"free_beside: no tracks of {layer} in {args.routed_def}")
 
-    # what every net has on each layer: straight wires, and via points on
-    # every layer
+    # the metal of every net and of the supplies on each layer, as boxes
+    # with the spacing that they ask for: straight wires at their width, the
+    # non-default rule's where a net has one, and a pad round each via
     wires = defaultdict(Bins)
-    vias = Bins()
-    for statement in nets.values():
+    defined = via_layers(args.routed_def)
+    rules = default_rules(args.routed_def)
+    for name, statement in nets.items():
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+        rule = rules.get(rule.group(1), {}) if rule else {}
         for layer, x1, y1, x2, y2 in segments(statement):
-            wires[layer].add((x1, y1, x2, y2))
-        for x, y in via_points(statement):
-            vias.add((x, y, x, y))
+            width, spacing = rule.get(layer, (WIDTHS[layer], SPACINGS[layer]))
+            half = width // 2
+            wires[layer].add((x1 - half, y1 - half, x2 + half, y2 + half, spacing))
+        for x, y, layers in via_points(statement, defined):
+            for layer in layers & set(LAYERS):
+                half = WIDTHS[layer] // 2 + VIA_PAD
+                wires[layer].add((x - half, y - half, x + half, y + half, SPACINGS[layer]))
+    for layer, box in supply_metal(args.routed_def, defined):
+        wires[layer].add((*box, SPACINGS[layer]))
 
     rects = []
     for name in sorted(names):
         for layer, x1, y1, x2, y2 in segments(nets[name]):
-            if layer == "met1":
+            # short met1 pieces reach pins among the cells, whose access
+            # stays free
+            if layer == "met1" and max(x2 - x1, y2 - y1) < MET1_LENGTH * dbu:
+                continue
+            if window and (x2 < window[0] or y2 < window[1] or x1 > window[2] or y1 > window[3]):
                 continue
             pitch = pitches[layer]
             half = WIDTHS[layer] // 2
@@ -124,19 +271,23 @@ def main():
             for step in range(1, NEIGHBOUR_PITCHES + 1):
                 for side in (-1, 1):
                     track = centre + side * step * pitch
+                    reach = REACH
                     if horizontal:
-                        area = (low - pitch, track - pitch, high + pitch, track + pitch)
+                        area = (low - reach, track - reach, high + reach, track + reach)
                     else:
-                        area = (track - pitch, low - pitch, track + pitch, high + pitch)
+                        area = (track - reach, low - reach, track + reach, high + reach)
                     taken = []
-                    # wires and vias of any net near this stretch of track,
-                    # each with one pitch clear
-                    for a1, b1, a2, b2 in wires[layer].near(*area) | vias.near(*area):
+                    # metal near this stretch of track: a block there must
+                    # keep its spacing, and one pitch at least along the
+                    # track from its ends
+                    for a1, b1, a2, b2, spacing in wires[layer].near(*area):
+                        clear = spacing + half
                         across_low, across_high = (b1, b2) if horizontal else (a1, a2)
                         along_low, along_high = (a1, a2) if horizontal else (b1, b2)
-                        if across_low - pitch < track < across_high + pitch \
-                                and along_high + pitch > low and along_low - pitch < high:
-                            taken.append((along_low - pitch, along_high + pitch))
+                        if across_low - clear < track < across_high + clear:
+                            margin = max(clear, pitch)
+                            if along_high + margin > low and along_low - margin < high:
+                                taken.append((along_low - margin, along_high + margin))
                     for part_low, part_high in subtract(low, high, taken):
                         if part_high - part_low < pitch:
                             continue
@@ -149,7 +300,7 @@ def main():
         for rect in rects:
             output.write("rect {} {} {} {} {}\n".format(*rect))
     length = sum(max(x2 - x1, y2 - y1) for _, x1, y1, x2, y2 in rects)
-    print(f"free beside: {len(rects)} places of {length / 1000:.1f} um beside {len(names)} nets kept clear")
+    print(f"free beside: {len(rects)} places of {length / dbu:.1f} um beside {len(names)} nets kept clear")
 
 
 if __name__ == "__main__":
