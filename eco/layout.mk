@@ -145,7 +145,7 @@ ECO_ORDERS_eco1_metal_base := eco/eco1/orders.txt
 ECO_ORDERS = $(ECO_ORDERS_$(1))
 
 ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,$(call ECO_SCRIPT,$(1)) eco_database.tcl eco_patch.py routing_layers.tcl global_route.tcl padding.tcl timing_summary.tcl gds_pins.py \
-	clock_neighbours.py clock_arrivals.tcl)
+	clock_neighbours.py clock_arrivals.tcl free_beside.py)
 ECO_INPUTS = $(call ECO_SCRIPTS,$(1)) eco/layout.mk $(call ECO_SDC,$(1)) $(FLOW_PLATFORM_LYT) $(call ECO_SRAM_LIBS,$(1)) $(ECO_SLOW_RCX_RULES) \
 	$(if $(filter 1,$(call ECO_LATEST_SINKS,$(1))),$(call ECO_ARRIVAL_LEFS,$(1)) $(ECO_FAST_RCX_RULES) $(ECO_PLATFORM_DIR)/fill.json) \
 	$(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib

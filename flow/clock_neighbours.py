@@ -8,7 +8,8 @@ named in a file. With the DEF that the ECO started from, only segments that
 are not in the start count.
 Each line of the output is "net NAME" or "rect LAYER x1 y1 x2 y2" (database
 units), the rectangle being the segment's own footprint. The ECO routes
-these nets again with their old footprints kept free.
+these nets again with their old footprints kept free. Signal nets named as
+held are never listed.
 """
 import argparse
 import fnmatch
@@ -85,6 +86,7 @@ def main():
                         help="clock nets left out, as a pattern: the leaves, which reach the sinks among the cells")
     parser.add_argument("--nets", help="file of the clock nets to keep clear, one name a line, in place of all")
     parser.add_argument("--keep", help="file of clock nets whose neighbours stay where they are, one name a line")
+    parser.add_argument("--held", help="file of signal nets that stay where they are, one name a line")
     args = parser.parse_args()
 
     pitches, nets, uses = read_nets(args.routed_def)
@@ -101,6 +103,7 @@ def main():
         return names
 
     kept = listed_nets(args.keep) if args.keep else set()
+    staying = listed_nets(args.held) if args.held else set()
     if args.nets:
         targets = listed_nets(args.nets) - kept
     else:
@@ -135,7 +138,7 @@ def main():
     found = defaultdict(list)
     held = 0
     for name, statement in nets.items():
-        if uses[name] != "SIGNAL" or name in targets or name in kept:
+        if uses[name] != "SIGNAL" or name in targets or name in kept or name in staying:
             continue
         net_segments = segments(statement)
         hits = []

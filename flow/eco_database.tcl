@@ -204,8 +204,9 @@ proc arrival_bounds {arrivals} {
 # signal nets beside the given nets' wires, routed again with their places
 # there blocked, four times at most; the blocks stay in ::beside_blocks.
 # With the start's DEF, only wires that are not in the start count. Nets
-# beside the kept nets stay.
+# beside the kept nets stay, and so do the nets in ::held_nets.
 set beside_blocks {}
+set held_nets {}
 proc route_off_nets {names label route {start_def ""} {kept {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -215,11 +216,18 @@ proc route_off_nets {names label route {start_def ""} {kept {}}} {
   set keep [open $::work/kept_$label.txt w]
   puts $keep [join $kept "\n"]
   close $keep
+  set held {}
+  if {[llength $::held_nets]} {
+    set list [open $::work/held_$label.txt w]
+    puts $list [join $::held_nets "\n"]
+    close $list
+    set held [list --held $::work/held_$label.txt]
+  }
   for {set round 1} {$round <= 4} {incr round} {
     write_def $::work/beside.def
     exec $::env(FLOW_PYTHON) $::flow_dir/clock_neighbours.py $::work/beside.def \
       $::work/beside_${label}_$round.txt --nets $::work/beside_$label.txt --keep $::work/kept_$label.txt \
-      {*}[expr {$start_def eq "" ? "" : [list --start $start_def]}] >@ stdout
+      {*}[expr {$start_def eq "" ? "" : [list --start $start_def]}] {*}$held >@ stdout
     file delete $::work/beside.def
     set nets {}
     set list [open $::work/beside_${label}_$round.txt]
@@ -263,6 +271,7 @@ proc lower_latest_sinks {route} {
       utl::warn FLW 973 "latest sinks: $arrivals; the sinks are left as they are"
       break
     }
+    set ::last_arrivals $arrivals
     set late {}
     set shared {}
     dict for {corner clocks} $arrivals {
@@ -289,6 +298,7 @@ proc lower_latest_sinks {route} {
           $round $corner $clock $earliest $latest $start_min $start_max $count $limit]
       }
     }
+    set ::earliest_nets [dict keys $shared]
     if {![dict size $late] || $round > 3} {
       break
     }

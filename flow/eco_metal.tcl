@@ -625,38 +625,110 @@ proc reroute_metal {} {
   route_changes beside_[incr ::beside_round] 1
 }
 
-# nets over the slew limit
-# New wires beside a net that already misses the slew limit load it more.
-# The patch's nets with new wires beside such a net are routed again with
-# those places blocked, before the sinks are measured.
-proc slew_victims {} {
+# nets over a slew bound
+# New wires beside a net that already misses the slew limit load it more
+# (below). The constraints' limit is 0.5 ns on the whole design; the bound
+# stands in for it while the nets are listed. The result is a dict of each
+# net to its worst slew.
+proc slew_over {bound} {
   extract_wires
+  set_max_transition $bound [current_design]
   with_output_to_variable text {
-    report_check_types -max_slew -violators -digits 3
+    report_check_types -max_slew -violators -digits 4
   }
+  set_max_transition 0.5 [current_design]
   set nets {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line - pin_name]} {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+(\S+)\s+-\S+\s+\(VIOLATED\)} $line - pin_name slew]} {
       set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]]
       if {$net eq ""} {
         error "slew: no net on $pin_name"
       }
-      lappend nets [get_full_name $net]
+      set name [get_full_name $net]
+      if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+        dict set nets $name $slew
+      }
     }
   }
-  return [lsort -unique $nets]
+  return $nets
 }
 
-# The latest sinks are held as in the ECO that adds cells (eco.tcl).
+# places beside the given nets' wires that no wire takes, blocked while
+# other nets are routed again (free_beside.py, whose options follow the
+# label); the blocks stay in ::guard_blocks until free_guards takes them
+# away and routes once more
+set guard_blocks {}
+proc guard_nets {names label args} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set listed [open $::work/guarded_$label.txt w]
+  puts $listed [join $names "\n"]
+  close $listed
+  write_def $::work/guard.def
+  exec $::env(FLOW_PYTHON) $::flow_dir/free_beside.py $::work/guard.def $::work/guard_$label.txt \
+    {*}[expr {[llength $names] ? [list --nets $::work/guarded_$label.txt] : ""}] {*}$args >@ stdout
+  file delete $::work/guard.def
+  set list [open $::work/guard_$label.txt]
+  while {[gets $list line] >= 0} {
+    lassign $line - layer x1 y1 x2 y2
+    lappend ::guard_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+  }
+  close $list
+}
+
+proc free_guards {route} {
+  foreach obstruction $::guard_blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::guard_blocks {}
+  global_route -start_incremental
+  {*}$route
+}
+
+# The latest sinks are held as in the ECO that adds cells (eco.tcl), after
+# the patch's new wires beside nets that miss the slew limit are routed
+# elsewhere.
+# Where a net misses the limit by twice or more, the signal wires beside it
+# are then routed elsewhere with their places blocked, but for those beside
+# the earliest sinks' clock nets, which stay. Meanwhile the wires of every
+# clock net and of the nets over 0.45 ns are held fixed, and the free places
+# beside them are blocked (free_beside.py), so that no net that is routed
+# again lands there; the sinks are held to their figures before this step,
+# and the blocks go at the end.
 if {$::env(ECO_LATEST_SINKS)} {
   set beside_round 0
-  set victims [slew_victims]
-  puts "slew: [llength $victims] nets miss the limit"
+  set near [slew_over 0.45]
+  set victims [lsort [dict keys [dict filter $near script {name slew} {expr {$slew > 0.5}}]]]
+  set worst [lsort [dict keys [dict filter $near script {name slew} {expr {$slew >= 1.0}}]]]
+  set near [lsort [dict keys $near]]
+  puts "slew: [llength $victims] nets miss the limit, [llength $worst] by twice it or more: $worst; [llength $near] over 0.45 ns"
   if {[llength $victims]} {
     route_off_nets $victims slew reroute_metal "[file rootname $::env(ECO_START_DB)].def"
     free_blocks reroute_metal
   }
   lower_latest_sinks reroute_metal
+  if {[llength $worst]} {
+    set fixed {}
+    foreach net [$block getNets] {
+      if {([$net getSigType] eq "CLOCK" || [$net getName] in $near) && [$net getWire] ne "NULL"} {
+        lappend fixed [list $net [$net getWireType]]
+        $net setWireType FIXED
+      }
+    }
+    puts "held wires: [llength $fixed] nets"
+    set held_nets $near
+    guard_nets $near slew
+    guard_nets {} clock --clock
+    set start_arrivals [arrival_bounds $last_arrivals]
+    route_off_nets $worst worst reroute_metal "" $earliest_nets
+    free_blocks reroute_metal
+    lower_latest_sinks reroute_metal
+    set held_nets {}
+    foreach item $fixed {
+      [lindex $item 0] setWireType [lindex $item 1]
+    }
+    free_guards reroute_metal
+  }
   mend_antennas
 }
 
