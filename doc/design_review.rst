@@ -414,7 +414,7 @@ ECO document, before the first mapping on the database.
      - Open for buffers only. ``pdaf_eco2_metal`` makes ECO 2 on
        ``pdaf_eco1_metal`` with every gate and register on a spare and
        passes every sign-off check but the electrical one: 126 pins miss
-       the 0.5 ns slew limit (worst 1.305 ns), none of them on the
+       the 0.5 ns slew limit (worst 1.248 ns), none of them on the
        store-release fix's nets, on weak drivers with no free buffer within
        reach. Logic spares
        as repeaters (mapping 7, not kept)

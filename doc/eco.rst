@@ -423,7 +423,7 @@ The sixth mapping takes 176 spares, 11 multiplexers rebuilt from NAND gates
 among them, and meets setup with +0.11 ns in the stage and hold. With the
 store-release fix on top, sign-off passes it in every check but the
 electrical one: 126 pins miss the 0.5 ns slew limit at the slow corner
-(worst 1.305 ns) and 22 at the typical corner (worst 0.683 ns), none of them
+(worst 1.248 ns) and 18 at the typical corner (worst 0.654 ns), none of them
 on the fix's nets. Each has a weak driver whose new loads lie 50 to 250 um away with no free
 buffer nearer: a decode gate of the configuration registers at about (1,735,
 494) um, the six spare limit registers, ``u_loop.iteration`` and the queue's
@@ -454,8 +454,7 @@ bound. A table-load header right behind a frame end therefore waits one
 cycle and then finds the ended frame's store free, if its end let it leave
 (Interface, Tables). The end is registered because the loop's release
 settles late in the cycle, in front of the long paths behind
-``load_allowed``. The loop, its release and every other packet are as
-before.
+``load_allowed``.
 
 The directed test ``tests/unit/pdaf_load_after_end_tb.sv`` drives the case
 at the ports: a frame with no enabled window, a frame whose one word was
@@ -504,82 +503,8 @@ elsewhere with their places blocked. Only the nets that the earliest sinks
 do not share are cleared, and the wires beside the earliest sinks' nets
 stay, so that those sinks are not made earlier. Each time the stage routes,
 this runs three rounds at most (``lower_latest_sinks`` in
-``flow/eco_database.tcl``). The metal-only
-stages do the same (below). Every figure below is release 1.5's or better
-(``runs/26-clock-sinks-held.rst``):
-
-.. list-table:: ``clk_core``, release 1.5 and with the fix
-   :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
-
-   * - Revision
-     - Latency, slow (ns)
-     - With the fix
-     - Skew, slow (ns)
-     - With the fix
-     - Skew, fast (ns)
-     - With the fix
-   * - ``pdaf``
-     - 3.5025
-     - 3.4870
-     - 0.3143
-     - 0.2991
-     - 0.1186
-     - 0.1163
-   * - ``pdaf_eco1``
-     - 3.5130
-     - 3.5112
-     - 0.3218
-     - 0.3155
-     - 0.1206
-     - 0.1184
-   * - ``pdaf_eco2``
-     - 3.5160
-     - 3.4913
-     - 0.3240
-     - 0.2981
-     - 0.1212
-     - 0.1173
-   * - ``pdaf_100``
-     - 3.3316
-     - 3.3215
-     - 0.2137
-     - 0.2036
-     - 0.0792
-     - 0.0747
-   * - ``pdaf_lp``
-     - 3.4496
-     - 3.4312
-     - 0.2800
-     - 0.2678
-     - 0.1029
-     - 0.1001
-   * - ``pdaf_3to2``
-     - 3.4752
-     - 3.4737
-     - 0.2701
-     - 0.2692
-     - 0.1287
-     - 0.1273
-   * - ``pdaf_eco1_metal``
-     - 3.5023
-     - 3.4697
-     - 0.3135
-     - 0.2807
-     - 0.1183
-     - 0.1145
-   * - ``pdaf_eco2_metal``
-     - 3.5139
-     - 3.4795
-     - 0.3235
-     - 0.2887
-     - 0.1192
-     - 0.1154
-
-Latency misses the clock plan's 3.5 ns in ``pdaf_eco1`` alone now. The
-``clk_link`` skew of ``pdaf_3to2`` is 0.1257 ns against release 1.5's
-0.1268 ns, and its latency 1.748 ns against 1.733 ns, within the plan's
-2.0 ns: nets moved off ``clk_core``'s wires land beside ``clk_link``'s.
+``flow/eco_database.tcl``). The metal-only stages do the same (below). The
+integration notes (Clock trees) give the resulting figures.
 
 In metal
 ~~~~~~~~
@@ -612,8 +537,16 @@ limit on either revision. After the edit is routed, the stage routes the
 fix's new wires off the nets that miss the slew limit in its own extraction
 (33 on ``pdaf_eco2_metal``, none on ``pdaf_eco1_metal``), with those places
 blocked, and then holds the clock sinks to the start's figures as the stages
-that add cells do (above). Nets that the clock step moves land beside ECO
-2's net ``_00439_`` again, so its worst pin ends at 1.305 ns against release
-1.5's 1.291 ns (``runs/26-clock-sinks-held.rst``). The equivalence checker proves ``pdaf_eco1_metal``
+that add cells do (above).
+
+Where a net still misses the limit by twice or more, as ECO 2's net
+``_00439_`` does on ``pdaf_eco2_metal``, the stage then routes the signal
+wires beside it elsewhere, but for those beside the earliest sinks' clock
+nets. Meanwhile the wires of every clock net and of every net over 0.45 ns
+are held fixed and the free places beside them are blocked
+(``flow/free_beside.py``), so that nothing that is routed again lands beside
+the tree or pushes another pin over the limit, and the clock sinks are held
+to their figures before this step. The blocks go at the end
+(``runs/27-eco2-metal-slew-neighbours.rst``). The equivalence checker proves ``pdaf_eco1_metal``
 equivalent to ECO 1's RTL and ``pdaf_eco2_metal`` to ECO 2's RTL form
 (ECO 2 as a metal-only change).

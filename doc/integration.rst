@@ -469,10 +469,10 @@ derates).
      - 1.315 (1.288 to 1.370) ns
      - 0.463 (0.457 to 0.478) ns
    * - ``pdaf_eco2_metal``
-     - 3.332 (3.191 to 3.479) ns
+     - 3.332 (3.191 to 3.478) ns
      - 1.197 (1.138 to 1.253) ns
-     - 1.315 (1.288 to 1.371) ns
-     - 0.463 (0.457 to 0.479) ns
+     - 1.315 (1.288 to 1.370) ns
+     - 0.463 (0.457 to 0.478) ns
    * - ``pdaf_100``
      - 3.240 (3.118 to 3.321) ns
      - 1.151 (1.103 to 1.177) ns
@@ -489,9 +489,11 @@ derates).
      - 1.723 (1.622 to 1.748) ns
      - 0.609 (0.575 to 0.616) ns
 
-These are the figures of the clock reports of the layouts with the
-store-release fix (``runs/25-store-release-eco.rst``), whose clock trees are
-release 1.5's. The clock pins of ``pdaf_3to2`` stand 5.98 um apart.
+These are the figures of the clock reports of the layouts recorded in
+``runs/26-clock-sinks-held.rst``, and for ``pdaf_eco2_metal`` in
+``runs/27-eco2-metal-slew-neighbours.rst``, whose clock trees are release
+1.5's. The
+clock pins of ``pdaf_3to2`` stand 5.98 um apart.
 
 Port timing
 -----------

@@ -844,3 +844,21 @@ each release, with its commit, what it added and its run record, in
      - 0
      - 130 added
      - 0.481
+   * - `Slew of pdaf_eco2_metal against its neighbours, try 5 <27-eco2-metal-slew-neighbours.rst>`_
+     - sign-off, recording run, not kept
+     - +0.304
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484
+   * - `Slew of pdaf_eco2_metal against its neighbours, try 18 <27-eco2-metal-slew-neighbours.rst>`_
+     - sign-off, recording run
+     - +0.301
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added
+     - 0.484

@@ -102,15 +102,15 @@ pdaf_eco2_metal,die_area_um2,2.92731e+06
 pdaf_eco2_metal,eco_changed_cells,0
 pdaf_eco2_metal,excepted_endpoints,3876
 pdaf_eco2_metal,exceptions,28
-pdaf_eco2_metal,hold_slack_ns,0.074207
+pdaf_eco2_metal,hold_slack_ns,0.07432
 pdaf_eco2_metal,max_delays_ns,14
 pdaf_eco2_metal,outline_aspect,3.40269
 pdaf_eco2_metal,period_ns,12.12
-pdaf_eco2_metal,power_mw,84.5107
-pdaf_eco2_metal,setup_slack_ns,0.301744
+pdaf_eco2_metal,power_mw,84.5108
+pdaf_eco2_metal,setup_slack_ns,0.301152
 pdaf_eco2_metal,synth_cells,31564
 pdaf_eco2_metal,timed_endpoints,37457
-pdaf_eco2_metal,wire_length_um,1.76252e+06
+pdaf_eco2_metal,wire_length_um,1.76354e+06
 pdaf_lp,bench_iteration_cycles,190
 pdaf_lp,cell_area_um2,490123
 pdaf_lp,core_area_um2,2.8403e+06
